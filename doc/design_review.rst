@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each
+case below was worked through the plan step by step and shown to fail, and the
+plan was then fixed. Rows 1 to 11 are the review's findings. Rows 12 to 17 are
+further cases found in the plan afterwards, which also held for it and are
+fixed in the Interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - The ACK sequence crosses as Gray code but jumps. ACK 8 to 13 is Gray 1100 to 1011, and a sample of 1000 decodes as 15, so frames 14 and 15 are retired unacknowledged. A later NACK(14) finds their rows reused and the frame is lost.
+     - high
+     - A port-side counter steps by one per port cycle towards the received ACK, and that counter crosses as Gray.
+     - ``test=replay_stop`` (coalesced ACKs, jumps of 2 or more), and an RTL assertion that the core-side ACK never moves back or by more than one per step
+   * - 2
+     - With a register on each side of the boundary, the TX FIFO loop is 7.0 to 9.2 ns against 6 x 1.28 = 7.68 ns, so a port moves 168 to 190 Gb/s.
+     - high
+     - No register on the loop, flags straight from the synchronizers, and ``FIFO_DEPTH`` = 8 (Specification, "FIFO crossings").
+     - ``test=workload`` with ``gbps_min`` 200 at several clock phase offsets
+   * - 3
+     - The RX writer sees 5.1 entries occupied at line rate. At depth 6, ``swN_rx_ready`` low for 3 core cycles drops a frame, and go-back-N then resends up to 512 beats.
+     - high
+     - Depth 8 leaves 2.9 entries. The Interface document states how long ``swN_rx_ready`` may stay low, and an overflow is cut, NACKed and counted.
+     - ``test=rx_ready``, at the limit (no drop) and beyond it (drop, replay, no loss)
+   * - 4
+     - The replay latency table left out the boundary registers and lane contention. With separate boundary registers the worst case is 9 to 10 cycles, and 12 if a lane write takes the first read's slot.
+     - high
+     - The staging entry is the top's boundary register and the TX FIFO storage the partition's input register. The frame table is read only once the staging entries are empty, which gives 4 to 7 cycles.
+     - RTL assertion on the frame-table-read to FIFO-write latency, with NACKs mid-frame and at a frame's end, in ``test=errors`` and ``test=replay_stop``
+   * - 5
+     - A 128-beat class-3 frame ends with ``err``. Our switch core frees 128 credits, the partner replays the frame uncharged, and the good copy returns 128 more. With 12-bit counters the class blocks for good, or the partner overruns our buffer by 128 beats.
+     - high
+     - Receive counts per class the beats of every frame it ends with ``err`` and leaves them out of the returned credit.
+     - ``test=errors``, with injected CRC errors and a cut frame, the partner checking that outstanding credit never exceeds its limit and returns to zero
+   * - 6
+     - Two facing blocks each wait for an empty window before switching rate. Their frames in flight can only be acknowledged over the new-rate link, so neither switches.
+     - high
+     - Switch once admission has stopped and the transmit path is empty, drain at the new rate in the old rows, then resize and resume. The 64-cycle limit starts at the drain.
+     - ``test=rate_change`` (live drop and return with frames outstanding both ways), ``model/link.m``
+   * - 7
+     - After ``rst_core_n`` alone our frame 0 reaches a partner that expects 1234. It reads as behind and is dropped, and the partner's ACK of 1233 retires our whole window.
+     - high
+     - An INIT exchange after any reset of a port's link state. The other end discards its outstanding frames (counted), and both restart sequence numbers and credits together.
+     - ``test=reset_core``, ``test=reset_port``
+   * - 8
+     - At depth 6 the FIFO pointer wraps from 11 to 0 (Gray 1110 to 0000) in three bits. A sample of 0110 reads as 4, and four stale beats leave with a valid CRC.
+     - high
+     - ``FIFO_DEPTH`` = 8. Any depth other than 4 or 8 would need a code that changes one bit through the wrap.
+     - ``formal/gray_pointer.sby``, a property that consecutive pointer codes differ in exactly one bit, wrap included
+   * - 9
+     - The first plan held 13,584 flops at the top. With muxes and about 11,500 hold buffers for the SRAMs' 50 ps hold on about 2,300 inputs, that is about 35,000 cells against 19,000.
+     - medium
+     - One set of staging entries per port serves as write lanes, reorder buffer and switch-core input register, so no return mux is needed. There are no extra boundary or pin registers, and negative-edge macro input registers replace the hold buffers. The new estimate is 21,000.
+     - the first synthesis count, against each unit's estimate in the run record
+   * - 10
+     - Sign-off holds each register on a port path within max(5% x 888.9, 30) = 44 ps of its level's mean arrival. The 100 ps skew target allows such a register at +50 ps.
+     - medium
+     - The ``clk_core`` branches that reach port registers are balanced to within 40 ps.
+     - the sign-off clocks check at both levels, and the project's skew script
+   * - 11
+     - In ``func_full`` the ``clk_pf`` side's ICG in the rate mux has its enable held at 1. OpenSTA passes no rising edge, and the flow repairs none of the roughly 4,500 port registers.
+     - medium
+     - AND2 and OR2 cells behind negative-edge enable flops, with case analysis on the flops' outputs.
+     - placed timing in ``func_full`` and ``func_half`` with every port register timed, and the mux pulse-width simulation
+   * - 12
+     - A repeated INIT, when the round trip exceeds the INIT repeat interval, restarts the partner a second time after it has begun sending. It reuses sequence numbers, its new frames read as duplicates, and they are lost without notice.
+     - high
+     - The three-state INIT, ANSWER and RUN exchange, with no data until RUN. The link keeps order, so an INIT seen in RUN is always a new reset (Interface, "Link states").
+     - ``model/link.m``, ``test=reset_port``
+   * - 13
+     - Restarting credit counts at 0 ignores the beats that our switch core still holds, so the partner can overrun its buffer once they are freed.
+     - high
+     - The epoch base is carried in INIT and ANSWER (Interface, "Credits").
+     - ``test=reset_port``
+   * - 14
+     - A second rate request during the drain can hang the port, because the clock no longer matches the PHY and the window never drains.
+     - high
+     - The request is accepted. The clock is switched again, the old rows are kept, and the port is resized for the latest rate (Interface, "Rate change").
+     - ``test=rate_change``, ``formal/rescale_ctrl.sby``
+   * - 15
+     - Credit that the switch core frees while a frame is being delivered is returned before the frame fails its CRC, and is then spent twice.
+     - high
+     - Credit freed during a frame's delivery is held back until its ``eop``, released if the frame is good and absorbed if it ends with ``err`` (Interface, "Credits").
+     - ``test=errors``
+   * - 16
+     - A replay that is no longer needed runs on to the end of its frame and breaks the 64-cycle rescale limit.
+     - medium
+     - The replay stops at once when an ACK covers every outstanding frame, and the frame on the way out is cut with a wrong FCS (Interface, "Transmit rules").
+     - ``test=replay_stop``
+   * - 17
+     - A class-ready flag that is stale by the cycles before the switch core sees it lets a frame start without credit, and that blocked class then stops all eight.
+     - medium
+     - The flag is high only with at least 131 beats available (Interface, "Credits").
+     - ``test=credits``
+
+Checked and sound
+-----------------
+
+These were also worked through and held:
+
+- the slot arithmetic (0.694 accesses per core cycle needed, 1 available)
+- the sizes of the write lanes and reorder entries
+- the port regions against the windows, and the 12-bit sequence numbers
+- the 32-bit frame-table entry
+- the pin density per edge and the outline sums
+- the macro pin positions
+- the IR split between the levels
+- the low phases of the rate mux during a switch
+
+The rescale path was counted at about 54 of 64 core cycles with the clock switch
+inside it. It now starts after the switch.
+
+Not yet run
+-----------
+
+No covering run above has been made on the design yet, because the RTL, the
+testbench and the flow are still being written. This covers:
+
+- every bench run named above, and the RTL assertions on the ACK step and the
+  replay latency
+- ``formal/gray_pointer.sby``, which is not yet written, and
+  ``formal/rescale_ctrl.sby``
+- ``model/link.m``, whose results will be given in the Protocol models document
+- the first synthesis count
+- the clocks check and the skew script, since the clock tree is a later stage
+- placed timing in both functional modes, and the mux pulse-width simulation

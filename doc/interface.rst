@@ -1,0 +1,548 @@
+Interface
+=========
+
+This note gives what is seen at the pins of ``llr_top`` and ``llr_port`` and at
+the AHB-Lite registers. A testbench can be written from it alone. Bit 0 is the
+least significant bit, byte ``i`` of a beat is ``data[8*i+7:8*i]``, and beat
+``k`` of a frame holds frame bytes ``32*k`` to ``32*k+31``.
+
+Streams
+-------
+
+Every stream is a 256-bit valid/ready stream. A beat moves on a rising edge
+where ``valid`` and ``ready`` are both high. ``sop`` marks the first beat and
+``eop`` the last, and ``len`` (frame length in bytes, 13 bits) is valid with
+``sop``. A frame has 64 to 4,096 bytes (2 to 128 beats). In the last beat only
+bytes ``0`` to ``(len-1) mod 32`` are meaningful. ``valid`` never falls before
+its beat moves, and the other signals of the beat stay constant while
+``valid`` is high and ``ready`` is low.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - level
+     - function
+   * - ``clk_core``
+     - both
+     - core clock, 1.125 GHz (888.889 ps)
+   * - ``clk_pfN`` / ``clk_pf``
+     - top / partition
+     - port N full-rate PHY clock, 781.25 MHz (1,280 ps)
+   * - ``clk_phN`` / ``clk_ph``
+     - top / partition
+     - port N half-rate PHY clock, 390.625 MHz (2,560 ps), from the same PHY
+   * - ``hclk``
+     - top
+     - AHB-Lite clock, 250 MHz
+   * - ``scan_clk``
+     - both
+     - tester clock, 100 MHz, used only in scan shift
+   * - ``rst_core_n``
+     - both
+     - core reset, active low, asynchronous assertion
+   * - ``rst_portN_n`` / ``rst_port_n``
+     - top / partition
+     - link reset of port N (PHY link down), active low
+   * - ``rst_ahb_n``
+     - top
+     - AHB-Lite interface reset, active low
+   * - ``scan_mode``
+     - both
+     - test mode: every clock root selects ``scan_clk``, reset synchronizers are bypassed
+   * - ``scan_en``
+     - both
+     - scan shift enable
+   * - ``scan_inK``, ``scan_outK``
+     - both
+     - scan chain K; the partition has chains 0 to 5, the top 0 to 29 (6p+6 to 6p+11 are partition p's)
+
+The port clock of a partition is ``clk_pf`` or ``clk_ph``, chosen by the
+glitch-free rate mux. Every ``pcs_*`` pin of port N is timed against that port
+clock. Every ``sw*`` pin and every ``core_*`` pin is on ``clk_core``, and every
+``ahb_*`` pin is on ``hclk``.
+
+Minimum reset lengths: ``rst_core_n`` low for 8 core cycles and 8 cycles of
+every port clock that is running; ``rst_portN_n`` low for 8 cycles of the port
+clock and 8 core cycles; ``rst_ahb_n`` low for 8 ``hclk`` cycles and 8 core
+cycles. Any of them may start and end at any time, alone or together.
+
+Top-level pins
+--------------
+
+Port N, PCS side (N = 0 to 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - width
+     - function
+   * - ``pcsN_tx_valid``, ``pcsN_tx_ready``
+     - out, in
+     - 1
+     - transmit stream to the PCS
+   * - ``pcsN_tx_data``, ``pcsN_tx_sop``, ``pcsN_tx_eop``, ``pcsN_tx_len``
+     - out
+     - 256, 1, 1, 13
+     - transmit beat
+   * - ``pcsN_rx_valid``, ``pcsN_rx_ready``
+     - in, out
+     - 1
+     - receive stream from the PCS
+   * - ``pcsN_rx_data``, ``pcsN_rx_sop``, ``pcsN_rx_eop``, ``pcsN_rx_len``
+     - in
+     - 256, 1, 1, 13
+     - receive beat
+   * - ``pcsN_rate_req``
+     - in
+     - 1
+     - rate change request, level (four-phase handshake with ``pcsN_rate_ack``)
+   * - ``pcsN_rate_half``
+     - in
+     - 1
+     - requested rate, 1 = 100G on ``clk_phN``; stable while ``pcsN_rate_req`` is high
+   * - ``pcsN_rate_ack``
+     - out
+     - 1
+     - the port clock has been switched to the requested rate
+
+Port N, switch-core side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - width
+     - function
+   * - ``swN_tx_valid``, ``swN_tx_ready``
+     - in, out
+     - 1
+     - frames from the switch core
+   * - ``swN_tx_data``, ``swN_tx_sop``, ``swN_tx_eop``, ``swN_tx_len``
+     - in
+     - 256, 1, 1, 13
+     - beat; bytes 0 to 7 (header) and the last 4 bytes (FCS) are overwritten
+   * - ``swN_tx_tc``
+     - in
+     - 3
+     - traffic class, valid with ``sop``
+   * - ``swN_tx_tc_ready``
+     - out
+     - 8
+     - class c may start a frame (see Credits)
+   * - ``swN_rx_valid``, ``swN_rx_ready``
+     - out, in
+     - 1
+     - frames to the switch core
+   * - ``swN_rx_data``, ``swN_rx_sop``, ``swN_rx_eop``, ``swN_rx_len``
+     - out
+     - 256, 1, 1, 13
+     - beat, header and FCS as received
+   * - ``swN_rx_tc``
+     - out
+     - 3
+     - traffic class, valid with ``sop``
+   * - ``swN_rx_err``
+     - out
+     - 1
+     - valid with ``eop``: the frame is bad and must be dropped
+   * - ``swN_rx_credit_valid``, ``swN_rx_credit_tc``, ``swN_rx_credit_beats``
+     - in
+     - 1, 3, 8
+     - the switch core has freed ``beats`` (1 to 128) beats of class ``tc``
+
+AHB-Lite slave: ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready`` (in),
+and ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp`` (out). Only 32-bit
+accesses are supported; ``ahb_hresp`` is always 0 (OKAY).
+
+Partition pins
+--------------
+
+``llr_port`` has the clock, reset and scan pins above, the PCS pins with the
+prefix ``pcs_`` in place of ``pcsN_``, and these core-side pins, all on
+``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - width
+     - function
+   * - ``core_tx_valid``
+     - in
+     - 1
+     - write one beat into the TX FIFO (only when ``core_tx_free`` is not 0)
+   * - ``core_tx_data``, ``core_tx_sop``, ``core_tx_eop``, ``core_tx_len``
+     - in
+     - 256, 1, 1, 13
+     - beat, with ``len`` valid on ``sop``
+   * - ``core_tx_seq``, ``core_tx_tc``
+     - in
+     - 12, 3
+     - sequence number and class, valid on ``sop``
+   * - ``core_tx_abort``
+     - in
+     - 1
+     - valid on ``eop``: the frame is cut short, so transmit sends a wrong FCS
+   * - ``core_tx_free``
+     - out
+     - 4
+     - free TX FIFO entries, 0 to 8, from the synchronized read pointer
+   * - ``core_tx_idle``
+     - out
+     - 1
+     - TX FIFO empty and no data frame in progress in transmit (synchronized)
+   * - ``core_rx_valid``, ``core_rx_ready``
+     - out, in
+     - 1
+     - receive stream to the switch core, from the RX FIFO output register
+   * - ``core_rx_data``, ``core_rx_sop``, ``core_rx_eop``, ``core_rx_len``, ``core_rx_tc``, ``core_rx_err``
+     - out
+     - 256, 1, 1, 13, 3, 1
+     - as ``swN_rx_*``
+   * - ``core_rx_credit_valid``, ``core_rx_credit_tc``, ``core_rx_credit_beats``
+     - in
+     - 1, 3, 8
+     - as ``swN_rx_credit_*``
+   * - ``core_ack_seq``
+     - out
+     - 12
+     - the partner's cumulative ACK: every frame before this number is acknowledged
+   * - ``core_nack_valid``, ``core_nack_seq``
+     - out
+     - 1, 12
+     - one-cycle pulse: the partner asks for a replay from ``core_nack_seq``
+   * - ``core_credit_ret``
+     - out
+     - 96
+     - per class (bits ``12c+11:12c``), credit returned by the partner in this link epoch, modulo 4,096
+   * - ``core_link_init``
+     - out
+     - 1
+     - one-cycle pulse: the port's link state restarted (new epoch)
+   * - ``core_link_up``
+     - out
+     - 1
+     - the INIT exchange is complete and the partner's credits are known
+   * - ``core_rate_req``, ``core_rate_half``
+     - out
+     - 1, 1
+     - ``pcs_rate_req`` and ``pcs_rate_half`` synchronized to the core clock
+   * - ``core_clk_half``
+     - in
+     - 1
+     - rate mux select from the rescale controller, 1 = ``clk_ph``
+   * - ``core_clk_is_half``
+     - out
+     - 1
+     - the mux has completed its switch to the selected clock (synchronized)
+   * - ``core_rate_ack``
+     - in
+     - 1
+     - driven out on ``pcs_rate_ack``
+   * - ``core_evt_crc``, ``core_evt_drop``
+     - out
+     - 1, 1
+     - one-cycle pulses: a frame failed its CRC; a frame was dropped at a full RX FIFO
+
+Frame formats on the link
+-------------------------
+
+Every frame carries an 8-byte LLR header in bytes 0 to 7, and its FCS in the
+last 4 bytes. The FCS is the Ethernet CRC-32 (polynomial 0x04C11DB7, reflected,
+initial value 0xFFFFFFFF, final inversion) over bytes 0 to ``len-5``, stored
+least significant byte first.
+
+Header of a data frame (``type`` = 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - ``type``: 1 data, 2 control
+   * - 6:4
+     - traffic class
+   * - 7
+     - 0
+   * - 19:8
+     - sequence number
+   * - 63:20
+     - 0
+
+A control frame (``type`` = 2) is one beat of 32 bytes (``len`` = 32, ``sop``
+and ``eop`` together):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - ``type`` = 2
+   * - 5:4
+     - ``op``: 0 INIT, 1 ANSWER, 2 RUN
+   * - 6
+     - ``nack``: a NACK is carried
+   * - 7
+     - 0
+   * - 19:8
+     - ``ack``: next expected sequence number (RUN only, else 0)
+   * - 31:20
+     - ``nack_seq``
+   * - 63:32
+     - 0
+   * - 159:64
+     - ``credit``, 12 bits per class at ``64+12c``: in RUN the cumulative returned credit, in INIT and ANSWER the epoch base
+   * - 223:160
+     - 0
+   * - 255:224
+     - FCS
+
+A frame whose FCS is wrong, whose ``type`` is unknown, or whose ``eop`` does not
+fall on the beat that ``len`` gives is bad. A bad frame changes no state.
+
+Sequence numbers
+----------------
+
+Sequence numbers are 12 bits. For a received data frame, ``d = (seq -
+expected) mod 4096``: 0 is the expected frame, 1 to 2,047 is ahead, and 2,048 to
+4,095 is behind (a duplicate). At most 256 frames are outstanding at 200G and
+128 at 100G, so the halves never meet.
+
+Link states
+-----------
+
+Each end is in one of three states for each link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - sends
+     - leaves on
+   * - INIT
+     - an INIT control frame every 512 port cycles, no data
+     - a good ANSWER: to RUN. A good INIT: restart again and go to ANSWER
+   * - ANSWER
+     - an ANSWER control frame every 512 port cycles, no data
+     - a good INIT: restart again and stay. A good ANSWER, RUN frame or data frame: to RUN
+   * - RUN
+     - data, replays and RUN control frames
+     - a good INIT: restart and go to ANSWER. ANSWER is ignored
+
+After any reset of a port's link state the port restarts and enters INIT.
+To restart means: discard every outstanding frame of the port (each counted in
+``DISCARDS``), set the next sequence number and the expected sequence number to
+0, take a new credit epoch (below), and stop admission until ``core_link_up``.
+The link keeps frame order, so every INIT that an end sent before its RUN
+frames reaches the partner before them. An INIT seen in RUN is therefore always
+a new reset of the partner, and a repeated INIT can never restart a running
+link.
+
+``core_link_up`` rises once the port is in RUN and a good RUN control frame of
+the partner has been received in this epoch. In the data frame that moves an
+end from ANSWER to RUN, the frame is also processed as data.
+
+Receive rules (RUN)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - outcome
+   * - good data, expected
+     - delivered to ``swN_rx``; expected advances by one; an ACK is due
+   * - bad data, seq field equal to expected at ``sop``
+     - delivered with ``swN_rx_err`` on ``eop``; expected stays; a NACK is due; counted in ``CRC_ERRORS``
+   * - data, behind
+     - dropped; an ACK is due
+   * - data, ahead
+     - dropped; a NACK is due
+   * - data that finds the RX FIFO full
+     - the rest is dropped and the frame ends with ``swN_rx_err``; a NACK is due; counted in ``RX_DROPS``
+   * - good control frame
+     - ``ack``, ``nack`` and ``credit`` are taken
+   * - bad control frame or bad frame of unknown type
+     - dropped; counted in ``CRC_ERRORS``
+
+Delivery is cut-through: a frame is passed on from its first beat, so a bad
+frame that was expected is ended with ``err``. A NACK is due at most once for
+each value of the expected sequence number: after ``NACK(s)`` is sent, no other
+NACK goes out until expected moves. A lost NACK is covered by the partner's
+replay timer.
+
+``pcsN_rx_ready`` is high except while the port's link logic is in reset.
+
+Transmit rules
+--------------
+
+Transmit sends a one-beat control frame between two frames when any of these
+holds: a NACK is due; an ACK is due and 32 port cycles have passed since the
+last control frame; 256 port cycles have passed since the last control frame
+(the credit and ACK refresh); or the INIT or ANSWER interval has passed. Control
+frames win over replays, and replays win over new frames. In RUN a control
+frame always carries the current ``ack`` and ``credit``.
+
+Replay is go-back-N. ``NACK(s)`` replays every outstanding frame from ``s``
+onwards, in order; a NACK for a frame that is not outstanding is ignored. The
+replay timer starts a replay of every outstanding frame when the oldest one has
+gone unacknowledged for ``REPLAY_TIMEOUT`` core cycles. When an ACK covers
+every outstanding frame during a replay, the replay stops at once: the frame on
+the way out is cut short with ``core_tx_abort`` and a wrong FCS, which the
+partner drops as a bad duplicate, and admission resumes. A replayed frame is
+never charged again.
+
+Credits
+-------
+
+Credits count 32-byte beats for each class. The partner returns cumulative
+12-bit counts, so for each class at admission
+
+``available = limit - (charged - returned)``
+
+where ``charged`` counts the beats of every frame admitted in this epoch, and
+``returned`` is ``core_credit_ret``. A frame is admitted only with
+``available >= beats``. ``swN_tx_tc_ready[c]`` is high when
+``available >= 131``, which is the largest frame plus the 3 beats that can be
+admitted before the switch core sees the flag fall (one register in the block
+and one in the switch core). The switch core starts a frame of class c only
+when it sampled ``swN_tx_tc_ready[c]`` high in the previous cycle, so a frame
+that has started never waits for credit, and a blocked class never holds the
+port.
+
+For the receive direction, each class keeps four counts in the core domain,
+kept through link resets and cleared only by ``rst_core_n``: beats freed by the
+switch core, beats of frames ended with ``err`` (added at ``eop``), beats of
+frames ended good (added at ``eop``), and beats of the frame now being
+delivered. The returned count that goes out in RUN control frames is the
+largest value so far of ``freed - err_beats - in_progress`` (modulo 4,096, so
+it never falls). Credit freed while a frame is being delivered is therefore held
+back until its ``eop``, released if it is good and absorbed if it ends with
+``err``.
+
+At each restart the end puts the count of good beats delivered so far (the
+epoch base) in its INIT and ANSWER frames. The partner restarts ``charged`` at
+0 and takes ``returned = credit_in_RUN - base`` from then on. Beats that the
+switch core still held at the restart are thus still counted as outstanding,
+and are returned as it frees them.
+
+Rate change
+-----------
+
+1. The PHY raises ``pcsN_rate_req`` with ``pcsN_rate_half``.
+2. The block stops admission for the port at the next frame boundary, and
+   waits until the TX FIFO and transmit are empty (``core_tx_idle``).
+3. It switches the rate mux and, once ``core_clk_is_half`` shows the new
+   clock, raises ``pcsN_rate_ack``. Frames lost on the link during the switch
+   are recovered by replay.
+4. The PHY presents its interface on the new clock and lowers
+   ``pcsN_rate_req``; the block then lowers ``pcsN_rate_ack``.
+5. ACKs, NACKs and replays of outstanding frames go on at the new rate, in the
+   old rows. When the window is empty, the block sets the port's rows and
+   credit limits for the new rate and resumes admission within 64 core cycles.
+
+A new ``pcsN_rate_req`` during step 5 (the link returned before the window
+drained) is accepted: the block switches the clock again by steps 2 to 4,
+keeps the old rows, and resizes for the latest rate once the window is empty.
+A new request before ``pcsN_rate_ack`` of the last one has fallen waits for it.
+
+Port N owns rows ``[128N, 128N+128)`` of each bank at 200G and
+``[128N, 128N+64)`` at 100G. At 100G at most 128 frames are outstanding.
+
+Registers
+---------
+
+32-bit registers on the AHB-Lite slave, byte addresses. Reads of an undefined
+address return 0 and writes to it are ignored. Configuration is held in the
+core domain and survives ``rst_ahb_n``. A register access takes 4 to 8
+``hclk`` cycles with ``ahb_hreadyout`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C4C5201
+     - block identifier
+   * - 0x004
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - 0x00000800
+     - replay timer in core cycles, bits 15:0
+   * - 0x040 + 4c
+     - ``LIMIT_FULL[c]``
+     - RW
+     - 0x00000400
+     - credit limit of class c at 200G, bits 11:0
+   * - 0x060 + 4c
+     - ``LIMIT_HALF[c]``
+     - RW
+     - 0x00000200
+     - credit limit of class c at 100G, bits 11:0
+   * - 0x100 + 0x20N
+     - ``STATUS[N]``
+     - RO
+     - 0
+     - bit 0 link up, bit 1 rate is 100G, bit 2 rate change in progress, bit 3 replay active
+   * - 0x104 + 0x20N
+     - ``REPLAYS[N]``
+     - RO
+     - 0
+     - replays started (NACK or timer), 16 bits, wraps
+   * - 0x108 + 0x20N
+     - ``DISCARDS[N]``
+     - RO
+     - 0
+     - frames discarded at restarts, 16 bits, wraps
+   * - 0x10C + 0x20N
+     - ``CRC_ERRORS[N]``
+     - RO
+     - 0
+     - bad frames received, 16 bits, wraps
+   * - 0x110 + 0x20N
+     - ``RX_DROPS[N]``
+     - RO
+     - 0
+     - frames cut at a full RX FIFO, 16 bits, wraps
+
+Counters are cleared by ``rst_core_n`` only. Limits must be at most 2,047.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - NACK during a replay
+     - if it names a frame at or before the one now being replayed, the replay restarts from it at the next frame boundary; otherwise it is ignored
+   * - ACK and admission on one frame table in one cycle
+     - both take effect: the ACK retires entries, admission writes the next entry; they never name the same entry because the window is at most 256 frames
+   * - NACK for a frame still being admitted
+     - the frame is not outstanding until its ``eop`` is accepted, so the NACK is ignored, and the partner's timer or a later NACK recovers it
+   * - AHB write during a rate change
+     - the register takes the value at once; a limit is applied at the resize if it belongs to the new rate, otherwise the next time that rate is set
+   * - reset during a crossing transfer
+     - a transfer in flight is lost; the domain that stays out of reset restarts the link (INIT) or flushes the port, and no partial beat or stale pointer is used
+   * - ``rst_ahb_n`` during an access
+     - the access may or may not take effect; the next access after reset completes normally
+   * - ``swN_rx_ready`` low
+     - may stay low for at most 4 core cycles in any 16 at full line rate without loss; longer, the RX FIFO fills and the frame arriving is cut, NACKed and replayed

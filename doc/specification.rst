@@ -1,0 +1,816 @@
+Specification
+=============
+
+Design
+------
+
+The block provides link-level retry (LLR) for one four-port group of the
+switch. It sits between four PHYs and the switch core, and is built for the
+ASAP7 PDK with the core at 1.125 GHz. Each port moves one 256-bit beat per port
+cycle in each direction (200 Gb/s) while it replays, and a port can drop to
+100G and return with no frame lost, duplicated or reordered.
+
+The design has two hardened levels:
+
+- ``llr_port`` holds one port's link logic and every crossing between that
+  port's clock and ``clk_core``. It is placed four times (``u_port0`` to
+  ``u_port3``).
+- ``llr_top`` holds the 64 KB replay buffer, the four frame tables, the
+  crossbar, the per-port admission and replay engines, the drain-and-rescale
+  controller and the AHB-Lite registers. It runs on ``clk_core`` and ``hclk``
+  only.
+
+What is seen at the pins and registers is given in the Interface document.
+
+Units and sizes
+---------------
+
+The cell counts below are estimates. The first synthesis replaces them, and the
+planned sizes are then corrected from it, never padded or cut. The figures for
+the top's replicated units are for the four instances together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 50 20 12
+
+   * - level
+     - unit
+     - function
+     - clock
+     - cells (est.)
+   * - ``llr_port``
+     - ``tx_fifo``
+     - asynchronous FIFO from core to port, 8 entries of about 282 bits (beat, sop, eop, length, sequence number, class, replay flag)
+     - write ``clk_core``, read port
+     - 4,600
+   * - ``llr_port``
+     - ``tx_link``
+     - sequence stamping into the LLR header, control-frame insertion, CRC-32 over 256 bits with a partial last beat
+     - port
+     - 6,500
+   * - ``llr_port``
+     - ``rx_link``
+     - CRC-32 check at full width, header parse, duplicate and out-of-order drop, ACK and NACK scheduling, returned-credit extraction, count of beats in frames ended with ``err``
+     - port
+     - 6,500
+   * - ``llr_port``
+     - ``rx_fifo``
+     - asynchronous FIFO from port to core, 8 entries of about 272 bits
+     - write port, read ``clk_core``
+     - 4,500
+   * - ``llr_port``
+     - ``link_sync``
+     - crossings of the ACK sequence, NACK and INIT events, per-class credit counters in both directions, rate request and status
+     - both
+     - 2,000
+   * - ``llr_port``
+     - ``clock_reset``
+     - glitch-free rate mux, test clock muxes, reset synchronizers
+     - all
+     - 200
+   * - ``llr_top``
+     - admission (x4)
+     - per-class credit check, window and buffer-space check, sequence assignment, frame-table write
+     - ``clk_core``
+     - 2,000
+   * - ``llr_top``
+     - staging (x4)
+     - four entries per port, one per bank, used as write lanes and as the replay reorder buffer, with the in-order select to the TX FIFO
+     - ``clk_core``
+     - 9,500
+   * - ``llr_top``
+     - replay (x4)
+     - NACK and timer replay, frame-table reads, bank read requests, ACK retirement
+     - ``clk_core``
+     - 1,500
+   * - ``llr_top``
+     - crossbar and banks
+     - 4x4 rotating crossbar, negative-edge macro input registers, macro select
+     - ``clk_core``
+     - 5,500
+   * - ``llr_top``
+     - ``rescale_ctrl``
+     - clock switch, drain, row and credit resize, resume, per port
+     - ``clk_core``
+     - 800
+   * - ``llr_top``
+     - ``ahb_regs``
+     - AHB-Lite slave, register file, ``hclk`` to core handshake
+     - ``hclk``, ``clk_core``
+     - 1,500
+
+The partition's units add up to 24,300 cells, and we carry about 26,000 for the
+level. The top carries about 21,000, and the group about 125,000 with its four
+partitions. The sign-off limits hold larger planned sizes (48,000 cells for
+``llr_port`` and 38,000 for ``llr_top``), and the synthesized netlist of each
+level is judged against those.
+
+Memories are placed behind their own wrappers:
+
+- eight ``fakeram7_256x256`` (33.25 x 84 um), as four banks of two macros
+- four ``fakeram7_256x32`` (8.36 x 42 um), one frame table per port
+
+Their Liberty views are typical-only. Every figure below that rests on them is
+marked as an estimate and carries a 10% derate.
+
+Data flow
+---------
+
+The stream and frame formats are given in the Interface document ("Streams"
+and "Frame formats on the link"). A frame has 2 to 128 beats, and the block
+writes its 8-byte LLR header and its FCS.
+
+Transmit
+~~~~~~~~
+
+The switch core offers a frame on ``swN_tx_*``. In one core cycle admission
+checks that the class has credit for the whole frame, that fewer frames are
+outstanding than the window allows (256 at 200G, 128 at 100G), and that the
+port's region of the replay buffer has room. It then assigns the next sequence
+number, writes the frame-table entry (start beat, length, class) and accepts the
+beats.
+
+Every accepted beat goes two ways at once. It is forwarded to the port's TX FIFO,
+and it is held in staging entry ``addr mod 4`` until its bank's slot comes
+round. ``tx_link`` stamps the header, computes the FCS and sends the frame to the
+PCS. Control frames win over replays, and replays win over new frames.
+
+Credits
+~~~~~~~
+
+Credits count 32-byte beats per class in 12-bit counters. Admission charges a
+frame in the core domain, so the check takes one core cycle, which is less than
+one port cycle as required. Replays are never charged again. The exact rules
+for ``available``, the class-ready flags, the beats held back during delivery
+and the epoch base are in the Interface document ("Credits").
+
+Cumulative counts cross between the domains through a local counter that steps
+by at most one per port cycle towards the received value, so the counter can
+cross as Gray code. The same scheme carries the partner's ACK sequence, because
+a cumulative ACK jumps.
+
+Replay buffer and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 2,048 beats (64 KB) in four word-interleaved banks. A beat
+address has 11 bits:
+
+- bank = ``addr[1:0]``
+- row = ``addr[10:2]``
+- macro within the bank = ``row[8]``
+
+Port ``p`` owns rows ``[128p, 128p+128)`` at 200G (512 beats, 16 KB) and
+``[128p, 128p+64)`` at 100G (8 KB). Its region is a circular buffer of beats
+that ACKs free in order. The 512 beats at 200G hold a full window of 256
+minimum-size frames, and the 256 beats at 100G hold 128.
+
+The crossbar rotates. At core cycle ``t``, port ``p`` owns bank
+``(p + t) mod 4`` for one access, read or write. No bank is ever asked twice in
+a cycle, and each port gets one access per core cycle. Line rate needs
+888.9 / 1,280 = 0.694 beats per core cycle, and admission and replay never run
+together on one port, so the slot rate leaves 0.306 accesses per core cycle
+spare. A port's consecutive beats fall in consecutive banks, and its slots also
+step through consecutive banks, so once the first beat of a run has its slot
+the rest follow one per cycle.
+
+Each port has four staging entries, entry ``k`` for bank ``k``. For a new frame
+the entry is the switch-core input register and write lane. In a replay it is
+the reorder buffer, and entry ``k`` takes bank ``k``'s read data directly, so
+the crossbar has no return mux.
+
+The macro inputs are launched from negative-edge registers in the bank
+channels. This gives the macros' 50 ps hold (est.) half a cycle of margin, where
+a rising-edge launch would need about five hold buffers on each of about 2,300
+macro inputs.
+
+Replay
+~~~~~~
+
+A NACK or the replay timer starts a go-back-N replay (Interface, "Transmit
+rules"). Admission for the port stops at the next frame boundary. The engine
+reads the frame table only once the port's staging entries are empty, which
+takes at most four cycles, so a replay never waits behind a lane write and
+never reads a beat that is still in a lane. It then requests the next four
+beats from their banks in whichever slot comes first. Returns land in the staging entries
+and go to the TX FIFO in order.
+
+The latency from the frame-table read to the TX FIFO write is counted in core
+edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - event
+   * - E0
+     - frame-table macro samples the sequence index
+   * - E1
+     - beat address and bank registered, after the SRAM clock-to-output of 218 ps plus the 10% derate (est.)
+   * - S = E1 to E4
+     - the bank's slot comes round, after 0 to 3 cycles
+   * - S+1
+     - bank macro samples the address, through the forward mux and the negative-edge input register
+   * - S+2
+     - read data registered in the staging entry, which is the top's boundary register
+   * - S+3
+     - TX FIFO storage written in the partition, which is the partition's input register for this path
+
+The FIFO write therefore falls 4 to 7 core cycles after E0, against the
+specification's limit of 8. One register is left for the return path if the
+placed timing needs it.
+
+Receive
+~~~~~~~
+
+Beats from ``pcsN_rx_*`` are registered, CRC-checked and parsed. An expected
+data frame is passed on through the RX FIFO to ``swN_rx_*`` cut-through. The
+outcome of every other frame is given in the Interface document ("Receive
+rules"). Control frames are consumed in ``rx_link``, and their fields go to
+``link_sync``.
+
+FIFO crossings
+--------------
+
+Both FIFOs use Gray-coded pointers with two-flop synchronizers. The flags leave
+the partition straight from the synchronizers, and no register is added on
+either flow-control loop at either level. ``FIFO_DEPTH`` is the partition's main
+sizing parameter, allowed from 4 to 8. We derive it from the two loops, with
+``Tc`` = 888.9 ps and ``Tp`` = 1,280 ps at full rate. At the worst phase a change
+waits up to one full period of the receiving clock before the first
+synchronizer stage takes it.
+
+Transmit loop
+~~~~~~~~~~~~~
+
+The loop runs from a read in ``tx_link`` to the next write of the freed entry
+and back to the read of it. The top takes a beat from the switch core only when
+``core_tx_free`` shows room for it, so the staging entry is on this loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 15 20
+
+   * - step
+     - clock
+     - time
+   * - read pointer reaches the first synchronizer stage (worst phase)
+     - core
+     - Tc
+   * - second synchronizer stage, ``core_tx_free`` updated
+     - core
+     - Tc
+   * - beat taken into its staging entry
+     - core
+     - Tc
+   * - beat written into the TX FIFO storage, write pointer updated
+     - core
+     - Tc
+   * - write pointer reaches the first synchronizer stage (worst phase)
+     - port
+     - Tp
+   * - second synchronizer stage
+     - port
+     - Tp
+   * - ``tx_link`` reads the entry
+     - port
+     - Tp
+   * - total
+     -
+     - 4 Tc + 3 Tp = 7.40 ns
+
+At line rate one entry is read every ``Tp``, so the loop keeps 7.40 / 1.28 =
+5.8 entries in use.
+
+Receive loop
+~~~~~~~~~~~~
+
+The loop runs from a write in ``rx_link`` to the write that reuses the entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 15 20
+
+   * - step
+     - clock
+     - time
+   * - write pointer reaches the first synchronizer stage (worst phase)
+     - core
+     - Tc
+   * - second synchronizer stage
+     - core
+     - Tc
+   * - entry read into the RX FIFO output register, read pointer updated
+     - core
+     - Tc
+   * - read pointer reaches the first synchronizer stage (worst phase)
+     - port
+     - Tp
+   * - second synchronizer stage
+     - port
+     - Tp
+   * - ``rx_link`` writes the freed entry
+     - port
+     - Tp
+   * - total
+     -
+     - 3 Tc + 3 Tp = 6.51 ns
+
+At line rate the writer therefore sees 6.51 / 1.28 = 5.1 entries occupied with
+``swN_rx_ready`` held high.
+
+Choice of depth
+~~~~~~~~~~~~~~~
+
+Depth 4 holds neither loop (5.8 and 5.1 entries needed). Depth 6 fails for
+three reasons:
+
+- With a register on each side of the boundary, as first planned, the transmit
+  loop reaches 9.2 ns at the worst phase against 6 x 1.28 = 7.68 ns, so a port
+  moves only 168 to 190 Gb/s depending on phase. Without those registers it
+  holds by only 0.28 ns, which leaves no room for a register added later to
+  meet timing.
+- The receive side has 0.9 entries of slack, which is about 1.3 core cycles of
+  ``swN_rx_ready`` low. An ordinary stall of 3 core cycles drops a frame, and
+  go-back-N then resends up to 512 beats.
+- Pointers of a depth that is not a power of two wrap through a code that
+  changes several bits. At depth 6 the pointer runs 0 to 11 and wraps from Gray
+  1110 to 0000. A sample of 0110 decodes as 4, and four stale beats leave with a
+  valid CRC.
+
+We choose ``FIFO_DEPTH`` = 8. Its 4-bit pointers wrap from Gray 1000 to 0000 in
+one bit. The transmit loop has 2.2 entries of slack and the receive loop 2.9.
+
+Receive backpressure
+~~~~~~~~~~~~~~~~~~~~
+
+The 2.9 entries of slack in the RX FIFO last 2.9 x 1.28 = 3.7 ns, or 4.2 core
+cycles. The switch core may therefore hold ``swN_rx_ready`` low for at most 4
+consecutive core cycles. While it is low, 4 x 0.694 = 2.8 beats pile up, and
+the reader then drains them at 0.306 beats per core cycle, which takes about 9
+cycles. A stall of 4 cycles is therefore allowed at most once in any 16
+(Interface, "Where requests meet"). A longer stall cuts the arriving frame with
+``err``, which is then NACKed, counted in ``RX_DROPS`` and replayed.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - clock (SDC name)
+     - source
+     - period
+     - notes
+   * - ``clk_core``
+     - chip PLL
+     - 888.889 ps
+     - main clock of the top and of every partition's core side
+   * - ``clk_pf0`` to ``clk_pf3`` (``clk_pf`` in the partition)
+     - PHY
+     - 1,280 ps
+     - asynchronous to the core and to each other
+   * - ``clk_ph0`` to ``clk_ph3`` (``clk_ph``)
+     - PHY
+     - 2,560 ps
+     - 1:2 synchronous to its ``clk_pf``, the PHY's 100G interface clock
+   * - ``hclk``
+     - fabric
+     - 4,000 ps
+     - AHB-Lite, top only
+   * - ``scan_clk``
+     - tester
+     - 10,000 ps
+     - scan shift only
+
+Rate mux
+~~~~~~~~
+
+In each partition a glitch-free mux selects ``clk_pf`` or ``clk_ph`` as the port
+clock. It is built from AND2 and OR2 cells. Each input is gated by an enable from
+a negative-edge flop on that input's own clock, and the two enables are
+cross-coupled so that an enable can rise only after the other has been seen
+low. The select (``core_clk_half``) comes from ``rescale_ctrl`` and is
+synchronized inside the mux, and ``core_clk_is_half`` reports the completed
+switch.
+
+We use no ICG cells here. OpenSTA passes no rising edge through an ICG whose
+enable is held at 1, so in ``func_full`` the ``clk_pf`` side would leave about
+4,500 port registers untimed, and the flow would repair none of them.
+
+Every clock root at each level has its own test mux, right at the root. In the
+partition the port clock passes the rate mux and then a test mux that selects
+``scan_clk``, and ``clk_core`` has a test mux at the partition's root. The top
+has test muxes at its ``clk_core`` and ``hclk`` roots.
+
+Minimum pulse width
+~~~~~~~~~~~~~~~~~~~
+
+No output pulse of the rate mux may be shorter than 640 ps, the high or low
+phase of ``clk_pf`` at 50% duty. This holds by construction:
+
+- An enable changes only on a falling edge of its own clock, while that clock is
+  low. Each gated input therefore passes whole high phases or nothing, so every
+  high pulse at the output is 640 ps (``clk_pf``) or 1,280 ps (``clk_ph``).
+- When the mux switches, the old enable falls at a falling edge of the old clock
+  (time t1), and the new enable rises at a later falling edge of the new clock.
+  The first new pulse starts half a new period after that. The output stays low
+  from t1 for at least 640 ps when switching to ``clk_pf`` and at least 1,280 ps
+  when switching to ``clk_ph``.
+
+This argument rests on the PHY clocks having 50% duty. A simulation of the mux
+during rate switches in both directions must show no pulse under 640 ps.
+
+Reset returns the mux to ``clk_pf`` at once, and the select then follows
+``pcsN_rate_half``. At reset assertion the two gated clocks can overlap briefly.
+This is allowed because every register behind the mux is then being reset, and
+it is not a rate switch.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - mode
+     - settings
+     - clocks timed
+   * - ``func_full``
+     - case analysis on the rate mux's enable flop outputs selects ``clk_pf``
+     - ``clk_core``, every ``clk_pf``, ``hclk``
+   * - ``func_half``
+     - case analysis on the same outputs selects ``clk_ph``
+     - ``clk_core``, every ``clk_ph``, ``hclk``
+   * - ``scan_shift``
+     - ``scan_mode`` = 1 and ``scan_en`` = 1, every test mux on ``scan_clk``
+     - ``scan_clk`` only
+
+The two functional modes cover every mix of port rates. No logic is common to
+two ports' clock domains, and a port's domain meets ``clk_core`` only
+through the crossings inside its own partition. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never by
+clock groups, so its bound does not depend on the other clock. A port at 100G
+beside ports at 200G is therefore timed exactly as in ``func_half``.
+
+Crossings
+~~~~~~~~~
+
+Every crossing between a port clock and ``clk_core`` is inside ``llr_port``:
+
+- the two FIFOs, with Gray pointers
+- the ACK sequence and the credit counters, as Gray counters that step by one
+  per port cycle towards the received value
+- NACK, INIT and the epoch base, by toggle handshake with held data
+- the rate request and status, by two-flop synchronizers
+
+The top's only crossing is ``hclk`` to ``clk_core`` in ``ahb_regs``, with request
+and acknowledge toggles and held data.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously at the pin and released
+synchronously in each domain that it clears. Logic flops use synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. Reset synchronizers and the
+rate mux flops are kept out of the scan chains, and ``scan_mode`` bypasses the
+reset synchronizers.
+
+What each reset alone does:
+
+- ``rst_core_n`` clears the top (configuration and counters included) and the
+  core side of every partition. The replay buffer is lost with it, so it also
+  holds every port's link state in reset. The port-domain reset of a partition
+  is ``rst_port_n`` and ``rst_core_n`` combined. Every port then restarts its
+  link with INIT.
+- ``rst_portN_n`` (PHY link down) clears port N's link state on our side. The
+  core side discards that port's outstanding frames (counted in ``DISCARDS``),
+  empties its frame table and region, restarts its sequence numbers and charged
+  credit at 0, and ends a partial ``swN_rx`` frame with ``err``. The receive
+  credit counts are kept (Interface, "Credits"). Other ports are not touched.
+  The rate mux select after the reset follows the level of ``pcsN_rate_half``.
+- ``rst_ahb_n`` clears the AHB-Lite interface and both halves of its handshake.
+  Configuration and counters are kept in the core domain.
+
+After any reset of a port's link state the port goes through INIT and ANSWER
+before it sends data (Interface, "Link states"), so both ends restart together
+even when only one was reset.
+
+No port accepts a transfer while the logic behind it is in reset. While port N's
+link logic is in reset ``pcsN_rx_ready`` is low. While the top's core domain or
+port N's link state is in reset ``swN_tx_ready`` is low, and admission stays
+stopped until ``core_link_up``. An AHB access that meets ``rst_core_n`` waits
+with ``ahb_hreadyout`` low until the core domain is out of reset, and then
+completes. This is the one case in which an access takes longer than 8 ``hclk``
+cycles.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The Interface document ("Clocks and resets") gives every reset a minimum of 8
+cycles of each clock that it must clear. The length comes from the deepest chain
+of registers that must hold its reset value before a domain leaves reset,
+counted in cycles of that domain's clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - cycles
+   * - Synchronizer. The two stages on the far side of each crossing have no reset, and are flushed only by clocking in the cleared pointer, counter or toggle.
+     - 2
+   * - Pipeline. The first edge after assertion clears the logic flops, the worst phase of the far clock adds one, and the compare register behind each synchronizer (toggle detector, pointer copy, step counter) then takes the cleared value.
+     - 3
+   * - Handshake. In a request and acknowledge pair (epoch base, AHB access) the acknowledge of a request in flight returns through its own two stages and detector.
+     - 3
+   * - total
+     - 8
+
+The handshake steps partly overlap the others in practice, so 8 cycles holds
+with some margin. A reset shorter than this can leave a stale pointer or a false
+toggle in a domain that has already left reset.
+
+Rate change
+-----------
+
+The sequence is given in the Interface document ("Rate change"). In short, the
+PHY raises ``pcsN_rate_req`` with ``pcsN_rate_half``, and ``rescale_ctrl`` then:
+
+1. stops admission for the port at the next frame boundary and waits for
+   ``core_tx_idle``
+2. switches the rate mux and, once ``core_clk_is_half`` shows the new clock,
+   raises ``pcsN_rate_ack``, which falls after ``pcsN_rate_req`` falls
+3. lets ACKs, NACKs and replays of the outstanding frames go on at the new rate
+   in the old rows
+4. sets the new rows and credit limits once the window is empty, recomputes
+   available credit against the new limits (it may stay negative until returns
+   arrive), and resumes admission
+
+The clock is switched before the window drains. Waiting for an empty window
+first would deadlock two facing blocks, because each would wait for ACKs that
+only the new-rate link can carry. Frames lost on the link during the switch are
+recovered by replay.
+
+A new request during step 3 (the link returned before the window drained) is
+accepted. The controller switches the clock again by steps 1 and 2, keeps the
+old rows, and resizes for the latest rate once the window is empty. The first
+frame at the new rate must be able to leave within 64 core cycles of the window
+draining, so the path from the empty window to the release of admission is only
+a few cycles long.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The first outline is about 356 x 310 um and is fixed from the first synthesis.
+From south to north:
+
+1. Partition row. Four partitions of about 80 x 112 um, all R0, abut the south
+   die margin with 8 um channels between them. Each faces its PHY, so
+   ``pcsN_*``, ``clk_pfN``, ``clk_phN`` and ``rst_portN_n`` sit on the die's
+   south edge directly below partition N's pins.
+2. Staging channel, about 30 um. Each port's staging entries and in-order select
+   are placed directly above its partition's north pins, so that bank read data
+   and TX FIFO writes travel the least.
+3. Macro row, 84 um. Each bank is two macros facing each other across a 12 um
+   channel, which holds the bank's forward mux, negative-edge input registers
+   and macro select. The left macro is MY and the right one R0, so bit ``i`` of
+   both is at the same height. The macro pins are on the channel side on M4,
+   with ``rd_out`` in the lower 37 um next to the staging channel, ``wd_in`` in
+   the middle and the address and controls at the top.
+4. North band, about 64 um. Four port columns (admission, credits, frame table,
+   replay engine) sit above their partitions, with ``swN_*`` on the north edge
+   above each. ``rescale_ctrl`` and ``ahb_regs`` are at the west end, with
+   ``ahb_*``, ``hclk``, ``rst_ahb_n`` and ``scan_clk`` on the west edge.
+
+The outline follows from these bands. The partition row is 4 x 80 + 3 x 8 =
+344 um wide, and the bands are 112 + 30 + 84 + 64 = 290 um tall, with the rest
+in die margins. A bank is 33.25 + 12 + 33.25 = 78.5 um wide, so with each bank
+above its partition (88 um pitch) about 9.5 um remains between banks.
+
+The process-monitor keep-out is 12 x 12 um in the north band. It is centred
+above the gap between banks 0 and 1, with its lower edge 6 um above the macro
+row. It holds no cells and no routing below M5, so the forward buses to banks 0
+and 1 pass over it on M6 or go round it.
+
+Partition
+~~~~~~~~~
+
+Transmit is placed in the west half and receive in the east half. The
+``pcs_tx_*`` and ``pcs_rx_*`` pins are on the south edge in those halves, with
+``clk_pf``, ``clk_ph`` and ``rst_port_n`` between them. The core-side pins are
+on the north edge in the same halves (``core_tx_*`` west, ``core_rx_*`` east),
+with the link-sync signals in the middle and ``clk_core``, ``rst_core_n`` and the
+scan pins also on the north edge. The FIFOs are at the north, CRC and link logic
+in the middle, and the clock muxes at the south centre.
+
+At 58% utilization the 80 x 112 um outline holds 5,200 um2 of cells, or 0.20 um2
+per cell at 26,000 cells (est.). The outline is set from the first synthesis.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+The partition routes on M1 to M6 and the top on M1 to M7, supplies included.
+The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top adds M7 straps that cross the partitions' M6 pins, and M5
+straps over the macros' M4 supply pins.
+
+Budgets
+-------
+
+Corners and derates
+~~~~~~~~~~~~~~~~~~~
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF. Cells and nets get
+a 5% OCV derate (early 0.95, late 1.05), and the SRAM instances, which have only
+a typical view, get 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ps)
+     - setup uncertainty, 3% (ps)
+     - hold uncertainty (ps)
+   * - ``clk_core``
+     - 888.9
+     - 26.7
+     - 8
+   * - ``clk_pf``
+     - 1,280
+     - 38.4
+     - 8
+   * - ``clk_ph``
+     - 2,560
+     - 76.8
+     - 8
+   * - ``hclk``
+     - 4,000
+     - 120
+     - 8
+   * - ``scan_clk``
+     - 10,000
+     - 300
+     - 8
+
+Outside ports
+~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - input and output delay
+     - left inside the block
+   * - ``pcsN_*`` at 200G
+     - ``clk_pfN``
+     - 500 ps
+     - 742 ps
+   * - ``pcsN_*`` at 100G
+     - ``clk_phN``
+     - 1,000 ps
+     - 1,483 ps
+   * - ``swN_*``
+     - ``clk_core``
+     - 440 ps
+     - 422 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.8 ns
+     - 2,080 ps
+
+The ``pcsN_*`` pins pass straight to the partition, which has the same budget at
+its own pins. The few microns of wire between the die edge and the partition
+must come out of the partition's slack.
+
+Top to partition
+~~~~~~~~~~~~~~~~
+
+Every core-side signal is registered in at least one level. The TX FIFO storage
+is the partition's input register for transmit data, the FIFO flags leave
+straight from the synchronizers, and the RX FIFO output register drives
+``swN_rx_*`` through the top. Because ``clk_core`` is balanced flat across both
+levels, the two shares of each path add up to one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 16 42
+
+   * - ``llr_port`` pins
+     - dir
+     - SDC delay
+     - split of the cycle
+   * - ``core_tx_valid``, ``core_tx_data``, ``core_tx_sop``, ``core_tx_eop``, ``core_tx_len``, ``core_tx_seq``, ``core_tx_tc``, ``core_tx_abort``
+     - in
+     - input 550 ps
+     - top 550 ps (staging register, in-order select, decision on ``core_tx_free``, 150 um of wire), partition 312 ps to the TX FIFO storage
+   * - ``core_rx_ready``, ``core_rx_credit_valid``, ``core_rx_credit_tc``, ``core_rx_credit_beats``
+     - in
+     - input 600 ps
+     - top 600 ps (switch-core 440 ps and 160 ps of pass-through wire), partition 262 ps
+   * - ``core_rx_valid``, ``core_rx_data``, ``core_rx_sop``, ``core_rx_eop``, ``core_rx_len``, ``core_rx_tc``, ``core_rx_err``
+     - out
+     - output 639 ps
+     - partition 250 ps from its output register, top 172 ps of wire to ``swN_rx_*``
+   * - ``core_ack_seq``, ``core_nack_valid``, ``core_nack_seq``, ``core_credit_ret``, ``core_link_init``, ``core_link_up``, ``core_rate_req``, ``core_rate_half``, ``core_clk_is_half``, ``core_tx_idle``, ``core_evt_crc``, ``core_evt_drop``
+     - out
+     - output 639 ps
+     - partition 250 ps from a register, top 612 ps to its capturing register
+   * - ``core_tx_free``
+     - out
+     - output 689 ps
+     - partition 200 ps from the synchronizer, top 350 ps to decide ``core_tx_valid`` in the same cycle
+   * - ``core_clk_half``, ``core_rate_ack``
+     - in
+     - asynchronous
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, because they enter the mux synchronizer and leave on ``pcs_rate_ack``
+
+Note that the partition's own check also takes the 26.7 ps uncertainty, so its
+outputs close at 223 ps (173 ps for ``core_tx_free``) from the clock.
+
+Clock trees
+~~~~~~~~~~~
+
+- ``clk_core`` has a skew target of 100 ps and an insertion of 595 ps, flat
+  across both levels. The top delivers each partition's ``clk_core`` pin early
+  by the partition's own insertion.
+- Sign-off holds every register on a port path to within max(5% x 888.9 ps,
+  30 ps) = 44 ps of its level's mean clock arrival. The 100 ps skew target
+  allows such a register at +50 ps, so the ``clk_core`` branches that reach port
+  registers are balanced to within 40 ps.
+- Each port clock has a skew target of 80 ps and an insertion of 420 ps from the
+  top's pin, through the rate mux and the test mux.
+
+Power
+~~~~~
+
+Static IR drop is 3% per rail in all. The drops of the two levels add, so we
+give 1% to the inside of a partition and 2% to the top. The top's figure takes
+6 mW for each ``fakeram7_256x256`` and 2 mW for each ``fakeram7_256x32``
+(48 mW and 8 mW in all, est.).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - replay latency, frame-table read to TX FIFO write
+     - at most 8 core cycles
+   * - per-class credit check
+     - one port cycle
+   * - rescale, empty window to first frame at the new rate
+     - at most 64 core cycles
+   * - throughput per port and direction, while replaying
+     - 200 Gb/s
+   * - SLVT cells at each level
+     - at most 25%
+   * - partition utilization
+     - 58%
+   * - channels between partitions
+     - at most 10 um
+   * - scan chain
+     - at most 1,600 flops, inside one clock tree of one level
+
+Protocol models
+---------------
+
+The link protocol and the replay pipeline are model-checked in Murphi, outside
+CI, by ``make model``. The link model (``model/link.m``) holds the two ends of
+one link and the frames between them. The pipeline model (``model/pipeline.m``)
+holds one port's transmit pipeline cycle by cycle, with only the stalls and
+bypasses stated above.
+
+What each model contains and leaves out, what it found, the choices it fixed,
+and its run time are given in the Protocol models document. The rules that came
+out of this work are written into the Interface document ("Link states",
+"Credits", "Transmit rules", "Rate change" and "Where requests meet"). Each
+counterexample becomes a test case in ``tests/cases/`` and a testbench run.
+
+Risks
+-----
+
+- About 2,200 crossbar signals run across the die, on M4 and M6 in the bands and
+  M6 over the macros. The keep-out narrows this near banks 0 and 1.
+- The bank return path is the SRAM clock-to-output, a 2:1 macro select and up
+  to 300 um of wire in one cycle (est.). The forward path to the negative-edge
+  input registers has half a cycle for up to 300 um and a 4:1 mux.
+- Each port clock tree must close in both rate modes and in scan shift, through
+  two muxes.
+- The switch-core pins are 90 um from the north band across the macro row, where
+  buffers fit only in the bank channels.
+- The top has six scan chains of its own, each inside one clock tree. A count
+  of the planned storage gives 8,000 to 9,000 flops at the top (est.), most of
+  them in the staging entries and the macro input registers. One chain must
+  hold the ``hclk`` flops alone, which leaves 1,600 to 1,800 flops for each of
+  the other five, at or over the 1,600 limit. The first scan stage must confirm
+  the count, and the number of top chains must grow if it is over.
