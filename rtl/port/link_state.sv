@@ -1,0 +1,71 @@
+// Link state machine of one port: INIT, ANSWER and RUN.
+module link_state (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       ctrl_valid,
+  input  logic [1:0] ctrl_op,
+  input  logic       data_good,
+  input  logic       credit_settled,
+  output logic [1:0] state,
+  output logic       restart,
+  output logic       take_base,    // partner epoch base is in the control fields
+  output logic       run_frame,    // partner RUN frame to take ack, nack and credit from
+  output logic       link_up
+);
+
+  localparam logic [1:0] STATE_INIT   = 2'd0;
+  localparam logic [1:0] STATE_ANSWER = 2'd1;
+  localparam logic [1:0] STATE_RUN    = 2'd2;
+
+  localparam logic [1:0] OP_INIT   = 2'd0;
+  localparam logic [1:0] OP_ANSWER = 2'd1;
+  localparam logic [1:0] OP_RUN    = 2'd2;
+
+  logic started;
+  logic got_init;
+  logic got_answer;
+  logic got_run;
+  logic run_seen;
+  logic link_ready;
+
+  assign got_init   = ctrl_valid && (ctrl_op == OP_INIT);
+  assign got_answer = ctrl_valid && (ctrl_op == OP_ANSWER) && (state != STATE_RUN);
+  assign got_run    = ctrl_valid && (ctrl_op == OP_RUN) && (state != STATE_INIT);
+
+  // The first cycle out of reset is a restart.
+  assign restart   = !started || got_init;
+  assign take_base = got_init || got_answer;
+  assign run_frame = got_run;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      state   <= STATE_INIT;
+    end else begin
+      started <= 1'b1;
+      if (got_init) begin
+        state <= STATE_ANSWER;
+      end else if (got_answer || got_run || (data_good && (state == STATE_ANSWER))) begin
+        state <= STATE_RUN;
+      end
+    end
+  end
+
+  // LINK UP
+  // Raised a cycle after the credit counters settle, so the core sees their
+  // final value before it sees link up.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      run_seen   <= 1'b0;
+      link_ready <= 1'b0;
+      link_up    <= 1'b0;
+    end else begin
+      if (got_run) begin
+        run_seen <= 1'b1;
+      end
+      link_ready <= run_seen && credit_settled && (state == STATE_RUN);
+      link_up    <= link_up || link_ready;
+    end
+  end
+
+endmodule

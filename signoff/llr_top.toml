@@ -1,0 +1,30 @@
+include = "signoff/llr_top.limits.toml"
+design = "designs/llr_top.json"
+
+[files]
+synth = "build/llr_top/1_synth.v"
+odb = "build/llr_top/5_place.odb"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func_full"
+sdc = ["sdc/llr_top_func_full.sdc"]
+
+[[mode]]
+name = "func_half"
+sdc = ["sdc/llr_top_func_half.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["sdc/llr_top_scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched on the database after synthesis"

@@ -1,0 +1,1602 @@
+`timescale 1ns/1ps
+
+`ifndef LLR_DUT
+`define LLR_DUT llr_top
+`endif
+
+module llr_tb;
+  import llr_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID             = 12'h000;
+  localparam logic [11:0] REG_REPLAY_TIMEOUT = 12'h004;
+  localparam logic [11:0] REG_LIMIT_FULL     = 12'h040;
+  localparam logic [11:0] REG_LIMIT_HALF     = 12'h060;
+  localparam logic [11:0] REG_STATUS         = 12'h100;
+  localparam logic [11:0] REG_REPLAYS        = 12'h104;
+  localparam logic [11:0] REG_DISCARDS       = 12'h108;
+  localparam logic [11:0] REG_CRC_ERRORS     = 12'h10C;
+  localparam logic [11:0] REG_RX_DROPS       = 12'h110;
+  localparam logic [31:0] ID_VALUE           = 32'h4C4C5201;
+
+  // RUN SETTINGS
+  string   test_name;
+  int      seed = 0;
+  real     core_period = 0.888889;
+  real     pf_period   = 1.28;
+  real     hclk_period = 4.0;
+  real     scan_period = 10.0;
+  real     port_offset[4] = '{default: 0};
+  real     watchdog_ns = 25000.0;
+  bit      clocks_on = 0;
+  bit      xcheck_on = 0;
+  bit      skip_credit_end[4][8] = '{default: '{default: 0}};
+  bit      skip_ready_end[4][8] = '{default: '{default: 0}};
+
+  // CLOCKS
+  logic       clk_core = 0;
+  logic       hclk     = 0;
+  logic       scan_clk = 0;
+  logic [3:0] clk_pf   = '0;
+  logic [3:0] clk_ph   = '0;
+  longint     core_cycles = 0;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+      if (clk_core)
+        core_cycles++;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(0.37);
+    forever begin
+      #(hclk_period / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // Each clk_ph rises with every second clk_pf edge, set in the same step.
+  for (genvar p = 0; p < 4; p++) begin : g_clock
+    initial begin
+      wait (clocks_on);
+      #(port_offset[p]);
+      forever begin
+        clk_pf[p] = 1;
+        clk_ph[p] = ~clk_ph[p];
+        #(pf_period / 2.0);
+        clk_pf[p] = 0;
+        #(pf_period / 2.0);
+      end
+    end
+  end
+
+  // RESETS
+  logic       rst_core_n = 0;
+  logic       rst_ahb_n  = 0;
+  logic [3:0] rst_port_n = '0;
+  logic       rst_far_n  = 0;
+  logic       scan_mode  = 0;
+  logic       scan_en    = 0;
+
+  // PINS
+  logic         pcs_tx_valid        [4];
+  logic         pcs_tx_ready        [4];
+  logic [255:0] pcs_tx_data         [4];
+  logic         pcs_tx_sop          [4];
+  logic         pcs_tx_eop          [4];
+  logic [12:0]  pcs_tx_len          [4];
+  logic         pcs_rx_valid        [4];
+  logic         pcs_rx_ready        [4];
+  logic [255:0] pcs_rx_data         [4];
+  logic         pcs_rx_sop          [4];
+  logic         pcs_rx_eop          [4];
+  logic [12:0]  pcs_rx_len          [4];
+  logic         pcs_rate_req        [4];
+  logic         pcs_rate_half       [4];
+  logic         pcs_rate_ack        [4];
+  logic         sw_tx_valid         [4];
+  logic         sw_tx_ready         [4];
+  logic [255:0] sw_tx_data          [4];
+  logic         sw_tx_sop           [4];
+  logic         sw_tx_eop           [4];
+  logic [12:0]  sw_tx_len           [4];
+  logic [2:0]   sw_tx_tc            [4];
+  logic [7:0]   sw_tx_tc_ready      [4];
+  logic         sw_rx_valid         [4];
+  logic         sw_rx_ready         [4];
+  logic [255:0] sw_rx_data          [4];
+  logic         sw_rx_sop           [4];
+  logic         sw_rx_eop           [4];
+  logic [12:0]  sw_rx_len           [4];
+  logic [2:0]   sw_rx_tc            [4];
+  logic         sw_rx_err           [4];
+  logic         sw_rx_credit_valid  [4];
+  logic [2:0]   sw_rx_credit_tc     [4];
+  logic [7:0]   sw_rx_credit_beats  [4];
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  // DESIGN
+  `LLR_DUT dut (
+    .clk_core                    (clk_core),
+    .hclk                        (hclk),
+    .scan_clk                    (scan_clk),
+    .rst_core_n                  (rst_core_n),
+    .rst_ahb_n                   (rst_ahb_n),
+    .scan_mode                   (scan_mode),
+    .scan_en                     (scan_en),
+    .clk_pf0                     (clk_pf[0]),
+    .clk_ph0                     (clk_ph[0]),
+    .rst_port0_n                 (rst_port_n[0]),
+    .clk_pf1                     (clk_pf[1]),
+    .clk_ph1                     (clk_ph[1]),
+    .rst_port1_n                 (rst_port_n[1]),
+    .clk_pf2                     (clk_pf[2]),
+    .clk_ph2                     (clk_ph[2]),
+    .rst_port2_n                 (rst_port_n[2]),
+    .clk_pf3                     (clk_pf[3]),
+    .clk_ph3                     (clk_ph[3]),
+    .rst_port3_n                 (rst_port_n[3]),
+    .pcs0_tx_valid               (pcs_tx_valid[0]),
+    .pcs0_tx_ready               (pcs_tx_ready[0]),
+    .pcs0_tx_data                (pcs_tx_data[0]),
+    .pcs0_tx_sop                 (pcs_tx_sop[0]),
+    .pcs0_tx_eop                 (pcs_tx_eop[0]),
+    .pcs0_tx_len                 (pcs_tx_len[0]),
+    .pcs0_rx_valid               (pcs_rx_valid[0]),
+    .pcs0_rx_ready               (pcs_rx_ready[0]),
+    .pcs0_rx_data                (pcs_rx_data[0]),
+    .pcs0_rx_sop                 (pcs_rx_sop[0]),
+    .pcs0_rx_eop                 (pcs_rx_eop[0]),
+    .pcs0_rx_len                 (pcs_rx_len[0]),
+    .pcs0_rate_req               (pcs_rate_req[0]),
+    .pcs0_rate_half              (pcs_rate_half[0]),
+    .pcs0_rate_ack               (pcs_rate_ack[0]),
+    .sw0_tx_valid                (sw_tx_valid[0]),
+    .sw0_tx_ready                (sw_tx_ready[0]),
+    .sw0_tx_data                 (sw_tx_data[0]),
+    .sw0_tx_sop                  (sw_tx_sop[0]),
+    .sw0_tx_eop                  (sw_tx_eop[0]),
+    .sw0_tx_len                  (sw_tx_len[0]),
+    .sw0_tx_tc                   (sw_tx_tc[0]),
+    .sw0_tx_tc_ready             (sw_tx_tc_ready[0]),
+    .sw0_rx_valid                (sw_rx_valid[0]),
+    .sw0_rx_ready                (sw_rx_ready[0]),
+    .sw0_rx_data                 (sw_rx_data[0]),
+    .sw0_rx_sop                  (sw_rx_sop[0]),
+    .sw0_rx_eop                  (sw_rx_eop[0]),
+    .sw0_rx_len                  (sw_rx_len[0]),
+    .sw0_rx_tc                   (sw_rx_tc[0]),
+    .sw0_rx_err                  (sw_rx_err[0]),
+    .sw0_rx_credit_valid         (sw_rx_credit_valid[0]),
+    .sw0_rx_credit_tc            (sw_rx_credit_tc[0]),
+    .sw0_rx_credit_beats         (sw_rx_credit_beats[0]),
+    .pcs1_tx_valid               (pcs_tx_valid[1]),
+    .pcs1_tx_ready               (pcs_tx_ready[1]),
+    .pcs1_tx_data                (pcs_tx_data[1]),
+    .pcs1_tx_sop                 (pcs_tx_sop[1]),
+    .pcs1_tx_eop                 (pcs_tx_eop[1]),
+    .pcs1_tx_len                 (pcs_tx_len[1]),
+    .pcs1_rx_valid               (pcs_rx_valid[1]),
+    .pcs1_rx_ready               (pcs_rx_ready[1]),
+    .pcs1_rx_data                (pcs_rx_data[1]),
+    .pcs1_rx_sop                 (pcs_rx_sop[1]),
+    .pcs1_rx_eop                 (pcs_rx_eop[1]),
+    .pcs1_rx_len                 (pcs_rx_len[1]),
+    .pcs1_rate_req               (pcs_rate_req[1]),
+    .pcs1_rate_half              (pcs_rate_half[1]),
+    .pcs1_rate_ack               (pcs_rate_ack[1]),
+    .sw1_tx_valid                (sw_tx_valid[1]),
+    .sw1_tx_ready                (sw_tx_ready[1]),
+    .sw1_tx_data                 (sw_tx_data[1]),
+    .sw1_tx_sop                  (sw_tx_sop[1]),
+    .sw1_tx_eop                  (sw_tx_eop[1]),
+    .sw1_tx_len                  (sw_tx_len[1]),
+    .sw1_tx_tc                   (sw_tx_tc[1]),
+    .sw1_tx_tc_ready             (sw_tx_tc_ready[1]),
+    .sw1_rx_valid                (sw_rx_valid[1]),
+    .sw1_rx_ready                (sw_rx_ready[1]),
+    .sw1_rx_data                 (sw_rx_data[1]),
+    .sw1_rx_sop                  (sw_rx_sop[1]),
+    .sw1_rx_eop                  (sw_rx_eop[1]),
+    .sw1_rx_len                  (sw_rx_len[1]),
+    .sw1_rx_tc                   (sw_rx_tc[1]),
+    .sw1_rx_err                  (sw_rx_err[1]),
+    .sw1_rx_credit_valid         (sw_rx_credit_valid[1]),
+    .sw1_rx_credit_tc            (sw_rx_credit_tc[1]),
+    .sw1_rx_credit_beats         (sw_rx_credit_beats[1]),
+    .pcs2_tx_valid               (pcs_tx_valid[2]),
+    .pcs2_tx_ready               (pcs_tx_ready[2]),
+    .pcs2_tx_data                (pcs_tx_data[2]),
+    .pcs2_tx_sop                 (pcs_tx_sop[2]),
+    .pcs2_tx_eop                 (pcs_tx_eop[2]),
+    .pcs2_tx_len                 (pcs_tx_len[2]),
+    .pcs2_rx_valid               (pcs_rx_valid[2]),
+    .pcs2_rx_ready               (pcs_rx_ready[2]),
+    .pcs2_rx_data                (pcs_rx_data[2]),
+    .pcs2_rx_sop                 (pcs_rx_sop[2]),
+    .pcs2_rx_eop                 (pcs_rx_eop[2]),
+    .pcs2_rx_len                 (pcs_rx_len[2]),
+    .pcs2_rate_req               (pcs_rate_req[2]),
+    .pcs2_rate_half              (pcs_rate_half[2]),
+    .pcs2_rate_ack               (pcs_rate_ack[2]),
+    .sw2_tx_valid                (sw_tx_valid[2]),
+    .sw2_tx_ready                (sw_tx_ready[2]),
+    .sw2_tx_data                 (sw_tx_data[2]),
+    .sw2_tx_sop                  (sw_tx_sop[2]),
+    .sw2_tx_eop                  (sw_tx_eop[2]),
+    .sw2_tx_len                  (sw_tx_len[2]),
+    .sw2_tx_tc                   (sw_tx_tc[2]),
+    .sw2_tx_tc_ready             (sw_tx_tc_ready[2]),
+    .sw2_rx_valid                (sw_rx_valid[2]),
+    .sw2_rx_ready                (sw_rx_ready[2]),
+    .sw2_rx_data                 (sw_rx_data[2]),
+    .sw2_rx_sop                  (sw_rx_sop[2]),
+    .sw2_rx_eop                  (sw_rx_eop[2]),
+    .sw2_rx_len                  (sw_rx_len[2]),
+    .sw2_rx_tc                   (sw_rx_tc[2]),
+    .sw2_rx_err                  (sw_rx_err[2]),
+    .sw2_rx_credit_valid         (sw_rx_credit_valid[2]),
+    .sw2_rx_credit_tc            (sw_rx_credit_tc[2]),
+    .sw2_rx_credit_beats         (sw_rx_credit_beats[2]),
+    .pcs3_tx_valid               (pcs_tx_valid[3]),
+    .pcs3_tx_ready               (pcs_tx_ready[3]),
+    .pcs3_tx_data                (pcs_tx_data[3]),
+    .pcs3_tx_sop                 (pcs_tx_sop[3]),
+    .pcs3_tx_eop                 (pcs_tx_eop[3]),
+    .pcs3_tx_len                 (pcs_tx_len[3]),
+    .pcs3_rx_valid               (pcs_rx_valid[3]),
+    .pcs3_rx_ready               (pcs_rx_ready[3]),
+    .pcs3_rx_data                (pcs_rx_data[3]),
+    .pcs3_rx_sop                 (pcs_rx_sop[3]),
+    .pcs3_rx_eop                 (pcs_rx_eop[3]),
+    .pcs3_rx_len                 (pcs_rx_len[3]),
+    .pcs3_rate_req               (pcs_rate_req[3]),
+    .pcs3_rate_half              (pcs_rate_half[3]),
+    .pcs3_rate_ack               (pcs_rate_ack[3]),
+    .sw3_tx_valid                (sw_tx_valid[3]),
+    .sw3_tx_ready                (sw_tx_ready[3]),
+    .sw3_tx_data                 (sw_tx_data[3]),
+    .sw3_tx_sop                  (sw_tx_sop[3]),
+    .sw3_tx_eop                  (sw_tx_eop[3]),
+    .sw3_tx_len                  (sw_tx_len[3]),
+    .sw3_tx_tc                   (sw_tx_tc[3]),
+    .sw3_tx_tc_ready             (sw_tx_tc_ready[3]),
+    .sw3_rx_valid                (sw_rx_valid[3]),
+    .sw3_rx_ready                (sw_rx_ready[3]),
+    .sw3_rx_data                 (sw_rx_data[3]),
+    .sw3_rx_sop                  (sw_rx_sop[3]),
+    .sw3_rx_eop                  (sw_rx_eop[3]),
+    .sw3_rx_len                  (sw_rx_len[3]),
+    .sw3_rx_tc                   (sw_rx_tc[3]),
+    .sw3_rx_err                  (sw_rx_err[3]),
+    .sw3_rx_credit_valid         (sw_rx_credit_valid[3]),
+    .sw3_rx_credit_tc            (sw_rx_credit_tc[3]),
+    .sw3_rx_credit_beats         (sw_rx_credit_beats[3]),
+    .ahb_hsel                    (ahb_hsel),
+    .ahb_haddr                   (ahb_haddr),
+    .ahb_htrans                  (ahb_htrans),
+    .ahb_hwrite                  (ahb_hwrite),
+    .ahb_hsize                   (ahb_hsize),
+    .ahb_hwdata                  (ahb_hwdata),
+    .ahb_hready                  (ahb_hreadyout),
+    .ahb_hreadyout               (ahb_hreadyout),
+    .ahb_hrdata                  (ahb_hrdata),
+    .ahb_hresp                   (ahb_hresp)
+  );
+
+  // PARTNER CONFIGURATION
+  logic [15:0] partner_timeout    = 16'h0800;
+  logic [95:0] partner_limit_full = {8{12'h400}};
+  logic [95:0] partner_limit_half = {8{12'h200}};
+
+  // PORT PROBES
+  int      sop_count[4] = '{default: 0};
+  realtime last_sop_time[4] = '{default: 0};
+  bit      drain_watch[4] = '{default: 0};
+  int      drain_sops[4] = '{default: 0};
+  bit      probe_link_up[4] = '{default: 0};
+  int      probe_partner_discards[4] = '{default: 0};
+  int      probe_partner_replays[4] = '{default: 0};
+  int      probe_partner_crc[4] = '{default: 0};
+  int      probe_bad_duplicates[4] = '{default: 0};
+  int      probe_partner_restarts[4] = '{default: 0};
+  int      probe_dut_next_seq[4] = '{default: 0};
+  int      probe_last_ack_in[4] = '{default: 0};
+  int      probe_last_ack_jump[4] = '{default: 0};
+  int      probe_max_ack_jump[4] = '{default: 0};
+  realtime probe_last_ack_time[4] = '{default: 0};
+  realtime probe_rate_ack_fall[4] = '{default: 0};
+  int      probe_window_cycles[4] = '{default: 0};
+  int      probe_window_tx[4] = '{default: 0};
+  int      probe_window_rx[4] = '{default: 0};
+  int      probe_near_err[4] = '{default: 0};
+  int      probe_class_delivered[4][8] = '{default: '{default: 0}};
+  int      probe_cut_frames[4] = '{default: 0};
+  int      probe_init_frames[4] = '{default: 0};
+  int      probe_faults_to_dut[4] = '{default: 0};
+  int      probe_faults_to_partner[4] = '{default: 0};
+  int      probe_partner_owed[4][8] = '{default: '{default: 0}};
+  int      probe_bad_to_partner[4] = '{default: 0};
+  bit      resume_seen[4] = '{default: 0};
+  bit      resume_drained[4] = '{default: 0};
+  realtime resume_time[4] = '{default: 0};
+  realtime resume_drain_time[4] = '{default: 0};
+  int      resume_jump[4] = '{default: 0};
+  bit      exact_bad_frames[4] = '{default: 0};
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    sw_core_model #(.PORT(p), .FAR(0)) u_core (
+      .clk          (clk_core),
+      .rst_n        (rst_core_n),
+      .link_hold_n  (rst_port_n[p]),
+      .tx_valid     (sw_tx_valid[p]),
+      .tx_ready     (sw_tx_ready[p]),
+      .tx_data      (sw_tx_data[p]),
+      .tx_sop       (sw_tx_sop[p]),
+      .tx_eop       (sw_tx_eop[p]),
+      .tx_len       (sw_tx_len[p]),
+      .tx_tc        (sw_tx_tc[p]),
+      .tx_tc_ready  (sw_tx_tc_ready[p]),
+      .rx_valid     (sw_rx_valid[p]),
+      .rx_ready     (sw_rx_ready[p]),
+      .rx_data      (sw_rx_data[p]),
+      .rx_sop       (sw_rx_sop[p]),
+      .rx_eop       (sw_rx_eop[p]),
+      .rx_len       (sw_rx_len[p]),
+      .rx_tc        (sw_rx_tc[p]),
+      .rx_err       (sw_rx_err[p]),
+      .credit_valid (sw_rx_credit_valid[p]),
+      .credit_tc    (sw_rx_credit_tc[p]),
+      .credit_beats (sw_rx_credit_beats[p])
+    );
+
+    port_far_end #(.PORT(p)) u_far (
+      .clk_pf         (clk_pf[p]),
+      .clk_ph         (clk_ph[p]),
+      .clk_client     (clk_core),
+      .rst_far_n      (rst_far_n),
+      .pcs_tx_valid   (pcs_tx_valid[p]),
+      .pcs_tx_ready   (pcs_tx_ready[p]),
+      .pcs_tx_data    (pcs_tx_data[p]),
+      .pcs_tx_sop     (pcs_tx_sop[p]),
+      .pcs_tx_eop     (pcs_tx_eop[p]),
+      .pcs_tx_len     (pcs_tx_len[p]),
+      .pcs_rx_valid   (pcs_rx_valid[p]),
+      .pcs_rx_ready   (pcs_rx_ready[p]),
+      .pcs_rx_data    (pcs_rx_data[p]),
+      .pcs_rx_sop     (pcs_rx_sop[p]),
+      .pcs_rx_eop     (pcs_rx_eop[p]),
+      .pcs_rx_len     (pcs_rx_len[p]),
+      .pcs_rate_req   (pcs_rate_req[p]),
+      .pcs_rate_half  (pcs_rate_half[p]),
+      .pcs_rate_ack   (pcs_rate_ack[p]),
+      .replay_timeout (partner_timeout),
+      .limit_full     (partner_limit_full),
+      .limit_half     (partner_limit_half)
+    );
+
+    realtime seen_ack_fall = 0;
+
+    always @(posedge clk_core) begin
+      if (u_far.rate_ack_fall != seen_ack_fall) begin
+        seen_ack_fall  = u_far.rate_ack_fall;
+        resume_seen[p] = 0;
+        drain_watch[p] = 0;
+      end
+      if (sw_tx_valid[p] && sw_tx_ready[p] && sw_tx_sop[p]) begin
+        sop_count[p]++;
+        last_sop_time[p] = $realtime;
+        if (drain_watch[p])
+          drain_sops[p]++;
+        if (!resume_seen[p] && seen_ack_fall > 0) begin
+          resume_seen[p]       = 1;
+          resume_time[p]       = $realtime;
+          resume_drained[p]    = u_far.drained;
+          resume_drain_time[p] = u_far.drain_time;
+          resume_jump[p]       = u_far.drain_ack_jump;
+        end
+      end
+      probe_link_up[p]           = u_far.u_partner.link_up;
+      probe_partner_discards[p]  = u_far.u_partner.discards;
+      probe_partner_replays[p]   = u_far.u_partner.replays;
+      probe_partner_crc[p]       = u_far.u_partner.crc_errors;
+      probe_bad_duplicates[p]    = u_far.u_partner.bad_duplicates;
+      probe_partner_restarts[p]  = u_far.u_partner.restarts;
+      probe_dut_next_seq[p]      = u_far.dut_next_seq;
+      probe_last_ack_in[p]       = u_far.last_ack_in;
+      probe_last_ack_jump[p]     = u_far.last_ack_jump;
+      probe_max_ack_jump[p]      = u_far.max_ack_jump;
+      probe_last_ack_time[p]     = u_far.last_ack_time;
+      probe_rate_ack_fall[p]     = u_far.rate_ack_fall;
+      probe_window_cycles[p]     = u_far.window_cycles;
+      probe_window_tx[p]         = u_far.window_tx_beats;
+      probe_window_rx[p]         = u_far.window_rx_beats;
+      probe_near_err[p]          = u_core.frames_err;
+      probe_cut_frames[p]        = u_far.cut_frames;
+      probe_init_frames[p]       = u_far.init_frames;
+      probe_faults_to_dut[p]     = u_far.u_to_dut.faults_applied;
+      probe_faults_to_partner[p] = u_far.u_to_partner.faults_applied;
+      probe_bad_to_partner[p]    = u_far.u_to_partner.frames_corrupted + u_far.u_to_partner.frames_truncated;
+      for (int c = 0; c < 8; c++) begin
+        probe_class_delivered[p][c] = u_far.u_far_core.class_received[c];
+        probe_partner_owed[p][c]    = credit_outstanding(u_far.u_partner.charged[c],
+                                                         u_far.u_partner.credit_in[c],
+                                                         u_far.u_partner.base_in[c]);
+      end
+    end
+
+    // READY OUTPUTS IN RESET
+    int core_reset_cycles = 0;
+    int port_up_cycles    = 0;
+    int port_reset_cycles = 0;
+
+    always @(posedge clk_core) begin
+      if (!rst_core_n || !rst_port_n[p])
+        core_reset_cycles++;
+      else
+        core_reset_cycles = 0;
+      if (pins_valid && core_reset_cycles > 4 && sw_tx_ready[p] !== 1'b0)
+        fail($sformatf("sw%0d_tx_ready high in cycle %0d of a reset of the port", p, core_reset_cycles));
+    end
+
+    always @(posedge u_far.clk_near) begin
+      if (rst_core_n && rst_port_n[p]) begin
+        port_up_cycles++;
+        port_reset_cycles = 0;
+      end else begin
+        port_up_cycles = 0;
+        port_reset_cycles++;
+      end
+      if (pins_valid && port_up_cycles > 16 && pcs_rx_ready[p] !== 1'b1)
+        fail($sformatf("pcs%0d_rx_ready low outside reset", p));
+      if (pins_valid && port_reset_cycles > 4 && pcs_rx_ready[p] !== 1'b0)
+        fail($sformatf("pcs%0d_rx_ready high while the port is in reset", p));
+    end
+
+    // UNKNOWN OUTPUTS
+    always @(posedge clk_core)
+      if (xcheck_on && rst_core_n) begin
+        if ($isunknown({sw_tx_ready[p], sw_tx_tc_ready[p], sw_rx_valid[p]}))
+          fail($sformatf("sw%0d outputs unknown", p));
+        if (sw_rx_valid[p] === 1'b1 &&
+            $isunknown({sw_rx_data[p], sw_rx_sop[p], sw_rx_eop[p], sw_rx_len[p], sw_rx_tc[p], sw_rx_err[p]}))
+          fail($sformatf("sw%0d_rx beat unknown", p));
+      end
+
+    always @(posedge u_far.clk_near)
+      if (xcheck_on && rst_core_n && rst_port_n[p]) begin
+        if ($isunknown({pcs_tx_valid[p], pcs_rx_ready[p], pcs_rate_ack[p]}))
+          fail($sformatf("pcs%0d outputs unknown", p));
+        if (pcs_tx_valid[p] === 1'b1 &&
+            $isunknown({pcs_tx_data[p], pcs_tx_sop[p], pcs_tx_eop[p], pcs_tx_len[p]}))
+          fail($sformatf("pcs%0d_tx beat unknown", p));
+      end
+
+  end
+
+  // AHB-LITE MASTER
+  ahb_master u_ahb (
+    .hclk      (hclk),
+    .rst_ahb_n (rst_ahb_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // PORT DISPATCH
+  task automatic rate_change(input int p, input bit half);
+    case (p)
+      0: g_port[0].u_far.rate_change(half);
+      1: g_port[1].u_far.rate_change(half);
+      2: g_port[2].u_far.rate_change(half);
+      default: g_port[3].u_far.rate_change(half);
+    endcase
+  endtask
+
+  task automatic measure_all(input int cycles);
+    fork
+      g_port[0].u_far.measure(cycles);
+      g_port[1].u_far.measure(cycles);
+      g_port[2].u_far.measure(cycles);
+      g_port[3].u_far.measure(cycles);
+    join
+    repeat (2) @(posedge clk_core);
+  endtask
+
+  task automatic set_rate_level(input bit half);
+    g_port[0].u_far.set_rate_level(half);
+    g_port[1].u_far.set_rate_level(half);
+    g_port[2].u_far.set_rate_level(half);
+    g_port[3].u_far.set_rate_level(half);
+  endtask
+
+  task automatic check_end_all();
+    for (int p = 0; p < 4; p++)
+      if (exact_bad_frames[p] && probe_partner_crc[p] != probe_bad_to_partner[p] + probe_cut_frames[p])
+        fail($sformatf("port %0d: the partner received %0d bad frames, %0d were damaged on the link and %0d cut by the block",
+                       p, probe_partner_crc[p], probe_bad_to_partner[p], probe_cut_frames[p]));
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 8; c++) begin
+        if (!skip_credit_end[p][c] && probe_partner_owed[p][c] != 0)
+          fail($sformatf("port %0d class %0d: partner outstanding credit %0d at the end, expected 0",
+                         p, c, probe_partner_owed[p][c]));
+        if (!skip_ready_end[p][c] && sw_tx_tc_ready[p][c] !== 1'b1)
+          fail($sformatf("port %0d class %0d: sw%0d_tx_tc_ready low at the end", p, c, p));
+      end
+  endtask
+
+  // HELPERS
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic real port_period(input int p);
+    return pcs_rate_half[p] ? 2.0 * pf_period : pf_period;
+  endfunction
+
+  function automatic bit streams_empty();
+    for (int s = 0; s < STREAMS; s++)
+      if (sent_q[s].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic traffic(input bit on);
+    for (int p = 0; p < 4; p++) begin
+      core_enable[p][0] = on;
+      core_enable[p][1] = on;
+    end
+  endtask
+
+  task automatic add_fault(input int p, input bit to_dut, input int kind, input int match, input int skip);
+    fault_t order;
+    order.kind  = kind;
+    order.match = match;
+    order.skip  = skip;
+    order.seq   = -1;
+    channel_faults[p][to_dut ? 1 : 0].push_back(order);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    u_ahb.read(address, data);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    u_ahb.write(address, data);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    u_ahb.read_expect(address, expected, 32'hFFFFFFFF, name);
+  endtask
+
+  task automatic wait_links_up(input real timeout_ns);
+    realtime     limit_time;
+    logic [31:0] status;
+    bit          up;
+    limit_time = $realtime + timeout_ns;
+    forever begin
+      up = 1;
+      for (int p = 0; p < 4; p++)
+        up = up && probe_link_up[p];
+      if (up || $realtime > limit_time)
+        break;
+      #(20.0);
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (!probe_link_up[p])
+        fail($sformatf("port %0d: the partner saw no RUN control frame after %0.0f ns", p, timeout_ns));
+      forever begin
+        reg_read(REG_STATUS + 12'(32 * p), status);
+        if (status[0] || $realtime > limit_time)
+          break;
+        #(20.0);
+      end
+      if (!status[0])
+        fail($sformatf("port %0d: STATUS shows no link up after %0.0f ns", p, timeout_ns));
+      else if (status[1] != pcs_rate_half[p])
+        fail($sformatf("port %0d: STATUS shows %s with pcs%0d_rate_half = %0d", p,
+                       status[1] ? "100G" : "200G", p, pcs_rate_half[p]));
+    end
+  endtask
+
+  task automatic wait_port_up(input int p, input int restarts_before, input real timeout_ns);
+    realtime limit_time;
+    limit_time = $realtime + timeout_ns;
+    while ((probe_partner_restarts[p] == restarts_before || !probe_link_up[p]) && $realtime < limit_time)
+      #(10.0);
+    if (probe_partner_restarts[p] == restarts_before)
+      fail($sformatf("port %0d: the partner saw no INIT within %0.0f ns", p, timeout_ns));
+    else if (!probe_link_up[p])
+      fail($sformatf("port %0d: link not back up within %0.0f ns", p, timeout_ns));
+  endtask
+
+  task automatic bring_up(input bit half);
+    set_rate_level(half);
+    clocks_on = 1;
+    #(60.0 + $urandom_range(20) * 0.1);
+    pins_valid = 1;
+    rst_far_n  = 1;
+    rst_ahb_n  = 1;
+    rst_core_n = 1;
+    rst_port_n = '1;
+    #(20.0);
+    xcheck_on = 1;
+    wait_links_up(half ? 6000.0 : 4000.0);
+  endtask
+
+  // Frames still queued that were sent before a restart count as lost.
+  task automatic drain(input real timeout_ns);
+    realtime limit_time;
+    real     slowest;
+    traffic(0);
+    limit_time = $realtime + timeout_ns;
+    while (!streams_empty() && $realtime < limit_time)
+      #(50.0);
+    for (int s = 0; s < STREAMS; s++)
+      while (sent_q[s].size() > 0) begin
+        frame_desc_t waiting;
+        waiting = sent_q[s].pop_front();
+        if (waiting.restarts < port_restarts[s / 2]) begin
+          lost_frames[s]++;
+        end else begin
+          fail($sformatf("stream %0d: frame %0d (len %0d class %0d, sent at %0.1f ns) never delivered",
+                         s, waiting.id, waiting.len, waiting.tc, waiting.sent_at));
+        end
+      end
+    // Two refresh intervals let the last credit returns cross both ways
+    slowest = pf_period;
+    for (int p = 0; p < 4; p++)
+      if (port_period(p) > slowest)
+        slowest = port_period(p);
+    #(2.2 * REFRESH_INTERVAL * slowest);
+  endtask
+
+  task automatic report_streams();
+    for (int s = 0; s < STREAMS; s++)
+      $display("STREAM %0d port %0d %s: delivered %0d, err-marked %0d, lost at restarts %0d",
+               s, s / 2, (s % 2) ? "partner to switch core" : "switch core to partner",
+               delivered_frames[s], err_frames[s], lost_frames[s]);
+  endtask
+
+  task automatic line_rate(input int window, output int gbps_min);
+    measure_all(window);
+    gbps_min = 1000;
+    for (int p = 0; p < 4; p++) begin
+      int tx_gbps;
+      int rx_gbps;
+      tx_gbps = 200 * probe_window_tx[p] / probe_window_cycles[p];
+      rx_gbps = 200 * probe_window_rx[p] / probe_window_cycles[p];
+      $display("LINE port %0d: %0d cycles, pcs%0d_tx %0d beats (%0d Gb/s at 200G scale), pcs%0d_rx %0d beats (%0d)",
+               p, probe_window_cycles[p], p, probe_window_tx[p], tx_gbps, p, probe_window_rx[p], rx_gbps);
+      if (tx_gbps < gbps_min)
+        gbps_min = tx_gbps;
+      if (rx_gbps < gbps_min)
+        gbps_min = rx_gbps;
+    end
+  endtask
+
+  // The window has drained when an ACK at pcsN_rx names the next sequence
+  // number after the last one seen at pcsN_tx. Rescale time runs from the
+  // later of that ACK and the fall of pcsN_rate_ack to the first sop accepted
+  // at swN_tx after that fall.
+  task automatic measure_rescale(input int p, output int rescale, output int allowance);
+    realtime limit_time;
+    realtime start;
+    limit_time = $realtime + 20000.0;
+    while (!resume_seen[p] && $realtime < limit_time)
+      @(posedge clk_core);
+    drain_watch[p] = 0;
+    if (drain_sops[p] > 0)
+      fail($sformatf("port %0d: %0d frames admitted during the rate change", p, drain_sops[p]));
+    if (!resume_seen[p]) begin
+      fail($sformatf("port %0d: admission did not resume after the rate change", p));
+      rescale   = 9999;
+      allowance = 0;
+      return;
+    end
+    if (!resume_drained[p])
+      fail($sformatf("port %0d: admission resumed with frames outstanding", p));
+    start     = resume_drain_time[p] > probe_rate_ack_fall[p] ? resume_drain_time[p] : probe_rate_ack_fall[p];
+    rescale   = int'(((resume_time[p] - start) / core_period) + 0.999);
+    allowance = 4 + int'(((resume_jump[p] + 4) * port_period(p) / core_period) + 0.999);
+    $display("RESCALE port %0d: %0d core cycles from the draining ACK (jump %0d) to sop, allowed 64 + %0d",
+             p, rescale, resume_jump[p], allowance);
+    if (rescale > 64 + allowance)
+      fail($sformatf("port %0d: rescale took %0d core cycles, over 64 + %0d", p, rescale, allowance));
+  endtask
+
+  task automatic timed_rate_change(input int p, input bit half, output int rescale);
+    int      allowance;
+    drain_sops[p] = 0;
+    fork
+      rate_change(p, half);
+      begin
+        cycles(40);
+        drain_watch[p] = 1;
+      end
+    join
+    measure_rescale(p, rescale, allowance);
+  endtask
+
+  task automatic status_expect(input int p, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS + 12'(32 * p), status);
+    if ((status & mask) != value)
+      fail($sformatf("STATUS[%0d] = 0x%0h, %s", p, status, what));
+  endtask
+
+  task automatic wait_rate_settled(input int p, input real timeout_ns);
+    logic [31:0] status;
+    realtime     limit_time;
+    limit_time = $realtime + timeout_ns;
+    do begin
+      #(50.0);
+      reg_read(REG_STATUS + 12'(32 * p), status);
+    end while (status[2] && $realtime < limit_time);
+  endtask
+
+  task automatic counter(input int p, input logic [11:0] base, output int value);
+    logic [31:0] data;
+    reg_read(base + 12'(32 * p), data);
+    value = int'(data);
+  endtask
+
+  task automatic pulse_reset(input int which, input real length_ns);
+    case (which)
+      0: rst_core_n = 0;
+      1: rst_ahb_n  = 0;
+      default: rst_port_n[which - 2] = 0;
+    endcase
+    if (which == 0)
+      for (int p = 0; p < 4; p++)
+        port_restarts[p]++;
+    if (which >= 2)
+      port_restarts[which - 2]++;
+    #(length_ns);
+    case (which)
+      0: rst_core_n = 1;
+      1: rst_ahb_n  = 1;
+      default: rst_port_n[which - 2] = 1;
+    endcase
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int gbps;
+    int value;
+    bring_up(0);
+    for (int p = 0; p < 4; p++)
+      refresh_watch[p] = 1;
+    for (int p = 0; p < 4; p++)
+      exact_bad_frames[p] = 1;
+    traffic(1);
+    #(600.0);
+    for (int p = 0; p < 4; p++) begin
+      add_fault(p, 0, FAULT_CORRUPT, MATCH_DATA, 6 + 3 * p);
+      add_fault(p, 1, FAULT_CORRUPT, MATCH_DATA, 9 + 2 * p);
+    end
+    line_rate(1500, gbps);
+    $display("FIGURE gbps_min %0d", gbps);
+    drain(6000.0);
+    for (int p = 0; p < 4; p++) begin
+      if (probe_faults_to_dut[p] != 1 || probe_faults_to_partner[p] != 1)
+        fail($sformatf("port %0d: the CRC errors were not injected", p));
+      counter(p, REG_REPLAYS, value);
+      if (value < 1)
+        fail($sformatf("port %0d: REPLAYS is %0d after a NACKed frame", p, value));
+      counter(p, REG_CRC_ERRORS, value);
+      if (value != 1)
+        fail($sformatf("port %0d: CRC_ERRORS is %0d, one bad frame was sent", p, value));
+      if (probe_near_err[p] != 1)
+        fail($sformatf("port %0d: %0d frames ended with sw%0d_rx_err, expected 1", p, probe_near_err[p], p));
+      if (probe_partner_replays[p] < 1)
+        fail($sformatf("port %0d: the partner made no replay after the block's NACK", p));
+    end
+  endtask
+
+  task automatic test_half();
+    int gbps;
+    g_port[0].u_far.window_limit = 128;
+    g_port[1].u_far.window_limit = 128;
+    g_port[2].u_far.window_limit = 128;
+    g_port[3].u_far.window_limit = 128;
+    g_port[0].u_far.region_limit = 256;
+    g_port[1].u_far.region_limit = 256;
+    g_port[2].u_far.region_limit = 256;
+    g_port[3].u_far.region_limit = 256;
+    bring_up(1);
+    for (int p = 0; p < 4; p++)
+      refresh_watch[p] = 1;
+    for (int p = 0; p < 4; p++)
+      exact_bad_frames[p] = 1;
+    traffic(1);
+    #(1000.0);
+    add_fault(1, 0, FAULT_CORRUPT, MATCH_DATA, 4);
+    add_fault(2, 1, FAULT_CORRUPT, MATCH_DATA, 4);
+    line_rate(800, gbps);
+    $display("FIGURE gbps_half_min %0d", gbps / 2);
+    drain(8000.0);
+    for (int p = 0; p < 4; p++)
+      status_expect(p, 32'h7, 32'h3, "expected link up at 100G with no rate change");
+  endtask
+
+  task automatic test_rate_change();
+    int rescale;
+    int worst;
+    channel_delay[3][0] = 300.0;
+    channel_delay[3][1] = 300.0;
+    bring_up(0);
+    traffic(1);
+    #(700.0);
+    worst = 0;
+
+    // Drop to 100G and back on port 1, with frames lost in the switch
+    add_fault(1, 0, FAULT_DROP, MATCH_DATA, 0);
+    add_fault(1, 1, FAULT_DROP, MATCH_DATA, 1);
+    fork
+      timed_rate_change(1, 1, rescale);
+      begin
+        cycles(200);
+        status_expect(1, 32'h4, 32'h4, "expected a rate change in progress");
+      end
+    join
+    if (rescale > worst)
+      worst = rescale;
+    wait_rate_settled(1, 2000.0);
+    status_expect(1, 32'h6, 32'h2, "expected 100G after the drop");
+    #(800.0);
+    timed_rate_change(1, 0, rescale);
+    if (rescale > worst)
+      worst = rescale;
+    wait_rate_settled(1, 2000.0);
+    status_expect(1, 32'h6, 32'h0, "expected 200G after the return");
+
+    // A second request on port 3 while the first still drains
+    fork
+      begin
+        rate_change(3, 1);
+        if (g_port[3].u_far.drained)
+          fail("port 3: the window drained before the second rate request");
+        drain_sops[3] = 0;
+        drain_watch[3] = 1;
+        rate_change(3, 0);
+      end
+      begin
+        #(300.0);
+        rate_change(2, 1);
+      end
+    join
+    begin
+      int allowance;
+      measure_rescale(3, rescale, allowance);
+      if (rescale > worst)
+        worst = rescale;
+    end
+    wait_rate_settled(3, 2000.0);
+    status_expect(3, 32'h6, 32'h0, "expected 200G after two requests");
+    wait_rate_settled(2, 8000.0);
+    status_expect(2, 32'h6, 32'h2, "expected 100G on port 2");
+    $display("FIGURE rescale_cycles %0d", worst);
+    #(1000.0);
+    drain(12000.0);
+  endtask
+
+  int expected_err[4] = '{default: 0};
+  int expected_bad[4] = '{default: 0};
+
+  // Faults one at a time, each after the last has recovered
+  task automatic error_sequence(input int port);
+    for (int step = 0; step < 7; step++) begin
+      int      kind;
+      int      match;
+      int      skip;
+      realtime limit_time;
+      skip = 2 + ((port * 5 + step * 3) % 5);
+      case ((step + port) % 7)
+        0: begin kind = FAULT_CORRUPT;   match = MATCH_DATA;    end
+        1: begin kind = FAULT_DROP;      match = MATCH_CONTROL; end
+        2: begin kind = FAULT_CORRUPT;   match = MATCH_CONTROL; end
+        3: begin kind = FAULT_DUPLICATE; match = MATCH_DATA;    end
+        4: begin kind = FAULT_REORDER;   match = MATCH_DATA;    end
+        5: begin kind = FAULT_TRUNCATE;  match = MATCH_DATA;    end
+        default: begin kind = FAULT_DROP; match = MATCH_DATA;   end
+      endcase
+      add_fault(port, 1, kind, match, skip);
+      add_fault(port, 0, kind, match, skip + 1);
+      if (match == MATCH_DATA && (kind == FAULT_CORRUPT || kind == FAULT_TRUNCATE))
+        expected_err[port]++;
+      if (kind == FAULT_CORRUPT || kind == FAULT_TRUNCATE)
+        expected_bad[port]++;
+      limit_time = $realtime + 3000.0;
+      while ((probe_faults_to_dut[port] <= step || probe_faults_to_partner[port] <= step) &&
+             $realtime < limit_time)
+        #(10.0);
+      #(600.0);
+    end
+  endtask
+
+  task automatic test_errors();
+    int value;
+    bring_up(0);
+    for (int p = 0; p < 4; p++)
+      refresh_watch[p] = 1;
+    for (int p = 0; p < 4; p++)
+      exact_bad_frames[p] = 1;
+    traffic(1);
+    #(500.0);
+    fork
+      error_sequence(0);
+      error_sequence(1);
+      error_sequence(2);
+      error_sequence(3);
+    join
+    drain(8000.0);
+    for (int p = 0; p < 4; p++) begin
+      if (probe_faults_to_dut[p] != 7 || probe_faults_to_partner[p] != 7)
+        fail($sformatf("port %0d: %0d and %0d of 7 faults applied", p, probe_faults_to_dut[p],
+                       probe_faults_to_partner[p]));
+      if (probe_near_err[p] != expected_err[p])
+        fail($sformatf("port %0d: %0d frames ended with sw%0d_rx_err, expected %0d", p,
+                       probe_near_err[p], p, expected_err[p]));
+      counter(p, REG_CRC_ERRORS, value);
+      if (value != expected_bad[p])
+        fail($sformatf("port %0d: CRC_ERRORS is %0d, expected %0d", p, value, expected_bad[p]));
+      counter(p, REG_REPLAYS, value);
+      if (value < 1)
+        fail($sformatf("port %0d: REPLAYS is 0 after lost frames", p));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    int value;
+    int sops[4];
+    int restarts[4];
+    bit pending;
+    bring_up(0);
+    traffic(1);
+    #(1200.0);
+    for (int p = 0; p < 4; p++)
+      restarts[p] = probe_partner_restarts[p];
+    @(posedge hclk);
+    #(0.2);
+    pulse_reset(0, 40.0 - 0.2);
+    for (int p = 0; p < 4; p++) begin
+      sops[p] = sop_count[p];
+      core_early_start[p][0] = 1;
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID right after rst_core_n");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h800, "REPLAY_TIMEOUT after rst_core_n");
+
+    // No frame may be admitted before the partner has restarted
+    do begin
+      @(posedge clk_core);
+      pending = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (probe_partner_restarts[p] == restarts[p]) begin
+          pending = 1;
+          if (sop_count[p] != sops[p])
+            fail($sformatf("port %0d: sw%0d_tx accepted a frame before the link restarted", p, p));
+          sops[p] = sop_count[p];
+        end
+      end
+    end while (pending);
+    wait_links_up(4000.0);
+    #(1500.0);
+    drain(8000.0);
+    for (int p = 0; p < 4; p++) begin
+      if (probe_partner_restarts[p] == restarts[p])
+        fail($sformatf("port %0d: the partner saw no INIT after rst_core_n", p));
+      counter(p, REG_DISCARDS, value);
+      if (value != 0)
+        fail($sformatf("port %0d: DISCARDS is %0d after a core reset, expected 0", p, value));
+    end
+  endtask
+
+  // The switch core holds one class through the reset, so its credit is
+  // still outstanding when the link restarts.
+  task automatic port_reset_sequence(input int p);
+    int class_held;
+    int inits;
+    int restarts;
+    #(550.0 * p);
+    class_held = (p + 2) % 8;
+    core_free_hold[p][0][class_held] = 1;
+    #(150.0);
+    inits    = probe_init_frames[p];
+    restarts = probe_partner_restarts[p];
+    pulse_reset(2 + p, 30.0 + 3.0 * p);
+    wait_port_up(p, restarts, 8000.0);
+    if (probe_init_frames[p] - inits < 2)
+      fail($sformatf("port %0d: only %0d INIT sent before the link came up, the round trip was too short",
+                     p, probe_init_frames[p] - inits));
+    #(600.0);
+    core_free_hold[p][0][class_held] = 0;
+  endtask
+
+  task automatic test_reset_port();
+    int value;
+    for (int p = 0; p < 4; p++) begin
+      channel_delay[p][0] = 400.0;
+      channel_delay[p][1] = 400.0;
+    end
+    bring_up(0);
+    traffic(1);
+    #(2500.0);
+    fork
+      port_reset_sequence(0);
+      port_reset_sequence(1);
+      port_reset_sequence(2);
+      port_reset_sequence(3);
+    join
+    #(2500.0);
+    drain(12000.0);
+    for (int p = 0; p < 4; p++) begin
+      counter(p, REG_DISCARDS, value);
+      if (lost_frames[2 * p] > value)
+        fail($sformatf("port %0d: %0d frames to the partner lost, DISCARDS shows %0d", p, lost_frames[2 * p], value));
+      if (lost_frames[2 * p + 1] > probe_partner_discards[p] + 4)
+        fail($sformatf("port %0d: %0d frames from the partner lost, the partner discarded %0d",
+                       p, lost_frames[2 * p + 1], probe_partner_discards[p]));
+      if (probe_partner_restarts[p] < 2)
+        fail($sformatf("port %0d: the partner saw no INIT after rst_port%0d_n", p, p));
+    end
+  endtask
+
+  task automatic test_reset_ahb();
+    logic [31:0] data;
+    bit          done;
+    int          restarts[4];
+    bring_up(0);
+    for (int p = 0; p < 4; p++)
+      restarts[p] = probe_partner_restarts[p];
+    traffic(1);
+    reg_write(REG_REPLAY_TIMEOUT, 32'h0000_0A00);
+    reg_write(REG_LIMIT_FULL + 12'd8, 32'h0000_03F0);
+    #(500.0);
+    pulse_reset(1, 40.0);
+    reg_expect(REG_ID, ID_VALUE, "ID after rst_ahb_n");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_0A00, "REPLAY_TIMEOUT kept through rst_ahb_n");
+    reg_expect(REG_LIMIT_FULL + 12'd8, 32'h0000_03F0, "LIMIT_FULL[2] kept through rst_ahb_n");
+
+    // Reset in the middle of a write
+    fork
+      u_ahb.access(1, REG_LIMIT_HALF + 12'd4, 32'h0000_0155, data, done);
+      begin
+        repeat (3) @(posedge hclk);
+        #(1.0);
+        pulse_reset(1, 36.0);
+      end
+    join
+    reg_read(REG_LIMIT_HALF + 12'd4, data);
+    if (data != 32'h200 && data != 32'h155)
+      fail($sformatf("LIMIT_HALF[1] reads 0x%0h after a reset during its write", data));
+    reg_expect(REG_ID, ID_VALUE, "ID in the access after rst_ahb_n");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_0A00, "REPLAY_TIMEOUT after the second rst_ahb_n");
+    #(800.0);
+    drain(6000.0);
+    for (int p = 0; p < 4; p++)
+      if (probe_partner_restarts[p] != restarts[p])
+        fail($sformatf("port %0d: rst_ahb_n restarted the link", p));
+  endtask
+
+  task automatic test_reset_min();
+    real core_length;
+    real port_length;
+    real ahb_length;
+    logic [31:0] data;
+    bring_up(0);
+    traffic(1);
+    core_length = 8.0 * pf_period + 0.02;
+    port_length = 8.0 * pf_period + 0.02;
+    ahb_length  = 8.0 * hclk_period + 0.02;
+
+    // Each reset alone at a random point
+    #(400.0 + $urandom_range(400));
+    pulse_reset(0, core_length);
+    wait_links_up(4000.0);
+    #(300.0 + $urandom_range(300));
+    pulse_reset(2 + $urandom_range(3), port_length);
+    #(100.0);
+    wait_links_up(4000.0);
+    #($urandom_range(300));
+    pulse_reset(1, ahb_length);
+    reg_expect(REG_ID, ID_VALUE, "ID after a minimum rst_ahb_n");
+
+    // All together
+    #(200.0 + $urandom_range(200));
+    fork
+      pulse_reset(0, core_length);
+      pulse_reset(1, ahb_length);
+      pulse_reset(2, port_length);
+      pulse_reset(3, port_length);
+      pulse_reset(4, port_length);
+      pulse_reset(5, port_length);
+    join
+    wait_links_up(4000.0);
+    #(300.0);
+
+    // rst_port1_n swept over the cycles after a frame crosses to the port
+    for (int offset = 0; offset < 4; offset++) begin
+      int count;
+      int restarts;
+      count = sop_count[1];
+      while (sop_count[1] == count)
+        @(posedge clk_core);
+      cycles(offset);
+      #(0.2);
+      restarts = probe_partner_restarts[1];
+      pulse_reset(3, port_length);
+      wait_port_up(1, restarts, 4000.0);
+      #(200.0);
+    end
+
+    // rst_ahb_n swept over a register write crossing to the core clock
+    for (int offset = 0; offset < 8; offset++) begin
+      bit done;
+      fork
+        u_ahb.access(1, REG_REPLAY_TIMEOUT, 32'h900 + offset, data, done);
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          cycles(offset);
+          #(0.2);
+          pulse_reset(1, ahb_length);
+        end
+      join
+      reg_read(REG_REPLAY_TIMEOUT, data);
+      if (data != 32'h800 && !(data >= 32'h900 && data <= 32'h900 + offset))
+        fail($sformatf("REPLAY_TIMEOUT reads 0x%0h after a reset during its write", data));
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 32'h800);
+
+    // rst_core_n swept over a register read crossing to the core clock
+    for (int offset = 0; offset < 3; offset++) begin
+      bit done;
+      fork
+        u_ahb.access(0, REG_ID, '0, data, done);
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          cycles(offset * 2);
+          #(0.2);
+          pulse_reset(0, core_length);
+        end
+      join
+      reg_expect(REG_ID, ID_VALUE, "ID after a core reset during a read");
+      wait_links_up(4000.0);
+    end
+    #(800.0);
+    drain(8000.0);
+  endtask
+
+  task automatic test_rx_ready();
+    int drops;
+    bring_up(0);
+    for (int p = 0; p < 4; p++)
+      refresh_watch[p] = 1;
+    for (int p = 0; p < 4; p++)
+      exact_bad_frames[p] = 1;
+    traffic(1);
+    #(300.0);
+
+    // At the stated limit nothing is dropped
+    for (int p = 0; p < 4; p++) begin
+      core_rx_period[p][0] = 16;
+      core_rx_low[p][0]    = 4;
+    end
+    #(2000.0);
+    for (int p = 0; p < 4; p++) begin
+      counter(p, REG_RX_DROPS, drops);
+      if (drops != 0)
+        fail($sformatf("port %0d: RX_DROPS is %0d with swN_rx_ready low 4 in 16", p, drops));
+      if (probe_near_err[p] != 0)
+        fail($sformatf("port %0d: %0d frames cut with swN_rx_ready low 4 in 16", p, probe_near_err[p]));
+    end
+
+    // Beyond it frames are cut, NACKed and replayed
+    for (int p = 0; p < 4; p++) begin
+      core_rx_period[p][0] = 160;
+      core_rx_low[p][0]    = 40;
+    end
+    #(1500.0);
+    for (int p = 0; p < 4; p++) begin
+      core_rx_period[p][0] = 0;
+      core_rx_low[p][0]    = 0;
+    end
+    drain(8000.0);
+    for (int p = 0; p < 4; p++) begin
+      counter(p, REG_RX_DROPS, drops);
+      if (drops == 0)
+        fail($sformatf("port %0d: RX_DROPS is 0 with swN_rx_ready low 40 cycles", p));
+      if (probe_near_err[p] != drops)
+        fail($sformatf("port %0d: %0d frames ended with err, RX_DROPS is %0d", p, probe_near_err[p], drops));
+      if (probe_partner_replays[p] == 0)
+        fail($sformatf("port %0d: the partner made no replay after the drops", p));
+    end
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [11:0] undefined[8];
+    bring_up(0);
+
+    // Reset values
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h800, "REPLAY_TIMEOUT reset value");
+    for (int c = 0; c < 8; c++) begin
+      reg_expect(REG_LIMIT_FULL + 12'(4 * c), 32'h400, $sformatf("LIMIT_FULL[%0d] reset value", c));
+      reg_expect(REG_LIMIT_HALF + 12'(4 * c), 32'h200, $sformatf("LIMIT_HALF[%0d] reset value", c));
+    end
+    for (int p = 0; p < 4; p++) begin
+      status_expect(p, 32'hFFFFFFFF, 32'h1, "expected only link up after reset");
+      for (int r = 1; r < 5; r++)
+        reg_expect(REG_STATUS + 12'(32 * p + 4 * r), 32'h0, $sformatf("counter %0d of port %0d after reset", r, p));
+    end
+
+    // Read and write every register
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_FFFF, "REPLAY_TIMEOUT holds bits 15:0");
+    reg_write(REG_REPLAY_TIMEOUT, 32'h1234_5A5A);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_5A5A, "REPLAY_TIMEOUT pattern");
+    for (int c = 0; c < 8; c++) begin
+      reg_write(REG_LIMIT_FULL + 12'(4 * c), 32'hFFFF_F000 | 32'(c * 17 + 300));
+      reg_write(REG_LIMIT_HALF + 12'(4 * c), 32'hFFFF_F000 | 32'(c * 13 + 200));
+    end
+    for (int c = 0; c < 8; c++) begin
+      reg_expect(REG_LIMIT_FULL + 12'(4 * c), 32'(c * 17 + 300), $sformatf("LIMIT_FULL[%0d] holds bits 11:0", c));
+      reg_expect(REG_LIMIT_HALF + 12'(4 * c), 32'(c * 13 + 200), $sformatf("LIMIT_HALF[%0d] holds bits 11:0", c));
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    for (int p = 0; p < 4; p++)
+      for (int r = 0; r < 5; r++) begin
+        reg_write(REG_STATUS + 12'(32 * p + 4 * r), 32'hFFFF_FFFF);
+        reg_expect(REG_STATUS + 12'(32 * p + 4 * r), r == 0 ? 32'h1 : 32'h0,
+                   $sformatf("read-only register 0x%03h after a write", REG_STATUS + 12'(32 * p + 4 * r)));
+      end
+
+    // Undefined addresses
+    undefined = '{12'h008, 12'h03C, 12'h080, 12'h0FC, 12'h114, 12'h11C, 12'h180, 12'hFFC};
+    foreach (undefined[i]) begin
+      reg_write(undefined[i], 32'hFFFF_FFFF);
+      reg_expect(undefined[i], 32'h0, $sformatf("undefined address 0x%03h", undefined[i]));
+    end
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_5A5A, "REPLAY_TIMEOUT after writes elsewhere");
+    for (int c = 0; c < 8; c++) begin
+      reg_write(REG_LIMIT_FULL + 12'(4 * c), 32'h400);
+      reg_write(REG_LIMIT_HALF + 12'(4 * c), 32'h200);
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 32'h800);
+
+    // Writes during a rate change take effect at the resize for their rate
+    traffic(1);
+    #(400.0);
+    fork
+      rate_change(2, 1);
+      begin
+        cycles(100);
+        reg_write(REG_LIMIT_HALF + 12'd12, 32'd100);
+        reg_write(REG_LIMIT_FULL + 12'd20, 32'd100);
+      end
+    join
+    for (int p = 0; p < 4; p++) begin
+      skip_ready_end[p][3] = 1;
+      skip_ready_end[p][5] = 1;
+    end
+    wait_rate_settled(2, 4000.0);
+    #(300.0);
+    if (sw_tx_tc_ready[2][3] !== 1'b0)
+      fail("port 2 at 100G: class 3 ready with LIMIT_HALF[3] = 100");
+    if (sw_tx_tc_ready[2][5] !== 1'b1)
+      fail("port 2 at 100G: class 5 blocked by a LIMIT_FULL write");
+    rate_change(2, 0);
+    wait_rate_settled(2, 4000.0);
+    #(300.0);
+    if (sw_tx_tc_ready[2][5] !== 1'b0)
+      fail("port 2 back at 200G: class 5 ready with LIMIT_FULL[5] = 100");
+    if (sw_tx_tc_ready[2][3] !== 1'b1)
+      fail("port 2 back at 200G: class 3 blocked by a LIMIT_HALF write");
+    drain(8000.0);
+  endtask
+
+  task automatic test_credits();
+    int      start_count;
+    int      latency;
+    realtime first_sop;
+    int      other_before;
+    int      other_after;
+    plan_t   entry;
+    bring_up(0);
+    traffic(1);
+    reg_write(REG_LIMIT_HALF + 12'd16, 32'd131);
+    reg_write(REG_LIMIT_HALF + 12'd24, 32'd300);
+    core_credit_bound[0][1][4] = 131;
+    core_credit_bound[0][1][6] = 300;
+    #(300.0);
+    rate_change(0, 1);
+
+    // Class 4 at exactly the threshold, with the partner holding its credit
+    core_free_hold[0][1][4] = 1;
+    core_free_hold[0][1][6] = 1;
+    while (sw_tx_tc_ready[0][4] !== 1'b1)
+      @(posedge clk_core);
+    core_enable[0][0] = 0;
+    while (g_port[0].u_core.in_frame)
+      @(posedge clk_core);
+    cycles(4);
+    entry.tc    = 4;
+    entry.len   = 64;
+    entry.skip_ready = 0;
+    core_plan[0][0].push_back(entry);
+    entry.len   = 4096;
+    entry.skip_ready = 1;
+    core_plan[0][0].push_back(entry);
+    start_count = sop_count[0];
+    while (sop_count[0] == start_count)
+      @(posedge clk_core);
+    first_sop = last_sop_time[0];
+    latency   = 0;
+    while (sw_tx_tc_ready[0][4] === 1'b1 && latency < 20) begin
+      @(posedge clk_core);
+      latency++;
+    end
+    $display("CREDIT port 0 class 4: sw0_tx_tc_ready fell %0d core cycles after the sop", latency);
+    if (latency > 2)
+      fail($sformatf("port 0: sw0_tx_tc_ready[4] fell %0d cycles after admission, more than 2", latency));
+    while (sop_count[0] < start_count + 2 && $realtime < first_sop + 60.0)
+      @(posedge clk_core);
+    if (sop_count[0] < start_count + 2)
+      fail("port 0: the 128-beat frame after the 2-beat frame waited for credit");
+
+    // Other classes flow while class 4 and class 6 are blocked
+    core_enable[0][0] = 1;
+    other_before = 0;
+    for (int c = 0; c < 8; c++)
+      if (c != 4 && c != 6)
+        other_before += probe_class_delivered[0][c];
+    #(2000.0);
+    other_after = 0;
+    for (int c = 0; c < 8; c++)
+      if (c != 4 && c != 6)
+        other_after += probe_class_delivered[0][c];
+    if (other_after - other_before < 5)
+      fail($sformatf("port 0: only %0d frames of other classes passed while classes 4 and 6 were blocked",
+                     other_after - other_before));
+    if (sw_tx_tc_ready[0][4] !== 1'b0)
+      fail("port 0: class 4 ready while its credit is held");
+    core_free_hold[0][1][4] = 0;
+    core_free_hold[0][1][6] = 0;
+    #(1500.0);
+    if (sw_tx_tc_ready[0][4] !== 1'b1)
+      fail("port 0: class 4 not ready after its credit returned");
+    skip_ready_end[0][4] = 1;
+    drain(8000.0);
+  endtask
+
+  task automatic test_replay_stop();
+    int  base_seq;
+    int  value;
+    bring_up(0);
+    for (int p = 0; p < 4; p++)
+      exact_bad_frames[p] = 1;
+    traffic(1);
+    #(400.0);
+
+    // Port 1 at 100G loses the partner's ACKs until the timer replays
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1200);
+    rate_change(1, 1);
+    #(500.0);
+    g_port[1].u_far.replay_watch = 1;
+    core_max_len[1][1] = 128;
+    begin
+      int duplicates;
+      realtime limit_time;
+      duplicates = g_port[1].u_far.u_partner.good_duplicates;
+      channel_drop_control[1][1] = 1;
+      limit_time = $realtime + 8000.0;
+      while (g_port[1].u_far.u_partner.good_duplicates == duplicates && $realtime < limit_time)
+        #(5.0);
+      channel_drop_control[1][1] = 0;
+      if ($realtime >= limit_time)
+        fail("port 1: no timer replay while the ACKs were lost");
+    end
+    begin
+      int gap;
+      gap = int'(g_port[1].u_far.replay_gap / core_period);
+      $display("REPLAY port 1: oldest frame replayed %0d core cycles after it was sent, REPLAY_TIMEOUT 1200", gap);
+      if (!g_port[1].u_far.replay_seen || gap < 1200 - 64 || gap > 1200 + 2000)
+        fail($sformatf("port 1: timer replay %0d core cycles after the frame was sent, REPLAY_TIMEOUT is 1200", gap));
+    end
+
+    // Port 3 gets a NACK during a replay
+    base_seq = (probe_dut_next_seq[3] + 30) & 4095;
+    add_fault_seq(3, base_seq, 0);
+    add_fault_seq(3, (base_seq + 1) & 4095, 1);
+
+    // Port 2 sends short frames so that ACKs cover several frames
+    core_fixed_class_enable[2][0] = 1;
+    core_fixed_class[2][0]        = 1;
+    core_max_len[2][0]            = 96;
+    #(3000.0);
+    drain(10000.0);
+    if (probe_cut_frames[1] < 1)
+      fail("port 1: no replayed frame was cut when the ACK covered the window");
+    if (probe_bad_duplicates[1] < 1)
+      fail("port 1: the partner saw no cut duplicate");
+    counter(1, REG_REPLAYS, value);
+    if (value < 1)
+      fail("port 1: REPLAYS is 0 after a timer replay");
+    counter(3, REG_REPLAYS, value);
+    if (value < 2)
+      fail($sformatf("port 3: REPLAYS is %0d after a NACK during a replay", value));
+    if (probe_max_ack_jump[2] < 2)
+      fail("port 2: no ACK covered two or more frames");
+  endtask
+
+  task automatic add_fault_seq(input int p, input int seq, input int skip);
+    fault_t order;
+    order.kind  = FAULT_DROP;
+    order.match = MATCH_DATA;
+    order.skip  = skip;
+    order.seq   = seq;
+    channel_faults[p][0].push_back(order);
+  endtask
+
+  // MAIN
+  initial begin
+    logic [15:0] loaded[4096];
+    int          loaded_count;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 0;
+      foreach (test_name[i])
+        seed = seed * 31 + int'(test_name[i]);
+    end
+    if ($value$plusargs("period_ns=%f", core_period) == 0)
+      core_period = 0.888889;
+    void'($value$plusargs("verbose=%d", verbose));
+    void'($urandom(seed));
+    for (int p = 0; p < 4; p++) begin
+      port_offset[p] = 0.05 + 0.01 * $urandom_range(120);
+      channel_delay[p][0] = 40.0 + $urandom_range(20);
+      channel_delay[p][1] = 40.0 + $urandom_range(20);
+      for (int side = 0; side < 2; side++) begin
+        core_free_delay[p][side] = 20.0;
+        for (int c = 0; c < 8; c++)
+          core_credit_bound[p][side][c] = 1024;
+      end
+    end
+    $display("RUN test=%s seed=%0d core period %0.6f ns, port offsets %0.2f %0.2f %0.2f %0.2f ns",
+             test_name, seed, core_period, port_offset[0], port_offset[1], port_offset[2], port_offset[3]);
+    for (int p = 0; p < 4; p++)
+      $display("RUN port %0d: link delay %0.0f ns to the partner, %0.0f ns back", p,
+               channel_delay[p][0], channel_delay[p][1]);
+
+    // Traffic table and reference vectors from the Python model
+    loaded = '{default: 16'h0};
+    $readmemh("tests/cases/traffic_mixed.hex", loaded);
+    loaded_count = 0;
+    foreach (loaded[i])
+      if (loaded[i] != 0) begin
+        traffic_table.push_back(loaded[i]);
+        loaded_count++;
+      end
+    if (loaded_count < 64)
+      fail($sformatf("traffic table has %0d entries", loaded_count));
+    check_vectors();
+
+    case (test_name)
+      "workload":    test_workload();
+      "half":        test_half();
+      "rate_change": test_rate_change();
+      "errors":      test_errors();
+      "reset_core":  test_reset_core();
+      "reset_port":  test_reset_port();
+      "reset_ahb":   test_reset_ahb();
+      "reset_min":   test_reset_min();
+      "rx_ready":    test_rx_ready();
+      "ahb":         test_ahb();
+      "credits":     test_credits();
+      "replay_stop": test_replay_stop();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    check_end_all();
+    finish();
+  end
+
+  task automatic check_vectors();
+    logic [63:0]  crc_vectors[64];
+    logic [63:0]  credit_vectors[64];
+    crc_vectors    = '{default: 64'h0};
+    credit_vectors = '{default: 64'h0};
+    $readmemh("tests/cases/crc_vectors.hex", crc_vectors);
+    $readmemh("tests/cases/credit_vectors.hex", credit_vectors);
+    if (crc_vectors[0] == 0 || credit_vectors[0] == 0)
+      fail("reference vectors missing from tests/cases");
+    foreach (crc_vectors[i]) begin
+      logic [255:0] beats[$];
+      int           stream;
+      int           len;
+      int           id;
+      bit [31:0]    fcs;
+      if (crc_vectors[i] == 0)
+        continue;
+      stream = int'(crc_vectors[i][63:61]);
+      len    = int'(crc_vectors[i][60:48]);
+      id     = int'(crc_vectors[i][47:32]);
+      for (int k = 0; k < beats_of(len); k++)
+        beats.push_back(payload_beat(stream, id, len, k));
+      beats[0][63:0] = data_header(id % 8, id & 4095);
+      beats = with_fcs(beats, len);
+      for (int b = 0; b < 4; b++)
+        fcs[8*b +: 8] = beats[(len - 4 + b) / BEAT_BYTES][8*((len - 4 + b) % BEAT_BYTES) +: 8];
+      if (fcs != crc_vectors[i][31:0])
+        fail($sformatf("FCS of reference frame %0d is %h, the model gives %h", i, fcs, crc_vectors[i][31:0]));
+    end
+    foreach (credit_vectors[i]) begin
+      int limit;
+      int charged;
+      int credit;
+      int base;
+      int expected;
+      if (credit_vectors[i] == 0)
+        continue;
+      limit    = int'(credit_vectors[i][59:48]);
+      charged  = int'(credit_vectors[i][47:36]);
+      credit   = int'(credit_vectors[i][35:24]);
+      base     = int'(credit_vectors[i][23:12]);
+      expected = int'(credit_vectors[i][11:0]);
+      expected = expected >= 2048 ? expected - 4096 : expected;
+      if (credit_available(limit, charged, credit, base) != expected)
+        fail($sformatf("credit vector %0d: available %0d, the model gives %0d", i,
+                       credit_available(limit, charged, credit, base), expected));
+    end
+  endtask
+
+  task automatic finish();
+    report_streams();
+    $display("FIGURE cycles %0d", core_cycles);
+    if (check_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed, first: %s", check_errors, first_failure);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail($sformatf("watchdog at %0.0f ns in test %s", watchdog_ns, test_name));
+    finish();
+  end
+
+endmodule

@@ -1,0 +1,415 @@
+`timescale 1ns/1ps
+
+module port_far_end
+  import llr_tb_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic         clk_pf,
+  input  logic         clk_ph,
+  input  logic         clk_client,
+  input  logic         rst_far_n,
+
+  // PCS PINS OF THE BLOCK
+  input  logic         pcs_tx_valid,
+  output logic         pcs_tx_ready,
+  input  logic [255:0] pcs_tx_data,
+  input  logic         pcs_tx_sop,
+  input  logic         pcs_tx_eop,
+  input  logic [12:0]  pcs_tx_len,
+  output logic         pcs_rx_valid,
+  input  logic         pcs_rx_ready,
+  output logic [255:0] pcs_rx_data,
+  output logic         pcs_rx_sop,
+  output logic         pcs_rx_eop,
+  output logic [12:0]  pcs_rx_len,
+  output logic         pcs_rate_req,
+  output logic         pcs_rate_half,
+  input  logic         pcs_rate_ack,
+
+  // PARTNER CONFIGURATION
+  input  logic [15:0]  replay_timeout,
+  input  logic [95:0]  limit_full,
+  input  logic [95:0]  limit_half
+);
+
+  // PHY CLOCKS
+  logic near_half = 0;
+  logic clk_near;
+  logic near_is_half;
+  logic clk_far;
+  logic far_is_half;
+  logic partner_clk_half;
+
+  bench_clock_select u_near_clock (
+    .clk_full    (clk_pf),
+    .clk_half    (clk_ph),
+    .select_half (near_half),
+    .clk         (clk_near),
+    .is_half     (near_is_half)
+  );
+
+  bench_clock_select u_far_clock (
+    .clk_full    (clk_pf),
+    .clk_half    (clk_ph),
+    .select_half (partner_clk_half),
+    .clk         (clk_far),
+    .is_half     (far_is_half)
+  );
+
+  // PARTNER LINK
+  logic         far_tx_valid;
+  logic         far_tx_ready;
+  logic [255:0] far_tx_data;
+  logic         far_tx_sop;
+  logic         far_tx_eop;
+  logic [12:0]  far_tx_len;
+  logic         far_rx_valid;
+  logic         far_rx_ready;
+  logic [255:0] far_rx_data;
+  logic         far_rx_sop;
+  logic         far_rx_eop;
+  logic [12:0]  far_rx_len;
+  logic         partner_rate_req = 0;
+  logic         partner_rate_half = 0;
+  logic         partner_rate_ack;
+  logic         rx_pause = 0;
+
+  link_channel #(.PORT(PORT), .TOWARD_DUT(0)) u_to_partner (
+    .clk_in    (clk_near),
+    .in_valid  (pcs_tx_valid),
+    .in_ready  (pcs_tx_ready),
+    .in_data   (pcs_tx_data),
+    .in_sop    (pcs_tx_sop),
+    .in_eop    (pcs_tx_eop),
+    .in_len    (pcs_tx_len),
+    .clk_out   (clk_far),
+    .out_valid (far_rx_valid),
+    .out_ready (far_rx_ready),
+    .out_data  (far_rx_data),
+    .out_sop   (far_rx_sop),
+    .out_eop   (far_rx_eop),
+    .out_len   (far_rx_len),
+    .hold_out  (1'b0)
+  );
+
+  link_channel #(.PORT(PORT), .TOWARD_DUT(1)) u_to_dut (
+    .clk_in    (clk_far),
+    .in_valid  (far_tx_valid),
+    .in_ready  (far_tx_ready),
+    .in_data   (far_tx_data),
+    .in_sop    (far_tx_sop),
+    .in_eop    (far_tx_eop),
+    .in_len    (far_tx_len),
+    .clk_out   (clk_near),
+    .out_valid (pcs_rx_valid),
+    .out_ready (pcs_rx_ready),
+    .out_data  (pcs_rx_data),
+    .out_sop   (pcs_rx_sop),
+    .out_eop   (pcs_rx_eop),
+    .out_len   (pcs_rx_len),
+    .hold_out  (rx_pause)
+  );
+
+  // FAR SWITCH CORE
+  logic         core_tx_valid;
+  logic         core_tx_ready;
+  logic [255:0] core_tx_data;
+  logic         core_tx_sop;
+  logic         core_tx_eop;
+  logic [12:0]  core_tx_len;
+  logic [2:0]   core_tx_tc;
+  logic [7:0]   core_tx_tc_ready;
+  logic         core_rx_valid;
+  logic         core_rx_ready;
+  logic [255:0] core_rx_data;
+  logic         core_rx_sop;
+  logic         core_rx_eop;
+  logic [12:0]  core_rx_len;
+  logic [2:0]   core_rx_tc;
+  logic         core_rx_err;
+  logic         core_credit_valid;
+  logic [2:0]   core_credit_tc;
+  logic [7:0]   core_credit_beats;
+
+  llr_partner #(.PORT(PORT)) u_partner (
+    .clk_link       (clk_far),
+    .clk_client     (clk_client),
+    .rst_client_n   (rst_far_n),
+    .rst_link_n     (rst_far_n),
+    .tx_valid       (far_tx_valid),
+    .tx_ready       (far_tx_ready),
+    .tx_data        (far_tx_data),
+    .tx_sop         (far_tx_sop),
+    .tx_eop         (far_tx_eop),
+    .tx_len         (far_tx_len),
+    .rx_valid       (far_rx_valid),
+    .rx_ready       (far_rx_ready),
+    .rx_data        (far_rx_data),
+    .rx_sop         (far_rx_sop),
+    .rx_eop         (far_rx_eop),
+    .rx_len         (far_rx_len),
+    .rate_req       (partner_rate_req),
+    .rate_half      (partner_rate_half),
+    .rate_ack       (partner_rate_ack),
+    .clk_half       (partner_clk_half),
+    .clk_is_half    (far_is_half),
+    .c_tx_valid     (core_tx_valid),
+    .c_tx_ready     (core_tx_ready),
+    .c_tx_data      (core_tx_data),
+    .c_tx_sop       (core_tx_sop),
+    .c_tx_eop       (core_tx_eop),
+    .c_tx_len       (core_tx_len),
+    .c_tx_tc        (core_tx_tc),
+    .c_tx_tc_ready  (core_tx_tc_ready),
+    .c_rx_valid     (core_rx_valid),
+    .c_rx_ready     (core_rx_ready),
+    .c_rx_data      (core_rx_data),
+    .c_rx_sop       (core_rx_sop),
+    .c_rx_eop       (core_rx_eop),
+    .c_rx_len       (core_rx_len),
+    .c_rx_tc        (core_rx_tc),
+    .c_rx_err       (core_rx_err),
+    .c_credit_valid (core_credit_valid),
+    .c_credit_tc    (core_credit_tc),
+    .c_credit_beats (core_credit_beats),
+    .replay_timeout (replay_timeout),
+    .limit_full     (limit_full),
+    .limit_half     (limit_half)
+  );
+
+  sw_core_model #(.PORT(PORT), .FAR(1)) u_far_core (
+    .clk          (clk_client),
+    .rst_n        (rst_far_n),
+    .link_hold_n  (1'b1),
+    .tx_valid     (core_tx_valid),
+    .tx_ready     (core_tx_ready),
+    .tx_data      (core_tx_data),
+    .tx_sop       (core_tx_sop),
+    .tx_eop       (core_tx_eop),
+    .tx_len       (core_tx_len),
+    .tx_tc        (core_tx_tc),
+    .tx_tc_ready  (core_tx_tc_ready),
+    .rx_valid     (core_rx_valid),
+    .rx_ready     (core_rx_ready),
+    .rx_data      (core_rx_data),
+    .rx_sop       (core_rx_sop),
+    .rx_eop       (core_rx_eop),
+    .rx_len       (core_rx_len),
+    .rx_tc        (core_rx_tc),
+    .rx_err       (core_rx_err),
+    .credit_valid (core_credit_valid),
+    .credit_tc    (core_credit_tc),
+    .credit_beats (core_credit_beats)
+  );
+
+  // LINE RATE WINDOW
+  bit window_open = 0;
+  int window_cycles = 0;
+  int window_tx_beats = 0;
+  int window_rx_beats = 0;
+
+  always @(posedge clk_near) begin
+    if (window_open) begin
+      window_cycles++;
+      if (pcs_tx_valid && pcs_tx_ready)
+        window_tx_beats++;
+      if (pcs_rx_valid && pcs_rx_ready)
+        window_rx_beats++;
+    end
+  end
+
+  task automatic measure(input int cycles);
+    @(posedge clk_near);
+    window_cycles   = 0;
+    window_tx_beats = 0;
+    window_rx_beats = 0;
+    window_open     = 1;
+    wait (window_cycles >= cycles);
+    window_open = 0;
+  endtask
+
+  // SEQUENCE NUMBERS SEEN AT THE PINS
+  int      dut_next_seq = 0;
+  int      last_ack_in = 0;
+  int      last_ack_jump = 0;
+  int      max_ack_jump = 0;
+  realtime drain_time = 0;       // the ACK that last covered every frame sent
+  int      drain_ack_jump = 0;
+  bit      drained;
+  realtime last_ack_time = 0;
+  int      tx_frame_beats = 0;
+  int      tx_frame_len = 0;
+  int      cut_frames = 0;
+  int      init_frames = 0;
+
+  always @(posedge clk_near) begin
+    if (pcs_tx_valid && pcs_tx_ready) begin
+      if (pcs_tx_sop) begin
+        tx_frame_beats = 0;
+        tx_frame_len   = int'(pcs_tx_len);
+        if (pcs_tx_data[3:0] == 4'(TYPE_CONTROL) && pcs_tx_data[5:4] == 2'(OP_INIT))
+          init_frames++;
+      end
+      tx_frame_beats++;
+      if (pcs_tx_eop && tx_frame_beats < beats_of(tx_frame_len))
+        cut_frames++;
+    end
+    if (pcs_tx_valid && pcs_tx_ready && pcs_tx_sop && pcs_tx_data[3:0] == 4'(TYPE_DATA)) begin
+      int seq;
+      seq = int'(pcs_tx_data[19:8]);
+      if (seq_distance(seq, dut_next_seq) < 2048) begin
+        dut_next_seq     = (seq + 1) & 4095;
+        frame_beats[seq] = beats_of(int'(pcs_tx_len));
+        first_sent[seq]  = $realtime;
+        check_window();
+      end else if (replay_watch && !replay_seen) begin
+        replay_seen = 1;
+        replay_gap  = $realtime - first_sent[seq];
+      end
+    end
+    if (pcs_rx_valid && pcs_rx_ready && pcs_rx_sop && pcs_rx_eop &&
+        pcs_rx_data[3:0] == 4'(TYPE_CONTROL) && pcs_rx_data[5:4] == 2'(OP_RUN)) begin
+      int ack;
+      ack = int'(pcs_rx_data[19:8]);
+      if (ack == dut_next_seq && !drained) begin
+        drain_time     = $realtime;
+        drain_ack_jump = seq_distance(ack, last_ack_in);
+      end
+      if (ack != last_ack_in) begin
+        last_ack_jump = seq_distance(ack, last_ack_in);
+        if (last_ack_jump < 2048 && last_ack_jump > max_ack_jump)
+          max_ack_jump = last_ack_jump;
+        last_ack_in   = ack;
+        last_ack_time = $realtime;
+      end
+    end
+    if (pcs_rx_valid && pcs_rx_ready && pcs_rx_sop && pcs_rx_eop &&
+        pcs_rx_data[3:0] == 4'(TYPE_CONTROL) && pcs_rx_data[5:4] != 2'(OP_RUN)) begin
+      dut_next_seq = 0;
+      last_ack_in  = 0;
+    end
+  end
+
+  assign drained = (last_ack_in == dut_next_seq);
+
+  // CONTROL REFRESH
+  // The block must send a control frame at least every 256 port cycles, late
+  // by at most one maximum frame and a few cycles of pipeline.
+  localparam int REFRESH_LIMIT = REFRESH_INTERVAL + MAX_BEATS + 32;
+
+  int since_control = 0;
+  int longest_gap   = 0;
+
+  always @(posedge clk_near) begin
+    if (pcs_tx_valid && pcs_tx_ready && pcs_tx_sop && pcs_tx_data[3:0] == 4'(TYPE_CONTROL))
+      since_control = 0;
+    else
+      since_control++;
+    if (!refresh_watch[PORT])
+      since_control = 0;
+    if (since_control > longest_gap)
+      longest_gap = since_control;
+    if (since_control == REFRESH_LIMIT)
+      fail($sformatf("pcs%0d_tx: no control frame for %0d port cycles", PORT, REFRESH_LIMIT));
+  end
+
+  // REPLAY TIMING
+  realtime first_sent[4096] = '{default: 0};
+  bit      replay_watch = 0;
+  bit      replay_seen  = 0;
+  realtime replay_gap   = 0;
+
+  // INIT INTERVAL
+  int init_gap    = 0;
+  bit init_repeat = 0;
+
+  always @(posedge clk_near) begin
+    init_gap++;
+    if (pcs_tx_valid && pcs_tx_ready && pcs_tx_sop) begin
+      if (pcs_tx_data[3:0] == 4'(TYPE_CONTROL) && pcs_tx_data[5:4] == 2'(OP_INIT)) begin
+        if (init_repeat && (init_gap < INIT_INTERVAL || init_gap > INIT_INTERVAL + 16))
+          fail($sformatf("pcs%0d_tx: INIT repeated after %0d port cycles", PORT, init_gap));
+        init_repeat = 1;
+        init_gap    = 0;
+      end else begin
+        init_repeat = 0;
+      end
+    end
+  end
+
+  // WINDOW AND REGION
+  // Frames the block has sent and not yet seen acknowledged at the pins can
+  // only undercount its own window, so any excess is the block's.
+  int frame_beats[4096] = '{default: 0};
+  int window_limit      = 256;
+  int region_limit      = 512;
+
+  function automatic void check_window();
+    int frames;
+    int beats;
+    frames = seq_distance(dut_next_seq, last_ack_in);
+    if (frames >= 2048)
+      return;
+    beats = 0;
+    for (int k = 0; k < frames; k++)
+      beats += frame_beats[(last_ack_in + k) & 4095];
+    if (frames > window_limit)
+      fail($sformatf("pcs%0d_tx: %0d frames outstanding, over the window of %0d", PORT, frames, window_limit));
+    if (beats > region_limit)
+      fail($sformatf("pcs%0d_tx: %0d beats outstanding, over the region of %0d", PORT, beats, region_limit));
+  endfunction
+
+  // RATE HANDSHAKE
+  realtime rate_ack_fall = 0;
+
+  always @(posedge pcs_rate_ack)
+    if (rst_far_n && !pcs_rate_req)
+      fail($sformatf("pcs%0d_rate_ack rose without pcs%0d_rate_req", PORT, PORT));
+
+  task automatic rate_change(input bit half);
+    @(posedge clk_near);
+    #(DRIVE_DELAY);
+    pcs_rate_half     = half;
+    pcs_rate_req      = 1;
+    partner_rate_half = half;
+    partner_rate_req  = 1;
+    rx_pause          = 1;
+    fork
+      begin
+        wait (pcs_rate_ack);
+        near_half = half;
+        wait (near_is_half == half);
+        @(posedge clk_near);
+        #(DRIVE_DELAY);
+        rx_pause     = 0;
+        pcs_rate_req = 0;
+        wait (!pcs_rate_ack);
+        rate_ack_fall = $realtime;
+      end
+      begin
+        wait (partner_rate_ack);
+        #(DRIVE_DELAY);
+        partner_rate_req = 0;
+        wait (!partner_rate_ack);
+      end
+    join
+  endtask
+
+  task automatic set_rate_level(input bit half);
+    pcs_rate_half     = half;
+    partner_rate_half = half;
+    near_half         = half;
+  endtask
+
+  initial begin
+    near_half         = 0;
+    pcs_rate_req      = 0;
+    pcs_rate_half     = 0;
+    partner_rate_req  = 0;
+    partner_rate_half = 0;
+    rx_pause          = 0;
+    last_ack_in       = 0;
+  end
+
+endmodule
