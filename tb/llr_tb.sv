@@ -552,7 +552,7 @@ module llr_tb;
       end
   endtask
 
-  // HELPERS
+  // COMMON TASKS
   task automatic cycles(input int count);
     repeat (count) @(posedge clk_core);
   endtask
