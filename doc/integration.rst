@@ -116,8 +116,8 @@ its level.
 Scan
 ----
 
-The top has chains 0 to 29 on ``scan_inK`` and ``scan_outK``. Chains 0 to 5 are
-the top's own, and chains ``6p+6`` to ``6p+11`` are those of partition ``p``.
+The top has chains 0 to 39 on ``scan_inK`` and ``scan_outK``. Chains 0 to 7 are
+the top's own, and chains ``8p+8`` to ``8p+15`` are those of partition ``p``.
 ``scan_mode`` and ``scan_en`` serve every chain.
 
 - Each chain has at most 1,600 flops and stays inside one clock tree of one

@@ -58,7 +58,7 @@ Clocks and resets
      - scan shift enable
    * - ``scan_inK``, ``scan_outK``
      - both
-     - scan chain K; the partition has chains 0 to 5, the top 0 to 29 (6p+6 to 6p+11 are partition p's)
+     - scan chain K; the partition has chains 0 to 7, the top 0 to 39 (8p+8 to 8p+15 are partition p's)
 
 The port clock of a partition is ``clk_pf`` or ``clk_ph``, chosen by the
 glitch-free rate mux. Every ``pcs_*`` pin of port N is timed against that port
@@ -397,11 +397,21 @@ frame always carries the current ``ack`` and ``credit``.
 Replay is go-back-N. ``NACK(s)`` replays every outstanding frame from ``s``
 onwards, in order; a NACK for a frame that is not outstanding is ignored. The
 replay timer starts a replay of every outstanding frame when the oldest one has
-gone unacknowledged for ``REPLAY_TIMEOUT`` core cycles. When an ACK covers
-every outstanding frame during a replay, the replay stops at once: the frame on
-the way out is cut short with ``core_tx_abort`` and a wrong FCS, which the
-partner drops as a bad duplicate, and admission resumes. A replayed frame is
+gone unacknowledged for ``REPLAY_TIMEOUT`` core cycles. A replayed frame is
 never charged again.
+
+When an ACK covers every outstanding frame during a replay, the replay stops
+as soon as ``core_ack_seq`` shows it: no further replayed frame is started, the
+frame then being written to the TX FIFO is cut short with ``core_tx_abort`` and
+a wrong FCS, which the partner drops as a bad duplicate, and admission resumes.
+Beats already in the TX FIFO and in transmit go out as they are. Seen at the
+pins, ``core_ack_seq`` shows an ACK at most 16 + J port cycles after its control
+frame has arrived at ``pcsN_rx``, where J is the ACK's advance in frames
+(the ACK crosses one step per port cycle), and at most 16 beats are then in the
+TX FIFO and transmit. A replayed frame with more than 32 + J beats left to send
+when that control frame arrives is therefore always cut, and no replayed frame
+starts more than 32 + J port cycles after it. A shorter remainder may go out
+whole.
 
 Credits
 -------
@@ -466,7 +476,10 @@ Registers
 32-bit registers on the AHB-Lite slave, byte addresses. Reads of an undefined
 address return 0 and writes to it are ignored. Configuration is held in the
 core domain and survives ``rst_ahb_n``. A register access takes 4 to 8
-``hclk`` cycles with ``ahb_hreadyout`` low.
+``hclk`` cycles with ``ahb_hreadyout`` low. While ``rst_ahb_n`` or
+``rst_core_n`` holds the register block in reset, ``ahb_hreadyout`` is low, so an
+access whose address phase comes in the first cycles after a reset ends is held
+until the block is ready and may take up to 12 ``hclk`` cycles.
 
 .. list-table::
    :header-rows: 1

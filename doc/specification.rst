@@ -709,8 +709,8 @@ levels, the two shares of each path add up to one cycle.
      - split of the cycle
    * - ``core_tx_valid``, ``core_tx_data``, ``core_tx_sop``, ``core_tx_eop``, ``core_tx_len``, ``core_tx_seq``, ``core_tx_tc``, ``core_tx_abort``
      - in
-     - input 550 ps
-     - top 550 ps (staging register, in-order select, decision on ``core_tx_free``, 150 um of wire), partition 312 ps to the TX FIFO storage
+     - input 700 ps
+     - top 700 ps (staging register, in-order select, decision on ``core_tx_free``, 150 um of wire), partition 162 ps to the TX FIFO storage, whose entries are clock-gated so that the write enable reaches only a gate per entry
    * - ``core_rx_ready``, ``core_rx_credit_valid``, ``core_rx_credit_tc``, ``core_rx_credit_beats``
      - in
      - input 600 ps
@@ -725,15 +725,22 @@ levels, the two shares of each path add up to one cycle.
      - partition 250 ps from a register, top 612 ps to its capturing register
    * - ``core_tx_free``
      - out
-     - output 689 ps
-     - partition 200 ps from the synchronizer, top 350 ps to decide ``core_tx_valid`` in the same cycle
+     - output 589 ps
+     - partition 300 ps from the synchronizer (Gray decode and subtraction), top 400 ps to decide ``core_tx_valid`` in the same cycle
    * - ``core_clk_half``, ``core_rate_ack``
      - in
      - asynchronous
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, because they enter the mux synchronizer and leave on ``pcs_rate_ack``
 
 Note that the partition's own check also takes the 26.7 ps uncertainty, so its
-outputs close at 223 ps (173 ps for ``core_tx_free``) from the clock.
+outputs close at 223 ps (273 ps for ``core_tx_free``) from the clock.
+
+The first placed partition (run ``port-place-1`` in the runs table) missed
+these paths with a 550 ps input and a 200 ps ``core_tx_free`` budget: the
+write enable of the TX FIFO fanned out to 282 hold muxes per entry, and the Gray
+decode alone took 200 ps. Clock gates on the FIFO entries (inferred in
+synthesis) remove the enable fan-out, so the split moved 150 ps of the transmit
+loop to the top and 100 ps of ``core_tx_free`` to the partition.
 
 Clock trees
 ~~~~~~~~~~~
@@ -808,9 +815,8 @@ Risks
   two muxes.
 - The switch-core pins are 90 um from the north band across the macro row, where
   buffers fit only in the bank channels.
-- The top has six scan chains of its own, each inside one clock tree. A count
-  of the planned storage gives 8,000 to 9,000 flops at the top (est.), most of
-  them in the staging entries and the macro input registers. One chain must
-  hold the ``hclk`` flops alone, which leaves 1,600 to 1,800 flops for each of
-  the other five, at or over the 1,600 limit. The first scan stage must confirm
-  the count, and the number of top chains must grow if it is over.
+- Scan chains were sized from the first synthesis. The partition holds about
+  10,300 flops (3,770 on the ``clk_core`` tree and 6,520 on the port tree), so
+  it has eight chains, three and five. The top holds about 8,700 flops, nearly
+  all on ``clk_core``, so it has eight chains of its own, one of them for the
+  ``hclk`` flops.

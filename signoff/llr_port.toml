@@ -22,3 +22,43 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the database after synthesis"
+
+# PORT BUDGETS
+# The specification's split of each core cycle between the top and the
+# partition; the PCS budgets follow the port clock of each mode.
+[[timing.port]]
+name = ["pcs_*"]
+modes = ["func_full"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["pcs_*"]
+modes = ["func_half"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["core_tx_valid", "core_tx_data*", "core_tx_sop", "core_tx_eop", "core_tx_len*", "core_tx_seq*", "core_tx_tc*", "core_tx_abort"]
+modes = ["func_full", "func_half"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["core_rx_ready", "core_rx_credit_*"]
+modes = ["func_full", "func_half"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["core_tx_free*"]
+modes = ["func_full", "func_half"]
+output_ns = [0.0, 0.589]
+
+[[timing.port]]
+name = ["core_*"]
+modes = ["func_full", "func_half"]
+output_ns = [0.0, 0.639]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -17,12 +17,16 @@ module llr_port #(
   input  logic         scan_in3,
   input  logic         scan_in4,
   input  logic         scan_in5,
+  input  logic         scan_in6,
+  input  logic         scan_in7,
   output logic         scan_out0,
   output logic         scan_out1,
   output logic         scan_out2,
   output logic         scan_out3,
   output logic         scan_out4,
   output logic         scan_out5,
+  output logic         scan_out6,
+  output logic         scan_out7,
 
   // PCS TRANSMIT
   output logic         pcs_tx_valid,
@@ -100,6 +104,8 @@ module llr_port #(
   assign scan_out3 = 1'b0;
   assign scan_out4 = 1'b0;
   assign scan_out5 = 1'b0;
+  assign scan_out6 = 1'b0;
+  assign scan_out7 = 1'b0;
 
   // CLOCKS AND RESETS
   clock_reset u_clock_reset (
@@ -120,6 +126,13 @@ module llr_port #(
   );
 
   assign pcs_rx_ready = rst_port_sync_n;
+
+  // The transmit register is reset only at the next port edge, so its valid is
+  // also gated by the synchronized reset, which asserts at once. No beat then
+  // leaves on the first edge inside a reset.
+  logic tx_valid_registered;
+
+  assign pcs_tx_valid = tx_valid_registered & rst_port_sync_n;
 
   // TRANSMIT
   logic         fifo_valid;
@@ -194,7 +207,7 @@ module llr_port #(
     .run_ctrl_sent   (run_ctrl_sent),
     .run_nack_sent   (run_nack_sent),
     .busy            (tx_busy),
-    .pcs_tx_valid    (pcs_tx_valid),
+    .pcs_tx_valid    (tx_valid_registered),
     .pcs_tx_ready    (pcs_tx_ready),
     .pcs_tx_data     (pcs_tx_data),
     .pcs_tx_sop      (pcs_tx_sop),

@@ -1,0 +1,75 @@
+// One replay-buffer bank with its forward mux, negative-edge input registers and two macros.
+module bank_channel #(
+  parameter int BANK = 0
+) (
+  input  logic            clk,
+  input  logic [1:0]      slot,
+  input  logic [3:0]      write_pending,    // entry BANK of each port
+  input  logic [35:0]     write_row,
+  input  logic [1023:0]   write_data,
+  input  logic [3:0]      read_issue,
+  input  logic [35:0]     read_row,
+  output logic [255:0]    read_data
+);
+
+  localparam logic [1:0] BANK_INDEX = 2'(BANK);
+
+  logic [1:0]   owner;
+  logic         forward_ce;
+  logic         forward_we;
+  logic [8:0]   forward_row;
+  logic [255:0] forward_data;
+
+  logic         macro_ce;
+  logic         macro_we;
+  logic [8:0]   macro_row;
+  logic [255:0] macro_data;
+  logic         read_macro;
+  logic [255:0] read_data0;
+  logic [255:0] read_data1;
+
+  // FORWARD MUX
+  // At core cycle t port (BANK - t) mod 4 owns this bank.
+  assign owner        = BANK_INDEX - slot;
+  assign forward_we   = write_pending[owner];
+  assign forward_ce   = write_pending[owner] | read_issue[owner];
+  assign forward_row  = write_pending[owner] ? write_row[9*owner +: 9] : read_row[9*owner +: 9];
+  assign forward_data = write_data[256*owner +: 256];
+
+  // MACRO INPUT REGISTERS
+  // Launched on the falling edge, so the macro sees its inputs half a cycle
+  // before it samples them and keeps half a cycle of hold margin.
+  always_ff @(negedge clk) begin
+    macro_ce   <= forward_ce;
+    macro_we   <= forward_we;
+    macro_row  <= forward_row;
+    macro_data <= forward_data;
+  end
+
+  // MACROS
+  sram_256x256 u_macro0 (
+    .clk     (clk),
+    .ce_in   (macro_ce & !macro_row[8]),
+    .we_in   (macro_we),
+    .addr_in (macro_row[7:0]),
+    .wd_in   (macro_data),
+    .rd_out  (read_data0)
+  );
+
+  sram_256x256 u_macro1 (
+    .clk     (clk),
+    .ce_in   (macro_ce & macro_row[8]),
+    .we_in   (macro_we),
+    .addr_in (macro_row[7:0]),
+    .wd_in   (macro_data),
+    .rd_out  (read_data1)
+  );
+
+  // RETURN SELECT
+  always_ff @(posedge clk) begin
+    read_macro <= macro_row[8];
+  end
+
+  assign read_data = read_macro ? read_data1 : read_data0;
+
+endmodule

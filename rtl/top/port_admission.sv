@@ -1,0 +1,352 @@
+// Admission of new frames from the switch core for one port.
+module port_admission #(
+  parameter int PORT = 0
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // SWITCH CORE
+  input  logic          sw_tx_valid,
+  output logic          sw_tx_ready,
+  input  logic [255:0]  sw_tx_data,
+  input  logic          sw_tx_sop,
+  input  logic          sw_tx_eop,
+  input  logic [12:0]   sw_tx_len,
+  input  logic [2:0]    sw_tx_tc,
+  output logic [7:0]    sw_tx_tc_ready,
+
+  // CREDITS AND RATE
+  input  logic [95:0]   limit_full,
+  input  logic [95:0]   limit_half,
+  input  logic [95:0]   credit_ret,
+  input  logic          rows_half,
+  input  logic          resize,
+  input  logic          rescale_busy,
+
+  // CONTROL
+  input  logic          link_up,
+  input  logic          hold,             // no new frame may start
+  input  logic          restart,
+  input  logic [11:0]   oldest_seq,
+  input  logic [8:0]    oldest_start,
+
+  // STAGING
+  input  logic [3:0]    free_after,
+  input  logic          staging_empty,
+  input  logic          flushing,
+  output logic          load_valid,
+  output logic [1:0]    load_index,
+  output logic [8:0]    load_row,
+  output logic [255:0]  load_data,
+  output logic          load_sop,
+  output logic          load_eop,
+  output logic [12:0]   load_len,
+  output logic [2:0]    load_tc,
+  output logic [11:0]   load_seq,
+
+  // FRAME TABLE WRITE
+  output logic          table_write,
+  output logic [7:0]    table_index,
+  output logic [31:0]   table_entry,
+
+  // STATUS
+  output logic [11:0]   accepted_seq,     // next sequence number to assign
+  output logic [11:0]   end_seq,          // frames before this one have their eop accepted
+  output logic [8:0]    fill,             // next beat offset in the region
+  output logic          stopped,          // at a frame boundary with ready low
+  output logic          idle
+);
+
+  localparam logic [1:0] PORT_INDEX = 2'(PORT);
+
+  logic         ready;
+  logic         in_frame;
+  logic         drop;                   // tail of a frame cut by a restart
+  logic         tail;                   // a beat of that tail has moved
+
+  logic         accept;
+  logic         keep;
+  logic         in_frame_next;
+  logic         drop_next;
+  logic         tail_next;
+  logic         abandon;
+  logic         drop_ready;
+  logic [7:0]   beats_in;
+  logic [8:0]   mask;
+  logic [8:0]   fill_step;
+
+  logic         charge_valid;
+  logic [2:0]   charge_tc;
+  logic [7:0]   charge_beats;
+
+  logic [11:0]  limit [8];
+  logic [11:0]  charged [8];
+  logic [11:0]  charged_sum;
+  logic [11:0]  available [8];
+  logic [7:0]   class_ok;
+  logic [7:0]   class_wide;
+  logic         credit_fast;
+  logic [7:0]   tc_ready;
+
+  logic [9:0]   region;
+  logic [8:0]   span;
+  logic [9:0]   used;
+  logic [9:0]   free_beats;
+  logic [9:0]   free_q;
+  logic         space_fast;
+
+  logic [11:0]  window_count;
+  logic [8:0]   window;
+  logic         window_ok0;
+  logic         window_ok1;
+  logic         window_ok;
+
+  logic         capture_valid;
+  logic [2:0]   capture_tc;
+  logic [7:0]   capture_beats;
+  logic [11:0]  capture_available;
+  logic         slow_ok;
+  logic         admit_ok;
+  logic         beat_room;
+
+  // The link state gates ready after its register, which saves a cycle
+  // between a link reset and ready falling.
+  assign sw_tx_ready    = ready & link_up;
+  assign sw_tx_tc_ready = tc_ready;
+
+  // ACCEPT
+  assign accept        = sw_tx_valid & sw_tx_ready;
+  assign keep          = !drop & !flushing;
+  assign load_valid    = accept & keep;
+  assign in_frame_next = accept ? !sw_tx_eop : (in_frame & !abandon);
+  assign drop_next     = in_frame_next & (drop | flushing);
+  assign beats_in      = sw_tx_len[12:5] + {7'd0, (sw_tx_len[4:0] != 5'd0)};
+
+  // TAIL OF A CUT FRAME
+  // The switch core may finish a frame that a restart cut, or give it up in
+  // its own reset and start again with a sop. Ready is raised only for a
+  // waiting beat without sop, and a sop that meets the tail ends it, so the
+  // tail is dropped and a new frame goes through admission.
+  assign abandon    = drop & sw_tx_valid & sw_tx_sop & !accept;
+  assign tail_next  = drop_next & link_up & (tail | accept);
+  assign drop_ready = tail_next | (sw_tx_valid & !sw_tx_sop & !accept);
+
+  assign mask      = rows_half ? 9'h0FF : 9'h1FF;
+  assign fill_step = (fill + 9'd1) & mask;
+
+  assign load_index = fill[1:0];
+  assign load_row   = {PORT_INDEX, fill[8:2]};
+  assign load_data  = sw_tx_data;
+  assign load_sop   = sw_tx_sop;
+  assign load_eop   = sw_tx_eop;
+  assign load_len   = sw_tx_len;
+  assign load_tc    = sw_tx_tc;
+  assign load_seq   = accepted_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame     <= 1'b0;
+      drop         <= 1'b0;
+      tail         <= 1'b0;
+      accepted_seq <= 12'd0;
+      end_seq      <= 12'd0;
+      fill         <= 9'd0;
+    end else begin
+      in_frame <= in_frame_next;
+      drop     <= drop_next;
+      tail     <= tail_next;
+
+      if (restart) begin
+        accepted_seq <= 12'd0;
+        end_seq      <= 12'd0;
+      end else if (load_valid) begin
+        if (sw_tx_sop) begin
+          accepted_seq <= accepted_seq + 12'd1;
+        end
+        if (sw_tx_eop) begin
+          end_seq <= end_seq + 12'd1;
+        end
+      end
+
+      if (restart || resize) begin
+        fill <= 9'd0;
+      end else if (load_valid) begin
+        fill <= fill_step;
+      end
+    end
+  end
+
+  // FRAME TABLE ENTRY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write <= 1'b0;
+    end else begin
+      table_write <= load_valid & sw_tx_sop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid && sw_tx_sop) begin
+      table_index <= accepted_seq[7:0];
+      table_entry <= {5'd0, sw_tx_tc, sw_tx_len, PORT_INDEX, fill};
+    end
+  end
+
+  // CHARGE
+  // The beats of a frame are charged one cycle after its sop is accepted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      charge_valid <= 1'b0;
+    end else begin
+      charge_valid <= load_valid & sw_tx_sop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid && sw_tx_sop) begin
+      charge_tc    <= sw_tx_tc;
+      charge_beats <= beats_in;
+    end
+  end
+
+  // LIMITS IN FORCE
+  // Frozen during a rate change and reloaded at the resize, so a limit written
+  // meanwhile applies only when its own rate is set.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (!rst_n || !rescale_busy || resize) begin
+        limit[c] <= rows_half ? limit_half[12*c +: 12] : limit_full[12*c +: 12];
+      end
+    end
+  end
+
+  // CREDIT PER CLASS
+  assign charged_sum = charged[charge_tc] + {4'd0, charge_beats};
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (!rst_n || restart) begin
+        charged[c] <= 12'd0;
+      end else if (charge_valid && charge_tc == 3'(c)) begin
+        charged[c] <= charged_sum;
+      end
+    end
+  end
+
+  // Available credit is signed, because a resize to lower limits can leave it negative.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      available[c]  = limit[c] - charged[c] + credit_ret[12*c +: 12];
+      class_ok[c]   = !available[c][11] && available[c][10:0] >= 11'd131;
+      class_wide[c] = !available[c][11] && available[c][10:8] != 3'd0;
+    end
+  end
+
+  // tc_ready falls in the cycle after a sop of its class is accepted and stays
+  // low until the charge reaches the counter.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (!rst_n) begin
+        tc_ready[c] <= 1'b0;
+      end else begin
+        tc_ready[c] <= class_ok[c]
+                     & link_up
+                     & !(load_valid && sw_tx_sop && sw_tx_tc == 3'(c))
+                     & !(charge_valid && charge_tc == 3'(c));
+      end
+    end
+  end
+
+  // A blind accept needs 256 beats in every class, because one maximum frame
+  // may not be charged yet and another may be starting.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_fast <= 1'b0;
+    end else begin
+      credit_fast <= &class_wide;
+    end
+  end
+
+
+  // BUFFER SPACE
+  assign region     = rows_half ? 10'd256 : 10'd512;
+  assign span       = (fill - oldest_start) & mask;
+  assign used       = (oldest_seq == accepted_seq) ? 10'd0 :
+                      (span == 9'd0) ? region : {1'b0, span};
+  assign free_beats = region - used;
+
+  // The fast check keeps two beats in hand for the beats accepted while the
+  // registered figure is computed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_q     <= 10'd0;
+      space_fast <= 1'b0;
+    end else begin
+      free_q     <= free_beats;
+      space_fast <= free_beats >= 10'd130;
+    end
+  end
+
+  // WINDOW
+  assign window_count = accepted_seq - oldest_seq;
+  assign window       = rows_half ? 9'd128 : 9'd256;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_ok0 <= 1'b0;
+      window_ok1 <= 1'b0;
+    end else begin
+      window_ok0 <= window_count < {3'd0, window};
+      window_ok1 <= window_count < {3'd0, window} - 12'd1;
+    end
+  end
+
+  // A sop accepted last cycle is not yet in the registered count.
+  assign window_ok = charge_valid ? window_ok1 : window_ok0;
+
+  // EXACT CHECK OF A WAITING SOP
+  // When the fast check fails, ready stays low and the sop presented at the
+  // boundary is checked against its own length and class.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else if (accept) begin
+      capture_valid <= 1'b0;
+    end else if (!in_frame && sw_tx_valid && sw_tx_sop) begin
+      capture_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!in_frame && sw_tx_valid && sw_tx_sop && !capture_valid) begin
+      capture_tc    <= sw_tx_tc;
+      capture_beats <= beats_in;
+    end
+  end
+
+  // Only the class of the waiting sop is kept, taken from the pins in the
+  // cycle of the capture.
+  always_ff @(posedge clk) begin
+    capture_available <= available[capture_valid ? capture_tc : sw_tx_tc];
+  end
+  assign slow_ok = capture_valid
+                 & (free_q >= {2'd0, capture_beats})
+                 & !capture_available[11]
+                 & (capture_available[10:0] >= {3'd0, capture_beats});
+
+  // READY
+  assign admit_ok  = !hold & window_ok & ((space_fast & credit_fast) | slow_ok);
+  assign beat_room = free_after[load_valid ? fill_step[1:0] : fill[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= drop_next ? drop_ready : (beat_room & (in_frame_next | admit_ok));
+    end
+  end
+
+  assign stopped = !in_frame & !ready;
+  assign idle    = stopped & staging_empty;
+
+endmodule

@@ -1,0 +1,416 @@
+// Replay engine and frame table of one port.
+module port_replay #(
+  parameter int PORT = 0
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic [1:0]    slot,
+
+  // PARTITION
+  input  logic [11:0]   ack_seq,
+  input  logic          nack_valid,
+  input  logic [11:0]   nack_seq,
+  input  logic          link_init,
+  input  logic          link_up,
+  input  logic [3:0]    tx_free,
+  input  logic          tx_write,
+
+  // CONFIGURATION
+  input  logic [15:0]   replay_timeout,
+  input  logic          rows_half,
+
+  // ADMISSION
+  input  logic [11:0]   accepted_seq,
+  input  logic [11:0]   end_seq,
+  input  logic [8:0]    fill,
+  input  logic          admission_stopped,
+  input  logic          table_write,
+  input  logic [7:0]    table_index,
+  input  logic [31:0]   table_entry,
+  output logic          hold,
+  output logic          restart,
+  output logic [11:0]   oldest_seq,
+  output logic [8:0]    oldest_start,
+  output logic          window_empty,
+
+  // STAGING
+  input  logic [3:0]    entry_idle,
+  input  logic          staging_empty,
+  input  logic          cut_busy,
+  input  logic          flushing,
+  input  logic          flush_done,
+  output logic          cut_request,
+  output logic          read_issue,
+  output logic [8:0]    read_row,
+  output logic          read_sop,
+  output logic          read_eop,
+  output logic [12:0]   read_len,
+  output logic [2:0]    read_tc,
+  output logic [11:0]   read_seq,
+
+  // STATUS
+  output logic          replay_active,
+  output logic          evt_replay,
+  output logic          discard_valid,
+  output logic [8:0]    discard_frames
+);
+
+  localparam logic [1:0] PORT_INDEX = 2'(PORT);
+
+  logic [1:0]   own_bank;
+  logic [8:0]   mask;
+
+  // ACK AND NACK REGISTERS
+  logic [11:0]  ack_q;
+  logic         nack_q;
+  logic [11:0]  nack_seq_q;
+  logic [11:0]  ack_ahead;
+  logic [11:0]  ack_behind;
+  logic         ack_ok;
+  logic         all_acked;
+  logic         ack_covers;             // the ACK reaches the next sequence number
+
+  // REPLAY STATE
+  logic         active;
+  logic         request_pending;
+  logic [11:0]  request_seq;
+  logic         cutting;
+  logic         restart_pending;
+  logic         link_wait;
+  logic         link_open;
+  logic [11:0]  next_read_seq;
+  logic [11:0]  replay_seq;             // frame whose beats are being read
+
+  logic [11:0]  nack_from_oldest;
+  logic [11:0]  nack_to_end;
+  logic [11:0]  nack_to_replay;
+  logic [11:0]  nack_to_request;
+  logic         nack_outstanding;
+  logic         nack_restarts;
+  logic         nack_earlier;
+  logic         nack_take;
+
+  logic [15:0]  timer;
+  logic         timer_fire;
+  logic         take_request;
+  logic [11:0]  take_seq;
+
+  // FRAME TABLE PORT
+  logic         start_read;
+  logic         prefetch_read;
+  logic         retire_read;
+  logic         table_ce;
+  logic [7:0]   table_addr;
+  logic [31:0]  table_word;
+  logic         replay_landing;
+  logic         retire_landing;
+  logic [11:0]  landing_seq;
+  logic [11:0]  start_seq;
+  logic [7:0]   landing_beats;
+
+  // DESCRIPTORS
+  logic         cur_valid;
+  logic [8:0]   cur_addr;
+  logic [7:0]   cur_remain;
+  logic         cur_first;
+  logic [12:0]  cur_len;
+  logic [2:0]   cur_tc;
+  logic [11:0]  cur_seq;
+  logic         nxt_valid;
+  logic [8:0]   nxt_addr;
+  logic [7:0]   nxt_beats;
+  logic [12:0]  nxt_len;
+  logic [2:0]   nxt_tc;
+  logic [11:0]  nxt_seq;
+  logic         cur_last;
+  logic         cur_free;
+  logic         landing_keep;
+
+  assign own_bank = slot + PORT_INDEX;
+  assign mask     = rows_half ? 9'h0FF : 9'h1FF;
+
+  // ACK RETIREMENT
+  // An ACK is taken only when it lies between the oldest frame and the last
+  // complete one, so a stale value from an earlier epoch is never used.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_q      <= 12'd0;
+      nack_q     <= 1'b0;
+      nack_seq_q <= 12'd0;
+    end else begin
+      ack_q      <= ack_seq;
+      nack_q     <= nack_valid;
+      nack_seq_q <= nack_seq;
+    end
+  end
+
+  assign ack_ahead  = ack_q - oldest_seq;
+  assign ack_behind = end_seq - ack_q;
+  assign ack_ok     = !ack_ahead[11] & !ack_behind[11] & (ack_ahead != 12'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      oldest_seq <= 12'd0;
+    end else if (ack_ok) begin
+      oldest_seq <= ack_q;
+    end
+  end
+
+  assign all_acked    = (oldest_seq == end_seq);
+  assign window_empty = (oldest_seq == accepted_seq);
+
+  // A replay stops on the registered ACK itself, a cycle before the oldest
+  // frame moves, and only while no frame is in admission.
+  assign ack_covers = (ack_q == accepted_seq) & (end_seq == accepted_seq);
+
+  // OLDEST FRAME START
+  // Read lazily from the frame table. A stale start belongs to an older frame,
+  // so the space it leaves free is never more than the real space.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      oldest_start <= 9'd0;
+      start_seq    <= 12'd0;
+    end else if (window_empty) begin
+      oldest_start <= fill;
+      start_seq    <= accepted_seq;
+    end else if (retire_landing) begin
+      oldest_start <= table_word[8:0];
+      start_seq    <= landing_seq;
+    end
+  end
+
+  // NACK CHECKS
+  assign nack_from_oldest = nack_seq_q - oldest_seq;
+  assign nack_to_end      = end_seq + ~nack_seq_q;
+  assign nack_to_replay   = replay_seq - nack_seq_q;
+  assign nack_to_request  = request_seq - nack_seq_q;
+  assign nack_outstanding = !nack_from_oldest[11] & !nack_to_end[11];
+  assign nack_restarts    = !nack_to_replay[11];
+  assign nack_earlier     = !nack_to_request[11] & (nack_to_request != 12'd0);
+
+  assign nack_take = nack_q & nack_outstanding & link_open & !cutting &
+                     (!active | (request_pending ? nack_earlier : nack_restarts));
+
+  // REPLAY TIMER
+  always_ff @(posedge clk) begin
+    if (!rst_n || active || ack_ok || all_acked || !link_open) begin
+      timer <= 16'd0;
+    end else if (!timer_fire) begin
+      timer <= timer + 16'd1;
+    end
+  end
+
+  assign timer_fire = (timer == replay_timeout);
+
+  assign take_request = nack_take | (timer_fire & !active & !all_acked & link_open);
+  assign take_seq     = nack_take ? nack_seq_q : oldest_seq;
+
+  // LINK RESTART
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_pending <= 1'b0;
+      link_wait       <= 1'b0;
+      link_open       <= 1'b0;
+      discard_valid   <= 1'b0;
+      discard_frames  <= 9'd0;
+    end else begin
+      if (link_init) begin
+        restart_pending <= 1'b1;
+      end else if (flush_done) begin
+        restart_pending <= 1'b0;
+      end
+
+      if (link_init) begin
+        link_wait <= 1'b1;
+      end else if (!link_up) begin
+        link_wait <= 1'b0;
+      end
+
+      link_open      <= link_up & !link_wait & !restart_pending & !link_init;
+      discard_valid  <= link_init;
+      discard_frames <= 9'(accepted_seq - oldest_seq);
+    end
+  end
+
+  assign restart = restart_pending & flush_done;
+
+  // REPLAY CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active          <= 1'b0;
+      request_pending <= 1'b0;
+      request_seq     <= 12'd0;
+      cutting         <= 1'b0;
+    end else begin
+      if (link_init || (active && (all_acked || ack_covers) && !cutting)) begin
+        request_pending <= 1'b0;
+        cutting         <= 1'b1;
+      end else if (cutting && flush_done) begin
+        active  <= 1'b0;
+        cutting <= 1'b0;
+      end else if (take_request) begin
+        active          <= 1'b1;
+        request_pending <= 1'b1;
+        request_seq     <= take_seq;
+      end else if (start_read) begin
+        request_pending <= 1'b0;
+      end else if (active && !cutting && !request_pending && !cur_valid && !nxt_valid &&
+                   !replay_landing && next_read_seq == end_seq && staging_empty) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // Every cut goes through the staging flush, which also clears an idle port.
+  assign cut_request = link_init | (active & (all_acked | ack_covers) & !cutting);
+
+  assign hold          = active | restart_pending | !link_open;
+  assign replay_active = active;
+  assign evt_replay    = take_request & !(active & request_pending) & !cut_request;
+
+  // FRAME TABLE ACCESS
+  // The first read of a replay waits for empty staging entries and a free TX
+  // FIFO entry, which bounds the path from this read to the FIFO write.
+  assign start_read = active & request_pending & !cutting & !nack_q & admission_stopped &
+                      staging_empty & !cut_busy & (tx_free != 4'd0) & !table_write &
+                      !cur_valid & !replay_landing;
+
+  assign prefetch_read = active & !request_pending & !cutting & !nxt_valid & !replay_landing &
+                         cur_valid & (next_read_seq != end_seq) & !table_write;
+
+  assign retire_read = !window_empty & (start_seq != oldest_seq) & !table_write &
+                       !start_read & !prefetch_read & !retire_landing;
+
+  assign table_ce   = table_write | start_read | prefetch_read | retire_read;
+  assign table_addr = table_write ? table_index :
+                      start_read ? request_seq[7:0] :
+                      prefetch_read ? next_read_seq[7:0] : oldest_seq[7:0];
+
+  sram_256x32 u_frame_table (
+    .clk     (clk),
+    .ce_in   (table_ce),
+    .we_in   (table_write),
+    .addr_in (table_addr),
+    .wd_in   (table_entry),
+    .rd_out  (table_word)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_landing <= 1'b0;
+      retire_landing <= 1'b0;
+      next_read_seq  <= 12'd0;
+    end else begin
+      replay_landing <= start_read | prefetch_read;
+      retire_landing <= retire_read;
+      if (start_read) begin
+        next_read_seq <= request_seq + 12'd1;
+      end else if (prefetch_read) begin
+        next_read_seq <= next_read_seq + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_read) begin
+      landing_seq <= request_seq;
+    end else if (prefetch_read) begin
+      landing_seq <= next_read_seq;
+    end else if (retire_read) begin
+      landing_seq <= oldest_seq;
+    end
+  end
+
+  // READ ISSUE
+  // Beats of a frame sit in consecutive banks and the port's slots rotate the
+  // same way, so once the first beat has its slot the rest follow every cycle.
+  assign read_issue = cur_valid & (cur_addr[1:0] == own_bank) & entry_idle[cur_addr[1:0]] & !flushing;
+  assign read_row   = {PORT_INDEX, cur_addr[8:2]};
+  assign read_sop   = cur_first;
+  assign read_eop   = (cur_remain == 8'd1);
+  assign read_len   = cur_len;
+  assign read_tc    = cur_tc;
+  assign read_seq   = cur_seq;
+
+  assign cur_last      = read_issue & (cur_remain == 8'd1);
+  assign cur_free      = !cur_valid | cur_last;
+  assign landing_keep  = replay_landing & !request_pending & !cutting & !flushing;
+  assign landing_beats = table_word[23:16] + {7'd0, (table_word[15:11] != 5'd0)};
+
+  // DESCRIPTORS
+  always_ff @(posedge clk) begin
+    if (!rst_n || flushing || (request_pending && !cur_valid)) begin
+      cur_valid <= 1'b0;
+      nxt_valid <= 1'b0;
+    end else begin
+      if (cur_free) begin
+        cur_valid <= !request_pending & !cutting & (nxt_valid | landing_keep);
+      end
+      if (request_pending || cutting) begin
+        nxt_valid <= 1'b0;
+      end else if (cur_free) begin
+        nxt_valid <= landing_keep & nxt_valid;
+      end else if (landing_keep) begin
+        nxt_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cur_free && nxt_valid) begin
+      cur_addr   <= nxt_addr;
+      cur_remain <= nxt_beats;
+      cur_first  <= 1'b1;
+      cur_len    <= nxt_len;
+      cur_tc     <= nxt_tc;
+      cur_seq    <= nxt_seq;
+    end else if (cur_free && landing_keep) begin
+      cur_addr   <= table_word[8:0] & mask;
+      cur_remain <= landing_beats;
+      cur_first  <= 1'b1;
+      cur_len    <= table_word[23:11];
+      cur_tc     <= table_word[26:24];
+      cur_seq    <= landing_seq;
+    end else if (read_issue) begin
+      cur_addr   <= (cur_addr + 9'd1) & mask;
+      cur_remain <= cur_remain - 8'd1;
+      cur_first  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (landing_keep && !(cur_free && !nxt_valid)) begin
+      nxt_addr  <= table_word[8:0] & mask;
+      nxt_beats <= landing_beats;
+      nxt_len   <= table_word[23:11];
+      nxt_tc    <= table_word[26:24];
+      nxt_seq   <= landing_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_seq <= 12'd0;
+    end else if (start_read) begin
+      replay_seq <= request_seq;
+    end else if (cur_free && (nxt_valid || landing_keep)) begin
+      replay_seq <= nxt_valid ? nxt_seq : landing_seq;
+    end
+  end
+
+  // REPLAY LATENCY
+  // From the frame-table read that starts a replay to the first TX FIFO write,
+  // at most 8 core cycles, unless an ACK or a restart ends the replay first.
+  logic served;
+
+  assign served = tx_write | !active;
+
+  property replay_latency;
+    @(posedge clk) disable iff (!rst_n)
+      $past(start_read, 8) |-> (served | $past(served, 1) | $past(served, 2) | $past(served, 3) |
+                                $past(served, 4) | $past(served, 5) | $past(served, 6) | $past(served, 7));
+  endproperty
+
+  assert property (replay_latency);
+
+endmodule

@@ -1,0 +1,226 @@
+// Staging entries of one port, used for new frames and as the replay reorder buffer.
+module port_staging #(
+  parameter int PORT = 0
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [1:0]      slot,
+
+  // NEW BEATS
+  input  logic            load_valid,
+  input  logic [1:0]      load_index,
+  input  logic [8:0]      load_row,
+  input  logic [255:0]    load_data,
+  input  logic            load_sop,
+  input  logic            load_eop,
+  input  logic [12:0]     load_len,
+  input  logic [2:0]      load_tc,
+  input  logic [11:0]     load_seq,
+
+  // REPLAY READS
+  input  logic            read_issue,       // entry (PORT + slot) mod 4, data lands next cycle
+  input  logic            read_sop,
+  input  logic            read_eop,
+  input  logic [12:0]     read_len,
+  input  logic [2:0]      read_tc,
+  input  logic [11:0]     read_seq,
+  input  logic [1023:0]   bank_data,        // bank k at 256k
+
+  // BANK WRITES
+  output logic [3:0]      write_pending,
+  output logic [35:0]     write_row,
+  output logic [1023:0]   entry_data,
+
+  // STATE
+  output logic [3:0]      entry_idle,
+  output logic [3:0]      free_after,
+  output logic            empty,
+  input  logic            cut_request,
+  input  logic            link_init,        // this cut is for a link restart
+  output logic            cut_busy,
+  output logic            flushing,
+  output logic            flush_done,
+
+  // TX FIFO
+  input  logic [3:0]      tx_free,
+  output logic            tx_valid,
+  output logic [255:0]    tx_data,
+  output logic            tx_sop,
+  output logic            tx_eop,
+  output logic [12:0]     tx_len,
+  output logic [11:0]     tx_seq,
+  output logic [2:0]      tx_tc,
+  output logic            tx_abort
+);
+
+  localparam logic [1:0] PORT_INDEX = 2'(PORT);
+
+  logic [1:0]   own_bank;
+
+  logic [255:0] data [4];
+  logic [8:0]   row [4];
+  logic [3:0]   sop;
+  logic [3:0]   eop;
+  logic [12:0]  len [4];
+  logic [2:0]   tc [4];
+  logic [11:0]  seq [4];
+
+  logic [3:0]   unsent;                     // waits for the TX FIFO
+  logic [3:0]   wpend;                      // waits for its bank slot
+  logic [3:0]   landing;                    // replay read data arrives this cycle
+  logic [1:0]   send_index;
+  logic         out_open;
+  logic         cut_pending;
+  logic         cut_for_link;
+
+  logic [3:0]   load_now;
+  logic [3:0]   issue_now;
+  logic [3:0]   send_now;
+  logic [3:0]   write_now;
+  logic         send;
+  logic         send_eop;
+  logic         send_abort;
+  logic         filler;
+
+  assign own_bank = slot + PORT_INDEX;
+
+  // PER-ENTRY EVENTS
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      load_now[k]  = load_valid & (load_index == 2'(k));
+      issue_now[k] = read_issue & (own_bank == 2'(k));
+      send_now[k]  = send & (send_index == 2'(k));
+      write_now[k] = wpend[k] & (own_bank == 2'(k));
+    end
+  end
+
+  // SEND IN ORDER
+  assign send     = unsent[send_index] & (tx_free != 4'd0) & !flushing;
+  assign send_eop = eop[send_index] | cut_pending;
+
+  // A restart can cut a frame whose next beat will never come, because the
+  // switch core is held off while the link is down. An empty entry then goes
+  // out as the cut beat, with eop and abort and without sop.
+  assign filler = cut_pending & cut_for_link & !unsent[send_index] & (tx_free != 4'd0) & !flushing;
+
+  // A replay cut that meets the frame's own last beat lets it go out whole,
+  // since a complete replayed frame is only a duplicate.
+  assign send_abort = cut_pending & (cut_for_link | !eop[send_index]);
+
+  assign tx_valid = send | filler;
+  assign tx_data  = data[send_index];
+  assign tx_sop   = sop[send_index] & !filler;
+  assign tx_eop   = send_eop;
+  assign tx_len   = len[send_index];
+  assign tx_seq   = seq[send_index];
+  assign tx_tc    = tc[send_index];
+  assign tx_abort = send_abort;
+
+  // ENTRY FLAGS
+  always_ff @(posedge clk) begin
+    if (!rst_n || flushing) begin
+      unsent  <= 4'd0;
+      wpend   <= 4'd0;
+      landing <= 4'd0;
+    end else begin
+      unsent  <= (unsent & ~send_now) | load_now | landing;
+      wpend   <= (wpend & ~write_now) | load_now;
+      landing <= issue_now;
+    end
+  end
+
+  // ENTRY CONTENTS
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (load_now[k]) begin
+        data[k] <= load_data;
+        row[k]  <= load_row;
+        sop[k]  <= load_sop;
+        eop[k]  <= load_eop;
+        len[k]  <= load_len;
+        tc[k]   <= load_tc;
+        seq[k]  <= load_seq;
+      end else if (issue_now[k]) begin
+        sop[k]  <= read_sop;
+        eop[k]  <= read_eop;
+        len[k]  <= read_len;
+        tc[k]   <= read_tc;
+        seq[k]  <= read_seq;
+      end
+      if (landing[k]) begin
+        data[k] <= bank_data[256*k +: 256];
+      end
+    end
+  end
+
+  // SEND POINTER
+  // The first beat stored into empty entries is always the oldest, so the
+  // pointer is realigned there instead of being told about replay starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_index <= 2'd0;
+    end else if (empty && load_valid) begin
+      send_index <= load_index;
+    end else if (empty && read_issue) begin
+      send_index <= own_bank;
+    end else if (send) begin
+      send_index <= send_index + 2'd1;
+    end
+  end
+
+  // OPEN FRAME AND CUT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_open    <= 1'b0;
+      cut_pending <= 1'b0;
+      flushing    <= 1'b0;
+    end else begin
+      if (tx_valid) begin
+        out_open <= !send_eop;
+      end
+
+      if (cut_request && !cut_pending && !flushing) begin
+        if (send ? !send_eop : out_open) begin
+          cut_pending <= 1'b1;
+        end else begin
+          flushing <= 1'b1;
+        end
+      end else if (cut_pending && tx_valid) begin
+        cut_pending <= 1'b0;
+        flushing    <= 1'b1;
+      end else if (flush_done) begin
+        flushing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_for_link <= 1'b0;
+    end else if (link_init) begin
+      cut_for_link <= 1'b1;
+    end else if (!cut_pending) begin
+      cut_for_link <= 1'b0;
+    end
+  end
+
+  // A cut request during a flush extends it, so the requester always sees flush_done.
+  assign flush_done = flushing & (landing == 4'd0) & !cut_request;
+  assign cut_busy   = cut_pending | flushing;
+
+  // STATUS
+  assign entry_idle = ~(unsent | wpend | landing);
+  assign empty      = (entry_idle == 4'hF);
+  assign free_after = {4{flushing}} | ~((unsent & ~send_now) | (wpend & ~write_now) | landing | issue_now);
+
+  // BANK WRITE PORT
+  assign write_pending = wpend;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      write_row[9*k +: 9]      = row[k];
+      entry_data[256*k +: 256] = data[k];
+    end
+  end
+
+endmodule
