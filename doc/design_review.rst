@@ -102,6 +102,27 @@ fixed in the Interface document.
      - The flag is high only with at least 131 beats available (Interface, "Credits").
      - ``test=credits``
 
+   * - 18
+     - An ANSWER sent before a second reset of one end is taken in INIT as the answer to its new INIT. The partner then receives an ACK beyond its next sequence number, and its next new frame is dropped as a duplicate and acknowledged, so it is lost (found by ``model/link.m``).
+     - high
+     - Open. The model's fix is a restart tag in INIT that ANSWER echoes, stepped at every restart and kept through link resets, with an end in INIT running only on an ANSWER of its own tag. The RTL and the bench's partner do not have it yet.
+     - ``model/link.m`` (fault ``stale_answer``), ``tests/cases/model_link_stale_answer.txt``; no bench run yet
+   * - 19
+     - With a round trip longer than the INIT interval, an end that takes the partner's INIT while in INIT goes to ANSWER and can run without the partner having restarted for its own reset, so new frames are lost (found by ``model/link.m``).
+     - high
+     - Open. The model's fix keeps such an end in INIT, answering the partner and still sending its own INIT, until an ANSWER with its own tag arrives. ANSWER is then entered only from RUN. Not yet in the RTL or the bench.
+     - ``model/link.m`` (fault ``init_to_answer``), ``tests/cases/model_link_repeated_init.txt``; no bench run yet
+   * - 20
+     - The Interface did not say what an end in INIT does with data and RUN frames of the partner's old epoch.
+     - low
+     - They are dropped (Interface, "Link states").
+     - ``model/link.m`` (fault ``init_takes_data``), ``tests/cases/model_link_old_data_in_init.txt``
+   * - 21
+     - The switch core holds the beats of a frame ended with ``err`` while its good replay arrives, up to 128 beats over the class limit (found by ``model/link.m``).
+     - medium
+     - The switch core frees a frame ended with ``err`` by its ``eop`` (Interface, "Credits").
+     - ``model/link.m`` (fault ``err_beats_counted``), ``tests/cases/model_link_err_beats.txt``
+
 Checked and sound
 -----------------
 

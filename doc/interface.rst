@@ -349,6 +349,9 @@ frames reaches the partner before them. An INIT seen in RUN is therefore always
 a new reset of the partner, and a repeated INIT can never restart a running
 link.
 
+An end in INIT drops every data frame and RUN control frame, because they
+belong to the partner's old epoch.
+
 ``core_link_up`` rises once the port is in RUN and a good RUN control frame of
 the partner has been received in this epoch. In the data frame that moves an
 end from ANSWER to RUN, the frame is also processed as data.
@@ -440,6 +443,11 @@ largest value so far of ``freed - err_beats - in_progress`` (modulo 4,096, so
 it never falls). Credit freed while a frame is being delivered is therefore held
 back until its ``eop``, released if it is good and absorbed if it ends with
 ``err``.
+
+The switch core frees every beat of a frame that ends with ``swN_rx_err`` by
+that frame's ``eop``, because those beats are never returned and its replay
+needs room of its own. ``rst_core_n`` must also clear what the switch core holds
+for the port group, because the four counts restart at 0 with it.
 
 At each restart the end puts the count of good beats delivered so far (the
 epoch base) in its INIT and ANSWER frames. The partner restarts ``charged`` at

@@ -147,7 +147,11 @@ Findings
 With these decisions the link model found no further fault. The pipeline
 model found faults only in its own first versions (the select pointer, and a
 stopped replay that had not yet moved the select), and none in the plan's
-rules. Its runs are listed below with what they cover.
+rules. Its full run does not finish in five minutes at these sizes. The
+breadth-first search covered 2.65 million states with no error, so every
+sequence up to that depth is clear, but the model must be cut further (a TX
+FIFO without backpressure, or a single NACK event) before it counts as a
+complete check.
 
 Decisions
 ---------
@@ -186,7 +190,8 @@ Runs
 ----
 
 ``make model`` runs both models. Rumur's generated C is compiled with
-``-O2 -mcx16`` and checks on one thread.
+``-O2 -mcx16`` and checks on one thread. Every seeded fault of ``make
+model-faults`` stops on its check within 20 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -197,12 +202,12 @@ Runs
      - time
      - result
    * - link
-     - LINK_STATES
-     - LINK_RULES
-     - LINK_TIME
-     - LINK_RESULT
+     - 4,823,924
+     - 44,190,603
+     - 272 s
+     - no error, liveness proved
    * - pipeline
-     - PIPE_STATES
-     - PIPE_RULES
-     - PIPE_TIME
-     - PIPE_RESULT
+     - 2,650,000 (742,247 still queued)
+     - 68,679,077
+     - 300 s, timed out
+     - no error in the states explored, not complete
