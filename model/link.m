@@ -88,7 +88,7 @@ var
   track  : array [end_t] of tracker_t;        -- by sender
   budget : budget_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function partner(e : end_t) : end_t;
 begin

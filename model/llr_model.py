@@ -157,6 +157,22 @@ def tc_ready(limit, charged, credit, base):
     return credit_available(limit, charged, credit, base) >= TC_READY_MARGIN
 
 
+# REPLAY STOP
+# core_ack_seq shows an ACK at most ACK_SHOW_CYCLES + J port cycles after it
+# arrives, and at most TX_HELD_BEATS beats are then in the TX FIFO and transmit.
+ACK_SHOW_CYCLES = 16
+TX_HELD_BEATS = 16
+
+
+def replay_stop_bound(jump):
+    """Port cycles after a covering ACK arrives within which a replayed frame may still start."""
+    return ACK_SHOW_CYCLES + jump + TX_HELD_BEATS
+
+
+def replay_cut_required(beats_left, jump):
+    return beats_left > replay_stop_bound(jump)
+
+
 class ReceiveCredit:
     """The four receive counts of one class and the returned count they give."""
 

@@ -95,7 +95,7 @@ var
   chk_sent    : count_t;                 -- outstanding frames whose eop reached the TX FIFO
   latency     : array [seq_t] of lat_t;  -- edges since the frame-table read, first beat pending
 
--- HELPERS
+-- FUNCTIONS
 
 function oldest() : seq_t;
 begin

@@ -299,6 +299,26 @@ def test_go_back_n_delivers_in_order_over_a_lossy_link():
                for tc in range(8))
 
 
+def test_replay_stop_bounds():
+    assert m.replay_stop_bound(1) == 33
+    assert m.replay_cut_required(127, 3)
+    assert not m.replay_cut_required(35, 3)
+    assert m.replay_cut_required(36, 3)
+
+
+def test_covering_ack_ends_a_replay():
+    left, right = link_pair()
+    bring_up(left, right)
+    for index in range(3):
+        assert left.admit(index, m.data_frame(0, index, index, 0, 4096 if index < 2 else 64))
+        right.receive(left.next_frame())
+    left.timeout()
+    assert left.replay_from == 0
+    left.receive(right.refresh())
+    assert left.replay_from is None and not left.outstanding
+    assert left.next_frame() is None
+
+
 def test_window_limits_admission():
     left, right = link_pair()
     bring_up(left, right)

@@ -5,6 +5,7 @@ module ahb_master
 (
   input  logic        hclk,
   input  logic        rst_ahb_n,
+  input  logic        rst_core_n,
   output logic        hsel,
   output logic [11:0] haddr,
   output logic [1:0]  htrans,
@@ -20,26 +21,49 @@ module ahb_master
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam int         MIN_WAIT      = 4;
   localparam int         MAX_WAIT      = 8;
-  // The first access after rst_ahb_n may also wait out the slave's reset synchronizer
-  localparam int         RESET_EXTRA_WAIT = 4;
+  localparam int         RESET_WAIT    = 12;
+  localparam int         AHB_GRACE     = 2;     // hclk edges for rst_ahb_n to reach hreadyout
+  localparam int         CORE_GRACE    = 4;     // the same for rst_core_n, through a synchronizer
 
   int  accesses = 0;
   int  aborted = 0;
   int  max_wait = 0;
   int  min_wait = 1000;
+  int  held_accesses = 0;
+  int  max_held_wait = 0;
   bit  busy = 0;
   bit  check_wait = 1;
   int  resets_seen = 0;
   int  resets_served = 0;
-  bit  after_reset = 0;
 
   always @(negedge rst_ahb_n)
     resets_seen++;
 
-  // Returns 0 when rst_ahb_n cut the access short.
+  always @(negedge rst_core_n)
+    resets_seen++;
+
+  // HREADYOUT IN RESET
+  int ahb_reset_edges  = 0;
+  int core_reset_edges = 0;
+
+  always @(posedge hclk) begin
+    ahb_reset_edges  = rst_ahb_n ? 0 : ahb_reset_edges + 1;
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+    if (pins_valid && hreadyout !== 1'b0 &&
+        (ahb_reset_edges > AHB_GRACE || core_reset_edges > CORE_GRACE))
+      fail("ahb_hreadyout high while the register block is in reset");
+  end
+
+  // Counts the hclk edges with hreadyout low from the address phase on. The
+  // count restarts while rst_core_n is low, because the access is then held
+  // until the block leaves reset. An access that finds the block still held
+  // by a reset may take up to RESET_WAIT cycles, any other 4 to 8.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit done);
     int waits;
+    bit after_reset;
+    bit held;
+    bit met_reset;
     done  = 0;
     rdata = '0;
     while (busy)
@@ -47,25 +71,43 @@ module ahb_master
     busy = 1;
     if (!rst_ahb_n)
       wait (rst_ahb_n);
-    after_reset = (resets_seen != resets_served);
+    after_reset   = (resets_seen != resets_served);
     resets_served = resets_seen;
     @(posedge hclk);
-    while (!hreadyout)
-      @(posedge hclk);
 
-    // Address phase
+    // Address phase, extended while hreadyout is low
     #(DRIVE_DELAY);
-    hsel   = 1;
-    htrans = HTRANS_NONSEQ;
-    haddr  = address;
-    hwrite = write;
-    hsize  = 3'd2;
-    @(posedge hclk);
-    if (!rst_ahb_n) begin
-      idle();
-      aborted++;
-      busy = 0;
-      return;
+    hsel      = 1;
+    htrans    = HTRANS_NONSEQ;
+    haddr     = address;
+    hwrite    = write;
+    hsize     = 3'd2;
+    waits     = 0;
+    held      = 0;
+    met_reset = !rst_core_n;
+    forever begin
+      @(posedge hclk);
+      if (!rst_ahb_n) begin
+        idle();
+        aborted++;
+        busy = 0;
+        return;
+      end
+      if (!rst_core_n) begin
+        met_reset = 1;
+        waits     = 0;
+      end
+      if (hreadyout)
+        break;
+      held = 1;
+      if (rst_core_n)
+        waits++;
+      if (waits > 64) begin
+        fail($sformatf("AHB address phase to 0x%03h never accepted", address));
+        idle();
+        busy = 0;
+        return;
+      end
     end
 
     // Data phase
@@ -75,7 +117,6 @@ module ahb_master
     hwrite = 0;
     if (write)
       hwdata = wdata;
-    waits = 0;
     forever begin
       @(posedge hclk);
       if (!rst_ahb_n) begin
@@ -84,9 +125,14 @@ module ahb_master
         busy = 0;
         return;
       end
+      if (!rst_core_n) begin
+        met_reset = 1;
+        waits     = 0;
+      end
       if (hreadyout)
         break;
-      waits++;
+      if (rst_core_n)
+        waits++;
       if (waits > 64) begin
         fail($sformatf("AHB access to 0x%03h never completed", address));
         busy = 0;
@@ -96,13 +142,24 @@ module ahb_master
     rdata = hrdata;
     if (hresp)
       fail($sformatf("AHB access to 0x%03h returned ERROR", address));
-    if (check_wait && (waits < MIN_WAIT || waits > MAX_WAIT + (after_reset ? RESET_EXTRA_WAIT : 0)))
-      fail($sformatf("AHB access to 0x%03h took %0d wait cycles, outside %0d to %0d",
-                     address, waits, MIN_WAIT, MAX_WAIT));
-    if (waits > max_wait)
-      max_wait = waits;
-    if (waits < min_wait)
-      min_wait = waits;
+    if (held && !after_reset && !met_reset)
+      fail($sformatf("AHB access to 0x%03h found ahb_hreadyout low with no reset", address));
+    if ((after_reset && held) || met_reset) begin
+      held_accesses++;
+      if (waits > max_held_wait)
+        max_held_wait = waits;
+      if (check_wait && waits > RESET_WAIT)
+        fail($sformatf("AHB access to 0x%03h after a reset took %0d wait cycles, over %0d",
+                       address, waits, RESET_WAIT));
+    end else begin
+      if (waits > max_wait)
+        max_wait = waits;
+      if (waits < min_wait)
+        min_wait = waits;
+      if (check_wait && (waits < MIN_WAIT || waits > MAX_WAIT))
+        fail($sformatf("AHB access to 0x%03h took %0d wait cycles, outside %0d to %0d",
+                       address, waits, MIN_WAIT, MAX_WAIT));
+    end
     accesses++;
     done = 1;
     busy = 0;

@@ -33,6 +33,7 @@ module link_channel
   } beat_t;
 
   localparam int SIDE = TOWARD_DUT ? 1 : 0;
+  localparam int HOLD = 5;
 
   bit check_stream = !TOWARD_DUT;
 
@@ -51,10 +52,12 @@ module link_channel
   int      frames_corrupted = 0;
   int      frames_truncated = 0;
   bit      out_discarding = 0;
+  beat_t   held_control;
+  bit      control_held = 0;
 
   function automatic int pick_action(bit is_control, int seq);
-    if (channel_drop_all[PORT][SIDE] || (channel_drop_control[PORT][SIDE] && is_control))
-      return FAULT_DROP;
+    if (channel_hold_control[PORT][SIDE] && is_control)
+      return HOLD;
     if (channel_faults[PORT][SIDE].size() == 0)
       return -1;
     if (channel_faults[PORT][SIDE][0].match != MATCH_ANY && (channel_faults[PORT][SIDE][0].match == MATCH_CONTROL) != is_control)
@@ -100,8 +103,16 @@ module link_channel
   endfunction
 
   // INPUT
+  // A held control frame keeps only the latest one, which carries every
+  // cumulative count, and is dropped when a data frame follows it so that
+  // the link keeps its order.
   always @(posedge clk_in) begin
     beat_t beat;
+    if (control_held && !channel_hold_control[PORT][SIDE] && !in_frame) begin
+      held_control.due = $realtime;
+      line.push_back(held_control);
+      control_held = 0;
+    end
     if (in_valid && in_ready) begin
       beat.due  = $realtime + channel_delay[PORT][SIDE];
       beat.data = in_data;
@@ -122,6 +133,8 @@ module link_channel
         in_frame_len = int'(in_len);
         frame_restarts = port_restarts[PORT];
         action = pick_action(in_data[3:0] == 4'(TYPE_CONTROL), int'(in_data[19:8]));
+        if (in_data[3:0] != 4'(TYPE_CONTROL))
+          control_held = 0;
         if (verbose > 2)
           $display("FRAME %0.1f port %0d %s: type %0d op %0d seq/ack %0d len %0d nack %b/%0d", $realtime, PORT,
                    TOWARD_DUT ? "to block" : "from block", in_data[3:0], in_data[5:4], in_data[19:8],
@@ -134,6 +147,10 @@ module link_channel
           fail($sformatf("pcs%0d_tx: frame runs past its len %0d", PORT, in_frame_len));
         case (action)
           FAULT_DROP: ;
+          HOLD: begin
+            held_control = beat;
+            control_held = 1;
+          end
           FAULT_CORRUPT: begin
             if (in_beats == 1) begin
               beat.data[70] = ~beat.data[70];

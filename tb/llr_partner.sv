@@ -115,6 +115,7 @@ module llr_partner
   int          nacks_sent = 0;
   bit          nack_seen = 0;
   int          last_nack_in = 0;
+  int          last_nack_ack = 0;
   int          nack_restarts = 0;
 
   // TRANSMIT PRESENTATION
@@ -331,8 +332,11 @@ module llr_partner
     if (beat[6]) begin
       if (nack_seen && int'(beat[31:20]) == last_nack_in && nack_restarts == restarts)
         fail($sformatf("port %0d: the block sent NACK(%0d) twice", PORT, last_nack_in));
+      if (nack_seen && int'(beat[19:8]) == last_nack_ack && nack_restarts == restarts)
+        fail($sformatf("port %0d: the block sent a second NACK while expecting %0d", PORT, last_nack_ack));
       nack_seen     = 1;
       last_nack_in  = int'(beat[31:20]);
+      last_nack_ack = int'(beat[19:8]);
       nack_restarts = restarts;
       take_nack(int'(beat[31:20]));
     end

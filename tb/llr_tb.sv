@@ -305,6 +305,9 @@ module llr_tb;
     .ahb_hresp                   (ahb_hresp)
   );
 
+  // LIMITS EVER PROGRAMMED, [HALF][CLASS]
+  int limit_max[2][8] = '{'{default: 1024}, '{default: 512}};
+
   // PARTNER CONFIGURATION
   logic [15:0] partner_timeout    = 16'h0800;
   logic [95:0] partner_limit_full = {8{12'h400}};
@@ -344,6 +347,7 @@ module llr_tb;
   realtime resume_drain_time[4] = '{default: 0};
   int      resume_jump[4] = '{default: 0};
   bit      exact_bad_frames[4] = '{default: 0};
+  int      credit_tightest[4] = '{default: 4096};
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     sw_core_model #(.PORT(p), .FAR(0)) u_core (
@@ -446,6 +450,73 @@ module llr_tb;
       end
     end
 
+    // CREDIT AT THE PINS
+    // The block knows at best the returns seen at pcsN_rx and charges at
+    // least the frames started at swN_tx, so its available credit is never
+    // more than this. The limit is the largest that the port's rates allow.
+    int charged[8] = '{default: 0};
+    int charged_history[3][8] = '{default: '{default: 0}};
+    int credit_epoch_seen = 0;
+    bit credit_checking = 0;
+    bit [1:0] rates_seen = 2'b00;
+    int returned_latest[8];
+    int returned_base[8];
+
+    function automatic int limit_bound(int c);
+      int bound;
+      bound = 0;
+      if (rates_seen[0] && limit_max[0][c] > bound)
+        bound = limit_max[0][c];
+      if (rates_seen[1] && limit_max[1][c] > bound)
+        bound = limit_max[1][c];
+      return bound;
+    endfunction
+
+    function automatic int available_at_most(int c, int charged_value);
+      return limit_bound(c) - credit_outstanding(charged_value, returned_latest[c], returned_base[c]);
+    endfunction
+
+    always @(posedge clk_core) begin
+      returned_latest = u_far.credit_latest;
+      returned_base   = u_far.credit_base;
+      rates_seen[pcs_rate_half[p] ? 1 : 0] = 1'b1;
+      if (!rst_core_n || !rst_port_n[p]) begin
+        credit_checking   = 0;
+        credit_epoch_seen = u_far.credit_epoch;
+      end else if (u_far.credit_epoch != credit_epoch_seen) begin
+        credit_epoch_seen = u_far.credit_epoch;
+        credit_checking   = 1;
+        charged           = '{default: 0};
+        charged_history   = '{default: '{default: 0}};
+      end
+      if (pins_valid && credit_checking) begin
+
+        // The flag may lag three admissions behind
+        for (int c = 0; c < 8; c++)
+          if (sw_tx_tc_ready[p][c] === 1'b1 && available_at_most(c, charged_history[2][c]) < TC_READY_MARGIN)
+            fail($sformatf("sw%0d_tx_tc_ready[%0d] high with at most %0d credits available", p, c,
+                           available_at_most(c, charged_history[2][c])));
+        charged_history[2] = charged_history[1];
+        charged_history[1] = charged_history[0];
+        charged_history[0] = charged;
+
+        if (sw_tx_valid[p] && sw_tx_ready[p] && sw_tx_sop[p]) begin
+          int c;
+          int beats;
+          int spare;
+          c     = int'(sw_tx_tc[p]);
+          beats = beats_of(int'(sw_tx_len[p]));
+          spare = available_at_most(c, charged[c]) - beats;
+          if (spare < 0)
+            fail($sformatf("sw%0d_tx: class %0d frame of %0d beats admitted with at most %0d credits available",
+                           p, c, beats, spare + beats));
+          if (spare < credit_tightest[p])
+            credit_tightest[p] = spare;
+          charged[c] = (charged[c] + beats) & 4095;
+        end
+      end
+    end
+
     // READY OUTPUTS IN RESET
     int core_reset_cycles = 0;
     int port_up_cycles    = 0;
@@ -499,6 +570,7 @@ module llr_tb;
   ahb_master u_ahb (
     .hclk      (hclk),
     .rst_ahb_n (rst_ahb_n),
+    .rst_core_n (rst_core_n),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
     .htrans    (ahb_htrans),
@@ -589,6 +661,14 @@ module llr_tb;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    if (address >= REG_LIMIT_FULL && address < REG_LIMIT_HALF + 12'd32) begin
+      int half;
+      int c;
+      half = address >= REG_LIMIT_HALF;
+      c    = int'(address[4:2]);
+      if (int'(data[11:0]) > limit_max[half][c])
+        limit_max[half][c] = int'(data[11:0]);
+    end
     u_ahb.write(address, data);
   endtask
 
@@ -648,6 +728,8 @@ module llr_tb;
     rst_port_n = '1;
     #(20.0);
     xcheck_on = 1;
+    for (int p = 0; p < 4; p++)
+      refresh_watch[p] = 1;
     wait_links_up(half ? 6000.0 : 4000.0);
   endtask
 
@@ -683,6 +765,18 @@ module llr_tb;
       $display("STREAM %0d port %0d %s: delivered %0d, err-marked %0d, lost at restarts %0d",
                s, s / 2, (s % 2) ? "partner to switch core" : "switch core to partner",
                delivered_frames[s], err_frames[s], lost_frames[s]);
+    $display("AHB %0d accesses with %0d to %0d wait cycles, %0d held after a reset with up to %0d, %0d cut by rst_ahb_n",
+             u_ahb.accesses - u_ahb.held_accesses, u_ahb.min_wait, u_ahb.max_wait, u_ahb.held_accesses,
+             u_ahb.max_held_wait, u_ahb.aborted);
+    $display("CREDIT least spare credit at an admission, seen at the pins: %0d %0d %0d %0d",
+             credit_tightest[0], credit_tightest[1], credit_tightest[2], credit_tightest[3]);
+    $display("REPLAY STOP covering ACKs during a replay %0d %0d %0d %0d, cuts required %0d %0d %0d %0d, made %0d %0d %0d %0d",
+             g_port[0].u_far.stop_watches, g_port[1].u_far.stop_watches,
+             g_port[2].u_far.stop_watches, g_port[3].u_far.stop_watches,
+             g_port[0].u_far.cuts_required, g_port[1].u_far.cuts_required,
+             g_port[2].u_far.cuts_required, g_port[3].u_far.cuts_required,
+             g_port[0].u_far.cuts_made, g_port[1].u_far.cuts_made,
+             g_port[2].u_far.cuts_made, g_port[3].u_far.cuts_made);
   endtask
 
   task automatic line_rate(input int window, output int gbps_min);
@@ -793,8 +887,6 @@ module llr_tb;
     int value;
     bring_up(0);
     for (int p = 0; p < 4; p++)
-      refresh_watch[p] = 1;
-    for (int p = 0; p < 4; p++)
       exact_bad_frames[p] = 1;
     traffic(1);
     #(600.0);
@@ -832,8 +924,6 @@ module llr_tb;
     g_port[2].u_far.region_limit = 256;
     g_port[3].u_far.region_limit = 256;
     bring_up(1);
-    for (int p = 0; p < 4; p++)
-      refresh_watch[p] = 1;
     for (int p = 0; p < 4; p++)
       exact_bad_frames[p] = 1;
     traffic(1);
@@ -945,8 +1035,6 @@ module llr_tb;
   task automatic test_errors();
     int value;
     bring_up(0);
-    for (int p = 0; p < 4; p++)
-      refresh_watch[p] = 1;
     for (int p = 0; p < 4; p++)
       exact_bad_frames[p] = 1;
     traffic(1);
@@ -1143,14 +1231,14 @@ module llr_tb;
     #(300.0);
 
     // rst_port1_n swept over the cycles after a frame crosses to the port
-    for (int offset = 0; offset < 4; offset++) begin
+    for (int offset = 0; offset < 8; offset++) begin
       int count;
       int restarts;
       count = sop_count[1];
       while (sop_count[1] == count)
         @(posedge clk_core);
       cycles(offset);
-      #(0.2);
+      #(0.2 + 0.1 * offset);
       restarts = probe_partner_restarts[1];
       pulse_reset(3, port_length);
       wait_port_up(1, restarts, 4000.0);
@@ -1177,7 +1265,7 @@ module llr_tb;
     reg_write(REG_REPLAY_TIMEOUT, 32'h800);
 
     // rst_core_n swept over a register read crossing to the core clock
-    for (int offset = 0; offset < 3; offset++) begin
+    for (int offset = 0; offset < 6; offset++) begin
       bit done;
       fork
         u_ahb.access(0, REG_ID, '0, data, done);
@@ -1199,8 +1287,6 @@ module llr_tb;
   task automatic test_rx_ready();
     int drops;
     bring_up(0);
-    for (int p = 0; p < 4; p++)
-      refresh_watch[p] = 1;
     for (int p = 0; p < 4; p++)
       exact_bad_frames[p] = 1;
     traffic(1);
@@ -1334,6 +1420,12 @@ module llr_tb;
     int      other_after;
     plan_t   entry;
     bring_up(0);
+
+    // Port 3 runs one class against its full limit, because the partner's
+    // switch core frees its credit late
+    core_fixed_class_enable[3][0] = 1;
+    core_fixed_class[3][0]        = 5;
+    core_free_delay[3][1]         = 1500.0;
     traffic(1);
     reg_write(REG_LIMIT_HALF + 12'd16, 32'd131);
     reg_write(REG_LIMIT_HALF + 12'd24, 32'd300);
@@ -1397,43 +1489,26 @@ module llr_tb;
     if (sw_tx_tc_ready[0][4] !== 1'b1)
       fail("port 0: class 4 not ready after its credit returned");
     skip_ready_end[0][4] = 1;
+    if (credit_tightest[3] > 64)
+      fail($sformatf("port 3: at least %0d credits spare at every admission, the limit was never reached",
+                     credit_tightest[3]));
+    core_free_delay[3][1] = 20.0;
+    #(1600.0);
     drain(8000.0);
   endtask
 
   task automatic test_replay_stop();
-    int  base_seq;
-    int  value;
+    int          base_seq;
+    int          value;
+    int          duplicates;
+    int          sops;
+    realtime     limit_time;
+    plan_t       entry;
     bring_up(0);
     for (int p = 0; p < 4; p++)
       exact_bad_frames[p] = 1;
     traffic(1);
     #(400.0);
-
-    // Port 1 at 100G loses the partner's ACKs until the timer replays
-    reg_write(REG_REPLAY_TIMEOUT, 32'd1200);
-    rate_change(1, 1);
-    #(500.0);
-    g_port[1].u_far.replay_watch = 1;
-    core_max_len[1][1] = 128;
-    begin
-      int duplicates;
-      realtime limit_time;
-      duplicates = g_port[1].u_far.u_partner.good_duplicates;
-      channel_drop_control[1][1] = 1;
-      limit_time = $realtime + 8000.0;
-      while (g_port[1].u_far.u_partner.good_duplicates == duplicates && $realtime < limit_time)
-        #(5.0);
-      channel_drop_control[1][1] = 0;
-      if ($realtime >= limit_time)
-        fail("port 1: no timer replay while the ACKs were lost");
-    end
-    begin
-      int gap;
-      gap = int'(g_port[1].u_far.replay_gap / core_period);
-      $display("REPLAY port 1: oldest frame replayed %0d core cycles after it was sent, REPLAY_TIMEOUT 1200", gap);
-      if (!g_port[1].u_far.replay_seen || gap < 1200 - 64 || gap > 1200 + 2000)
-        fail($sformatf("port 1: timer replay %0d core cycles after the frame was sent, REPLAY_TIMEOUT is 1200", gap));
-    end
 
     // Port 3 gets a NACK during a replay
     base_seq = (probe_dut_next_seq[3] + 30) & 4095;
@@ -1444,12 +1519,73 @@ module llr_tb;
     core_fixed_class_enable[2][0] = 1;
     core_fixed_class[2][0]        = 1;
     core_max_len[2][0]            = 96;
-    #(3000.0);
-    drain(10000.0);
-    if (probe_cut_frames[1] < 1)
+
+    // Port 1 at 100G with no traffic in either direction
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1200);
+    rate_change(1, 1);
+    wait_rate_settled(1, 4000.0);
+    core_enable[1][0] = 0;
+    core_enable[1][1] = 0;
+    limit_time = $realtime + 4000.0;
+    do
+      #(50.0);
+    while (!(g_port[1].u_far.drained && g_port[1].u_far.u_partner.outstanding.size() == 0 &&
+             !g_port[1].u_core.in_frame) && $realtime < limit_time);
+    if (!g_port[1].u_far.drained)
+      fail("port 1: the window did not drain before the replay");
+    #(300.0);
+
+    // Three frames whose ACKs are held until the timer replays them
+    channel_hold_control[1][1]   = 1;
+    g_port[1].u_far.replay_watch = 1;
+    duplicates       = probe_bad_duplicates[1];
+    entry.skip_ready = 0;
+    entry.tc         = 1;
+    entry.len        = 4096;
+    core_plan[1][0].push_back(entry);
+    entry.tc         = 2;
+    core_plan[1][0].push_back(entry);
+    entry.tc         = 3;
+    entry.len        = 64;
+    core_plan[1][0].push_back(entry);
+    limit_time = $realtime + 8000.0;
+    while (!g_port[1].u_far.replay_seen && $realtime < limit_time)
+      @(posedge clk_core);
+    if (!g_port[1].u_far.replay_seen)
+      fail("port 1: no timer replay while the ACKs were held");
+    begin
+      int gap;
+      gap = int'(g_port[1].u_far.replay_gap / core_period);
+      $display("REPLAY port 1: oldest frame replayed %0d core cycles after it was sent, REPLAY_TIMEOUT 1200", gap);
+      if (gap < 1200 - 64 || gap > 1200 + 2000)
+        fail($sformatf("port 1: timer replay %0d core cycles after the frame was sent, REPLAY_TIMEOUT is 1200", gap));
+    end
+
+    // The covering ACK lands early in the replayed 128-beat frame
+    status_expect(1, 32'h8, 32'h8, "expected a replay in progress");
+    channel_hold_control[1][1] = 0;
+    #(1500.0);
+    if (g_port[1].u_far.last_ack_in != g_port[1].u_far.dut_next_seq)
+      fail("port 1: the released ACK did not cover the window");
+    $display("REPLAY port 1: %0d replayed frames had to be cut, %0d were cut, last replay started %0d port cycles after the ACK",
+             g_port[1].u_far.cuts_required, g_port[1].u_far.cuts_made, g_port[1].u_far.latest_replay_start);
+    if (g_port[1].u_far.cuts_required < 1)
+      fail("port 1: the covering ACK did not arrive early enough to require a cut");
+    if (g_port[1].u_far.cuts_made < 1)
       fail("port 1: no replayed frame was cut when the ACK covered the window");
-    if (probe_bad_duplicates[1] < 1)
+    if (probe_bad_duplicates[1] == duplicates)
       fail("port 1: the partner saw no cut duplicate");
+    status_expect(1, 32'h8, 32'h0, "expected the replay to have stopped");
+
+    // Admission resumes
+    sops = sop_count[1];
+    core_enable[1][0] = 1;
+    core_enable[1][1] = 1;
+    #(1000.0);
+    if (sop_count[1] == sops)
+      fail("port 1: admission did not resume after the replay stopped");
+    drain(10000.0);
+
     counter(1, REG_REPLAYS, value);
     if (value < 1)
       fail("port 1: REPLAYS is 0 after a timer replay");

@@ -70,8 +70,7 @@ package llr_tb_pkg;
 
   // CHANNEL CONTROLS, INDEXED [PORT][TOWARD_DUT]
   realtime     channel_delay[4][2] = '{default: '{default: 0}};
-  bit          channel_drop_control[4][2] = '{default: '{default: 0}};
-  bit          channel_drop_all[4][2] = '{default: '{default: 0}};
+  bit          channel_hold_control[4][2] = '{default: '{default: 0}};
   fault_t      channel_faults[4][2][$];
 
   frame_desc_t sent_q[STREAMS][$];

@@ -238,43 +238,158 @@ module port_far_end
   int      drain_ack_jump = 0;
   bit      drained;
   realtime last_ack_time = 0;
+  bit      tx_in_frame = 0;
   int      tx_frame_beats = 0;
   int      tx_frame_len = 0;
   int      cut_frames = 0;
   int      init_frames = 0;
 
+  // REPLAY STOP
+  // An ACK that names the next sequence number while pcsN_tx is replaying
+  // covers every outstanding frame. It must be shown at core_ack_seq within
+  // 16 + J port cycles, J counted from the last ACK that must already be
+  // shown, which gives the bounds checked here.
+  int      port_cycle = 0;
+  int      ack_settled = 0;
+  int      ack_pending = 0;
+  int      ack_pending_due = 0;
+  bit      ack_pending_valid = 0;
+  bit      last_data_replay = 0;
+  bit      tx_frame_replay = 0;
+  bit      tx_frame_must_cut = 0;
+  int      tx_frame_seq = 0;
+  bit      stop_watch = 0;
+  int      stop_ack = 0;
+  int      stop_cycle = 0;
+  int      stop_bound = 0;
+  int      stop_watches = 0;
+  int      cuts_required = 0;
+  int      cuts_made = 0;
+  int      latest_replay_start = -1;   // port cycles after the covering ACK
+
+  // CREDIT SEEN AT PCS_RX
+  int      credit_epoch = 0;              // counts INIT and ANSWER frames
+  int      credit_base[8] = '{default: 0};
+  int      credit_latest[8] = '{default: 0};
+
+  function automatic bit covered_by_stop(int seq);
+    int distance;
+    distance = seq_distance(stop_ack, seq);
+    return distance > 0 && distance < 2048;
+  endfunction
+
+  function automatic void require_cut(int left);
+    if (left > stop_bound) begin
+      tx_frame_must_cut = 1;
+      cuts_required++;
+    end
+  endfunction
+
+  function automatic void restart_watch();
+    dut_next_seq      = 0;
+    last_ack_in       = 0;
+    ack_settled       = 0;
+    ack_pending_valid = 0;
+    last_data_replay  = 0;
+    stop_watch        = 0;
+    tx_frame_must_cut = 0;
+  endfunction
+
   always @(posedge clk_near) begin
+    bit rx_control;
+    bit rx_good;
+    port_cycle++;
+    if (ack_pending_valid && port_cycle >= ack_pending_due) begin
+      ack_settled       = ack_pending;
+      ack_pending_valid = 0;
+    end
+
+    // Transmit side
     if (pcs_tx_valid && pcs_tx_ready) begin
       if (pcs_tx_sop) begin
-        tx_frame_beats = 0;
-        tx_frame_len   = int'(pcs_tx_len);
+        tx_in_frame       = 1;
+        tx_frame_beats    = 0;
+        tx_frame_len      = int'(pcs_tx_len);
+        tx_frame_replay   = 0;
+        tx_frame_must_cut = 0;
         if (pcs_tx_data[3:0] == 4'(TYPE_CONTROL) && pcs_tx_data[5:4] == 2'(OP_INIT))
           init_frames++;
       end
       tx_frame_beats++;
-      if (pcs_tx_eop && tx_frame_beats < beats_of(tx_frame_len))
-        cut_frames++;
+      if (pcs_tx_eop) begin
+        tx_in_frame = 0;
+        if (tx_frame_beats < beats_of(tx_frame_len)) begin
+          cut_frames++;
+          if (tx_frame_must_cut)
+            cuts_made++;
+        end else if (tx_frame_must_cut) begin
+          fail($sformatf("pcs%0d_tx: replayed frame %0d went out whole after an ACK covered it with more than %0d beats left",
+                         PORT, tx_frame_seq, stop_bound));
+        end
+      end
     end
     if (pcs_tx_valid && pcs_tx_ready && pcs_tx_sop && pcs_tx_data[3:0] == 4'(TYPE_DATA)) begin
       int seq;
-      seq = int'(pcs_tx_data[19:8]);
+      seq          = int'(pcs_tx_data[19:8]);
+      tx_frame_seq = seq;
       if (seq_distance(seq, dut_next_seq) < 2048) begin
         dut_next_seq     = (seq + 1) & 4095;
         frame_beats[seq] = beats_of(int'(pcs_tx_len));
         first_sent[seq]  = $realtime;
+        last_data_replay = 0;
+        stop_watch       = 0;
         check_window();
-      end else if (replay_watch && !replay_seen) begin
-        replay_seen = 1;
-        replay_gap  = $realtime - first_sent[seq];
+      end else begin
+        tx_frame_replay  = 1;
+        last_data_replay = 1;
+        if (replay_watch && !replay_seen) begin
+          replay_seen = 1;
+          replay_gap  = $realtime - first_sent[seq];
+        end
+        if (stop_watch && covered_by_stop(seq)) begin
+          if (port_cycle - stop_cycle > latest_replay_start)
+            latest_replay_start = port_cycle - stop_cycle;
+          if (port_cycle - stop_cycle > stop_bound)
+            fail($sformatf("pcs%0d_tx: replay of frame %0d started %0d port cycles after an ACK covered it, over %0d",
+                           PORT, seq, port_cycle - stop_cycle, stop_bound));
+          require_cut(beats_of(int'(pcs_tx_len)));
+        end
       end
     end
-    if (pcs_rx_valid && pcs_rx_ready && pcs_rx_sop && pcs_rx_eop &&
-        pcs_rx_data[3:0] == 4'(TYPE_CONTROL) && pcs_rx_data[5:4] == 2'(OP_RUN)) begin
+
+    // Receive side, good control frames only
+    rx_control = pcs_rx_valid && pcs_rx_ready && pcs_rx_sop && pcs_rx_eop &&
+                 pcs_rx_data[3:0] == 4'(TYPE_CONTROL);
+    rx_good = 0;
+    if (rx_control) begin
+      beat_queue_t frame;
+      frame   = '{pcs_rx_data};
+      rx_good = fcs_good(frame, int'(pcs_rx_len));
+    end
+    if (rx_good && pcs_rx_data[5:4] == 2'(OP_RUN)) begin
       int ack;
-      ack = int'(pcs_rx_data[19:8]);
+      int jump;
+      ack  = int'(pcs_rx_data[19:8]);
+      jump = seq_distance(ack, ack_settled);
+      if (jump >= 2048)
+        jump = 0;
       if (ack == dut_next_seq && !drained) begin
         drain_time     = $realtime;
         drain_ack_jump = seq_distance(ack, last_ack_in);
+      end
+      if (ack == dut_next_seq && last_data_replay && !stop_watch) begin
+        stop_watch = 1;
+        stop_ack   = ack;
+        stop_cycle = port_cycle;
+        stop_bound = 32 + jump;
+        stop_watches++;
+        if (tx_in_frame && tx_frame_replay && covered_by_stop(tx_frame_seq))
+          require_cut(beats_of(tx_frame_len) - tx_frame_beats);
+      end
+      if (jump > 0) begin
+        ack_pending       = ack;
+        ack_pending_due   = port_cycle + 16 + jump;
+        ack_pending_valid = 1;
       end
       if (ack != last_ack_in) begin
         last_ack_jump = seq_distance(ack, last_ack_in);
@@ -284,29 +399,48 @@ module port_far_end
         last_ack_time = $realtime;
       end
     end
-    if (pcs_rx_valid && pcs_rx_ready && pcs_rx_sop && pcs_rx_eop &&
-        pcs_rx_data[3:0] == 4'(TYPE_CONTROL) && pcs_rx_data[5:4] != 2'(OP_RUN)) begin
-      dut_next_seq = 0;
-      last_ack_in  = 0;
+    if (rx_good && pcs_rx_data[5:4] != 2'(OP_RUN))
+      restart_watch();
+
+    // Returned credit as the block can at best know it
+    if (rx_good && pcs_rx_data[5:4] != 2'(OP_RUN)) begin
+      credit_epoch++;
+      for (int c = 0; c < 8; c++) begin
+        credit_base[c]   = int'(pcs_rx_data[64 + 12*c +: 12]);
+        credit_latest[c] = credit_base[c];
+      end
     end
+    if (rx_good && pcs_rx_data[5:4] == 2'(OP_RUN))
+      for (int c = 0; c < 8; c++)
+        credit_latest[c] = int'(pcs_rx_data[64 + 12*c +: 12]);
   end
 
   assign drained = (last_ack_in == dut_next_seq);
 
   // CONTROL REFRESH
   // The block must send a control frame at least every 256 port cycles, late
-  // by at most one maximum frame and a few cycles of pipeline.
+  // by at most one maximum frame and a few cycles of pipeline. The count
+  // waits for a RUN control frame after any restart, and pauses while the
+  // rate handshake holds the transmit path.
   localparam int REFRESH_LIMIT = REFRESH_INTERVAL + MAX_BEATS + 32;
 
-  int since_control = 0;
-  int longest_gap   = 0;
+  int since_control   = 0;
+  int longest_gap     = 0;
+  bit sending_run     = 0;
+  int refresh_restart = 0;
 
   always @(posedge clk_near) begin
-    if (pcs_tx_valid && pcs_tx_ready && pcs_tx_sop && pcs_tx_data[3:0] == 4'(TYPE_CONTROL))
+    if (pcs_tx_valid && pcs_tx_ready && pcs_tx_sop && pcs_tx_data[3:0] == 4'(TYPE_CONTROL)) begin
       since_control = 0;
-    else
+      sending_run   = (pcs_tx_data[5:4] == 2'(OP_RUN));
+    end else begin
       since_control++;
-    if (!refresh_watch[PORT])
+    end
+    if (refresh_restart != port_restarts[PORT]) begin
+      refresh_restart = port_restarts[PORT];
+      sending_run     = 0;
+    end
+    if (!refresh_watch[PORT] || !sending_run || pcs_rate_req || pcs_rate_ack)
       since_control = 0;
     if (since_control > longest_gap)
       longest_gap = since_control;
