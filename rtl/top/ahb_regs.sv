@@ -96,7 +96,13 @@ module ahb_regs (
   );
 
   // BUS SIDE
-  assign bus_start = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  // hreadyout is also gated by the synchronized reset, which asserts at once
+  // and releases two edges after rst_ahb_n, so that an address phase in those
+  // edges is held by the master instead of being lost.
+  logic hreadyout_q;
+
+  assign ahb_hreadyout = hreadyout_q && hrst_n;
+  assign bus_start     = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign ahb_hresp = 1'b0;
 
   // The request toggle is sent only while the core is out of reset, so an
@@ -105,7 +111,7 @@ module ahb_regs (
     if (!hrst_n) begin
       bus_state      <= BUS_IDLE;
       request_toggle <= 1'b0;
-      ahb_hreadyout  <= 1'b1;
+      hreadyout_q    <= 1'b1;
       ahb_hrdata     <= '0;
     end else begin
       case (bus_state)
@@ -119,7 +125,7 @@ module ahb_regs (
         BUS_WAIT: begin
           if (acknowledge_sync == request_toggle) begin
             bus_state     <= BUS_IDLE;
-            ahb_hreadyout <= 1'b1;
+            hreadyout_q <= 1'b1;
             ahb_hrdata    <= read_hold;
           end
         end
@@ -127,7 +133,7 @@ module ahb_regs (
         default: begin
           if (bus_start) begin
             bus_state     <= BUS_DATA;
-            ahb_hreadyout <= 1'b0;
+            hreadyout_q <= 1'b0;
           end
         end
       endcase
