@@ -1,6 +1,14 @@
 include = "signoff/llr_port.limits.toml"
 design = "designs/llr_port.json"
 
+# The bench runs the partition where it stands in the top, with the top's
+# replay buffer and frame tables.
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [files]
 synth = "build/llr_port/1_synth.v"
 odb = "build/llr_port/5_place.odb"
@@ -57,6 +65,20 @@ output_ns = [0.0, 0.589]
 name = ["core_*"]
 modes = ["func_full", "func_half"]
 output_ns = [0.0, 0.639]
+
+# Scan ports are static in the functional modes; they keep a budget there so
+# that no port is unconstrained. In shift every port is timed against scan_clk.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func_full", "func_half"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["*"]

@@ -6,6 +6,11 @@ synth = "build/llr_top/1_synth.v"
 odb = "build/llr_top/5_place.odb"
 
 [[macro]]
+name = "llr_port"
+lef = "build/llr_top/views/llr_port.lef"
+lib = { slow = "build/llr_top/views/llr_port_func_full_ss.lib", fast = "build/llr_top/views/llr_port_func_full_ff.lib" }
+
+[[macro]]
 name = "fakeram7_256x256"
 
 [[macro]]

@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_platform
+read_corners ss
+read_db $build_dir/4_pdn.odb
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# func_full is the placement mode: its port clock is the faster one and its PCS
+# budget the tighter one.
+read_sdc_strict $sdc_dir/${level}_func_full.sdc
+check_constrained func_full
+check_macros
+set_layer_parasitics
+set_layout_dont_use
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
+# GLOBAL PLACEMENT
+# The target density sits a little above the 58% utilization, so that the placer
+# spreads the cells evenly and leaves room for repair buffers.
+set density 0.65
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+# ELECTRICAL AND TIMING REPAIR
+# Setup repair runs already with ideal clocks, because the core-side budgets leave
+# paths that the tree will not help. Utilization is capped so that the core keeps
+# room for the tree and hold buffers.
+estimate_parasitics -placement
+
+# scan_en is held low in this mode, and the resizer leaves a constant net alone.
+# The hold is lifted for the electrical repair, so that the net to every scan flop
+# and clock gate gets its buffer tree, and put back before timing repair.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -max_utilization 70
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+global_connect
+check_supplies
+check_macros
+
+write_db $build_dir/5_place.odb
+write_def $build_dir/5_place.def
+
+# FLOW SETTINGS
+# The floorplan check holds these against the specification's layers and targets.
+set core [$block getCoreArea]
+set settings [open $build_dir/5_place.json w]
+puts $settings [format {{"level": "%s", "signal_layers": "%s", "clock_layers": "%s", "top_layer": "%s", "supply_layer": "%s", "density": %s, "core_um2": %.3f}} \
+  $level [dict get $level_layers signal] [dict get $level_layers clock] [dict get $level_layers top] \
+  [dict get $level_layers supply] $density \
+  [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]]
+close $settings

@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_corners ss
+read_liberty -corner ss $platform_dir/lib/NLDM/fakeram7_256x256.lib
+read_liberty -corner ss $platform_dir/lib/NLDM/fakeram7_256x32.lib
+read_liberty -corner ss $build_dir/views/llr_port_func_full_ss.lib
+read_db $build_dir/4_pdn.odb
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# func_full is the placement mode: its port clocks are the faster ones and its
+# PCS budget the tighter one.
+read_sdc_strict $sdc_dir/llr_top_func_full.sdc
+check_constrained func_full
+check_macros
+set_layer_parasitics
+set_layout_dont_use
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
+# GLOBAL PLACEMENT
+set density 0.6
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# LEGALIZATION
+# Repair buffers join no region, and one that lands in a staging region has no
+# row within reach outside it, so each joins the region that it lies in.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} continue
+  set boxes [$region getBoundaries]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "[$group getName]: $joined buffers joined"
+}
+
+# Long-wire repeaters can land over a partition, 40 um from the nearest row,
+# so the legalizer may move a cell up to 60 um.
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement {60 60}
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+global_connect
+check_supplies
+check_macros
+
+write_db $build_dir/5_place.odb
+write_def $build_dir/5_place.def
+
+# FLOW SETTINGS
+# The floorplan check holds these against the specification's layers and targets.
+set core [$block getCoreArea]
+set settings [open $build_dir/5_place.json w]
+puts $settings [format {{"level": "%s", "signal_layers": "%s", "clock_layers": "%s", "top_layer": "%s", "supply_layer": "%s", "density": %s, "core_um2": %.3f}} \
+  $level [dict get $level_layers signal] [dict get $level_layers clock] [dict get $level_layers top] \
+  [dict get $level_layers supply] $density \
+  [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]]
+close $settings
