@@ -484,10 +484,11 @@ Registers
 32-bit registers on the AHB-Lite slave, byte addresses. Reads of an undefined
 address return 0 and writes to it are ignored. Configuration is held in the
 core domain and survives ``rst_ahb_n``. A register access takes 4 to 8
-``hclk`` cycles with ``ahb_hreadyout`` low. While ``rst_ahb_n`` holds the bus
-side in reset, ``ahb_hreadyout`` is low, so an access whose address phase comes
-in the first cycles after that reset ends is held until the block is ready and
-may take up to 12 ``hclk`` cycles. An access that meets ``rst_core_n`` waits with
+``hclk`` cycles with ``ahb_hreadyout`` low. While ``rst_ahb_n`` or
+``rst_core_n`` holds either side of the register block in reset,
+``ahb_hreadyout`` is low, so an access whose address phase comes in the first
+cycles after a reset ends is held until the block is ready and may take up to
+12 ``hclk`` cycles. An access whose data phase meets ``rst_core_n`` waits with
 ``ahb_hreadyout`` low until the core domain is out of reset.
 
 .. list-table::

@@ -261,8 +261,11 @@ module ahb_regs_props #(
 
   always_comb begin
     assert (!ahb_hresp);
-    if (checked && hrst_n && !data_phase) begin
+    if (checked && hrst_n && rst_n && !data_phase) begin
       assert (ahb_hreadyout);
+    end
+    if (!hrst_n || !rst_n) begin
+      assert (!ahb_hreadyout);
     end
     if (exact && data_phase) begin
       assert (wait_cycles <= 4'(WAIT_MAX));

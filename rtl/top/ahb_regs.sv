@@ -96,12 +96,15 @@ module ahb_regs (
   );
 
   // BUS SIDE
-  // hreadyout is also gated by the synchronized reset, which asserts at once
-  // and releases two edges after rst_ahb_n, so that an address phase in those
-  // edges is held by the master instead of being lost.
+  // hreadyout is also gated by both synchronized resets, which assert at once
+  // and release two edges after their pins, so that no transfer is taken
+  // while either side is in reset and an address phase in those edges is held
+  // by the master instead of being lost. The core reset reaches this output
+  // without a synchronizer on purpose: only its assertion needs to be fast,
+  // and its release is seen again through core_ready_sync.
   logic hreadyout_q;
 
-  assign ahb_hreadyout = hreadyout_q && hrst_n;
+  assign ahb_hreadyout = hreadyout_q && hrst_n && rst_n;
   assign bus_start     = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign ahb_hresp = 1'b0;
 
