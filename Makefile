@@ -158,7 +158,7 @@ endef
 # Every step runs, even after one has failed, and CI fails at the end if any did.
 # The top's rules add their own steps to CI_TOP_STEPS in flow/top.mk.
 CI_TOP_STEPS ?=
-CI_STEPS = ci-top-function ci-port-function port-place port-report ci-port-early $(CI_TOP_STEPS) port-check fail-checks
+CI_STEPS = ci-model-tests ci-top-function ci-port-function port-place port-report ci-port-early $(CI_TOP_STEPS) port-check fail-checks
 
 ci:
 	@failed=""; \
@@ -169,14 +169,19 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI failed in:$$failed"; exit 1; fi; \
 	echo "CI passed"
 
+CI_FUNCTION ?= lock,design,bench
+
 ci-top-function:
-	signoff run signoff/llr_top.toml --only lock,design,bench
+	signoff run signoff/llr_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out build/signoff/ci_top_function
 
 ci-port-function:
-	signoff run signoff/llr_port.toml --only lock,design,bench
+	signoff run signoff/llr_port.toml --only $(CI_FUNCTION) -j $(THREADS) --out build/signoff/ci_port_function
 
 ci-port-early: $(PORT)/5_place.odb
-	signoff run signoff/llr_port.toml --early $(PORT)/5_place.odb
+	signoff run signoff/llr_port.toml --early $(PORT)/5_place.odb -j $(THREADS) --out build/signoff/ci_port_early
+
+ci-model-tests:
+	$(PYTHON) -m pytest -q model/test_llr_model.py
 
 clean-port:
 	rm -rf $(PORT)

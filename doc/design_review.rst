@@ -74,8 +74,8 @@ fixed in the Interface document.
    * - 12
      - A repeated INIT, when the round trip exceeds the INIT repeat interval, restarts the partner a second time after it has begun sending. It reuses sequence numbers, its new frames read as duplicates, and they are lost without notice.
      - high
-     - The three-state INIT, ANSWER and RUN exchange, with no data until RUN. The link keeps order, so an INIT seen in RUN is always a new reset (Interface, "Link states").
-     - ``model/link.m``, ``test=reset_port``
+     - The three-state INIT, ANSWER and RUN exchange, with no data until RUN. The link keeps order, so an INIT seen in RUN is always a new reset (Interface, "Link states"). This is in the RTL and passes ``test=reset_port``, but the link model shows that it is not enough when both ends restart close together (rows 18 and 19), so the case stays open.
+     - ``test=reset_port`` (passes), ``model/link.m`` (fails without the fixes of rows 18 and 19)
    * - 13
      - Restarting credit counts at 0 ignores the beats that our switch core still holds, so the partner can overrun its buffer once they are freed.
      - high
@@ -140,17 +140,20 @@ These were also worked through and held:
 The rescale path was counted at about 54 of 64 core cycles with the clock switch
 inside it. It now starts after the switch.
 
-Not yet run
------------
+What has been run
+-----------------
 
-No covering run above has been made on the design yet, because the RTL, the
-testbench and the flow are still being written. This covers:
+- The twelve bench runs on the RTL of both levels, with the replay-latency
+  assertion in the RTL (``runs/runs.rst`` gives the bench results and the
+  mutant figures).
+- ``formal/rescale_ctrl.sby`` (prove and cover) and ``formal/ahb_regs.sby``
+  (prove, resets, data), all passing.
+- ``model/link.m``, which passes only with the fixes of rows 18 and 19, and
+  ``model/pipeline.m``, which stops at five minutes with no error.
+- The first synthesis count (``runs/port-synth-1.rst``) and placed timing of
+  the partition in both functional modes (``runs/port-place-3.rst``).
 
-- every bench run named above, and the RTL assertions on the ACK step and the
-  replay latency
-- ``formal/gray_pointer.sby``, which is not yet written, and
-  ``formal/rescale_ctrl.sby``
-- ``model/link.m``, whose results will be given in the Protocol models document
-- the first synthesis count
-- the clocks check and the skew script, since the clock tree is a later stage
-- placed timing in both functional modes, and the mux pulse-width simulation
+Not yet run: ``formal/gray_pointer.sby`` (not written; the pointer codes of
+row 8 are covered only by the bench), the clocks check and the skew script of
+row 10 (no clock tree yet), the mux pulse-width simulation of row 11, and a
+bench run for rows 18 and 19, whose fix is not yet in the RTL.

@@ -1,0 +1,70 @@
+Runs
+====
+
+Every run on the full design, in order. WNS and TNS are setup at SS on
+``clk_core`` (the worst clock at both levels) with scan flops, 5% OCV and 3%
+uncertainty in, on placement parasitics with ideal clocks. Hold is the worst
+hold at SS. No run has reached routing, so overflow and DRC counts do not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - port-synth-1
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 48,981 and 59,044
+     - 7,102 and 7,275
+     - ``port-synth-1.rst``
+   * - port-place-1
+     - llr_port
+     - placement
+     - -85.2
+     - -63,788
+     - 19.8
+     - not run
+     - not run
+     - 52,458
+     - 8,253
+     - ``port-place-1.rst``
+   * - port-place-2
+     - llr_port
+     - placement
+     - -21.7
+     - -3,277
+     - 19.8
+     - not run
+     - not run
+     - 39,746
+     - 6,976
+     - ``port-place-2.rst``
+   * - port-place-3
+     - llr_port
+     - placement
+     - -22.1
+     - -3,265
+     - 19.8
+     - not run
+     - not run
+     - 40,669
+     - 7,196
+     - ``port-place-3.rst``
+
+Area is the cell area with taps. ``cells`` is the synthesized count for
+synthesis and the placed count (taps aside) for placement.
