@@ -3,6 +3,7 @@ module bank_channel #(
   parameter int BANK = 0
 ) (
   input  logic            clk,
+  input  logic            rst_n,
   input  logic [1:0]      slot,
   input  logic [3:0]      write_pending,    // entry BANK of each port
   input  logic [35:0]     write_row,
@@ -28,9 +29,19 @@ module bank_channel #(
   logic [255:0] read_data0;
   logic [255:0] read_data1;
 
+  // OWNER
+  // At core cycle t port (BANK - t) mod 4 owns this bank. The owner is kept in
+  // a local register, so that the select of the 256-bit forward mux does not
+  // start at the top's slot register on a half-cycle path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner <= BANK_INDEX;
+    end else begin
+      owner <= BANK_INDEX - slot - 2'd1;
+    end
+  end
+
   // FORWARD MUX
-  // At core cycle t port (BANK - t) mod 4 owns this bank.
-  assign owner        = BANK_INDEX - slot;
   assign forward_we   = write_pending[owner];
   assign forward_ce   = write_pending[owner] | read_issue[owner];
   assign forward_row  = write_pending[owner] ? write_row[9*owner +: 9] : read_row[9*owner +: 9];

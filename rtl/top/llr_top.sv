@@ -434,6 +434,7 @@ module llr_top (
       .BANK (b)
     ) u_bank (
       .clk           (core_clock),
+      .rst_n         (core_rst_n),
       .slot          (slot),
       .write_pending ({write_pending[3][b], write_pending[2][b], write_pending[1][b], write_pending[0][b]}),
       .write_row     ({write_row[3][9*b +: 9], write_row[2][9*b +: 9], write_row[1][9*b +: 9], write_row[0][9*b +: 9]}),
@@ -447,7 +448,7 @@ module llr_top (
 
   // PORT ENGINES
   for (genvar p = 0; p < 4; p++) begin : g_port
-    logic         load_valid;
+    logic         load_open;
     logic [1:0]   load_index;
     logic [8:0]   load_row;
     logic [255:0] load_data;
@@ -470,12 +471,11 @@ module llr_top (
     logic [12:0]  read_len;
     logic [2:0]   read_tc;
     logic [11:0]  read_seq;
-    logic [3:0]   entry_idle;
-    logic [3:0]   free_after;
+    logic [3:0]   entry_free;
     logic         staging_empty;
     logic         cut_request;
-    logic         cut_busy;
-    logic         flushing;
+    logic         cut_busy_next;
+    logic         flushing_next;
     logic         flush_done;
 
     logic         replay_hold;
@@ -514,10 +514,10 @@ module llr_top (
       .restart        (restart),
       .oldest_seq     (oldest_seq),
       .oldest_start   (oldest_start),
-      .free_after     (free_after),
+      .entry_free     (entry_free),
       .staging_empty  (staging_empty),
-      .flushing       (flushing),
-      .load_valid     (load_valid),
+      .flushing_next  (flushing_next),
+      .load_open      (load_open),
       .load_index     (load_index),
       .load_row       (load_row),
       .load_data      (load_data),
@@ -542,7 +542,9 @@ module llr_top (
       .clk           (core_clock),
       .rst_n         (core_rst_n),
       .slot          (slot),
-      .load_valid    (load_valid),
+      .load_valid    (sw_tx_valid[p]),
+      .load_open     (load_open),
+      .link_up       (link_up[p]),
       .load_index    (load_index),
       .load_row      (load_row),
       .load_data     (load_data),
@@ -561,13 +563,12 @@ module llr_top (
       .write_pending (write_pending[p]),
       .write_row     (write_row[p]),
       .entry_data    (entry_data[p]),
-      .entry_idle    (entry_idle),
-      .free_after    (free_after),
+      .free_next     (entry_free),
       .empty         (staging_empty),
       .cut_request   (cut_request),
       .link_init     (link_init[p]),
-      .cut_busy      (cut_busy),
-      .flushing      (flushing),
+      .cut_busy_next (cut_busy_next),
+      .flushing_next (flushing_next),
       .flush_done    (flush_done),
       .tx_free       (tx_free[p]),
       .tx_valid      (tx_valid[p]),
@@ -607,10 +608,9 @@ module llr_top (
       .oldest_seq        (oldest_seq),
       .oldest_start      (oldest_start),
       .window_empty      (window_empty),
-      .entry_idle        (entry_idle),
-      .staging_empty     (staging_empty),
-      .cut_busy          (cut_busy),
-      .flushing          (flushing),
+      .entry_free        (entry_free),
+      .cut_busy_next     (cut_busy_next),
+      .flushing_next     (flushing_next),
       .flush_done        (flush_done),
       .cut_request       (cut_request),
       .read_issue        (read_issue[p]),

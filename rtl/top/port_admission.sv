@@ -31,10 +31,10 @@ module port_admission #(
   input  logic [8:0]    oldest_start,
 
   // STAGING
-  input  logic [3:0]    free_after,
+  input  logic [3:0]    entry_free,       // staging entries idle next cycle
   input  logic          staging_empty,
-  input  logic          flushing,
-  output logic          load_valid,
+  input  logic          flushing_next,
+  output logic          load_open,        // the staging side accepts an offered beat
   output logic [1:0]    load_index,
   output logic [8:0]    load_row,
   output logic [255:0]  load_data,
@@ -65,6 +65,9 @@ module port_admission #(
   logic         tail;                   // a beat of that tail has moved
 
   logic         accept;
+  logic         load_valid;
+  logic         flushing;               // copy of the staging flush register
+  logic [3:0]   room;                   // staging entries idle this cycle
   logic         keep;
   logic         in_frame_next;
   logic         drop_next;
@@ -82,6 +85,7 @@ module port_admission #(
   logic [11:0]  limit [8];
   logic [11:0]  charged [8];
   logic [11:0]  charged_sum;
+  logic [95:0]  returned;
   logic [11:0]  available [8];
   logic [7:0]   class_ok;
   logic [7:0]   class_wide;
@@ -114,10 +118,22 @@ module port_admission #(
   assign sw_tx_ready    = ready & link_up;
   assign sw_tx_tc_ready = tc_ready;
 
+  // STAGING STATE
+  // Registered copies keep every staging register off the paths from here back
+  // to the entries. Both are loaded from the staging next state. Ready is then
+  // set from the entries as they stand in this cycle, not as they will be in the
+  // next, so an entry freed in this cycle is seen one cycle later. The beats
+  // loaded meanwhile never go to the entry that ready asks about.
+  always_ff @(posedge clk) begin
+    flushing <= flushing_next;
+    room     <= entry_free;
+  end
+
   // ACCEPT
   assign accept        = sw_tx_valid & sw_tx_ready;
   assign keep          = !drop & !flushing;
   assign load_valid    = accept & keep;
+  assign load_open     = ready & keep;
   assign in_frame_next = accept ? !sw_tx_eop : (in_frame & !abandon);
   assign drop_next     = in_frame_next & (drop | flushing);
   assign beats_in      = sw_tx_len[12:5] + {7'd0, (sw_tx_len[4:0] != 5'd0)};
@@ -233,10 +249,17 @@ module port_admission #(
     end
   end
 
+  // Returned credit is registered where it arrives from the partition, so the
+  // adders start at a register north of the macro row. A return is then
+  // counted one cycle late, which can only hold credit back.
+  always_ff @(posedge clk) begin
+    returned <= credit_ret;
+  end
+
   // Available credit is signed, because a resize to lower limits can leave it negative.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      available[c]  = limit[c] - charged[c] + credit_ret[12*c +: 12];
+      available[c]  = limit[c] - charged[c] + returned[12*c +: 12];
       class_ok[c]   = !available[c][11] && available[c][10:0] >= 11'd131;
       class_wide[c] = !available[c][11] && available[c][10:8] != 3'd0;
     end
@@ -336,7 +359,7 @@ module port_admission #(
 
   // READY
   assign admit_ok  = !hold & window_ok & ((space_fast & credit_fast) | slow_ok);
-  assign beat_room = free_after[load_valid ? fill_step[1:0] : fill[1:0]];
+  assign beat_room = room[load_valid ? fill_step[1:0] : fill[1:0]] | flushing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

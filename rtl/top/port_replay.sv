@@ -34,10 +34,9 @@ module port_replay #(
   output logic          window_empty,
 
   // STAGING
-  input  logic [3:0]    entry_idle,
-  input  logic          staging_empty,
-  input  logic          cut_busy,
-  input  logic          flushing,
+  input  logic [3:0]    entry_free,       // staging entries idle next cycle
+  input  logic          cut_busy_next,
+  input  logic          flushing_next,
   input  logic          flush_done,
   output logic          cut_request,
   output logic          read_issue,
@@ -58,7 +57,22 @@ module port_replay #(
   localparam logic [1:0] PORT_INDEX = 2'(PORT);
 
   logic [1:0]   own_bank;
+  logic [1:0]   own_bank_next;
   logic [8:0]   mask;
+
+  // STAGING STATE
+  logic         flushing;               // copy of the staging flush register
+  logic         cut_busy;               // copy of the staging cut or flush
+  logic [3:0]   room;                   // staging entries idle this cycle
+  logic         room_own;               // the entry of this cycle's bank is idle
+  logic         issued;                 // read issue of the previous cycle
+  logic         stopped_before;         // admission stopped in the previous cycle
+  logic         staging_empty;
+  logic         covered;                // every frame acknowledged in the previous cycle
+  logic         fifo_room;              // the TX FIFO had a free entry in the previous cycle
+  logic         fifo_written;           // the TX FIFO took a beat in the previous cycle
+  logic         cut_any;
+  logic         flushed;                // flush done, and no newer cut waiting
 
   // ACK AND NACK REGISTERS
   logic [11:0]  ack_q;
@@ -126,8 +140,34 @@ module port_replay #(
   logic         cur_free;
   logic         landing_keep;
 
-  assign own_bank = slot + PORT_INDEX;
-  assign mask     = rows_half ? 9'h0FF : 9'h1FF;
+  assign mask = rows_half ? 9'h0FF : 9'h1FF;
+
+  // BANK SLOT
+  assign own_bank_next = rst_n ? slot + PORT_INDEX + 2'd1 : PORT_INDEX;
+
+  always_ff @(posedge clk) begin
+    own_bank <= own_bank_next;
+  end
+
+  // STAGING COPIES
+  // The read issue is formed from these registers alone, so it leaves the north
+  // band early enough for the half cycle to the bank's input registers. The
+  // entry view leaves out the previous cycle's issue, which is exact for the
+  // entry of this cycle's slot because the slot has moved on since.
+  always_ff @(posedge clk) begin
+    flushing       <= flushing_next;
+    cut_busy       <= cut_busy_next;
+    room           <= entry_free;
+    room_own       <= entry_free[own_bank_next];
+    issued         <= read_issue;
+    stopped_before <= admission_stopped;
+    fifo_room      <= (tx_free != 4'd0);
+    fifo_written   <= tx_write;
+  end
+
+  // The entries are empty when none was busy at the end of the previous cycle
+  // and none took a beat in it. A stopped admission loads nothing.
+  assign staging_empty = (room == 4'hF) & !issued & stopped_before;
 
   // ACK RETIREMENT
   // An ACK is taken only when it lies between the oldest frame and the last
@@ -216,7 +256,7 @@ module port_replay #(
     end else begin
       if (link_init) begin
         restart_pending <= 1'b1;
-      end else if (flush_done) begin
+      end else if (flushed) begin
         restart_pending <= 1'b0;
       end
 
@@ -232,7 +272,7 @@ module port_replay #(
     end
   end
 
-  assign restart = restart_pending & flush_done;
+  assign restart = restart_pending & flushed;
 
   // REPLAY CONTROL
   always_ff @(posedge clk) begin
@@ -242,10 +282,10 @@ module port_replay #(
       request_seq     <= 12'd0;
       cutting         <= 1'b0;
     end else begin
-      if (link_init || (active && (all_acked || ack_covers) && !cutting)) begin
+      if (cut_any) begin
         request_pending <= 1'b0;
         cutting         <= 1'b1;
-      end else if (cutting && flush_done) begin
+      end else if (cutting && flushed) begin
         active  <= 1'b0;
         cutting <= 1'b0;
       end else if (take_request) begin
@@ -261,18 +301,36 @@ module port_replay #(
     end
   end
 
+  // CUT REQUEST
   // Every cut goes through the staging flush, which also clears an idle port.
-  assign cut_request = link_init | (active & (all_acked | ack_covers) & !cutting);
+  // The staging side takes a link restart from the partition itself, and takes
+  // either request a cycle late, so a flush that completes in the cycle of a
+  // new request belongs to an older one and is not taken as its answer. The
+  // ACK compares are registered first, which stops a replay one cycle later
+  // and keeps them off the path across the macro row.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      covered <= 1'b0;
+    end else begin
+      covered <= all_acked | ack_covers;
+    end
+  end
+
+  assign cut_request = active & covered & !cutting;
+  assign cut_any     = link_init | cut_request;
+  assign flushed     = flush_done & !cut_any;
 
   assign hold          = active | restart_pending | !link_open;
   assign replay_active = active;
-  assign evt_replay    = take_request & !(active & request_pending) & !cut_request;
+  assign evt_replay    = take_request & !(active & request_pending) & !cut_any;
 
   // FRAME TABLE ACCESS
   // The first read of a replay waits for empty staging entries and a free TX
-  // FIFO entry, which bounds the path from this read to the FIFO write.
+  // FIFO entry, which bounds the path from this read to the FIFO write. The
+  // free count is taken from the previous cycle, when no beat was written in
+  // it, because the count can then only have grown.
   assign start_read = active & request_pending & !cutting & !nack_q & admission_stopped &
-                      staging_empty & !cut_busy & (tx_free != 4'd0) & !table_write &
+                      staging_empty & !cut_busy & fifo_room & !fifo_written & !table_write &
                       !cur_valid & !replay_landing;
 
   assign prefetch_read = active & !request_pending & !cutting & !nxt_valid & !replay_landing &
@@ -324,7 +382,7 @@ module port_replay #(
   // READ ISSUE
   // Beats of a frame sit in consecutive banks and the port's slots rotate the
   // same way, so once the first beat has its slot the rest follow every cycle.
-  assign read_issue = cur_valid & (cur_addr[1:0] == own_bank) & entry_idle[cur_addr[1:0]] & !flushing;
+  assign read_issue = cur_valid & (cur_addr[1:0] == own_bank) & room_own & !flushing;
   assign read_row   = {PORT_INDEX, cur_addr[8:2]};
   assign read_sop   = cur_first;
   assign read_eop   = (cur_remain == 8'd1);

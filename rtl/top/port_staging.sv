@@ -7,7 +7,9 @@ module port_staging #(
   input  logic [1:0]      slot,
 
   // NEW BEATS
-  input  logic            load_valid,
+  input  logic            load_valid,       // switch-core beat offered
+  input  logic            load_open,        // admission takes the offered beat
+  input  logic            link_up,
   input  logic [1:0]      load_index,
   input  logic [8:0]      load_row,
   input  logic [255:0]    load_data,
@@ -32,13 +34,12 @@ module port_staging #(
   output logic [1023:0]   entry_data,
 
   // STATE
-  output logic [3:0]      entry_idle,
-  output logic [3:0]      free_after,
+  output logic [3:0]      free_next,        // idle next cycle, before this cycle's load or issue
   output logic            empty,
-  input  logic            cut_request,
-  input  logic            link_init,        // this cut is for a link restart
-  output logic            cut_busy,
-  output logic            flushing,
+  input  logic            cut_request,      // replay cut
+  input  logic            link_init,        // cut for a link restart
+  output logic            cut_busy_next,
+  output logic            flushing_next,
   output logic            flush_done,
 
   // TX FIFO
@@ -56,6 +57,8 @@ module port_staging #(
   localparam logic [1:0] PORT_INDEX = 2'(PORT);
 
   logic [1:0]   own_bank;
+  logic         load_take;
+  logic [3:0]   entry_idle;
 
   logic [255:0] data [4];
   logic [8:0]   row [4];
@@ -71,6 +74,9 @@ module port_staging #(
   logic [1:0]   send_index;
   logic         out_open;
   logic         cut_pending;
+  logic         flushing;
+  logic         cut_held;                 // cut request of the previous cycle
+  logic         link_held;
   logic         cut_for_link;
 
   logic [3:0]   load_now;
@@ -81,13 +87,27 @@ module port_staging #(
   logic         send_eop;
   logic         send_abort;
   logic         filler;
+  logic         cut_pending_next;
 
-  assign own_bank = slot + PORT_INDEX;
+  // BANK SLOT
+  // A local copy of the slot keeps the top's slot register off the entry paths.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_bank <= PORT_INDEX;
+    end else begin
+      own_bank <= slot + PORT_INDEX + 2'd1;
+    end
+  end
 
   // PER-ENTRY EVENTS
+  // The accept is formed here from the offered beat and the admission's
+  // registered decision, so the write enables see the switch-core valid after
+  // a single gate.
+  assign load_take = load_valid & load_open & link_up;
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      load_now[k]  = load_valid & (load_index == 2'(k));
+      load_now[k]  = load_take & (load_index == 2'(k));
       issue_now[k] = read_issue & (own_bank == 2'(k));
       send_now[k]  = send & (send_index == 2'(k));
       write_now[k] = wpend[k] & (own_bank == 2'(k));
@@ -159,7 +179,7 @@ module port_staging #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_index <= 2'd0;
-    end else if (empty && load_valid) begin
+    end else if (empty && load_take) begin
       send_index <= load_index;
     end else if (empty && read_issue) begin
       send_index <= own_bank;
@@ -169,35 +189,58 @@ module port_staging #(
   end
 
   // OPEN FRAME AND CUT
+  // The cut request is registered here, south of the macro row, and the next
+  // state of the flush is an output, so that admission and replay can hold
+  // registered copies of it. No path then crosses the macro row twice. The
+  // cut starts one cycle after the request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_open    <= 1'b0;
-      cut_pending <= 1'b0;
-      flushing    <= 1'b0;
+      cut_held  <= 1'b0;
+      link_held <= 1'b0;
     end else begin
-      if (tx_valid) begin
-        out_open <= !send_eop;
-      end
+      cut_held  <= cut_request | link_init;
+      link_held <= link_init;
+    end
+  end
 
-      if (cut_request && !cut_pending && !flushing) begin
-        if (send ? !send_eop : out_open) begin
-          cut_pending <= 1'b1;
-        end else begin
-          flushing <= 1'b1;
-        end
-      end else if (cut_pending && tx_valid) begin
-        cut_pending <= 1'b0;
-        flushing    <= 1'b1;
-      end else if (flush_done) begin
-        flushing <= 1'b0;
+  always_comb begin
+    cut_pending_next = cut_pending;
+    flushing_next    = flushing;
+    if (cut_held && !cut_pending && !flushing) begin
+      if (send ? !send_eop : out_open) begin
+        cut_pending_next = 1'b1;
+      end else begin
+        flushing_next = 1'b1;
       end
+    end else if (cut_pending && tx_valid) begin
+      cut_pending_next = 1'b0;
+      flushing_next    = 1'b1;
+    end else if (flush_done) begin
+      flushing_next = 1'b0;
+    end
+    if (!rst_n) begin
+      cut_pending_next = 1'b0;
+      flushing_next    = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      out_open <= 1'b0;
+    end else if (tx_valid) begin
+      out_open <= !send_eop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cut_pending <= cut_pending_next;
+    flushing    <= flushing_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       cut_for_link <= 1'b0;
-    end else if (link_init) begin
+    end else if (link_held) begin
       cut_for_link <= 1'b1;
     end else if (!cut_pending) begin
       cut_for_link <= 1'b0;
@@ -205,13 +248,13 @@ module port_staging #(
   end
 
   // A cut request during a flush extends it, so the requester always sees flush_done.
-  assign flush_done = flushing & (landing == 4'd0) & !cut_request;
-  assign cut_busy   = cut_pending | flushing;
+  assign flush_done    = flushing & (landing == 4'd0) & !cut_held;
+  assign cut_busy_next = cut_pending_next | flushing_next;
 
   // STATUS
   assign entry_idle = ~(unsent | wpend | landing);
   assign empty      = (entry_idle == 4'hF);
-  assign free_after = {4{flushing}} | ~((unsent & ~send_now) | (wpend & ~write_now) | landing | issue_now);
+  assign free_next  = ~((unsent & ~send_now) | (wpend & ~write_now) | landing);
 
   // BANK WRITE PORT
   assign write_pending = wpend;
