@@ -151,6 +151,7 @@
   "spec": "doc/specification.rst",
   "model": "model/llr_model.py",
   "macros": [
+    "llr_port",
     "fakeram7_256x256",
     "fakeram7_256x32"
   ],
