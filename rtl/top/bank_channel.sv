@@ -1,4 +1,4 @@
-// One replay-buffer bank with its forward mux, negative-edge input registers and two macros.
+// One replay-buffer bank with its forward mux, access stage, negative-edge input registers and two macros.
 module bank_channel #(
   parameter int BANK = 0
 ) (
@@ -20,6 +20,11 @@ module bank_channel #(
   logic         forward_we;
   logic [8:0]   forward_row;
   logic [255:0] forward_data;
+
+  logic         stage_ce;
+  logic         stage_we;
+  logic [8:0]   stage_row;
+  logic [255:0] stage_data;
 
   logic         macro_ce;
   logic         macro_we;
@@ -47,14 +52,32 @@ module bank_channel #(
   assign forward_row  = write_pending[owner] ? write_row[9*owner +: 9] : read_row[9*owner +: 9];
   assign forward_data = write_data[256*owner +: 256];
 
+  // ACCESS STAGE
+  // Every access is registered here on the rising edge after the mux, so the
+  // run from the staging entries gets a full cycle. Reads therefore return one
+  // cycle later than the slot in which they were issued.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_ce <= 1'b0;
+    end else begin
+      stage_ce <= forward_ce;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_we   <= forward_we;
+    stage_row  <= forward_row;
+    stage_data <= forward_data;
+  end
+
   // MACRO INPUT REGISTERS
   // Launched on the falling edge, so the macro sees its inputs half a cycle
   // before it samples them and keeps half a cycle of hold margin.
   always_ff @(negedge clk) begin
-    macro_ce   <= forward_ce;
-    macro_we   <= forward_we;
-    macro_row  <= forward_row;
-    macro_data <= forward_data;
+    macro_ce   <= stage_ce;
+    macro_we   <= stage_we;
+    macro_row  <= stage_row;
+    macro_data <= stage_data;
   end
 
   // MACROS

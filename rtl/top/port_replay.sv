@@ -151,7 +151,7 @@ module port_replay #(
 
   // STAGING COPIES
   // The read issue is formed from these registers alone, so it leaves the north
-  // band early enough for the half cycle to the bank's input registers. The
+  // band early enough for the run to the bank's access stage. The
   // entry view leaves out the previous cycle's issue, which is exact for the
   // entry of this cycle's slot because the slot has moved on since.
   always_ff @(posedge clk) begin

@@ -20,7 +20,7 @@ module port_staging #(
   input  logic [11:0]     load_seq,
 
   // REPLAY READS
-  input  logic            read_issue,       // entry (PORT + slot) mod 4, data lands next cycle
+  input  logic            read_issue,       // entry (PORT + slot) mod 4, data lands two cycles later
   input  logic            read_sop,
   input  logic            read_eop,
   input  logic [12:0]     read_len,
@@ -70,6 +70,7 @@ module port_staging #(
 
   logic [3:0]   unsent;                     // waits for the TX FIFO
   logic [3:0]   wpend;                      // waits for its bank slot
+  logic [3:0]   inflight;                   // replay read in the bank access stage
   logic [3:0]   landing;                    // replay read data arrives this cycle
   logic [1:0]   send_index;
   logic         out_open;
@@ -139,13 +140,15 @@ module port_staging #(
   // ENTRY FLAGS
   always_ff @(posedge clk) begin
     if (!rst_n || flushing) begin
-      unsent  <= 4'd0;
-      wpend   <= 4'd0;
-      landing <= 4'd0;
+      unsent   <= 4'd0;
+      wpend    <= 4'd0;
+      inflight <= 4'd0;
+      landing  <= 4'd0;
     end else begin
-      unsent  <= (unsent & ~send_now) | load_now | landing;
-      wpend   <= (wpend & ~write_now) | load_now;
-      landing <= issue_now;
+      unsent   <= (unsent & ~send_now) | load_now | landing;
+      wpend    <= (wpend & ~write_now) | load_now;
+      inflight <= issue_now;
+      landing  <= inflight;
     end
   end
 
@@ -248,13 +251,13 @@ module port_staging #(
   end
 
   // A cut request during a flush extends it, so the requester always sees flush_done.
-  assign flush_done    = flushing & (landing == 4'd0) & !cut_held;
+  assign flush_done    = flushing & ((inflight | landing) == 4'd0) & !cut_held;
   assign cut_busy_next = cut_pending_next | flushing_next;
 
   // STATUS
-  assign entry_idle = ~(unsent | wpend | landing);
+  assign entry_idle = ~(unsent | wpend | inflight | landing);
   assign empty      = (entry_idle == 4'hF);
-  assign free_next  = ~((unsent & ~send_now) | (wpend & ~write_now) | landing);
+  assign free_next  = ~((unsent & ~send_now) | (wpend & ~write_now) | inflight | landing);
 
   // BANK WRITE PORT
   assign write_pending = wpend;
