@@ -46,7 +46,7 @@ endef
 # Run-time copy of the kit's Liberty, unpacked for yosys-abc.
 $(PLATFORM_LIB)/.unpacked:
 	@mkdir -p $(@D)
-	@for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_{SS,FF}_nldm_*.lib*; do \
+	@for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_{SS,TT,FF}_nldm_*.lib*; do \
 	  name=$$(basename $$lib .gz); \
 	  if [[ $$lib == *.gz ]]; then zcat $$lib > $(@D)/$$name; else cp $$lib $(@D)/$$name; fi; \
 	done
@@ -169,16 +169,17 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI failed in:$$failed"; exit 1; fi; \
 	echo "CI passed"
 
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 8
 
 ci-top-function:
-	signoff run signoff/llr_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out build/signoff/ci_top_function
+	signoff run signoff/llr_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
 
 ci-port-function:
-	signoff run signoff/llr_port.toml --only $(CI_FUNCTION) -j $(THREADS) --out build/signoff/ci_port_function
+	signoff run signoff/llr_port.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_port_function
 
 ci-port-early: $(PORT)/5_place.odb
-	signoff run signoff/llr_port.toml --early $(PORT)/5_place.odb -j $(THREADS) --out build/signoff/ci_port_early
+	signoff run signoff/llr_port.toml --early $(PORT)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_port_early
 
 ci-model-tests:
 	$(PYTHON) -m pytest -q model/test_llr_model.py

@@ -34,7 +34,7 @@ fixed in the Interface document.
    * - 4
      - The replay latency table left out the boundary registers and lane contention. With separate boundary registers the worst case is 9 to 10 cycles, and 12 if a lane write takes the first read's slot.
      - high
-     - The staging entry is the top's boundary register and the TX FIFO storage the partition's input register. The frame table is read only once the staging entries are empty, which gives 4 to 7 cycles.
+     - The staging entry is the top's boundary register and the TX FIFO storage the partition's input register. The frame table is read only once the staging entries are empty, which gave 4 to 7 cycles, and 5 to 8 since the bank access stage of row 22.
      - RTL assertion on the frame-table-read to FIFO-write latency, with NACKs mid-frame and at a frame's end, in ``test=errors`` and ``test=replay_stop``
    * - 5
      - A 128-beat class-3 frame ends with ``err``. Our switch core frees 128 credits, the partner replays the frame uncharged, and the good copy returns 128 more. With 12-bit counters the class blocks for good, or the partner overruns our buffer by 128 beats.
@@ -122,6 +122,12 @@ fixed in the Interface document.
      - medium
      - The switch core frees a frame ended with ``err`` by its ``eop`` (Interface, "Credits").
      - ``model/link.m`` (fault ``err_beats_counted``), ``tests/cases/model_link_err_beats.txt``
+
+   * - 22
+     - Placement showed that the forward path into the negative-edge macro input registers (staging entries up to 300 um away, the 4:1 forward mux, half a cycle) misses by 300 ps.
+     - high
+     - A positive-edge access stage after the forward mux in each bank channel (Specification, "Replay"). The replay latency becomes 5 to 8 core cycles against 8, with no register to spare. This changes the architecture after the review and has not yet had a review of its own, and ``model/pipeline.m`` still returns read data one cycle after the issue.
+     - the replay-latency assertion in all twelve bench runs (worst measured 8), run ``top-place-3``
 
 Checked and sound
 -----------------

@@ -210,15 +210,21 @@ edges:
    * - S = E1 to E4
      - the bank's slot comes round, after 0 to 3 cycles
    * - S+1
-     - bank macro samples the address, through the forward mux and the negative-edge input register
+     - forward mux output registered in the bank channel's positive-edge access stage
    * - S+2
-     - read data registered in the staging entry, which is the top's boundary register
+     - bank macro samples the address, launched from the negative-edge input register half a cycle earlier
    * - S+3
+     - read data registered in the staging entry, which is the top's boundary register
+   * - S+4
      - TX FIFO storage written in the partition, which is the partition's input register for this path
 
-The FIFO write therefore falls 4 to 7 core cycles after E0, against the
-specification's limit of 8. One register is left for the return path if the
-placed timing needs it.
+The FIFO write therefore falls 5 to 8 core cycles after E0, against the
+specification's limit of 8, with no register to spare. The access stage at
+S+1 was not in the plan. The first placed top (runs ``top-place-1`` and
+``top-place-2``) showed that the forward path, from staging entries up to
+300 um away through the 4:1 forward mux into the negative-edge registers, could
+not close in half a cycle. The stage gives that path a full cycle, and the
+negative-edge registers keep only their local path to the macro.
 
 Receive
 ~~~~~~~

@@ -13,7 +13,7 @@ set vt_flavors {RVT LVT SLVT}
 set vt_tags {RVT R LVT L SLVT SL}
 
 # Corner names follow the kit: SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold.
-set corner_tags {ss SS ff FF}
+set corner_tags {ss SS tt TT ff FF}
 
 proc cell_lefs {} {
   global platform_dir vt_flavors vt_tags
@@ -51,15 +51,16 @@ set synthesis_flavors {RVT LVT SLVT}
 
 # DFFHQx4 is the only flop with a Q pin and has no scan twin, so it stays out and
 # every flop maps to DFFHQN, which the scan stage swaps for SDFH.
-set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
-set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*}
+# DFFLQx4 is kept out for the same reason, so that the negative-edge macro input
+# registers map to DFFLQN and get SDFL twins.
+set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*}
 
 # Synthesis gates the clock of every enabled register group of four or more bits.
 # The ICG cells stay in both dont-use lists, so that only this step adds them and
-# repair never does. The top keeps plain enables until its scan stage traces
-# clocks through the gates.
+# repair never does. The scan stage traces clocks through the gates at both levels.
 set clock_gate_cell ICGx1_ASAP7_75t_R
-set clock_gating [dict create llr_port 1 llr_top 0]
+set clock_gating [dict create llr_port 1 llr_top 1]
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set buffer_cell BUFx2_ASAP7_75t_R

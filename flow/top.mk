@@ -5,7 +5,7 @@ TOP_SDC := $(sort $(wildcard sdc/llr_top_*.sdc))
 TOP_MODES := func_full func_half scan_shift
 TOP_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
-TOP_VIEW_LIBS := $(foreach mode,$(TOP_MODES),$(foreach corner,ss ff,$(TOP_VIEWS)/llr_port_$(mode)_$(corner).lib))
+TOP_VIEW_LIBS := $(foreach mode,$(TOP_MODES),$(foreach corner,ss tt ff,$(TOP_VIEWS)/llr_port_$(mode)_$(corner).lib))
 TOP_REPORTS := $(foreach mode,$(TOP_MODES),$(TOP)/reports/5_place_timing_$(mode).rpt)
 
 .PHONY: top top-synth top-views top-scan top-floorplan top-pdn top-place top-report top-check \
@@ -32,20 +32,23 @@ $(TOP)/stamps/synth.md5: $(PLATFORM_LIB)/.unpacked $(TOP_VIEWS)/llr_port_func_fu
 $(TOP)/1_synth.v: $(TOP)/stamps/synth.md5
 	$(call timed,synth,$@,LEVEL=llr_top RTL_FILES="$(TOP_RTL)" MACRO_LIBS="$(TOP_SRAM_LIBS) $(TOP_VIEWS)/llr_port_func_full_ss.lib" $(YOSYS) -l $(TOP)/logs/1_synth.log -c flow/synth.tcl)
 
+TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(TOP_VIEWS)/llr_port.lef
+
 $(TOP)/stamps/scan.md5: $(TOP)/1_synth.v $(TOP_VIEWS)/llr_port.lef FORCE
-	$(call stamp,flow/top_scan.tcl $(COMMON) $(TOP)/1_synth.v $(TOP_VIEWS)/llr_port.lef)
+	$(call stamp,flow/scan.tcl $(COMMON) $(TOP)/1_synth.v $(TOP_VIEWS)/llr_port.lef)
 
 $(TOP)/2_scan.odb: $(TOP)/stamps/scan.md5
-	$(call timed,scan,$@,LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/2_scan.log flow/top_scan.tcl >/dev/null)
+	$(call timed,scan,$@,LEVEL=llr_top MACRO_LEFS="$(TOP_LEFS)" $(OPENROAD) -log $(TOP)/logs/2_scan.log flow/scan.tcl >/dev/null)
 
 $(TOP)/stamps/floorplan.md5: $(TOP)/2_scan.odb FORCE
-	$(call stamp,flow/top_floorplan.tcl $(TOP)/2_scan.odb)
+	$(call stamp,flow/top_floorplan.tcl $(COMMON) $(TOP)/2_scan.odb)
 
 $(TOP)/3_floorplan.odb: $(TOP)/stamps/floorplan.md5
 	$(call timed,floorplan,$@,LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/3_floorplan.log flow/top_floorplan.tcl >/dev/null)
 
 $(TOP)/stamps/pdn.md5: $(TOP)/3_floorplan.odb FORCE
-	$(call stamp,flow/top_pdn.tcl $(TOP)/3_floorplan.odb)
+	$(call stamp,flow/top_pdn.tcl $(COMMON) $(TOP)/3_floorplan.odb)
 
 $(TOP)/4_pdn.odb: $(TOP)/stamps/pdn.md5
 	$(call timed,pdn,$@,LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/4_pdn.log flow/top_pdn.tcl >/dev/null)
@@ -76,8 +79,8 @@ top-check: $(TOP)/5_place.odb
 
 # CI holds the top's constraints to the specification's limits on its
 # synthesized netlist, since CI places only the partition.
-top-early: $(TOP)/1_synth.v
-	signoff run signoff/llr_top.toml --early $(TOP)/1_synth.v
+top-early: $(TOP)/1_synth.v $(TOP_VIEWS)/llr_port.lef $(TOP_VIEW_LIBS)
+	signoff run signoff/llr_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 
 CI_TOP_STEPS += top-early
 

@@ -45,7 +45,7 @@ set grid_x 0.432
 set grid_y 4.32
 set margin 4.32          ;# die edge to core, room for the edge pins
 set channel 8.0          ;# between partitions
-set staging_height 30.0  ;# staging entries and in-order select
+set staging_height 45.0  ;# staging entries, in-order select and the crossbar
 set bank_channel 12.0    ;# forward mux and negative-edge input registers
 set north_height 64.0    ;# port columns, rescale controller and registers
 set row_height 0.27
@@ -134,14 +134,12 @@ foreach inst [$block getInsts] {
 }
 
 # UNIT REGIONS
-# Each port's staging entries are held over its partition by a region, so that
-# the crossbar does not pull them to the die's center, and the rescale
-# controllers and AHB-Lite registers to the west end of the north band. The
-# placer keeps every other cell out of a region, so the port columns and bank
-# channels get none: with them the ungrouped cells (bank logic and buffers) had
-# too little room and never converged, and a bank held in its channel stopped
-# repair_design with RSZ-2008 (wire step options empty). Those units follow
-# their pins instead, which all face their band.
+# Each port's staging entries are held over its partition, so that the
+# crossbar does not pull them to the die's center, and the rescale controllers
+# and AHB-Lite registers to the west end. The placer keeps every other cell out
+# of a region, so the port columns and bank channels get none, to leave room
+# for the bank logic and buffers. A bank held in its channel also stopped
+# repair_design with RSZ-2008 (wire step options empty).
 set partition_top [expr {$partition_y + $partition_height}]
 set west_width 20.0  ;# rescale controllers and AHB-Lite registers
 set unit_regions {}

@@ -17,6 +17,28 @@ set_layer_parasitics
 set_layout_dont_use
 
 # PORT BUFFERS
+# A PCS-side pin sits 4 um below its partition pin with no row between them,
+# and a buffer for it could only be placed far off in a channel. These nets
+# stay single wires, kept from buffer_ports and repair, and the partition's
+# own pin buffers drive them.
+set pass_through 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set partition_pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "llr_port"} {
+      lappend partition_pins $iterm
+    }
+  }
+  if {[llength $partition_pins] != 1} continue
+  set pin_box [[lindex $partition_pins 0] getBBox]
+  set partition_box [[[lindex $partition_pins 0] getInst] getBBox]
+  if {[$pin_box yMin] - [$partition_box yMin] < [$partition_box yMax] - [$pin_box yMax]} {
+    $net setDoNotTouch 1
+    incr pass_through
+  }
+}
+puts "pass-through nets kept unbuffered: $pass_through"
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # GLOBAL PLACEMENT

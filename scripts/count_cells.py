@@ -6,9 +6,9 @@ import re
 import sys
 
 # Cells of each unit over all its instances, from the units table of the plan
-# (Link-level retry block: architecture plan, section Units). Rows marked x4 there
-# give one instance, and the crossbar with its banks is spread over the four bank
-# channels.
+# (Link-level retry block: architecture plan, section Units). The rows marked x4
+# there are totals over the four ports, since the top's rows add up to its 21,000,
+# and the crossbar with its banks is spread over the four bank channels.
 PLAN = {
     "llr_port": {
         "tx_fifo": 4600,
@@ -19,9 +19,9 @@ PLAN = {
         "clock_reset": 200,
     },
     "llr_top": {
-        "port_admission": 4 * 2000,
-        "port_staging": 4 * 9500,
-        "port_replay": 4 * 1500,
+        "port_admission": 2000,
+        "port_staging": 9500,
+        "port_replay": 1500,
         "bank_channel": 5500,
         "rescale_ctrl": 800,
         "ahb_regs": 1500,

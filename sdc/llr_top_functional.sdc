@@ -106,13 +106,19 @@ foreach port {0 1 2 3} {
   }
   set pcs_clock [at_mean_arrival $port_clock$port]
   set half_period [expr {[get_property [get_clocks $port_clock$port] period] / 2}]
-  set_input_delay {*}$pcs_clock $half_period [get_ports $port_scan_inputs]
-  set_output_delay {*}$pcs_clock $half_period [get_ports $port_scan_outputs]
+  set_input_delay {*}$pcs_clock -max $half_period [get_ports $port_scan_inputs]
+  set_input_delay {*}$pcs_clock -min 0 [get_ports $port_scan_inputs]
+  set_output_delay {*}$pcs_clock -max $half_period [get_ports $port_scan_outputs]
+  set_output_delay {*}$pcs_clock -min 0 [get_ports $port_scan_outputs]
 }
-set_input_delay {*}$core_clock 444 [get_ports $core_scan_inputs]
-set_output_delay {*}$core_clock 444 [get_ports $core_scan_outputs]
-set_input_delay {*}$ahb_clock 2000 [get_ports scan_in7]
-set_output_delay {*}$ahb_clock 2000 [get_ports scan_out7]
+set_input_delay {*}$core_clock -max 444 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_clock -max 444 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$ahb_clock -max 2000 [get_ports scan_in7]
+set_input_delay {*}$ahb_clock -min 0 [get_ports scan_in7]
+set_output_delay {*}$ahb_clock -max 2000 [get_ports scan_out7]
+set_output_delay {*}$ahb_clock -min 0 [get_ports scan_out7]
 
 # ASYNCHRONOUS INPUTS
 # The resets assert asynchronously and are released through reset synchronizers,
@@ -157,3 +163,8 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clo
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# The core reset synchronizer also gates ahb_hreadyout, so that no transfer is
+# taken while the register file is in reset. Only the assertion matters on that
+# path, which is bounded to one core period beyond the AHB output budget.
+set_max_delay [expr {888.889 + 1800}] -ignore_clock_latency -from [get_clocks clk_core] -to [get_ports ahb_hreadyout]

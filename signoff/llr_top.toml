@@ -8,7 +8,7 @@ odb = "build/llr_top/5_place.odb"
 [[macro]]
 name = "llr_port"
 lef = "build/llr_top/views/llr_port.lef"
-lib = { slow = "build/llr_top/views/llr_port_func_full_ss.lib", fast = "build/llr_top/views/llr_port_func_full_ff.lib" }
+lib = { slow = "build/llr_top/views/llr_port_func_full_ss.lib", typical = "build/llr_top/views/llr_port_func_full_tt.lib", fast = "build/llr_top/views/llr_port_func_full_ff.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -33,3 +33,18 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the database after synthesis"
+
+# PORT BUDGETS
+# Scan ports are static in the functional modes; they keep a budget there so
+# that no port is unconstrained. In shift every port is timed against scan_clk.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func_full", "func_half"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
