@@ -22,8 +22,7 @@ module ahb_master
   localparam int         MIN_WAIT      = 4;
   localparam int         MAX_WAIT      = 8;
   localparam int         RESET_WAIT    = 12;
-  localparam int         AHB_GRACE     = 2;     // hclk edges for rst_ahb_n to reach hreadyout
-  localparam int         CORE_GRACE    = 4;     // the same for rst_core_n, through a synchronizer
+  localparam int         RESET_GRACE   = 2;     // hclk edges for a reset to reach hreadyout
 
   int  accesses = 0;
   int  aborted = 0;
@@ -45,25 +44,29 @@ module ahb_master
   // HREADYOUT IN RESET
   int ahb_reset_edges  = 0;
   int core_reset_edges = 0;
+  int release_edges    = 0;
 
   always @(posedge hclk) begin
     ahb_reset_edges  = rst_ahb_n ? 0 : ahb_reset_edges + 1;
     core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+    release_edges    = (rst_ahb_n && rst_core_n) ? release_edges + 1 : 0;
     if (pins_valid && hreadyout !== 1'b0 &&
-        (ahb_reset_edges > AHB_GRACE || core_reset_edges > CORE_GRACE))
+        (ahb_reset_edges > RESET_GRACE || core_reset_edges > RESET_GRACE))
       fail("ahb_hreadyout high while the register block is in reset");
   end
 
   // Counts the hclk edges with hreadyout low from the address phase on. The
   // count restarts while rst_core_n is low, because the access is then held
-  // until the block leaves reset. An access that finds the block still held
-  // by a reset may take up to RESET_WAIT cycles, any other 4 to 8.
+  // until the block leaves reset. An access that meets a reset, or whose
+  // address phase comes within RESET_WAIT - MIN_WAIT edges after one, may
+  // take up to RESET_WAIT cycles, any other 4 to 8.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit done);
     int waits;
     bit after_reset;
     bit held;
     bit met_reset;
+    bit early;
     done  = 0;
     rdata = '0;
     while (busy)
@@ -85,6 +88,7 @@ module ahb_master
     waits     = 0;
     held      = 0;
     met_reset = !rst_core_n;
+    early     = after_reset && release_edges <= RESET_WAIT - MIN_WAIT;
     forever begin
       @(posedge hclk);
       if (!rst_ahb_n) begin
@@ -144,13 +148,16 @@ module ahb_master
       fail($sformatf("AHB access to 0x%03h returned ERROR", address));
     if (held && !after_reset && !met_reset)
       fail($sformatf("AHB access to 0x%03h found ahb_hreadyout low with no reset", address));
-    if ((after_reset && held) || met_reset) begin
+    if ((after_reset && held) || met_reset || early) begin
       held_accesses++;
       if (waits > max_held_wait)
         max_held_wait = waits;
       if (check_wait && waits > RESET_WAIT)
         fail($sformatf("AHB access to 0x%03h after a reset took %0d wait cycles, over %0d",
                        address, waits, RESET_WAIT));
+      if (check_wait && !held && !met_reset && waits < MIN_WAIT)
+        fail($sformatf("AHB access to 0x%03h after a reset took %0d wait cycles, under %0d",
+                       address, waits, MIN_WAIT));
     end else begin
       if (waits > max_wait)
         max_wait = waits;

@@ -55,12 +55,15 @@ module link_channel
   beat_t   held_control;
   bit      control_held = 0;
 
-  function automatic int pick_action(bit is_control, int seq);
+  function automatic int pick_action(bit is_control, bit is_nack, int seq);
     if (channel_hold_control[PORT][SIDE] && is_control)
       return HOLD;
     if (channel_faults[PORT][SIDE].size() == 0)
       return -1;
-    if (channel_faults[PORT][SIDE][0].match != MATCH_ANY && (channel_faults[PORT][SIDE][0].match == MATCH_CONTROL) != is_control)
+    if (channel_faults[PORT][SIDE][0].match == MATCH_NACK && !is_nack)
+      return -1;
+    if (channel_faults[PORT][SIDE][0].match != MATCH_ANY && channel_faults[PORT][SIDE][0].match != MATCH_NACK &&
+        (channel_faults[PORT][SIDE][0].match == MATCH_CONTROL) != is_control)
       return -1;
     if (channel_faults[PORT][SIDE][0].seq >= 0 && (is_control || channel_faults[PORT][SIDE][0].seq != seq))
       return -1;
@@ -132,7 +135,9 @@ module link_channel
         in_beats     = 0;
         in_frame_len = int'(in_len);
         frame_restarts = port_restarts[PORT];
-        action = pick_action(in_data[3:0] == 4'(TYPE_CONTROL), int'(in_data[19:8]));
+        action = pick_action(in_data[3:0] == 4'(TYPE_CONTROL),
+                             in_data[3:0] == 4'(TYPE_CONTROL) && in_data[5:4] == 2'(OP_RUN) && in_data[6],
+                             int'(in_data[19:8]));
         if (in_data[3:0] != 4'(TYPE_CONTROL))
           control_held = 0;
         if (verbose > 2)
@@ -176,7 +181,8 @@ module link_channel
       end
     end
     #(DRIVE_DELAY);
-    in_ready = pins_valid;
+    in_ready = pins_valid && (TOWARD_DUT || channel_pause_percent[PORT] == 0 ||
+                              $urandom_range(99) >= channel_pause_percent[PORT]);
   end
 
   // OUTPUT

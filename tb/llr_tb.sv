@@ -305,8 +305,12 @@ module llr_tb;
     .ahb_hresp                   (ahb_hresp)
   );
 
-  // LIMITS EVER PROGRAMMED, [HALF][CLASS]
-  int limit_max[2][8] = '{'{default: 1024}, '{default: 512}};
+  // LIMIT REGISTERS, [HALF][CLASS]
+  int limit_register[2][8] = '{'{default: 1024}, '{default: 512}};
+  int limit_writes = 0;
+
+  always @(negedge rst_core_n)
+    limit_register = '{'{default: 1024}, '{default: 512}};
 
   // PARTNER CONFIGURATION
   logic [15:0] partner_timeout    = 16'h0800;
@@ -348,6 +352,11 @@ module llr_tb;
   int      resume_jump[4] = '{default: 0};
   bit      exact_bad_frames[4] = '{default: 0};
   int      credit_tightest[4] = '{default: 4096};
+  bit      probe_replay_seen[4] = '{default: 0};
+  realtime probe_replay_gap[4] = '{default: 0};
+  bit      probe_quiet[4] = '{default: 0};
+  int      probe_cuts_required[4] = '{default: 0};
+  int      probe_cuts_made[4] = '{default: 0};
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     sw_core_model #(.PORT(p), .FAR(0)) u_core (
@@ -438,6 +447,11 @@ module llr_tb;
       probe_window_rx[p]         = u_far.window_rx_beats;
       probe_near_err[p]          = u_core.frames_err;
       probe_cut_frames[p]        = u_far.cut_frames;
+      probe_replay_seen[p]       = u_far.replay_seen;
+      probe_replay_gap[p]        = u_far.replay_gap;
+      probe_quiet[p]             = u_far.drained && u_far.u_partner.outstanding.size() == 0 && !u_core.in_frame;
+      probe_cuts_required[p]     = u_far.cuts_required;
+      probe_cuts_made[p]         = u_far.cuts_made;
       probe_init_frames[p]       = u_far.init_frames;
       probe_faults_to_dut[p]     = u_far.u_to_dut.faults_applied;
       probe_faults_to_partner[p] = u_far.u_to_partner.faults_applied;
@@ -453,33 +467,52 @@ module llr_tb;
     // CREDIT AT THE PINS
     // The block knows at best the returns seen at pcsN_rx and charges at
     // least the frames started at swN_tx, so its available credit is never
-    // more than this. The limit is the largest that the port's rates allow.
+    // more than this. A limit is exact from reset and from the first frame
+    // after a resize, and a write at any other time only raises it.
     int charged[8] = '{default: 0};
     int charged_history[3][8] = '{default: '{default: 0}};
     int credit_epoch_seen = 0;
     bit credit_checking = 0;
-    bit [1:0] rates_seen = 2'b00;
     int returned_latest[8];
     int returned_base[8];
-
-    function automatic int limit_bound(int c);
-      int bound;
-      bound = 0;
-      if (rates_seen[0] && limit_max[0][c] > bound)
-        bound = limit_max[0][c];
-      if (rates_seen[1] && limit_max[1][c] > bound)
-        bound = limit_max[1][c];
-      return bound;
-    endfunction
+    int limit_bound[8] = '{default: 1024};
+    bit limit_half = 0;
+    bit resize_pending = 0;
+    int writes_seen = 0;
+    realtime rate_fall_seen = 0;
 
     function automatic int available_at_most(int c, int charged_value);
-      return limit_bound(c) - credit_outstanding(charged_value, returned_latest[c], returned_base[c]);
+      return limit_bound[c] - credit_outstanding(charged_value, returned_latest[c], returned_base[c]);
+    endfunction
+
+    function automatic void raise_limits(bit half);
+      for (int c = 0; c < 8; c++)
+        if (limit_register[half][c] > limit_bound[c])
+          limit_bound[c] = limit_register[half][c];
     endfunction
 
     always @(posedge clk_core) begin
       returned_latest = u_far.credit_latest;
       returned_base   = u_far.credit_base;
-      rates_seen[pcs_rate_half[p] ? 1 : 0] = 1'b1;
+      if (!rst_core_n) begin
+        limit_half     = pcs_rate_half[p];
+        limit_bound    = limit_register[limit_half];
+        resize_pending = 0;
+      end
+      if (writes_seen != limit_writes) begin
+        writes_seen = limit_writes;
+        raise_limits(limit_half);
+      end
+      if (u_far.rate_ack_fall != rate_fall_seen) begin
+        rate_fall_seen = u_far.rate_ack_fall;
+        resize_pending = 1;
+        raise_limits(pcs_rate_half[p]);
+      end
+      if (resize_pending && sw_tx_valid[p] && sw_tx_ready[p] && sw_tx_sop[p]) begin
+        limit_half     = pcs_rate_half[p];
+        limit_bound    = limit_register[limit_half];
+        resize_pending = 0;
+      end
       if (!rst_core_n || !rst_port_n[p]) begin
         credit_checking   = 0;
         credit_epoch_seen = u_far.credit_epoch;
@@ -491,11 +524,11 @@ module llr_tb;
       end
       if (pins_valid && credit_checking) begin
 
-        // The flag may lag three admissions behind
+        // The flag may miss the frames admitted in the last two cycles
         for (int c = 0; c < 8; c++)
-          if (sw_tx_tc_ready[p][c] === 1'b1 && available_at_most(c, charged_history[2][c]) < TC_READY_MARGIN)
+          if (sw_tx_tc_ready[p][c] === 1'b1 && available_at_most(c, charged_history[1][c]) < TC_READY_MARGIN)
             fail($sformatf("sw%0d_tx_tc_ready[%0d] high with at most %0d credits available", p, c,
-                           available_at_most(c, charged_history[2][c])));
+                           available_at_most(c, charged_history[1][c])));
         charged_history[2] = charged_history[1];
         charged_history[1] = charged_history[0];
         charged_history[0] = charged;
@@ -514,6 +547,42 @@ module llr_tb;
             credit_tightest[p] = spare;
           charged[c] = (charged[c] + beats) & 4095;
         end
+      end
+    end
+
+    // ACK AFTER DELIVERY
+    // A frame delivered good at swN_rx was expected, so an ACK for it was due
+    // before its eop. It must leave at pcsN_tx within the ACK interval plus a
+    // maximum frame and the transmit pipeline, except across a restart or
+    // while the rate handshake holds transmit.
+    localparam int ACK_LIMIT = ACK_INTERVAL + MAX_BEATS + 32;
+
+    int ack_owed[$];
+    int ack_owed_due[$];
+    int ack_restarts = 0;
+    int rx_seq = 0;
+
+    always @(posedge clk_core) begin
+      if (ack_restarts != port_restarts[p] || pcs_rate_req[p] || pcs_rate_ack[p] || !rst_core_n || !rst_port_n[p]) begin
+        ack_restarts = port_restarts[p];
+        ack_owed.delete();
+        ack_owed_due.delete();
+      end
+      if (sw_rx_valid[p] && sw_rx_ready[p] && sw_rx_sop[p])
+        rx_seq = int'(sw_rx_data[p][19:8]);
+      if (sw_rx_valid[p] && sw_rx_ready[p] && sw_rx_eop[p] && !sw_rx_err[p]) begin
+        ack_owed.push_back((rx_seq + 1) & 4095);
+        ack_owed_due.push_back(u_far.send_cycle + ACK_LIMIT);
+      end
+      while (ack_owed.size() > 0 && seq_distance(u_far.ack_sent, ack_owed[0]) < 2048) begin
+        void'(ack_owed.pop_front());
+        void'(ack_owed_due.pop_front());
+      end
+      if (ack_owed.size() > 0 && u_far.send_cycle > ack_owed_due[0]) begin
+        fail($sformatf("pcs%0d_tx: no ACK of frame %0d within %0d port cycles of its delivery, last ACK %0d",
+                       p, (ack_owed[0] - 1) & 4095, ACK_LIMIT, u_far.ack_sent));
+        ack_owed.delete();
+        ack_owed_due.delete();
       end
     end
 
@@ -543,6 +612,8 @@ module llr_tb;
         fail($sformatf("pcs%0d_rx_ready low outside reset", p));
       if (pins_valid && port_reset_cycles > 4 && pcs_rx_ready[p] !== 1'b0)
         fail($sformatf("pcs%0d_rx_ready high while the port is in reset", p));
+      if (pins_valid && port_reset_cycles > 0 && pcs_tx_valid[p] === 1'b1)
+        fail($sformatf("pcs%0d_tx_valid high in port cycle %0d of a reset", p, port_reset_cycles));
     end
 
     // UNKNOWN OUTPUTS
@@ -666,8 +737,8 @@ module llr_tb;
       int c;
       half = address >= REG_LIMIT_HALF;
       c    = int'(address[4:2]);
-      if (int'(data[11:0]) > limit_max[half][c])
-        limit_max[half][c] = int'(data[11:0]);
+      limit_register[half][c] = int'(data[11:0]);
+      limit_writes++;
     end
     u_ahb.write(address, data);
   endtask
@@ -765,7 +836,7 @@ module llr_tb;
       $display("STREAM %0d port %0d %s: delivered %0d, err-marked %0d, lost at restarts %0d",
                s, s / 2, (s % 2) ? "partner to switch core" : "switch core to partner",
                delivered_frames[s], err_frames[s], lost_frames[s]);
-    $display("AHB %0d accesses with %0d to %0d wait cycles, %0d held after a reset with up to %0d, %0d cut by rst_ahb_n",
+    $display("AHB %0d accesses with %0d to %0d wait cycles, %0d right after a reset with up to %0d, %0d cut by rst_ahb_n",
              u_ahb.accesses - u_ahb.held_accesses, u_ahb.min_wait, u_ahb.max_wait, u_ahb.held_accesses,
              u_ahb.max_held_wait, u_ahb.aborted);
     $display("CREDIT least spare credit at an admission, seen at the pins: %0d %0d %0d %0d",
@@ -1003,23 +1074,31 @@ module llr_tb;
 
   // Faults one at a time, each after the last has recovered
   task automatic error_sequence(input int port);
-    for (int step = 0; step < 7; step++) begin
+    for (int step = 0; step < 8; step++) begin
       int      kind;
       int      match;
       int      skip;
       realtime limit_time;
       skip = 2 + ((port * 5 + step * 3) % 5);
-      case ((step + port) % 7)
+      case ((step + port) % 8)
         0: begin kind = FAULT_CORRUPT;   match = MATCH_DATA;    end
         1: begin kind = FAULT_DROP;      match = MATCH_CONTROL; end
         2: begin kind = FAULT_CORRUPT;   match = MATCH_CONTROL; end
         3: begin kind = FAULT_DUPLICATE; match = MATCH_DATA;    end
         4: begin kind = FAULT_REORDER;   match = MATCH_DATA;    end
         5: begin kind = FAULT_TRUNCATE;  match = MATCH_DATA;    end
+        6: begin kind = FAULT_DUPLICATE; match = MATCH_NACK;    end
         default: begin kind = FAULT_DROP; match = MATCH_DATA;   end
       endcase
-      add_fault(port, 1, kind, match, skip);
-      add_fault(port, 0, kind, match, skip + 1);
+
+      // A lost frame makes the partner NACK, and that NACK reaches the block twice
+      if (match == MATCH_NACK) begin
+        add_fault(port, 1, kind, match, 0);
+        add_fault(port, 0, FAULT_DROP, MATCH_DATA, skip);
+      end else begin
+        add_fault(port, 1, kind, match, skip);
+        add_fault(port, 0, kind, match, skip + 1);
+      end
       if (match == MATCH_DATA && (kind == FAULT_CORRUPT || kind == FAULT_TRUNCATE))
         expected_err[port]++;
       if (kind == FAULT_CORRUPT || kind == FAULT_TRUNCATE)
@@ -1035,8 +1114,15 @@ module llr_tb;
   task automatic test_errors();
     int value;
     bring_up(0);
-    for (int p = 0; p < 4; p++)
-      exact_bad_frames[p] = 1;
+
+    // One class a port, so that its credit counts run through every bit, and
+    // the PCS holds pcsN_tx_ready low in one cycle of ten
+    for (int p = 0; p < 4; p++) begin
+      exact_bad_frames[p]        = 1;
+      core_fixed_class_enable[p][0] = 1;
+      core_fixed_class[p][0]     = (3 * p + 5) % 8;
+      channel_pause_percent[p]   = 10;
+    end
     traffic(1);
     #(500.0);
     fork
@@ -1047,8 +1133,8 @@ module llr_tb;
     join
     drain(8000.0);
     for (int p = 0; p < 4; p++) begin
-      if (probe_faults_to_dut[p] != 7 || probe_faults_to_partner[p] != 7)
-        fail($sformatf("port %0d: %0d and %0d of 7 faults applied", p, probe_faults_to_dut[p],
+      if (probe_faults_to_dut[p] != 8 || probe_faults_to_partner[p] != 8)
+        fail($sformatf("port %0d: %0d and %0d of 8 faults applied", p, probe_faults_to_dut[p],
                        probe_faults_to_partner[p]));
       if (probe_near_err[p] != expected_err[p])
         fail($sformatf("port %0d: %0d frames ended with sw%0d_rx_err, expected %0d", p,
@@ -1412,63 +1498,165 @@ module llr_tb;
     drain(8000.0);
   endtask
 
-  task automatic test_credits();
+  // Waits with traffic stopped until every credit has come back, when every
+  // class of every port must be ready again.
+  task automatic credit_quiet_check(input string when);
+    realtime limit_time;
+    bit      ready;
+    traffic(0);
+    limit_time = $realtime + 4000.0;
+    do begin
+      #(50.0);
+      ready = 1;
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < 8; c++)
+          if (!core_free_hold[p][1][c] && sw_tx_tc_ready[p][c] !== 1'b1)
+            ready = 0;
+    end while (!ready && $realtime < limit_time);
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 8; c++)
+        if (!core_free_hold[p][1][c] && sw_tx_tc_ready[p][c] !== 1'b1)
+          fail($sformatf("port %0d class %0d: sw%0d_tx_tc_ready low %s with every credit returned", p, c, p, when));
+    traffic(1);
+  endtask
+
+  // The partner's switch core still holds class 7 at the restart, so the
+  // new epoch starts with that class returned below its base.
+  task automatic partner_restart(input int p, input real delay);
+    int restarts;
+    #(delay);
+    core_free_hold[p][1][7] = 1;
+    #(200.0);
+    restarts = probe_partner_restarts[p];
+    partner_link_reset[p] = 1;
+    #(20.0);
+    partner_link_reset[p] = 0;
+    wait_port_up(p, restarts, 6000.0);
+    #(600.0);
+    core_free_hold[p][1][7] = 0;
+  endtask
+
+  // A 2-beat frame leaves the class exactly one maximum frame of credit,
+  // and the 128-beat frame that the switch core starts next on the flag it
+  // saw before must not wait.
+  task automatic threshold_pair(input int p, input int tc);
     int      start_count;
     int      latency;
     realtime first_sop;
-    int      other_before;
-    int      other_after;
     plan_t   entry;
-    bring_up(0);
-
-    // Port 3 runs one class against its full limit, because the partner's
-    // switch core frees its credit late
-    core_fixed_class_enable[3][0] = 1;
-    core_fixed_class[3][0]        = 5;
-    core_free_delay[3][1]         = 1500.0;
-    traffic(1);
-    reg_write(REG_LIMIT_HALF + 12'd16, 32'd131);
-    reg_write(REG_LIMIT_HALF + 12'd24, 32'd300);
-    core_credit_bound[0][1][4] = 131;
-    core_credit_bound[0][1][6] = 300;
-    #(300.0);
-    rate_change(0, 1);
-
-    // Class 4 at exactly the threshold, with the partner holding its credit
-    core_free_hold[0][1][4] = 1;
-    core_free_hold[0][1][6] = 1;
-    while (sw_tx_tc_ready[0][4] !== 1'b1)
-      @(posedge clk_core);
-    core_enable[0][0] = 0;
-    while (g_port[0].u_core.in_frame)
+    while (sw_tx_tc_ready[p][tc] !== 1'b1)
       @(posedge clk_core);
     cycles(4);
-    entry.tc    = 4;
-    entry.len   = 64;
+    entry.tc         = tc;
+    entry.len        = 64;
     entry.skip_ready = 0;
-    core_plan[0][0].push_back(entry);
-    entry.len   = 4096;
+    core_plan[p][0].push_back(entry);
+    entry.len        = 4096;
     entry.skip_ready = 1;
-    core_plan[0][0].push_back(entry);
-    start_count = sop_count[0];
-    while (sop_count[0] == start_count)
+    core_plan[p][0].push_back(entry);
+    start_count = sop_count[p];
+    while (sop_count[p] == start_count)
       @(posedge clk_core);
-    first_sop = last_sop_time[0];
+    first_sop = last_sop_time[p];
     latency   = 0;
-    while (sw_tx_tc_ready[0][4] === 1'b1 && latency < 20) begin
+    while (sw_tx_tc_ready[p][tc] === 1'b1 && latency < 20) begin
       @(posedge clk_core);
       latency++;
     end
-    $display("CREDIT port 0 class 4: sw0_tx_tc_ready fell %0d core cycles after the sop", latency);
+    $display("CREDIT port %0d class %0d: sw%0d_tx_tc_ready fell %0d core cycles after the sop", p, tc, p, latency);
     if (latency > 2)
-      fail($sformatf("port 0: sw0_tx_tc_ready[4] fell %0d cycles after admission, more than 2", latency));
-    while (sop_count[0] < start_count + 2 && $realtime < first_sop + 60.0)
+      fail($sformatf("port %0d: sw%0d_tx_tc_ready[%0d] fell %0d cycles after admission, more than 2", p, p, tc, latency));
+    while (sop_count[p] < start_count + 2 && $realtime < first_sop + 60.0)
       @(posedge clk_core);
-    if (sop_count[0] < start_count + 2)
-      fail("port 0: the 128-beat frame after the 2-beat frame waited for credit");
+    if (sop_count[p] < start_count + 2)
+      fail($sformatf("port %0d: the 128-beat class %0d frame after the 2-beat frame waited for credit", p, tc));
+  endtask
+
+  task automatic test_credits();
+    int      other_before;
+    int      other_after;
+    int      start_count;
+    plan_t   entry;
+    bring_up(0);
+    traffic(1);
+
+    // Every port moves to 100G, where a limit of 131 makes each frame of a
+    // class wait for the credit of the one before it. Class 0 gets 132, so
+    // that a returned count one beat high shows with a 2-beat frame out.
+    for (int c = 0; c < 8; c++)
+      reg_write(REG_LIMIT_HALF + 12'(4 * c), c == 6 ? 32'd300 : (c == 0 ? 32'd132 : 32'd131));
+    #(300.0);
+    fork
+      rate_change(0, 1);
+      rate_change(1, 1);
+      rate_change(2, 1);
+      rate_change(3, 1);
+    join
+    for (int p = 0; p < 4; p++)
+      wait_rate_settled(p, 4000.0);
+    credit_quiet_check("after the drop to 100G");
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 8; c++)
+        core_credit_bound[p][1][c] = (c == 6) ? 300 : (c == 0 ? 132 : 131);
+
+    // The partner alone restarts each link in mid-traffic, so the block
+    // starts a new epoch with counts that differ between classes
+    fork
+      partner_restart(0, 0.0);
+      partner_restart(1, 250.0);
+      partner_restart(2, 500.0);
+      partner_restart(3, 750.0);
+    join
+
+    // In the new epoch a lost frame must still be replayed, and port 2 sends
+    // only 2-beat frames of class 0
+    for (int p = 0; p < 4; p++)
+      add_fault(p, 0, FAULT_DROP, MATCH_DATA, 10);
+    core_fixed_class_enable[2][0] = 1;
+    core_fixed_class[2][0]        = 0;
+    core_max_len[2][0]            = 64;
+    #(3000.0);
+    core_fixed_class_enable[2][0] = 0;
+    core_max_len[2][0]            = 0;
+    for (int p = 0; p < 4; p++)
+      if (probe_faults_to_partner[p] < 1)
+        fail($sformatf("port %0d: no frame was dropped after the partner restarted", p));
+    credit_quiet_check("after the partner restarted");
+
+    // Port 3, class 5 at the threshold while class 4 has no credit left
+    core_enable[3][0] = 0;
+    while (g_port[3].u_core.in_frame)
+      @(posedge clk_core);
+    while (sw_tx_tc_ready[3][4] !== 1'b1)
+      @(posedge clk_core);
+    core_free_hold[3][1][4] = 1;
+    entry.tc         = 4;
+    entry.len        = 4096;
+    entry.skip_ready = 0;
+    core_plan[3][0].push_back(entry);
+    start_count = sop_count[3];
+    while (sop_count[3] == start_count)
+      @(posedge clk_core);
+
+    // The 100G region holds 256 beats, so the pair waits for this ACK
+    cycles(8);
+    while (g_port[3].u_core.in_frame || !g_port[3].u_far.drained)
+      @(posedge clk_core);
+    threshold_pair(3, 5);
+
+    // Port 0, class 4 at the threshold with the partner holding its credit
+    core_enable[0][0] = 0;
+    while (g_port[0].u_core.in_frame)
+      @(posedge clk_core);
+    while (sw_tx_tc_ready[0][4] !== 1'b1 || sw_tx_tc_ready[0][6] !== 1'b1)
+      @(posedge clk_core);
+    core_free_hold[0][1][4] = 1;
+    core_free_hold[0][1][6] = 1;
+    threshold_pair(0, 4);
 
     // Other classes flow while class 4 and class 6 are blocked
     core_enable[0][0] = 1;
+    core_enable[3][0] = 1;
     other_before = 0;
     for (int c = 0; c < 8; c++)
       if (c != 4 && c != 6)
@@ -1485,28 +1673,93 @@ module llr_tb;
       fail("port 0: class 4 ready while its credit is held");
     core_free_hold[0][1][4] = 0;
     core_free_hold[0][1][6] = 0;
-    #(1500.0);
-    if (sw_tx_tc_ready[0][4] !== 1'b1)
-      fail("port 0: class 4 not ready after its credit returned");
-    skip_ready_end[0][4] = 1;
-    if (credit_tightest[3] > 64)
-      fail($sformatf("port 3: at least %0d credits spare at every admission, the limit was never reached",
-                     credit_tightest[3]));
-    core_free_delay[3][1] = 20.0;
-    #(1600.0);
+    core_free_hold[3][1][4] = 0;
+    credit_quiet_check("after the held credit returned");
+    for (int p = 0; p < 4; p++)
+      if (credit_tightest[p] > 64)
+        fail($sformatf("port %0d: at least %0d credits spare at every admission, the limit was never reached",
+                       p, credit_tightest[p]));
+    #(1000.0);
     drain(8000.0);
   endtask
 
+  // The partner's ACKs for three frames are held until the replay timer
+  // resends them, and released early in the replayed 128-beat frame, so
+  // that the replay must stop with that frame cut.
+  task automatic cut_scenario(input int p);
+    int      duplicates;
+    int      sops;
+    int      gap;
+    realtime limit_time;
+    plan_t   entry;
+    core_enable[p][0] = 0;
+    core_enable[p][1] = 0;
+    limit_time = $realtime + 4000.0;
+    do
+      #(50.0);
+    while (!probe_quiet[p] && $realtime < limit_time);
+    if (!probe_quiet[p])
+      fail($sformatf("port %0d: the window did not drain before the replay", p));
+    #(300.0);
+
+    channel_hold_control[p][1] = 1;
+    replay_watch[p]            = 1;
+    duplicates       = probe_bad_duplicates[p];
+    entry.skip_ready = 0;
+    entry.tc         = 1;
+    entry.len        = 4096;
+    core_plan[p][0].push_back(entry);
+    entry.tc         = 2;
+    core_plan[p][0].push_back(entry);
+    entry.tc         = 3;
+    entry.len        = 64;
+    core_plan[p][0].push_back(entry);
+    limit_time = $realtime + 8000.0;
+    while (!probe_replay_seen[p] && $realtime < limit_time)
+      @(posedge clk_core);
+    if (!probe_replay_seen[p])
+      fail($sformatf("port %0d: no timer replay while the ACKs were held", p));
+    gap = int'(probe_replay_gap[p] / core_period);
+    $display("REPLAY port %0d: oldest frame replayed %0d core cycles after it was sent, REPLAY_TIMEOUT 1200", p, gap);
+    if (gap < 1200 - 64 || gap > 1200 + 2000)
+      fail($sformatf("port %0d: timer replay %0d core cycles after the frame was sent, REPLAY_TIMEOUT is 1200", p, gap));
+
+    // Port 1 also shows the replay in STATUS before the ACK is released
+    if (p == 1)
+      status_expect(1, 32'h8, 32'h8, "expected a replay in progress");
+    else
+      #(30.0);
+    channel_hold_control[p][1] = 0;
+    #(1500.0);
+    if (probe_last_ack_in[p] != probe_dut_next_seq[p])
+      fail($sformatf("port %0d: the released ACK did not cover the window", p));
+    $display("REPLAY port %0d: %0d replayed frames had to be cut and %0d were cut", p,
+             probe_cuts_required[p], probe_cuts_made[p]);
+    if (probe_cuts_required[p] < 1)
+      fail($sformatf("port %0d: the covering ACK did not arrive early enough to require a cut", p));
+    if (probe_cuts_made[p] < 1)
+      fail($sformatf("port %0d: no replayed frame was cut when the ACK covered the window", p));
+    if (probe_bad_duplicates[p] == duplicates)
+      fail($sformatf("port %0d: the partner saw no cut duplicate", p));
+    if (p == 1)
+      status_expect(1, 32'h8, 32'h0, "expected the replay to have stopped");
+
+    // Admission resumes
+    sops = sop_count[p];
+    core_enable[p][0] = 1;
+    core_enable[p][1] = 1;
+    #(1000.0);
+    if (sop_count[p] == sops)
+      fail($sformatf("port %0d: admission did not resume after the replay stopped", p));
+  endtask
+
   task automatic test_replay_stop();
-    int          base_seq;
-    int          value;
-    int          duplicates;
-    int          sops;
-    realtime     limit_time;
-    plan_t       entry;
+    int base_seq;
+    int value;
     bring_up(0);
     for (int p = 0; p < 4; p++)
       exact_bad_frames[p] = 1;
+    reg_write(REG_REPLAY_TIMEOUT, 32'd1200);
     traffic(1);
     #(400.0);
 
@@ -1520,80 +1773,37 @@ module llr_tb;
     core_fixed_class[2][0]        = 1;
     core_max_len[2][0]            = 96;
 
-    // Port 1 at 100G with no traffic in either direction
-    reg_write(REG_REPLAY_TIMEOUT, 32'd1200);
+    // Port 1 drops to 100G meanwhile
     rate_change(1, 1);
     wait_rate_settled(1, 4000.0);
-    core_enable[1][0] = 0;
-    core_enable[1][1] = 0;
-    limit_time = $realtime + 4000.0;
-    do
-      #(50.0);
-    while (!(g_port[1].u_far.drained && g_port[1].u_far.u_partner.outstanding.size() == 0 &&
-             !g_port[1].u_core.in_frame) && $realtime < limit_time);
-    if (!g_port[1].u_far.drained)
-      fail("port 1: the window did not drain before the replay");
-    #(300.0);
-
-    // Three frames whose ACKs are held until the timer replays them
-    channel_hold_control[1][1]   = 1;
-    g_port[1].u_far.replay_watch = 1;
-    duplicates       = probe_bad_duplicates[1];
-    entry.skip_ready = 0;
-    entry.tc         = 1;
-    entry.len        = 4096;
-    core_plan[1][0].push_back(entry);
-    entry.tc         = 2;
-    core_plan[1][0].push_back(entry);
-    entry.tc         = 3;
-    entry.len        = 64;
-    core_plan[1][0].push_back(entry);
-    limit_time = $realtime + 8000.0;
-    while (!g_port[1].u_far.replay_seen && $realtime < limit_time)
-      @(posedge clk_core);
-    if (!g_port[1].u_far.replay_seen)
-      fail("port 1: no timer replay while the ACKs were held");
     begin
-      int gap;
-      gap = int'(g_port[1].u_far.replay_gap / core_period);
-      $display("REPLAY port 1: oldest frame replayed %0d core cycles after it was sent, REPLAY_TIMEOUT 1200", gap);
-      if (gap < 1200 - 64 || gap > 1200 + 2000)
-        fail($sformatf("port 1: timer replay %0d core cycles after the frame was sent, REPLAY_TIMEOUT is 1200", gap));
+      realtime limit_time;
+      limit_time = $realtime + 8000.0;
+      while (probe_faults_to_partner[3] < 2 && $realtime < limit_time)
+        #(20.0);
+      if (probe_faults_to_partner[3] < 2)
+        fail("port 3: the frames for the NACK during a replay were not dropped");
     end
-
-    // The covering ACK lands early in the replayed 128-beat frame
-    status_expect(1, 32'h8, 32'h8, "expected a replay in progress");
-    channel_hold_control[1][1] = 0;
-    #(1500.0);
-    if (g_port[1].u_far.last_ack_in != g_port[1].u_far.dut_next_seq)
-      fail("port 1: the released ACK did not cover the window");
-    $display("REPLAY port 1: %0d replayed frames had to be cut, %0d were cut, last replay started %0d port cycles after the ACK",
-             g_port[1].u_far.cuts_required, g_port[1].u_far.cuts_made, g_port[1].u_far.latest_replay_start);
-    if (g_port[1].u_far.cuts_required < 1)
-      fail("port 1: the covering ACK did not arrive early enough to require a cut");
-    if (g_port[1].u_far.cuts_made < 1)
-      fail("port 1: no replayed frame was cut when the ACK covered the window");
-    if (probe_bad_duplicates[1] == duplicates)
-      fail("port 1: the partner saw no cut duplicate");
-    status_expect(1, 32'h8, 32'h0, "expected the replay to have stopped");
-
-    // Admission resumes
-    sops = sop_count[1];
-    core_enable[1][0] = 1;
-    core_enable[1][1] = 1;
     #(1000.0);
-    if (sop_count[1] == sops)
-      fail("port 1: admission did not resume after the replay stopped");
-    drain(10000.0);
-
-    counter(1, REG_REPLAYS, value);
-    if (value < 1)
-      fail("port 1: REPLAYS is 0 after a timer replay");
-    counter(3, REG_REPLAYS, value);
-    if (value < 2)
-      fail($sformatf("port 3: REPLAYS is %0d after a NACK during a replay", value));
     if (probe_max_ack_jump[2] < 2)
       fail("port 2: no ACK covered two or more frames");
+    core_fixed_class_enable[2][0] = 0;
+    core_max_len[2][0]            = 0;
+
+    fork
+      cut_scenario(0);
+      cut_scenario(1);
+      cut_scenario(2);
+      cut_scenario(3);
+    join
+    drain(10000.0);
+
+    for (int p = 0; p < 4; p++) begin
+      counter(p, REG_REPLAYS, value);
+      if (value < (p == 3 ? 3 : 1))
+        fail($sformatf("port %0d: REPLAYS is %0d after %s", p, value,
+                       p == 3 ? "a NACK during a replay and a timer replay" : "a timer replay"));
+    end
   endtask
 
   task automatic add_fault_seq(input int p, input int seq, input int skip);

@@ -52,6 +52,7 @@ package llr_tb_pkg;
   localparam int MATCH_DATA    = 0;
   localparam int MATCH_CONTROL = 1;
   localparam int MATCH_ANY     = 2;
+  localparam int MATCH_NACK    = 3;
 
   // SWITCH CORE CONTROLS, INDEXED [PORT][FAR]
   bit          core_enable[4][2] = '{default: '{default: 0}};
@@ -71,6 +72,7 @@ package llr_tb_pkg;
   // CHANNEL CONTROLS, INDEXED [PORT][TOWARD_DUT]
   realtime     channel_delay[4][2] = '{default: '{default: 0}};
   bit          channel_hold_control[4][2] = '{default: '{default: 0}};
+  int          channel_pause_percent[4] = '{default: 0};   // pcsN_tx_ready low
   fault_t      channel_faults[4][2][$];
 
   frame_desc_t sent_q[STREAMS][$];
@@ -83,6 +85,8 @@ package llr_tb_pkg;
   int          check_errors = 0;
   bit          pins_valid = 0;                // the design's outputs are judged once its reset has acted
   bit          refresh_watch[4] = '{default: 0};
+  bit          replay_watch[4] = '{default: 0};
+  bit          partner_link_reset[4] = '{default: 0};
   string       first_failure;
   int          verbose = 0;
 

@@ -136,7 +136,7 @@ module port_far_end
     .clk_link       (clk_far),
     .clk_client     (clk_client),
     .rst_client_n   (rst_far_n),
-    .rst_link_n     (rst_far_n),
+    .rst_link_n     (rst_far_n && !partner_link_reset[PORT]),
     .tx_valid       (far_tx_valid),
     .tx_ready       (far_tx_ready),
     .tx_data        (far_tx_data),
@@ -243,6 +243,8 @@ module port_far_end
   int      tx_frame_len = 0;
   int      cut_frames = 0;
   int      init_frames = 0;
+  int      ack_sent = 0;           // ack of the last RUN control frame at pcs_tx
+  int      last_sent_op = OP_RUN;
 
   // REPLAY STOP
   // An ACK that names the next sequence number while pcsN_tx is replaying
@@ -250,6 +252,7 @@ module port_far_end
   // 16 + J port cycles, J counted from the last ACK that must already be
   // shown, which gives the bounds checked here.
   int      port_cycle = 0;
+  int      send_cycle = 0;             // port cycles with pcs_tx_ready high
   int      ack_settled = 0;
   int      ack_pending = 0;
   int      ack_pending_due = 0;
@@ -266,6 +269,17 @@ module port_far_end
   int      cuts_required = 0;
   int      cuts_made = 0;
   int      latest_replay_start = -1;   // port cycles after the covering ACK
+
+  // NACK TO REPLAY
+  // A NACK for an outstanding frame must start its replay long before the
+  // replay timer could, unless an ACK passes the frame, the link restarts
+  // or a replay already under way is still sending.
+  localparam int NACK_LIMIT = 512;
+
+  bit      nack_wait = 0;
+  int      nack_target = 0;
+  int      nack_deadline = 0;
+  int      nack_restarts = 0;
 
   // CREDIT SEEN AT PCS_RX
   int      credit_epoch = 0;              // counts INIT and ANSWER frames
@@ -299,6 +313,8 @@ module port_far_end
     bit rx_control;
     bit rx_good;
     port_cycle++;
+    if (pcs_tx_ready)
+      send_cycle++;
     if (ack_pending_valid && port_cycle >= ack_pending_due) begin
       ack_settled       = ack_pending;
       ack_pending_valid = 0;
@@ -314,6 +330,14 @@ module port_far_end
         tx_frame_must_cut = 0;
         if (pcs_tx_data[3:0] == 4'(TYPE_CONTROL) && pcs_tx_data[5:4] == 2'(OP_INIT))
           init_frames++;
+
+        // A block that answers an INIT has restarted, and frames it admitted
+        // before that may be lost
+        if (pcs_tx_data[3:0] == 4'(TYPE_CONTROL)) begin
+          if (pcs_tx_data[5:4] == 2'(OP_ANSWER) && last_sent_op != OP_ANSWER)
+            port_restarts[PORT]++;
+          last_sent_op = int'(pcs_tx_data[5:4]);
+        end
       end
       tx_frame_beats++;
       if (pcs_tx_eop) begin
@@ -327,6 +351,10 @@ module port_far_end
                          PORT, tx_frame_seq, stop_bound));
         end
       end
+    end
+    if (pcs_tx_valid && pcs_tx_ready && pcs_tx_sop && pcs_tx_data[3:0] == 4'(TYPE_CONTROL) &&
+        pcs_tx_data[5:4] == 2'(OP_RUN)) begin
+      ack_sent = int'(pcs_tx_data[19:8]);
     end
     if (pcs_tx_valid && pcs_tx_ready && pcs_tx_sop && pcs_tx_data[3:0] == 4'(TYPE_DATA)) begin
       int seq;
@@ -342,16 +370,21 @@ module port_far_end
       end else begin
         tx_frame_replay  = 1;
         last_data_replay = 1;
-        if (replay_watch && !replay_seen) begin
+        if (nack_wait && seq == nack_target) begin
+          nack_wait = 0;
+        end else if (nack_wait) begin
+          nack_deadline = send_cycle + NACK_LIMIT;
+        end
+        if (replay_watch[PORT] && !replay_seen) begin
           replay_seen = 1;
           replay_gap  = $realtime - first_sent[seq];
         end
         if (stop_watch && covered_by_stop(seq)) begin
-          if (port_cycle - stop_cycle > latest_replay_start)
-            latest_replay_start = port_cycle - stop_cycle;
-          if (port_cycle - stop_cycle > stop_bound)
+          if (send_cycle - stop_cycle > latest_replay_start)
+            latest_replay_start = send_cycle - stop_cycle;
+          if (send_cycle - stop_cycle > stop_bound)
             fail($sformatf("pcs%0d_tx: replay of frame %0d started %0d port cycles after an ACK covered it, over %0d",
-                           PORT, seq, port_cycle - stop_cycle, stop_bound));
+                           PORT, seq, send_cycle - stop_cycle, stop_bound));
           require_cut(beats_of(int'(pcs_tx_len)));
         end
       end
@@ -380,11 +413,19 @@ module port_far_end
       if (ack == dut_next_seq && last_data_replay && !stop_watch) begin
         stop_watch = 1;
         stop_ack   = ack;
-        stop_cycle = port_cycle;
+        stop_cycle = send_cycle;
         stop_bound = 32 + jump;
         stop_watches++;
         if (tx_in_frame && tx_frame_replay && covered_by_stop(tx_frame_seq))
           require_cut(beats_of(tx_frame_len) - tx_frame_beats);
+      end
+      if (nack_wait && seq_distance(ack, nack_target) > 0 && seq_distance(ack, nack_target) < 2048)
+        nack_wait = 0;
+      if (pcs_rx_data[6] && !nack_wait &&
+          seq_distance(int'(pcs_rx_data[31:20]), last_ack_in) < seq_distance(dut_next_seq, last_ack_in)) begin
+        nack_wait     = 1;
+        nack_target   = int'(pcs_rx_data[31:20]);
+        nack_deadline = send_cycle + NACK_LIMIT;
       end
       if (jump > 0) begin
         ack_pending       = ack;
@@ -401,6 +442,15 @@ module port_far_end
     end
     if (rx_good && pcs_rx_data[5:4] != 2'(OP_RUN))
       restart_watch();
+    if (pcs_rate_req || pcs_rate_ack || nack_restarts != port_restarts[PORT]) begin
+      nack_restarts = port_restarts[PORT];
+      nack_wait     = 0;
+    end
+    if (nack_wait && send_cycle > nack_deadline) begin
+      fail($sformatf("pcs%0d_tx: no replay of frame %0d within %0d port cycles of NACK(%0d)",
+                     PORT, nack_target, NACK_LIMIT, nack_target));
+      nack_wait = 0;
+    end
 
     // Returned credit as the block can at best know it
     if (rx_good && pcs_rx_data[5:4] != 2'(OP_RUN)) begin
@@ -433,7 +483,7 @@ module port_far_end
     if (pcs_tx_valid && pcs_tx_ready && pcs_tx_sop && pcs_tx_data[3:0] == 4'(TYPE_CONTROL)) begin
       since_control = 0;
       sending_run   = (pcs_tx_data[5:4] == 2'(OP_RUN));
-    end else begin
+    end else if (pcs_tx_ready) begin
       since_control++;
     end
     if (refresh_restart != port_restarts[PORT]) begin
@@ -450,7 +500,6 @@ module port_far_end
 
   // REPLAY TIMING
   realtime first_sent[4096] = '{default: 0};
-  bit      replay_watch = 0;
   bit      replay_seen  = 0;
   realtime replay_gap   = 0;
 
@@ -497,9 +546,12 @@ module port_far_end
   // RATE HANDSHAKE
   realtime rate_ack_fall = 0;
 
-  always @(posedge pcs_rate_ack)
+  always @(posedge pcs_rate_ack) begin
     if (rst_far_n && !pcs_rate_req)
       fail($sformatf("pcs%0d_rate_ack rose without pcs%0d_rate_req", PORT, PORT));
+    if (tx_in_frame)
+      fail($sformatf("pcs%0d_rate_ack rose with a frame still in transmit", PORT));
+  end
 
   task automatic rate_change(input bit half);
     @(posedge clk_near);
