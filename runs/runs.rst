@@ -66,5 +66,41 @@ exist yet.
      - 7,196
      - ``port-place-3.rst``
 
+   * - top-place-1
+     - llr_top
+     - placement
+     - -292.4
+     - -975,624
+     - not reported
+     - 16,951 cells (estimate)
+     - not run
+     - 89,500
+     - 10,354
+     - ``top-place-1.rst``
+   * - top-place-2
+     - llr_top
+     - placement
+     - -300.0
+     - -219,636
+     - not reported
+     - not reported
+     - not run
+     - 77,658
+     - 9,191
+     - ``top-place-2.rst``
+   * - top-place-3
+     - llr_top
+     - placement
+     - -168.9
+     - -55,597
+     - not reported
+     - not reported
+     - not run
+     - 80,207
+     - 9,453
+     - ``top-place-3.rst``
+
+The bench runs are in ``bench-1.rst``.
+
 Area is the cell area with taps. ``cells`` is the synthesized count for
 synthesis and the placed count (taps aside) for placement.

@@ -111,7 +111,9 @@ foreach port {0 1 2 3} {
   set_output_delay {*}$pcs_clock -max $half_period [get_ports $port_scan_outputs]
   set_output_delay {*}$pcs_clock -min 0 [get_ports $port_scan_outputs]
 }
-set_input_delay {*}$core_clock -max 444 [get_ports $core_scan_inputs]
+# The top's chains start on negative-edge macro input registers, which leave
+# half a cycle from the scan inputs, so those budgets are 200 ps.
+set_input_delay {*}$core_clock -max 200 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_clock -max 444 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]

@@ -40,7 +40,7 @@ reason = "scan flops are swapped in and chains stitched on the database after sy
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func_full", "func_half"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]

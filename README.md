@@ -29,7 +29,9 @@ registers are in `doc/interface.rst`, the review table is
 <img src="runs/llr_port_place.png" alt="placed llr_port, coloured by unit" height="300"> <img src="runs/llr_top_place.png" alt="placed llr_top" height="300">
 
 Placed `llr_port` (left, run `port-place-3`) and `llr_top` (right, run
-`top-place-2`), cells coloured by unit.
+`top-place-3`), cells coloured by unit. At the top the four partitions are the
+grey blocks along the south edge and the eight bank macros form the row above
+them.
 
 ## Status
 
@@ -40,34 +42,47 @@ is not frozen.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput, lowest port and direction at the PCS | 200 Gb/s | 200 Gb/s | `bench` (test=workload) |
+| sustained throughput, lowest port and direction at the PCS | 200 Gb/s | 200 Gb/s | `bench-1` (test=workload) |
 | placed setup, `llr_port` clk_core (func_full, func_half) | at least -44 ps | -22.1 ps | `port-place-3` |
 | placed setup, `llr_port` clk_pf (func_full) | at least -64 ps | +163.2 ps | `port-place-3` |
 | placed setup, `llr_port` clk_ph (func_half) | at least -128 ps | +858.7 ps | `port-place-3` |
-| placed setup, `llr_top` clk_core | at least -44 ps | see below | `top-place-2` |
+| placed setup, `llr_top` clk_core (func_full) | at least -44 ps | -168.9 ps (missed) | `top-place-3` |
+| placed setup, `llr_top` hclk and port clocks (func_full) | no violation | +384.1 ps, +14.1 ps | `top-place-3` |
 | partition utilization | 58% | 61.0% (taps included) | `port-place-3` |
 | SLVT share, `llr_port` | at most 25% | 0.5% | `port-place-3` |
 | cells, `llr_port` (synthesized) | plan 26,000, limit 1.5 x 48,000 | 37,218 | `port-place-3` |
-| cells, `llr_top` without partitions (synthesized) | plan 21,000, limit 1.5 x 38,000 | see below | `top-place-2` |
-| replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 (worst measured 8), RTL assertion never fired | `bench` |
-| rescale, window drained to first frame at the new rate | at most 64 core cycles | 24 | `bench` (test=rate_change) |
-| scan chains | at most 1,600 flops | 8 chains, longest 1,304 (`llr_port`) | `port-place-3` |
+| cells, `llr_top` without partitions (synthesized) | plan 21,000, limit 1.5 x 38,000 | 54,173 | `top-place-3` |
+| replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 (worst measured 8), RTL assertion never fired | `bench-1` |
+| rescale, window drained to first frame at the new rate | at most 64 core cycles | 25 | `bench-1` (test=rate_change) |
+| scan chains | at most 1,600 flops | `llr_port` 8 chains, longest 1,304; `llr_top` 8 own chains, longest 1,469 | `port-place-3`, `top-place-3` |
 | clk_core skew and insertion, port-clock skew and insertion | 100/595 ps, 80/420 ps | not built yet | none |
 | static IR drop, routing, DRC, LVS, antennas | see the specification | not run yet | none |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
-something has a record beside it.
+something has a record beside it. The partition figures come from commit
+`d3b3b3e` (the top's too), and the bench figures from `0e8f290`.
 
 ### Open
 
-- `llr_top` placed timing misses its goal (see `runs/runs.rst`).
+- `llr_top` placed timing misses its goal by 125 ps (`runs/top-place-3.rst`):
+  the functional budget of the scan inputs lands on negative-edge flops, and
+  `swN_tx_valid` still selects the staging entries' sop fields after crossing
+  the macro row. func_half and scan_shift were not reported for that run.
+- The global-route estimate of the top overflowed in 16,951 cells
+  (`runs/top-place-1.rst`); the crossbar buses are the cause and routing is
+  not yet attempted.
+- The bank access stage that closed the forward path changes the architecture
+  after its review, and the replay latency is now at its limit of 8 cycles
+  (row 22 of the review table).
 - The link model found two cases that the INIT/ANSWER/RUN exchange still loses
   (rows 18 and 19 of the review table). The fix, a restart tag carried in INIT
   and echoed by ANSWER, is not yet in the RTL or the bench.
+- At half rate the workload reaches 81 Gb/s in its lowest port and direction
+  against the 100 Gb/s line (run `bench-1`). The cause is not diagnosed yet; the
+  256-beat region at 100G against the round trip is the first suspect.
 - The pipeline model does not finish in five minutes; it stops with no error
   after 2.65 million states.
-- Coverage is not yet in CI. Mutants are in CI only where `runs/runs.rst`
-  says so.
+- Coverage is measured but not yet in CI. Mutants run in CI on both levels.
 - The four-state reset simulation, the scan flush, the mux pulse-width
   simulation, flat timing across the hierarchy and the skew script are not yet
   written as project scripts.
