@@ -150,7 +150,9 @@ What has been run
 -----------------
 
 - The twelve bench runs on the RTL of both levels, with the replay-latency
-  assertion in the RTL (``runs/runs.rst`` gives the bench results and the
+  assertion and the ACK-step assertion (row 1) in the RTL. The ACK-step
+  assertion was seen to fire in every run on a copy whose core-side ACK
+  steps by two (``runs/runs.rst`` gives the bench results and the
   mutant figures).
 - ``formal/rescale_ctrl.sby`` (prove and cover) and ``formal/ahb_regs.sby``
   (prove, resets, data), all passing.

@@ -477,6 +477,26 @@ module link_sync (
     end
   end
 
+  // ACK STEP CHECK
+  // The core-side ACK may only hold or step by one, apart from the restart
+  // jump one cycle after core_link_init; a jump would retire frames that the
+  // partner never acknowledged.
+  logic [1:0]  ack_watch;
+  logic [11:0] ack_previous;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_link_n) begin
+      ack_watch <= 2'd0;
+    end else if (core_link_init) begin
+      ack_watch <= 2'd1;
+    end else if (ack_watch != 2'd0) begin
+      ack_watch <= 2'd2;
+    end
+    ack_previous <= core_ack_seq;
+  end
+
+  ack_step : assert property (@(posedge clk_core) (ack_watch == 2'd2) |-> (12'(core_ack_seq - ack_previous) <= 12'd1));
+
   // EVENTS
   logic crc_core;
   logic crc_seen;
