@@ -45,22 +45,39 @@ to 67 s of wall time including the Verilator build:
     figures: bench_gbps_min=200 bench_cycles=5237 bench_gbps_half_min=81 bench_rescale_cycles=25
 
 Mutants (``--only mutants``, bars 26 of 30 over all modules and 14 of 20 in
-control logic), before the last two top RTL changes:
+control logic). The first draws failed on both levels; each survivor that a
+legal stimulus can reach was answered with a new bench check or stimulus (a
+lost NACK now must start a replay within 512 port cycles, ``pcsN_tx_valid``
+must never be high at a port edge inside a reset, the PCS holds
+``pcsN_tx_ready`` low in 10% of the cycles of test=errors, and others). Final
+figures, on commit ``3a419be``:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - all modules
-     - control logic
+     - first draw, all / control
+     - final, all
+     - final, control
    * - llr_port
+     - 21 of 30 / 12 of 20 (failed)
      - 26 of 30 (86.7%)
      - 15 of 20 (75%)
    * - llr_top
+     - 25 of 30 / 14 of 20 (failed)
      - 27 of 30 (90%)
-     - 15 of 20 (75%)
+     - 17 of 20 (85%)
 
-Not checked by this run: coverage (measured but not yet in CI), gate-level
-simulation, and the four-state reset simulation. ``gbps_half_min`` = 81 is the
+The survivors left are the ``scan_mode`` bypass of the reset synchronizers,
+synchronizer structure that a zero-delay simulation cannot show, the
+request-withdrawn branch of ``rescale_ctrl``, which the four-phase handshake of
+the interface never allows, and a few paths that need a resize or a stray beat
+in one exact cycle (``port_staging`` ``link_held`` and ``out_open``,
+``port_admission`` ``slow_ok``, ``link_sync`` ``init_edge`` and ``busy_port``).
+
+Coverage, measured with ``--only coverage`` but not yet in CI: ``llr_top``
+99.67% of lines and 99.07% of branches, ``llr_port`` 100% and 98.93%.
+
+Not checked by this run: gate-level simulation, and the four-state reset simulation. ``gbps_half_min`` = 81 is the
 half-rate run's lowest figure against a 100G line; the specification's goal of
 200 applies to the full-rate workload only.

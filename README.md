@@ -82,7 +82,10 @@ something has a record beside it. The partition figures come from commit
   256-beat region at 100G against the round trip is the first suspect.
 - The pipeline model does not finish in five minutes; it stops with no error
   after 2.65 million states.
-- Coverage is measured but not yet in CI. Mutants run in CI on both levels.
+- Coverage is measured (99.7% of lines and 99.1% of branches at the top, 100%
+  and 98.9% in the partition, run `bench-1`) but not yet in CI. Mutants run in
+  CI on both levels: 26 of 30 and 15 of 20 in the partition, 27 of 30 and 17 of
+  20 at the top.
 - The four-state reset simulation, the scan flush, the mux pulse-width
   simulation, flat timing across the hierarchy and the skew script are not yet
   written as project scripts.
