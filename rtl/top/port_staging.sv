@@ -153,28 +153,35 @@ module port_staging #(
   end
 
   // ENTRY CONTENTS
+  // A load and a replay read never meet on one entry, because a read is issued
+  // only into an idle entry while admission is stopped. The read therefore takes
+  // the select of the frame fields, and the switch-core valid, which arrives
+  // late from the north edge, reaches only the enable of each entry.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (load_now[k]) begin
         data[k] <= load_data;
         row[k]  <= load_row;
-        sop[k]  <= load_sop;
-        eop[k]  <= load_eop;
-        len[k]  <= load_len;
-        tc[k]   <= load_tc;
-        seq[k]  <= load_seq;
-      end else if (issue_now[k]) begin
-        sop[k]  <= read_sop;
-        eop[k]  <= read_eop;
-        len[k]  <= read_len;
-        tc[k]   <= read_tc;
-        seq[k]  <= read_seq;
+      end
+      if (load_now[k] || issue_now[k]) begin
+        sop[k]  <= issue_now[k] ? read_sop : load_sop;
+        eop[k]  <= issue_now[k] ? read_eop : load_eop;
+        len[k]  <= issue_now[k] ? read_len : load_len;
+        tc[k]   <= issue_now[k] ? read_tc : load_tc;
+        seq[k]  <= issue_now[k] ? read_seq : load_seq;
       end
       if (landing[k]) begin
         data[k] <= bank_data[256*k +: 256];
       end
     end
   end
+
+  property load_or_read;
+    @(posedge clk) disable iff (!rst_n)
+      (load_now & issue_now) == 4'd0;
+  endproperty
+
+  assert property (load_or_read);
 
   // SEND POINTER
   // The first beat stored into empty entries is always the oldest, so the
