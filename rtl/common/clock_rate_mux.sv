@@ -51,7 +51,9 @@ module clock_rate_mux (
     .CLK (clk_full)
   );
 
-  AND2x2_ASAP7_75t_R u_full_gate (
+  // The gates on the clock path are SLVT, like the clock tree's buffers, to
+  // keep the port clock's insertion short.
+  AND2x2_ASAP7_75t_SL u_full_gate (
     .Y (full_gated),
     .A (clk_full),
     .B (full_enable)
@@ -80,14 +82,14 @@ module clock_rate_mux (
     .CLK (clk_half)
   );
 
-  AND2x2_ASAP7_75t_R u_half_gate (
+  AND2x2_ASAP7_75t_SL u_half_gate (
     .Y (half_gated),
     .A (clk_half),
     .B (half_enable)
   );
 
   // OUTPUT
-  OR2x2_ASAP7_75t_R u_merge (
+  OR2x2_ASAP7_75t_SL u_merge (
     .Y (clk_out),
     .A (full_gated),
     .B (half_gated)

@@ -14,8 +14,8 @@ module clock_test_mux (
   );
 
   // The kit has no clock mux cell. scan_mode is static in every mode, so a
-  // single AO22 is glitch-free here.
-  AO22x2_ASAP7_75t_R u_mux (
+  // single AO22 is glitch-free here. It is SLVT, like the clock tree.
+  AO22x2_ASAP7_75t_SL u_mux (
     .Y  (clk_out),
     .A1 (clk_func),
     .A2 (scan_mode_n),

@@ -97,8 +97,12 @@ module tx_fifo #(
     end
   end
 
+  // The free entry at the write pointer takes the inputs in every cycle, valid
+  // or not, and only the pointer waits for core_tx_valid. The entry is not yet
+  // visible to the reader, and core_tx_valid, which arrives late in the cycle,
+  // then reaches a few pointer bits instead of every storage enable.
   always_ff @(posedge clk_core) begin
-    if (write_enable) begin
+    if (!full && rst_core_n) begin
       storage[write_bin[INDEX-1:0]] <= write_entry;
     end
   end
