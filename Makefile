@@ -35,10 +35,20 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs a stage and appends its wall time to the level's runtime report.
+# Runs a step and appends its wall time to the level's runtime report.
 define timed
 	@mkdir -p $(dir $(2))reports $(dir $(2))logs
 	@start=$$(date +%s); $(3); \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(dir $(2))reports/runtime.txt
+endef
+
+# A stage of the main chain also stops at once while another make is running
+# a stage of the same level, so that two runs never write one database.
+define stage
+	@mkdir -p $(dir $(2))reports $(dir $(2))logs
+	@exec 9>$(dir $(2)).stage.lock; \
+	flock -n 9 || { echo "another make is running a stage in $(dir $(2))"; exit 1; }; \
+	start=$$(date +%s); $(3); \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(dir $(2))reports/runtime.txt
 endef
 
@@ -57,31 +67,31 @@ $(PORT)/stamps/synth.md5: $(PLATFORM_LIB)/.unpacked FORCE
 	$(call stamp,flow/synth.tcl $(COMMON) $(PORT_RTL))
 
 $(PORT)/1_synth.v: $(PORT)/stamps/synth.md5
-	$(call timed,synth,$@,LEVEL=llr_port RTL_FILES="$(PORT_RTL)" $(YOSYS) -l $(PORT)/logs/1_synth.log -c flow/synth.tcl)
+	$(call stage,synth,$@,LEVEL=llr_port RTL_FILES="$(PORT_RTL)" $(YOSYS) -l $(PORT)/logs/1_synth.log -c flow/synth.tcl)
 
 $(PORT)/stamps/scan.md5: $(PORT)/1_synth.v FORCE
 	$(call stamp,flow/scan.tcl $(COMMON) $(PORT)/1_synth.v)
 
 $(PORT)/2_scan.odb: $(PORT)/stamps/scan.md5
-	$(call timed,scan,$@,LEVEL=llr_port $(OPENROAD) -log $(PORT)/logs/2_scan.log flow/scan.tcl >/dev/null)
+	$(call stage,scan,$@,LEVEL=llr_port $(OPENROAD) -log $(PORT)/logs/2_scan.log flow/scan.tcl >$(PORT)/logs/2_scan.out)
 
 $(PORT)/stamps/floorplan.md5: $(PORT)/2_scan.odb FORCE
 	$(call stamp,flow/port_floorplan.tcl $(COMMON) $(PORT)/2_scan.odb)
 
 $(PORT)/3_floorplan.odb: $(PORT)/stamps/floorplan.md5
-	$(call timed,floorplan,$@,LEVEL=llr_port $(OPENROAD) -log $(PORT)/logs/3_floorplan.log flow/port_floorplan.tcl >/dev/null)
+	$(call stage,floorplan,$@,LEVEL=llr_port $(OPENROAD) -log $(PORT)/logs/3_floorplan.log flow/port_floorplan.tcl >$(PORT)/logs/3_floorplan.out)
 
 $(PORT)/stamps/pdn.md5: $(PORT)/3_floorplan.odb FORCE
 	$(call stamp,flow/port_pdn.tcl $(COMMON) $(PORT)/3_floorplan.odb)
 
 $(PORT)/4_pdn.odb: $(PORT)/stamps/pdn.md5
-	$(call timed,pdn,$@,LEVEL=llr_port $(OPENROAD) -log $(PORT)/logs/4_pdn.log flow/port_pdn.tcl >/dev/null)
+	$(call stage,pdn,$@,LEVEL=llr_port $(OPENROAD) -log $(PORT)/logs/4_pdn.log flow/port_pdn.tcl >$(PORT)/logs/4_pdn.out)
 
 $(PORT)/stamps/place.md5: $(PORT)/4_pdn.odb FORCE
 	$(call stamp,flow/place.tcl $(COMMON) $(PORT_SDC) $(PORT)/4_pdn.odb)
 
 $(PORT)/5_place.odb: $(PORT)/stamps/place.md5
-	$(call timed,place,$@,LEVEL=llr_port $(OPENROAD) -log $(PORT)/logs/5_place.log flow/place.tcl >/dev/null)
+	$(call stage,place,$@,LEVEL=llr_port $(OPENROAD) -log $(PORT)/logs/5_place.log flow/place.tcl >$(PORT)/logs/5_place.out)
 
 port-synth: $(PORT)/1_synth.v
 port-scan: $(PORT)/2_scan.odb
@@ -94,7 +104,7 @@ $(PORT)/stamps/report_%.md5: $(PORT)/5_place.odb FORCE
 	$(call stamp,flow/port_report.tcl $(COMMON) $(PORT_SDC) $(PORT)/5_place.odb)
 
 $(PORT)/reports/5_place_%.json: $(PORT)/stamps/report_%.md5
-	$(call timed,report_$*,$(PORT)/5_place.odb,MODE=$* LEVEL=llr_port $(OPENROAD) -log $(PORT)/logs/5_report_$*.log flow/port_report.tcl >/dev/null)
+	$(call timed,report_$*,$(PORT)/5_place.odb,MODE=$* LEVEL=llr_port $(OPENROAD) -log $(PORT)/logs/5_report_$*.log flow/port_report.tcl >$(PORT)/logs/5_report_$*.out)
 
 $(PORT)/reports/1_synth_cells.rpt: $(PORT)/1_synth.v scripts/count_cells.py
 	$(PYTHON) scripts/count_cells.py $(PORT)/reports/1_synth_hier.json --top llr_port --report $@
@@ -164,12 +174,12 @@ ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "== CI step $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step PORT_VIEW_DB=5_place.odb || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CI failed in:$$failed"; exit 1; fi; \
 	echo "CI passed"
 
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 8
 
 ci-top-function:
@@ -189,5 +199,11 @@ clean-port:
 
 FORCE:
 
+-include flow/layout.mk
 -include flow/top.mk
+-include flow/signoff.mk
+-include flow/handoff.mk
+-include flow/flat.mk
+-include flow/sim.mk
+-include flow/figures.mk
 -include model/model.mk

@@ -769,6 +769,21 @@ give 1% to the inside of a partition and 2% to the top. The top's figure takes
 6 mW for each ``fakeram7_256x256`` and 2 mW for each ``fakeram7_256x32``
 (48 mW and 8 mW in all, est.).
 
+Each level is fed at the points where the level above reaches its grid:
+
+- A partition is fed where the top's M7 straps cross its M6 supply pins. The
+  top's M7 straps stand 10.8 um apart for each net, and the partition's M6
+  straps 5.4 um apart, so every point on an M7 strap over a partition feeds
+  one M6 strap every 5.4 um (about 230 points a net).
+- The top is fed where the chip's M8 straps cross its M7 straps. We take one
+  chip strap of each net every 21.6 um, four rows of the partition grid, which
+  gives a feed point every 21.6 um along each M7 strap (about 530 points a
+  net). The drop above M8 belongs to the chip's own budget.
+
+``flow/power_sources.tcl`` derives both sets of points from the top's grid and
+writes them for sign-off (``signoff/llr_port.sources.toml`` and
+``signoff/llr_top.sources.toml``).
+
 Targets
 ~~~~~~~
 

@@ -1,14 +1,31 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set view $::env(VIEW)
-set views $project_dir/build/llr_top/views
+set views [file normalize $::env(VIEW_DIR)]
 file mkdir $views
 
-read_db $build_dir/5_place.odb
+# The views come from the routed partition, or from the placed one where only
+# placement has run (CI).
+set view_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "6_final.odb"}]
+set routed [expr {$view_db eq "6_final.odb"}]
+read_db $build_dir/$view_db
 
 # LAYOUT VIEW
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views/llr_port.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  exit
+}
+
+# CONSTRAINTS
+# The hand-off SDC of a mode is written as the timer read it on the routed
+# block, with the port delays resolved against the clock tree.
+if {[regexp {^sdc_(.*)$} $view -> mode]} {
+  read_corners ss
+  read_macro_libraries ss $mode
+  read_spef $build_dir/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $sdc_dir/${level}_$mode.sdc
+  write_sdc -digits 3 $views/${level}_$mode.sdc
   exit
 }
 
@@ -17,20 +34,30 @@ if {$view eq "lef"} {
 # clock-to-output and not the slowest one seen.
 regexp {^(.*)_([a-z]+)$} $view -> mode corner
 read_corners $corner
+read_macro_libraries $corner $mode
 set_layer_parasitics
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $build_dir/6_final.spef
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
 
-# A driving cell on a partition pin would be counted into every arc of the view,
-# and again by the top's own driver, so the partition's SDC is read with
-# set_driving_cell turned off.
-rename ::set_driving_cell ::set_driving_cell_for_the_partition
+# A driving cell on a block pin would be counted into every arc of the view,
+# and again by the driver outside, so the SDC is read with set_driving_cell
+# turned off.
+rename ::set_driving_cell ::set_driving_cell_of_the_block
 proc ::set_driving_cell {args} {}
-read_sdc $sdc_dir/llr_port_$mode.sdc
+read_sdc $sdc_dir/${level}_$mode.sdc
 rename ::set_driving_cell {}
-rename ::set_driving_cell_for_the_partition ::set_driving_cell
+rename ::set_driving_cell_of_the_block ::set_driving_cell
 
-set view_file $views/llr_port_$view.lib
-write_timing_model -library_name llr_port_$view -cell_name llr_port $view_file
+set view_file $views/${level}_$view.lib
+write_timing_model -library_name ${level}_$view -cell_name $level $view_file
+
+if {$routed} {
+  exit
+}
 
 # The placed partition has no clock tree yet, and write_timing_model traces its
 # unbuffered clock nets all the same (several ns), which the top would take as

@@ -61,6 +61,7 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*}
 # repair never does. The scan stage traces clocks through the gates at both levels.
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gating [dict create llr_port 1 llr_top 1]
+
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set buffer_cell BUFx2_ASAP7_75t_R
@@ -101,6 +102,20 @@ proc read_corners {corners} {
     foreach lib [liberty_files $corner] {
       read_liberty -corner $corner $lib
     }
+  }
+}
+
+# The top times its SRAMs from the kit's typical-only views at every corner, and
+# each partition from the view of the mode and corner in use.
+proc read_macro_libraries {corners {mode func_full}} {
+  global level platform_dir build_dir
+  if {$level ne "llr_top"} {
+    return
+  }
+  foreach corner $corners {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_256x256.lib
+    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_256x32.lib
+    read_liberty -corner $corner $build_dir/views/llr_port_${mode}_$corner.lib
   }
 }
 
@@ -263,6 +278,54 @@ proc check_constrained {label {scan_report ""}} {
     error "check_setup reports unconstrained or unclocked logic in $label, see $path"
   }
   puts "check_setup clean in $label, [llength $accepted] items accepted as left out of scan"
+}
+
+# PIN ORDERS
+# Pins of the given patterns with their edge and their offset along it, in
+# order along each edge, for the neighbouring blocks' own floorplans.
+proc write_pin_order {path patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
+    set box [$bterm getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if {$y <= [$die yMin] + [$box dy]} {
+      set edge south
+      set offset $x
+    } elseif {$y >= [$die yMax] - [$box dy]} {
+      set edge north
+      set offset $x
+    } elseif {$x <= [$die xMin] + [$box dx]} {
+      set edge west
+      set offset $y
+    } else {
+      set edge east
+      set offset $y
+    }
+    lappend rows [list $edge $offset $name $layer]
+  }
+  if {![llength $rows]} {
+    error "no pin matches $patterns"
+  }
+  set stream [open $path w]
+  puts $stream "pin,edge,offset_um,layer"
+  foreach row [lsort -index 1 -integer [lsort -index 0 $rows]] {
+    lassign $row edge offset name layer
+    puts $stream [format "%s,%s,%.3f,%s" $name $edge [expr {double($offset) / $dbu}] $layer]
+  }
+  close $stream
 }
 
 proc check_macros {} {

@@ -88,6 +88,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+write_pin_order $build_dir/pin_order_pcs.csv {pcs_* clk_pf clk_ph rst_port_n}
+write_pin_order $build_dir/pin_order_core.csv {core_* clk_core rst_core_n}
 
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell

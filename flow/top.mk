@@ -14,14 +14,18 @@ TOP_REPORTS := $(foreach mode,$(TOP_MODES),$(TOP)/reports/5_place_timing_$(mode)
 # PARTITION VIEWS
 # The top places each partition from its abstract and times it from a Liberty
 # view per mode and corner, all written from the partition's placed database.
-$(TOP)/stamps/views.md5: $(PORT)/5_place.odb FORCE
-	$(call stamp,flow/port_abstract.tcl $(COMMON) $(PORT_SDC) $(PORT)/5_place.odb)
+# CI places only the partition and sets PORT_VIEW_DB to its placed database.
+PORT_VIEW_DB ?= 6_final.odb
+PORT_VIEW_INPUTS := $(PORT)/$(PORT_VIEW_DB) $(if $(filter 6_final.odb,$(PORT_VIEW_DB)),$(PORT)/6_final.spef)
+
+$(TOP)/stamps/views.md5: $(PORT_VIEW_INPUTS) FORCE
+	$(call stamp,flow/abstract.tcl $(COMMON) $(PORT_SDC) $(PORT_VIEW_INPUTS))
 
 $(TOP_VIEWS)/llr_port.lef: $(TOP)/stamps/views.md5
-	$(call timed,view lef,$(TOP)/views,VIEW=lef LEVEL=llr_port $(OPENROAD) -log $(TOP)/logs/view_lef.log flow/port_abstract.tcl >/dev/null)
+	$(call timed,view lef,$(TOP)/views,VIEW_DIR=$(TOP_VIEWS) VIEW=lef VIEW_DB=$(PORT_VIEW_DB) LEVEL=llr_port $(OPENROAD) -log $(TOP)/logs/view_lef.log flow/abstract.tcl >$(TOP)/logs/view_lef.out)
 
 $(TOP_VIEWS)/llr_port_%.lib: $(TOP)/stamps/views.md5
-	$(call timed,view $*,$(TOP)/views,VIEW=$* LEVEL=llr_port $(OPENROAD) -log $(TOP)/logs/view_$*.log flow/port_abstract.tcl >/dev/null)
+	$(call timed,view $*,$(TOP)/views,VIEW_DIR=$(TOP_VIEWS) VIEW=$* VIEW_DB=$(PORT_VIEW_DB) LEVEL=llr_port $(OPENROAD) -log $(TOP)/logs/view_$*.log flow/abstract.tcl >$(TOP)/logs/view_$*.out)
 
 # TOP STAGES
 # The partitions are black boxes whose ports come from their timing view, so
@@ -30,7 +34,7 @@ $(TOP)/stamps/synth.md5: $(PLATFORM_LIB)/.unpacked $(TOP_VIEWS)/llr_port_func_fu
 	$(call stamp,flow/synth.tcl $(COMMON) $(TOP_RTL) $(TOP_VIEWS)/llr_port_func_full_ss.lib)
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth.md5
-	$(call timed,synth,$@,LEVEL=llr_top RTL_FILES="$(TOP_RTL)" MACRO_LIBS="$(TOP_SRAM_LIBS) $(TOP_VIEWS)/llr_port_func_full_ss.lib" $(YOSYS) -l $(TOP)/logs/1_synth.log -c flow/synth.tcl)
+	$(call stage,synth,$@,LEVEL=llr_top RTL_FILES="$(TOP_RTL)" MACRO_LIBS="$(TOP_SRAM_LIBS) $(TOP_VIEWS)/llr_port_func_full_ss.lib" $(YOSYS) -l $(TOP)/logs/1_synth.log -c flow/synth.tcl)
 
 TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(TOP_VIEWS)/llr_port.lef
@@ -39,32 +43,48 @@ $(TOP)/stamps/scan.md5: $(TOP)/1_synth.v $(TOP_VIEWS)/llr_port.lef FORCE
 	$(call stamp,flow/scan.tcl $(COMMON) $(TOP)/1_synth.v $(TOP_VIEWS)/llr_port.lef)
 
 $(TOP)/2_scan.odb: $(TOP)/stamps/scan.md5
-	$(call timed,scan,$@,LEVEL=llr_top MACRO_LEFS="$(TOP_LEFS)" $(OPENROAD) -log $(TOP)/logs/2_scan.log flow/scan.tcl >/dev/null)
+	$(call stage,scan,$@,LEVEL=llr_top MACRO_LEFS="$(TOP_LEFS)" $(OPENROAD) -log $(TOP)/logs/2_scan.log flow/scan.tcl >$(TOP)/logs/2_scan.out)
 
 $(TOP)/stamps/floorplan.md5: $(TOP)/2_scan.odb FORCE
 	$(call stamp,flow/top_floorplan.tcl $(COMMON) $(TOP)/2_scan.odb)
 
 $(TOP)/3_floorplan.odb: $(TOP)/stamps/floorplan.md5
-	$(call timed,floorplan,$@,LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/3_floorplan.log flow/top_floorplan.tcl >/dev/null)
+	$(call stage,floorplan,$@,LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/3_floorplan.log flow/top_floorplan.tcl >$(TOP)/logs/3_floorplan.out)
 
 $(TOP)/stamps/pdn.md5: $(TOP)/3_floorplan.odb FORCE
 	$(call stamp,flow/top_pdn.tcl $(COMMON) $(TOP)/3_floorplan.odb)
 
 $(TOP)/4_pdn.odb: $(TOP)/stamps/pdn.md5
-	$(call timed,pdn,$@,LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/4_pdn.log flow/top_pdn.tcl >/dev/null)
+	$(call stage,pdn,$@,LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/4_pdn.log flow/top_pdn.tcl >$(TOP)/logs/4_pdn.out)
 
 $(TOP)/stamps/place.md5: $(TOP)/4_pdn.odb $(TOP_VIEWS)/llr_port_func_full_ss.lib FORCE
 	$(call stamp,flow/top_place.tcl $(COMMON) $(TOP_SDC) $(TOP)/4_pdn.odb $(TOP_VIEWS)/llr_port_func_full_ss.lib)
 
 $(TOP)/5_place.odb: $(TOP)/stamps/place.md5
-	$(call timed,place,$@,LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/5_place.log flow/top_place.tcl >/dev/null)
+	$(call stage,place,$@,LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/5_place.log flow/top_place.tcl >$(TOP)/logs/5_place.out)
+
+# CLOCK TREE TO GDS
+$(eval $(call layout_stages,$(TOP),llr_top,$(TOP_VIEW_LIBS),$(TOP_SDC)))
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PORT)/6_final.gds scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py --def $(TOP)/6_final.def --lyt $(LYT) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(PORT)/6_final.gds,--gds $(gds)) --allow-empty fakeram7_ --out $@
+
+.PHONY: top-cts top-hold top-global-route top-route top-final top-gds
+top-cts: $(TOP)/6_1_cts.odb
+top-hold: $(TOP)/6_2_hold.odb
+top-global-route: $(TOP)/6_3_global_route.odb
+top-route: $(TOP)/6_4_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 # PLACED REPORTS
 $(TOP)/stamps/report.md5: $(TOP)/5_place.odb $(TOP_VIEW_LIBS) FORCE
 	$(call stamp,flow/top_report.tcl $(COMMON) $(TOP_SDC) $(TOP)/5_place.odb $(TOP_VIEW_LIBS))
 
 $(TOP)/reports/5_place_timing_%.rpt: $(TOP)/stamps/report.md5
-	$(call timed,report $*,$(TOP)/report,REPORT_MODE=$* LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/5_report_$*.log flow/top_report.tcl >/dev/null)
+	$(call timed,report $*,$(TOP)/report,REPORT_MODE=$* LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/5_report_$*.log flow/top_report.tcl >$(TOP)/logs/5_report_$*.out)
 
 $(TOP)/llr_top_place.png: $(TOP)/5_place.odb scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $(TOP)/5_place.def $@ --lef $(TOP_VIEWS)/llr_port.lef \

@@ -284,6 +284,8 @@ set west_names [concat [unplaced_ports ahb_*] [unplaced_ports scan_*] hclk rst_a
 set_io_pin_constraint -pin_names $west_names \
   -region left:[format %.3f-%.3f $macro_top $core_top]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+write_pin_order $build_dir/pin_order_pcs.csv {pcs* clk_pf* clk_ph* rst_port*}
+write_pin_order $build_dir/pin_order_switch_core.csv {sw*}
 
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

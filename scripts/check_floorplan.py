@@ -15,6 +15,8 @@ UTILIZATION_BAND = (56.0, 64.0)
 CHAIN_LIMIT = 1600
 SLVT_LIMIT_PCT = 25.0
 KEEPOUT_UM = 12.0
+CHANNEL_LIMIT_UM = 10.0
+FILLER = re.compile(r"^(FILLER|DECAP)")
 KEEPOUT_ABOVE_MACROS_UM = 6.0
 KEEPOUT_ROUTING = ["M1", "M2", "M3", "M4"]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -244,7 +246,7 @@ def check_utilization(design, masters, settings):
         if master is None:
             unknown.add(component["master"])
             continue
-        if master["class"].startswith(("BLOCK", "PAD")):
+        if master["class"].startswith(("BLOCK", "PAD")) or FILLER.match(component["master"]):
             continue
         area += master["size"][0] * master["size"][1]
     core = settings.get("core_um2") or core_area(design)
@@ -324,6 +326,30 @@ def check_macros(design, masters, level):
         if component["master"] == "llr_port" and orientation.get(component["orient"]) != "R0":
             faults.append("partition %s is %s, not R0" % (name, component["orient"]))
     return faults, "%d macros" % len(blocks)
+
+
+def check_channels(design, masters):
+    boxes = []
+    for name, component in design["components"].items():
+        if component["master"] != "llr_port" or not component["location"]:
+            continue
+        width, height = masters["llr_port"]["size"]
+        x, y = component["location"]
+        boxes.append((x, x + width, y, y + height, name))
+    if len(boxes) != 4:
+        return ["%d partitions placed, 4 expected" % len(boxes)], ""
+    boxes.sort()
+    faults = []
+    gaps = []
+    for left, right in zip(boxes, boxes[1:]):
+        gap = right[0] - left[1]
+        gaps.append(gap)
+        if gap > CHANNEL_LIMIT_UM or gap < 0:
+            faults.append("channel between %s and %s is %.2f um, limit %.0f um" % (
+                left[4], right[4], gap, CHANNEL_LIMIT_UM))
+        if left[2] != right[2]:
+            faults.append("%s and %s do not share a row" % (left[4], right[4]))
+    return faults, "channels of " + ", ".join("%.2f" % gap for gap in gaps) + " um"
 
 
 def check_keepout(design, masters):
@@ -487,6 +513,8 @@ def main():
         findings.check("utilization", faults, detail)
     if level["keepout"]:
         findings.check("keep-out", check_keepout(design, masters))
+        faults, detail = check_channels(design, masters)
+        findings.check("channels", faults, detail)
     findings.check("pin sides", check_pins(design, masters, level["pins"]))
     faults, detail = check_macros(design, masters, args.level)
     findings.check("macro orientation", faults, detail)

@@ -1,4 +1,4 @@
-include = "signoff/llr_port.limits.toml"
+include = ["signoff/llr_port.limits.toml", "signoff/llr_port.sources.toml"]
 design = "designs/llr_port.json"
 
 # The bench runs the partition where it stands in the top, with the top's
@@ -11,7 +11,8 @@ name = "fakeram7_256x32"
 
 [files]
 synth = "build/llr_port/1_synth.v"
-odb = "build/llr_port/5_place.odb"
+odb = "build/llr_port/6_final.odb"
+gds = "build/llr_port/6_final.gds"
 
 [[mode]]
 name = "func_full"

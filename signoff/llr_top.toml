@@ -1,13 +1,15 @@
-include = "signoff/llr_top.limits.toml"
+include = ["signoff/llr_top.limits.toml", "signoff/llr_top.sources.toml"]
 design = "designs/llr_top.json"
 
 [files]
 synth = "build/llr_top/1_synth.v"
-odb = "build/llr_top/5_place.odb"
+odb = "build/llr_top/6_final.odb"
+gds = "build/llr_top/6_final.gds"
 
 [[macro]]
 name = "llr_port"
 lef = "build/llr_top/views/llr_port.lef"
+gds = "build/llr_port/6_final.gds"
 lib = { slow = "build/llr_top/views/llr_port_func_full_ss.lib", typical = "build/llr_top/views/llr_port_func_full_tt.lib", fast = "build/llr_top/views/llr_port_func_full_ff.lib" }
 
 [[macro]]

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_corners {ss ff}
+read_macro_libraries {ss ff}
+read_db $build_dir/6_2_hold.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc_strict $sdc_dir/${level}_func_full.sdc
+set_layer_parasitics
+set_layout_dont_use
+
+# GLOBAL ROUTE
+# M2 and M3 carry the pin access and the short local nets, so they keep more
+# room for the detailed router than the upper layers. With 0.45 on M2, 0.35 on
+# M3 and 0.2 above, the partition overflowed at its PCS pins (312 edges, south
+# edge x = 50 to 80 um), while the whole grid was used to only 36%.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-[dict get $level_layers top] 0.1
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_3_congestion.rpt -verbose
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -max_utilization 80 -sequence unbuffer,sizeup,swap,buffer
+repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 20
+
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $report_dir/6_3_congestion_incremental.rpt
+check_placement -verbose
+
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+set timing_report $report_dir/6_3_global_route.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+
+write_db $build_dir/6_3_global_route.odb

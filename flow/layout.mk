@@ -1,0 +1,59 @@
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+# The same stages serve both levels. The top's stages also depend on the
+# partition's timing views, given as the third argument.
+LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define layout_stages
+$(1)/stamps/cts.md5: $(1)/5_place.odb $(3) FORCE
+	$$(call stamp,flow/cts.tcl $$(COMMON) $(4) $(1)/5_place.odb $(3))
+
+$(1)/6_1_cts.odb: $(1)/stamps/cts.md5
+	$$(call stage,cts,$$@,LEVEL=$(2) $$(OPENROAD) -log $(1)/logs/6_1_cts.log flow/cts.tcl >$(1)/logs/6_1_cts.out)
+
+# Hold is repaired once more in each of the other two modes, one session each.
+$(1)/stamps/hold.md5: $(1)/6_1_cts.odb FORCE
+	$$(call stamp,flow/hold.tcl $$(COMMON) $(4) $(1)/6_1_cts.odb $(3))
+
+$(1)/6_2_hold.odb: $(1)/stamps/hold.md5
+	$$(call stage,hold func_half,$$@,MODE=func_half SOURCE_DB=6_1_cts.odb TARGET_DB=6_2_hold_func_half.odb LEVEL=$(2) \
+	  $$(OPENROAD) -log $(1)/logs/6_2_hold_func_half.log flow/hold.tcl >$(1)/logs/6_2_hold_func_half.out)
+	$$(call stage,hold scan_shift,$$@,MODE=scan_shift SOURCE_DB=6_2_hold_func_half.odb TARGET_DB=6_2_hold.odb LEVEL=$(2) \
+	  $$(OPENROAD) -log $(1)/logs/6_2_hold_scan_shift.log flow/hold.tcl >$(1)/logs/6_2_hold_scan_shift.out)
+
+$(1)/stamps/global_route.md5: $(1)/6_2_hold.odb FORCE
+	$$(call stamp,flow/global_route.tcl $$(COMMON) $(4) $(1)/6_2_hold.odb $(3))
+
+$(1)/6_3_global_route.odb: $(1)/stamps/global_route.md5
+	$$(call stage,global route,$$@,LEVEL=$(2) $$(OPENROAD) -log $(1)/logs/6_3_global_route.log flow/global_route.tcl >$(1)/logs/6_3_global_route.out)
+
+$(1)/stamps/detail_route.md5: $(1)/6_3_global_route.odb FORCE
+	$$(call stamp,flow/detail_route.tcl $$(COMMON) $(1)/6_3_global_route.odb)
+
+$(1)/6_4_route.odb: $(1)/stamps/detail_route.md5
+	$$(call stage,detailed route,$$@,LEVEL=$(2) $$(OPENROAD) -log $(1)/logs/6_4_route.log flow/detail_route.tcl >$(1)/logs/6_4_route.out)
+
+$(1)/stamps/final.md5: $(1)/6_4_route.odb FORCE
+	$$(call stamp,flow/final.tcl $$(COMMON) $(1)/6_4_route.odb)
+
+$(1)/6_final.odb: $(1)/stamps/final.md5
+	$$(call stage,final,$$@,LEVEL=$(2) $$(OPENROAD) -log $(1)/logs/6_final.log flow/final.tcl >$(1)/logs/6_final.out)
+
+$(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb
+endef
+
+$(eval $(call layout_stages,$(PORT),llr_port,,$(PORT_SDC)))
+
+$(PORT)/6_final.gds: $(PORT)/6_final.odb scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py --def $(PORT)/6_final.def --lyt $(LYT) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) --out $@
+
+.PHONY: port-cts port-hold port-route port-final port-gds
+port-cts: $(PORT)/6_1_cts.odb
+port-hold: $(PORT)/6_2_hold.odb
+port-global-route: $(PORT)/6_3_global_route.odb
+port-route: $(PORT)/6_4_route.odb
+port-final: $(PORT)/6_final.odb
+port-gds: $(PORT)/6_final.gds
