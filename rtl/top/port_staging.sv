@@ -81,6 +81,7 @@ module port_staging #(
   logic         cut_for_link;
 
   logic [3:0]   load_now;
+  logic [3:0]   fill_now;                   // idle entry open to the offered beat
   logic [3:0]   issue_now;
   logic [3:0]   send_now;
   logic [3:0]   write_now;
@@ -110,6 +111,7 @@ module port_staging #(
     for (int k = 0; k < 4; k++) begin
       load_now[k]  = load_take & (load_index == 2'(k));
       issue_now[k] = read_issue & (own_bank == 2'(k));
+      fill_now[k]  = load_open & link_up & (load_index == 2'(k)) & entry_idle[k] & !issue_now[k];
       send_now[k]  = send & (send_index == 2'(k));
       write_now[k] = wpend[k] & (own_bank == 2'(k));
     end
@@ -153,17 +155,19 @@ module port_staging #(
   end
 
   // ENTRY CONTENTS
-  // A load and a replay read never meet on one entry, because a read is issued
-  // only into an idle entry while admission is stopped. The read therefore takes
-  // the select of the frame fields, and the switch-core valid, which arrives
-  // late from the north edge, reaches only the enable of each entry.
+  // The idle entry that admission offers takes the switch-core beat in every
+  // cycle, valid or not, and only the entry flags wait for swN_tx_valid. An
+  // idle entry is read by nobody, and the valid, which arrives late from the
+  // north edge, then reaches a few flags instead of every entry enable. A load
+  // and a replay read never meet on one entry, because a read is issued only
+  // into an idle entry while admission is stopped.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (load_now[k]) begin
+      if (fill_now[k]) begin
         data[k] <= load_data;
         row[k]  <= load_row;
       end
-      if (load_now[k] || issue_now[k]) begin
+      if (fill_now[k] || issue_now[k]) begin
         sop[k]  <= issue_now[k] ? read_sop : load_sop;
         eop[k]  <= issue_now[k] ? read_eop : load_eop;
         len[k]  <= issue_now[k] ? read_len : load_len;
@@ -181,7 +185,13 @@ module port_staging #(
       (load_now & issue_now) == 4'd0;
   endproperty
 
+  property load_into_idle;
+    @(posedge clk) disable iff (!rst_n)
+      (load_now & ~fill_now) == 4'd0;
+  endproperty
+
   assert property (load_or_read);
+  assert property (load_into_idle);
 
   // SEND POINTER
   // The first beat stored into empty entries is always the oldest, so the
