@@ -127,7 +127,7 @@ port: port-place port-cells port-report port-check port-image
 # The copies live under build/ only, and the target passes when every one fails.
 BAD := $(PORT)/bad
 
-fail-checks: $(PORT)/5_place.odb $(PORT)/2_scan.odb $(PORT)/3_floorplan.odb
+fail-checks: $(PORT)/5_place.odb $(PORT)/2_scan.odb $(PORT)/3_floorplan.odb build/llr_top/views/llr_port.lef
 	@rm -rf $(BAD); mkdir -p $(BAD)/sdc $(BAD)/run/reports
 	@cp $(PORT)/2_scan.odb $(PORT)/3_floorplan.odb $(PORT)/5_place.odb $(BAD)/run/
 	@cp $(PORT)/reports/2_scan.rpt $(BAD)/run/reports/
@@ -153,6 +153,11 @@ fail-checks: $(PORT)/5_place.odb $(PORT)/2_scan.odb $(PORT)/3_floorplan.odb
 	@$(call expect_failure,floorplan and scan targets,FAIL scan chains,\
 	  $(PYTHON) scripts/check_floorplan.py --level llr_port --def tests/cases/check_floorplan_bad.def \
 	  --settings tests/cases/check_floorplan_bad.json --limits signoff/llr_port.limits.toml \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef)
+	@$(call expect_failure,channels between partitions,channel between u_port1 and u_port2,\
+	  $(PYTHON) scripts/check_floorplan.py --level llr_top --def tests/cases/check_channels_bad.def \
+	  --settings tests/cases/check_channels_bad.json --limits signoff/llr_top.limits.toml \
+	  --lef $(TOP_VIEWS)/llr_port.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef)
 	@echo "every check stopped on its bad input"
 

@@ -11,6 +11,9 @@ Interface document.
 Views
 -----
 
+``make handoff`` writes every view into ``build/handoff/llr_port`` and
+``build/handoff/llr_top`` from the routed databases.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 39 39
@@ -19,23 +22,30 @@ Views
      - ``llr_port``
      - ``llr_top``
    * - GDS
-     - final layout, M1 to M6
-     - final layout with the partitions merged, M1 to M7
+     - ``llr_port.gds``, final layout, M1 to M6
+     - ``llr_top.gds``, final layout with the partitions merged, M1 to M7
    * - LEF
-     - abstract for placement in the top
-     - abstract for the chip
+     - ``llr_port.lef``, the abstract that the top is placed with
+     - ``llr_top.lef``, abstract for the chip
    * - Liberty
-     - one file per corner (slow, fast, typical), used by the top
-     - one file per corner (slow, fast, typical)
+     - ``llr_port_MODE_CORNER.lib`` for each mode and for ss, tt and ff, used by the top
+     - ``llr_top_MODE_CORNER.lib`` for each mode and for ss, tt and ff
    * - netlist
-     - Verilog, with scan
-     - Verilog, with scan, instantiating ``llr_port``
+     - ``llr_port.v``, with scan
+     - ``llr_top.v``, with scan, instantiating ``llr_port``
    * - SPEF
-     - one file per corner
-     - one file per corner
+     - ``llr_port.spef``, extracted once with the kit's single set of rules
+     - ``llr_top.spef``, the top's own nets
    * - SDC
-     - ``sdc/llr_port_func_full.sdc``, ``sdc/llr_port_func_half.sdc``, ``sdc/llr_port_scan_shift.sdc``
-     - ``sdc/llr_top_func_full.sdc``, ``sdc/llr_top_func_half.sdc``, ``sdc/llr_top_scan_shift.sdc``
+     - ``llr_port_MODE.sdc`` for func_full, func_half and scan_shift, written as
+       read on the routed block, from ``sdc/llr_port_MODE.sdc``
+     - ``llr_top_MODE.sdc``, likewise from ``sdc/llr_top_MODE.sdc``
+   * - pin order
+     - ``pin_order_pcs.csv`` and ``pin_order_core.csv``
+     - ``pin_order_pcs.csv`` and ``pin_order_switch_core.csv``
+
+A pin order file lists each pin with its edge, its offset along that edge in
+um and its layer, in order along the edge. The floorplan scripts write them.
 
 Each Liberty view is written in a session with one corner loaded, from an SDC
 without ``set_driving_cell``. With several corners loaded the fast view would

@@ -716,7 +716,7 @@ levels, the two shares of each path add up to one cycle.
    * - ``core_tx_valid``, ``core_tx_data``, ``core_tx_sop``, ``core_tx_eop``, ``core_tx_len``, ``core_tx_seq``, ``core_tx_tc``, ``core_tx_abort``
      - in
      - input 700 ps
-     - top 700 ps (staging register, in-order select, decision on ``core_tx_free``, 150 um of wire), partition 162 ps to the TX FIFO storage, whose entries are clock-gated so that the write enable reaches only a gate per entry
+     - top 700 ps (staging register, in-order select, decision on ``core_tx_free``, 150 um of wire), partition 162 ps to the TX FIFO storage. The free entry at the write pointer takes the inputs in every cycle, so ``core_tx_valid`` reaches only the write pointer
    * - ``core_rx_ready``, ``core_rx_credit_valid``, ``core_rx_credit_tc``, ``core_rx_credit_beats``
      - in
      - input 600 ps
@@ -747,6 +747,13 @@ write enable of the TX FIFO fanned out to 282 hold muxes per entry, and the Gray
 decode alone took 200 ps. Clock gates on the FIFO entries (inferred in
 synthesis) remove the enable fan-out, so the split moved 150 ps of the transmit
 loop to the top and 100 ps of ``core_tx_free`` to the partition.
+
+With clock trees built (run ``port-cts-1``), a clock gate turned out to be
+clocked 120 to 180 ps ahead of its registers, so an enable that comes from a
+late input cannot reach it. The TX FIFO therefore writes its free entry in
+every cycle, valid or not, and only the write pointer waits for
+``core_tx_valid``. The entry is not visible to the reader until the pointer
+moves. The top's staging entries take the switch-core beat in the same way.
 
 Clock trees
 ~~~~~~~~~~~

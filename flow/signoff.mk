@@ -22,7 +22,11 @@ top-final-check: $(TOP)/6_final.odb
 	  --lef $(TOP_VIEWS)/llr_port.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 
-SIGNOFF_STEPS = signoff-port port-final-check signoff-top top-final-check
+# The project's own checks follow the sign-off command: flat timing and the
+# clock trees across the hierarchy, the four-state reset, mux pulse-width and
+# scan flush simulations, the bench figures, and the hand-off views.
+SIGNOFF_STEPS = signoff-port port-final-check signoff-top top-final-check \
+	flat sim bench-figures handoff
 
 signoff:
 	@failed=""; \
