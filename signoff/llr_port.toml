@@ -85,3 +85,43 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# CLOCK-DOMAIN CROSSINGS
+# Every crossing between clk_core and the port clock, and every asynchronous
+# input, as the Specification's "Crossings" section lists them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_sync.ack_gray", "u_link_sync.busy_port", "u_link_sync.crc_toggle", "u_link_sync.credit_gray", "u_link_sync.drop_toggle", "u_link_sync.init_ack_toggle", "u_link_sync.init_toggle", "u_link_sync.link_up_port", "u_link_sync.nack_ack_toggle", "u_link_sync.nack_toggle", "u_link_sync.rate_half_port", "u_link_sync.rate_req_port", "u_link_sync.u_rx_credit.returned_gray", "u_rx_fifo.read_bin[3]", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_tx_fifo.read_bin[3]", "u_tx_fifo.read_gray", "u_tx_fifo.write_bin[3]", "u_tx_fifo.write_gray"]
+reason = "Gray pointers, Gray-coded counters, toggles and levels into two-flop synchronizers; synthesis merges the top bit of each binary pointer with its Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rate_ack", "core_clk_half"]
+reason = "asynchronous core-side pins into two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_port_n", "rst_core_n"]
+modes = ["scan_shift"]
+reason = "in scan shift scan_mode bypasses the reset synchronizers, and the tester holds every reset inactive"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_port_n", "rst_core_n", "u_clock_reset.u_rate_mux.u_status"]
+modes = ["func_full", "func_half"]
+reason = "resets assert asynchronously and are released through reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.storage", "u_tx_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_sync.base_hold", "u_link_sync.credit_offset", "u_link_sync.ack_offset", "u_link_sync.nack_hold"]
+reason = "held data, taken on the edge of a synchronized toggle (init, init acknowledge, NACK)"
+
+[[crossing]]
+scheme = "other"
+from = ["pcs_rate_req", "pcs_rate_half"]
+reason = "PHY levels that change only with the PHY's rate request, taken on the port clock and then synchronized to clk_core by u_link_sync.u_level_sync; the port-side flop is a single stage"
