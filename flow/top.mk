@@ -64,7 +64,7 @@ $(TOP)/5_place.odb: $(TOP)/stamps/place.md5
 	$(call stage,place,$@,LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/5_place.log flow/top_place.tcl >$(TOP)/logs/5_place.out)
 
 # CLOCK TREE TO GDS
-$(eval $(call layout_stages,$(TOP),llr_top,$(TOP_VIEW_LIBS),$(TOP_SDC)))
+$(eval $(call layout_stages,$(TOP),llr_top,$(TOP_VIEW_LIBS),$(TOP_SDC),top_))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PORT)/6_final.gds scripts/write_gds.py
 	$(PYTHON_EXE) scripts/write_gds.py --def $(TOP)/6_final.def --lyt $(LYT) \
