@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began. Each
 case below was worked through the plan step by step and shown to fail, and the
 plan was then fixed. Rows 1 to 11 are the review's findings. Rows 12 to 17 are
 further cases found in the plan afterwards, which also held for it and are
-fixed in the Interface document.
+fixed in the Interface document. Rows 18 to 21 come from the protocol models,
+and rows 22 to 24 from placement and clock-tree runs. The changes made for rows
+22 to 24 alter the plan and have not yet been reviewed on their own.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +130,16 @@ fixed in the Interface document.
      - high
      - A positive-edge access stage after the forward mux in each bank channel (Specification, "Replay"). The replay latency becomes 5 to 8 core cycles against 8, with no register to spare. This changes the architecture after the review and has not yet had a review of its own, and ``model/pipeline.m`` still returns read data one cycle after the issue.
      - the replay-latency assertion in all twelve bench runs (worst measured 8), run ``top-place-3``
+   * - 23
+     - With clock trees built, a clock gate is clocked 120 to 180 ps ahead of its registers. ``core_tx_valid`` arrives 700 ps into the cycle and reached the clock gates of the TX FIFO entries 199 ps late (run ``port-cts-1``), and without the gates it reached 4,144 hold-mux selects 175 ps late.
+     - high
+     - The free entry at the write pointer takes the inputs in every cycle, valid or not, and only the write pointer waits for ``core_tx_valid``. The entry is not visible to the reader until the pointer moves, so nothing reads a half-written entry. This changes the plan's write path after review and has not had a review of its own.
+     - both benches (all runs, 200 Gb/s), run ``port-route-1``
+   * - 24
+     - The same early clock on the clock gates of the top's staging entries, whose enable came from ``swN_tx_valid`` (440 ps at the north edge, then the macro row), missed by 280 ps in a clock-tree trial of the top.
+     - high
+     - The idle entry that admission offers takes the switch-core beat in every cycle, and only the entry flags wait for the valid. An assertion holds that a load only ever goes to that entry. Not yet reviewed on its own.
+     - the assertion ``load_into_idle`` in all top bench runs
 
 Checked and sound
 -----------------

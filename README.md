@@ -26,69 +26,82 @@ registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst`, and the protocol models are described in
 `doc/protocol_models.rst`.
 
-<img src="runs/llr_port_place.png" alt="placed llr_port, coloured by unit" height="300"> <img src="runs/llr_top_place.png" alt="placed llr_top" height="300">
+<img src="runs/llr_port_route.png" alt="routed llr_port, coloured by unit" height="300"> <img src="runs/llr_top_place.png" alt="placed llr_top" height="300">
 
-Placed `llr_port` (left, run `port-place-3`) and `llr_top` (right, run
+Routed `llr_port` (left, run `port-route-1`) and placed `llr_top` (right, run
 `top-place-3`), cells coloured by unit. At the top the four partitions are the
 grey blocks along the south edge and the eight bank macros form the row above
 them.
 
 ## Status
 
-This is a trial netlist: both levels are synthesized at full size and placed,
-and nothing is routed. It is **not signed off**. Clock trees, routing, GDS,
-the hand-off views and the full `signoff run` are the next stage, and the RTL
-is not frozen.
+This is the first full pass. The partition is routed to GDS and has been
+through `signoff run` in all three modes; the top is being taken through the
+same stages. Neither level is **signed off**: every miss stands in
+`signoff/pending` with its figure, and the open list below gives its cause.
+
+The RTL is frozen at commit `ed8d8b2`. After it, an RTL change needs a reason
+from a report, a review row or a failing test, written in its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput, lowest port and direction at the PCS | 200 Gb/s | 200 Gb/s | `bench-1` (test=workload) |
-| placed setup, `llr_port` clk_core (func_full, func_half) | at least -44 ps | -22.1 ps | `port-place-3` |
-| placed setup, `llr_port` clk_pf (func_full) | at least -64 ps | +163.2 ps | `port-place-3` |
-| placed setup, `llr_port` clk_ph (func_half) | at least -128 ps | +858.7 ps | `port-place-3` |
-| placed setup, `llr_top` clk_core (func_full) | at least -44 ps | -168.9 ps (missed) | `top-place-3` |
-| placed setup, `llr_top` hclk and port clocks (func_full) | no violation | +384.1 ps, +14.1 ps | `top-place-3` |
-| partition utilization | 58% | 61.0% (taps included) | `port-place-3` |
-| SLVT share, `llr_port` | at most 25% | 0.5% | `port-place-3` |
-| cells, `llr_port` (synthesized) | plan 26,000, limit 1.5 x 48,000 | 37,218 | `port-place-3` |
-| cells, `llr_top` without partitions (synthesized) | plan 21,000, limit 1.5 x 38,000 | 54,173 | `top-place-3` |
-| replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 (worst measured 8), RTL assertion never fired | `bench-1` |
-| rescale, window drained to first frame at the new rate | at most 64 core cycles | 25 | `bench-1` (test=rate_change) |
-| scan chains | at most 1,600 flops | `llr_port` 8 chains, longest 1,304; `llr_top` 8 own chains, longest 1,469 | `port-place-3`, `top-place-3` |
-| clk_core skew and insertion, port-clock skew and insertion | 100/595 ps, 80/420 ps | not built yet | none |
-| static IR drop, routing, DRC, LVS, antennas | see the specification | not run yet | none |
+| sustained throughput, lowest port and direction at the PCS | 200 Gb/s | 200 Gb/s | `port-route-1` (sign-off bench, test=workload) |
+| `llr_port` setup, SS (func_full, func_half) | no violation | -59.1 ps (missed) | `port-route-1` |
+| `llr_port` hold, SS / FF | no violation | -21.1 ps / -17.9 ps (missed) | `port-route-1` |
+| `llr_port` scan shift setup, SS | no violation | +5,241.8 ps | `port-route-1` |
+| `llr_port` DRC, LVS, routing, antennas | clean | clean | `port-route-1` |
+| `llr_port` static IR drop | at most 1% | 0.28% | `port-route-1` |
+| partition utilization | 58% | 65.0% after routing (missed) | `port-route-1` |
+| SLVT share, `llr_port` | at most 25% | 2.7% | `port-route-1` |
+| port skew at the partition's port registers | within 44 ps of the mean | 43.6 ps | `port-route-1` |
+| port clock insertion, pin to latest register (SS) | at most 420 ps | 378.4 ps at clock-tree time | `port-cts-1` |
+| clk_core insertion in the partition (SS) | part of 595 ps flat | 288.2 ps at clock-tree time | `port-cts-1` |
+| channels between partitions | at most 10 um | 8.21 um | `top-place-3` |
+| replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 over the twelve runs | `make bench-figures` on `ed8d8b2` |
+| rescale, window drained to first frame at the new rate | at most 64 core cycles | 25 | `port-route-1` (sign-off bench) |
+| scan chains | at most 1,600 flops | `llr_port` 8 chains, longest 1,304; `llr_top` 8 own chains, longest 1,469 | `port-route-1`, `top-place-3` |
+| coverage | 90% of lines and branches | `llr_port` 100% / 98.9%, `llr_top` 99.7% / 99.1% | `port-route-1`, CI run on `5f25696` |
+| mutants | 26 of 30, 14 of 20 | `llr_port` 26 / 15, `llr_top` 27 / 17 | `port-route-1`, CI run on `5f25696` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
-something has a record beside it. The partition figures come from commit
-`d3b3b3e` (the top's too), and the bench figures from `0e8f290`.
+something has a record beside it.
 
 ### Open
 
-- `llr_top` placed timing misses its goal by 125 ps (`runs/top-place-3.rst`):
-  the functional budget of the scan inputs lands on negative-edge flops, and
-  `swN_tx_valid` still selects the staging entries' sop fields after crossing
-  the macro row. func_half and scan_shift were not reported for that run.
-- The global-route estimate of the top overflowed in 16,951 cells
-  (`runs/top-place-1.rst`); the crossbar buses are the cause and routing is
-  not yet attempted.
-- The bank access stage that closed the forward path changes the architecture
-  after its review, and the replay latency is now at its limit of 8 cycles
-  (row 22 of the review table).
+- `llr_port` setup misses by 59 ps at SS on `core_tx_sop`, which selects the
+  header substitution of the TX FIFO's write data 700 ps into the cycle, and
+  by 36 ps on `core_rx_ready` into the RX FIFO's output register. Hold misses
+  by 21 ps on core-side inputs into FIFO entries clocked up to 40 ps after the
+  mean. `runs/port-route-1.rst` gives the fixes.
+- Sign-off does not take the partition's port clock pins as a built tree,
+  since the clock-tree stage removes the tree builder's buffers there, and
+  `scan_clk` and `scan_en` have no port buffer, because `buffer_ports` skips
+  inputs under case analysis. `scan_mode` has 330 ps of slew at the far test
+  mux. An ECO for all three stopped in detailed route (`DRT-1231`) and is not
+  in the flow.
+- The partition's utilization after routing is 65%, against 58%: the clock
+  tree and 1,854 hold buffers added 4 points to the 61% of placement.
+- The top's global route overflows. This pass routes it with bounded effort
+  (`flow/top_global_route.tcl`, `flow/top_detail_route.tcl`) and without the
+  repair on routed estimates.
+- At the top, the PCS budgets count from the top's own pins, while the
+  registers behind them are inside the partition, 194 to 312 ps later. The
+  top's check of the partition view's hold arcs then misses by about 150 ps,
+  and the top's placement and clock tree cannot mend it. The partition's own
+  run and flat timing are the checks of those paths.
+- The bank access stage (row 22 of the review table) and the write-every-cycle
+  entries of rows 23 and 24 change the architecture after its review, and the
+  replay latency is at its limit of 8 cycles.
 - The link model found two cases that the INIT/ANSWER/RUN exchange still loses
   (rows 18 and 19 of the review table). The fix, a restart tag carried in INIT
   and echoed by ANSWER, is not yet in the RTL or the bench.
 - At half rate the workload reaches 81 Gb/s in its lowest port and direction
-  against the 100 Gb/s line (run `bench-1`). The cause is not diagnosed yet; the
-  256-beat region at 100G against the round trip is the first suspect.
+  against the 100 Gb/s line. The cause is not diagnosed yet; the 256-beat
+  region at 100G against the round trip is the first suspect.
 - The pipeline model does not finish in five minutes; it stops with no error
   after 2.65 million states.
-- Coverage is measured (99.7% of lines and 99.1% of branches at the top, 100%
-  and 98.9% in the partition, run `bench-1`) but not yet in CI. Mutants run in
-  CI on both levels: 26 of 30 and 15 of 20 in the partition, 27 of 30 and 17 of
-  20 at the top.
-- The four-state reset simulation, the scan flush, the mux pulse-width
-  simulation, flat timing across the hierarchy and the skew script are not yet
-  written as project scripts.
+- Sign-off's `levels` check needs the partition's own run to pass, so the top
+  cannot pass while the partition is open.
 
 ## Tools
 
