@@ -3,9 +3,10 @@ Runs
 
 Every run on the full design, in order. WNS and TNS are setup at SS on
 ``clk_core`` (the worst clock at both levels) with scan flops, 5% OCV and 3%
-uncertainty in, on placement parasitics with ideal clocks. Hold is the worst
-hold at SS. No run has reached routing, so overflow and DRC counts do not
-exist yet.
+uncertainty in. Placement runs use placement parasitics with ideal clocks,
+clock-tree runs placement parasitics with the tree, and routed runs sign-off's
+own extraction. Hold is the worst hold at SS for placement and clock-tree runs,
+and the worst at any corner for routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +66,29 @@ exist yet.
      - 40,669
      - 7,196
      - ``port-place-3.rst``
+
+   * - port-cts-1
+     - llr_port
+     - clock tree, global route
+     - -55.6
+     - -16,186
+     - -19.9
+     - 312 edges, then 0
+     - not run
+     - 41,626
+     - 
+     - ``port-cts-1.rst``
+   * - port-route-1
+     - llr_port
+     - GDS, sign-off in three modes
+     - -59.1
+     - -15,730
+     - -21.1
+     - 0
+     - 0
+     - 45,162
+     - 7,615
+     - ``port-route-1.rst``
 
    * - top-place-1
      - llr_top
