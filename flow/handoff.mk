@@ -7,21 +7,30 @@ VIEW_NAMES := $(foreach mode,$(TOP_MODES),$(foreach corner,ss tt ff,$(mode)_$(co
 PORT_HANDOFF := $(HANDOFF)/llr_port
 TOP_HANDOFF := $(HANDOFF)/llr_top
 
-$(PORT_HANDOFF)/llr_port.gds: $(PORT)/6_final.gds
-$(TOP_HANDOFF)/llr_top.gds: $(TOP)/6_final.gds
-$(PORT_HANDOFF)/llr_port.v: $(PORT)/6_final.v
-$(TOP_HANDOFF)/llr_top.v: $(TOP)/6_final.v
-$(PORT_HANDOFF)/llr_port.spef: $(PORT)/6_final.spef
-$(TOP_HANDOFF)/llr_top.spef: $(TOP)/6_final.spef
-$(PORT_HANDOFF)/llr_port.lef: $(TOP_VIEWS)/llr_port.lef
-$(PORT_HANDOFF)/llr_port_%.lib: $(TOP_VIEWS)/llr_port_%.lib
-$(PORT_HANDOFF)/pin_order_%.csv: $(PORT)/pin_order_%.csv
-$(TOP_HANDOFF)/pin_order_%.csv: $(TOP)/pin_order_%.csv
-
-$(HANDOFF)/%:
+# The partition's abstract and Liberty are taken only from the routed partition.
+define copy_view
 	@test "$(PORT_VIEW_DB)" = 6_final.odb || { echo "hand-off views need the routed partition"; exit 1; }
 	@mkdir -p $(@D)
 	cp $< $@
+endef
+
+$(PORT_HANDOFF)/llr_port.%: $(PORT)/6_final.%
+	$(copy_view)
+
+$(TOP_HANDOFF)/llr_top.%: $(TOP)/6_final.%
+	$(copy_view)
+
+$(PORT_HANDOFF)/llr_port.lef: $(TOP_VIEWS)/llr_port.lef
+	$(copy_view)
+
+$(PORT_HANDOFF)/llr_port_%.lib: $(TOP_VIEWS)/llr_port_%.lib
+	$(copy_view)
+
+$(PORT_HANDOFF)/pin_order_%.csv: $(PORT)/pin_order_%.csv
+	$(copy_view)
+
+$(TOP_HANDOFF)/pin_order_%.csv: $(TOP)/pin_order_%.csv
+	$(copy_view)
 
 $(TOP)/stamps/handoff.md5: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_VIEW_LIBS) FORCE
 	$(call stamp,flow/abstract.tcl $(COMMON) $(TOP_SDC) $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_VIEW_LIBS))

@@ -124,6 +124,18 @@ and the worst at any corner for routed runs.
      - 9,453
      - ``top-place-3.rst``
 
+   * - top-cts-1
+     - llr_top
+     - clock tree, global route not finished
+     - -195.3
+     - -21,281
+     - -181.0
+     - not finished after 60 minutes
+     - not run
+     - 
+     - 
+     - ``top-cts-1.rst``
+
 The bench runs are in ``bench-1.rst``.
 
 Area is the cell area with taps. ``cells`` is the synthesized count for

@@ -26,19 +26,21 @@ registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst`, and the protocol models are described in
 `doc/protocol_models.rst`.
 
-<img src="runs/llr_port_route.png" alt="routed llr_port, coloured by unit" height="300"> <img src="runs/llr_top_place.png" alt="placed llr_top" height="300">
+<img src="runs/llr_port_route.png" alt="routed llr_port, coloured by unit" height="300"> <img src="runs/llr_top_cts.png" alt="llr_top after its clock trees" height="300">
 
-Routed `llr_port` (left, run `port-route-1`) and placed `llr_top` (right, run
-`top-place-3`), cells coloured by unit. At the top the four partitions are the
-grey blocks along the south edge and the eight bank macros form the row above
-them.
+Routed `llr_port` (left, run `port-route-1`) and `llr_top` after its clock
+trees (right, run `top-cts-1`), cells coloured by unit. At the top the four
+partitions are the grey blocks along the south edge and the eight bank macros
+form the row above them, with each port's staging and replay logic around its
+bank.
 
 ## Status
 
 This is the first full pass. The partition is routed to GDS and has been
-through `signoff run` in all three modes; the top is being taken through the
-same stages. Neither level is **signed off**: every miss stands in
-`signoff/pending` with its figure, and the open list below gives its cause.
+through `signoff run` in all three modes. The top has its clock trees, but its
+global route did not finish, so it has no routed database, GDS or sign-off run
+yet. Neither level is **signed off**: every miss stands in `signoff/pending`
+with its figure, and the open list below gives its cause.
 
 The RTL is frozen at commit `ed8d8b2`. After it, an RTL change needs a reason
 from a report, a review row or a failing test, written in its commit.
@@ -56,7 +58,12 @@ from a report, a review row or a failing test, written in its commit.
 | port skew at the partition's port registers | within 44 ps of the mean | 43.6 ps | `port-route-1` |
 | port clock insertion, pin to latest register (SS) | at most 420 ps | 378.4 ps at clock-tree time | `port-cts-1` |
 | clk_core insertion in the partition (SS) | part of 595 ps flat | 288.2 ps at clock-tree time | `port-cts-1` |
-| channels between partitions | at most 10 um | 8.21 um | `top-place-3` |
+| channels between partitions | at most 10 um | 8.21 um | `top-cts-1` (placement) |
+| `llr_top` setup after the clock tree, SS, func_full | no violation | -195.3 ps (missed) | `top-cts-1` |
+| `llr_top` hold after the clock tree, SS, func_full / scan_shift | no violation | -181.0 ps / -814.2 ps (missed) | `top-cts-1` |
+| clk_core insertion at the top's registers (SS) | part of 595 ps flat | 579.8 ps | `top-cts-1` |
+| `llr_top` routing, GDS, sign-off | clean, all modes | global route not finished | `top-cts-1` |
+| SLVT share, `llr_top` | at most 25% | 0.0% at placement | `top-cts-1` |
 | replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 over the twelve runs | `make bench-figures` on `ed8d8b2` |
 | rescale, window drained to first frame at the new rate | at most 64 core cycles | 25 | `port-route-1` (sign-off bench) |
 | scan chains | at most 1,600 flops | `llr_port` 8 chains, longest 1,304; `llr_top` 8 own chains, longest 1,469 | `port-route-1`, `top-place-3` |
@@ -81,9 +88,12 @@ something has a record beside it.
   in the flow.
 - The partition's utilization after routing is 65%, against 58%: the clock
   tree and 1,854 hold buffers added 4 points to the 61% of placement.
-- The top's global route overflows. This pass routes it with bounded effort
-  (`flow/top_global_route.tcl`, `flow/top_detail_route.tcl`) and without the
-  repair on routed estimates.
+- The top's global route overflows and did not finish in 60 minutes with
+  `flow/top_global_route.tcl` (ten iterations a round, four rounds). The
+  congestion map has not yet been read for its cause; `top-place-1` put the
+  overflow on the crossbar buses. The top therefore has no routed database,
+  GDS, hand-off views or sign-off run, and flat timing across both levels has
+  not been run on routed netlists.
 - At the top, the PCS budgets count from the top's own pins, while the
   registers behind them are inside the partition, 194 to 312 ps later. The
   top's check of the partition view's hold arcs then misses by about 150 ps,
@@ -116,18 +126,31 @@ and never copied. `make model` also needs the Debian package `rumur`.
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench`
-for both levels, the partition flow through placement with its checks (an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply stops it), `signoff run --early` on the placed partition
-and on the synthesized top, the floorplan and scan check
-(`scripts/check_floorplan.py`), and a pass that plants a fault in a copy of
-each check's input and expects that check to fail. `.ci/run` installs what it
-needs and calls it.
+It runs the reference model's tests, `signoff run --only
+lock,design,bench,mutants,coverage` for both levels, the partition flow
+through placement with its checks (an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply stops it),
+`signoff run --early` on the placed partition and on the synthesized top, the
+floorplan and scan check (`scripts/check_floorplan.py`), and a pass that
+plants a fault in a copy of each check's input and expects that check to
+fail. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make port` and `make top` (each level through placement and
-reports), `make model` (both protocol models, outside CI), and the proofs in
-`formal/` (`sby -f formal/rescale_ctrl.sby`, `sby -f formal/ahb_regs.sby`).
+## Other targets
+
+| target | what it does |
+|---|---|
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, then the project's own checks below and the hand-off views; it fails at the end if any step failed |
+| `make port-gds`, `make top-gds` | one level through every stage to GDS (synthesis, scan, floorplan, power grid, placement, clock tree, hold repair per mode, global and detailed route, fill, final views) |
+| `make port-final-check`, `make top-final-check` | utilization, keep-out, channels, pin sides, macro orientation, scan chains, SLVT share and routing layers of the routed level |
+| `make flat` | flat timing across both levels and the clock trees' skew, insertion and slew, per mode and corner |
+| `make sim` | the four-state reset simulation, the rate-mux pulse widths with the kit's cell models, and a scan flush through every chain of both routed netlists |
+| `make bench-figures` | the replay latency and rescale figures of the bench against their limits |
+| `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and pin orders of both levels, in `build/handoff` |
+| `make power-sources` | regenerates the feed points that sign-off's drop analysis uses |
+| `make model` | both protocol models, outside CI |
+
+The proofs in `formal/` run with `sby -f formal/rescale_ctrl.sby` and
+`sby -f formal/ahb_regs.sby`.
 
 ## Layout of the repository
 
