@@ -62,6 +62,8 @@ from a report, a review row or a failing test, written in its commit.
 | `llr_top` setup after the clock tree, SS, func_full | no violation | -195.3 ps (missed) | `top-cts-1` |
 | `llr_top` hold after the clock tree, SS, func_full / scan_shift | no violation | -181.0 ps / -814.2 ps (missed) | `top-cts-1` |
 | clk_core insertion at the top's registers (SS) | part of 595 ps flat | 579.8 ps | `top-cts-1` |
+| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 142.6 ps, 607.0 ps (missed, estimate) | `flat-1` |
+| port clock skew and insertion, flat from the top's pins (SS) | 80 ps, 420 ps | 43.6 ps, 376 ps (estimate) | `flat-1` |
 | `llr_top` routing, GDS, sign-off | clean, all modes | global route not finished | `top-cts-1` |
 | SLVT share, `llr_top` | at most 25% | 0.0% at placement | `top-cts-1` |
 | replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 over the twelve runs | `make bench-figures` on `ed8d8b2` |
@@ -94,6 +96,14 @@ something has a record beside it.
   overflow on the crossbar buses. The top therefore has no routed database,
   GDS, hand-off views or sign-off run, and flat timing across both levels has
   not been run on routed netlists.
+- `sdc/llr_top_scan_shift.sdc` holds `scan_en` at 1, which stops the clock at
+  every clock gate in the timer, and the top's placement then buffers no part
+  of the `scan_en` net (10,476 loads, 12.8 pF, run `flat-1`). The partition's
+  scan-shift SDC leaves `scan_en` free, as the top's should.
+- Flat across both levels (run `flat-1`, top not yet routed, estimated
+  parasitics), clk_core misses its skew (142.6 ps against 100) and insertion
+  (607 ps against 595) in the top's own tree; the port clocks meet theirs
+  (43.6 ps, 376 ps).
 - At the top, the PCS budgets count from the top's own pins, while the
   registers behind them are inside the partition, 194 to 312 ps later. The
   top's check of the partition view's hold arcs then misses by about 150 ps,
