@@ -77,9 +77,26 @@ finished, and the run was stopped. No detailed route, GDS or sign-off run of
 the top exists yet. A trial global route of an earlier clock-tree database of the
 top, with 30 iterations, was also stopped unfinished after 70 minutes.
 
+A global route of the same database with no extra iterations gives the
+overflow and its place::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1373056        409443           29.82%            10 /  0 / 34867
+    M4             1623883        566073           34.86%            10 /  0 / 30065
+    M6             1674524        559627           33.42%            11 /  0 / 15120
+    Total         10310054       3113485           30.20%            33 / 30 / 84906
+
+The layers are used to only 30% in all. Of the 11,555 congested cells, 10,000
+are horizontal, and 9,700 lie between y = 160 and 240 um, across the whole
+width: the staging channel between the partitions and the bank macro row, and
+the lower edge of that row. Every port's staging entries reach all four banks
+there, so the crossbar's horizontal buses share a channel about 30 um tall
+(about 600 tracks a horizontal layer). The channel must grow, or the buses
+must cross the macros on M5 to M7, which the macros leave free.
+
 Next pass:
 
 - Count the PCS and scan pins' budgets at the top from the partitions'
   register clock, and relax the functional budget of the scan outputs.
-- Find the congestion from the global router's map before routing again.
-  ``top-place-1`` put it on the crossbar buses.
+- Give the crossbar room: a taller staging channel, or the buses over the
+  bank macros on M5 to M7.

@@ -90,10 +90,12 @@ something has a record beside it.
   in the flow.
 - The partition's utilization after routing is 65%, against 58%: the clock
   tree and 1,854 hold buffers added 4 points to the 61% of placement.
-- The top's global route overflows and did not finish in 60 minutes with
-  `flow/top_global_route.tcl` (ten iterations a round, four rounds). The
-  congestion map has not yet been read for its cause; `top-place-1` put the
-  overflow on the crossbar buses. The top therefore has no routed database,
+- The top's global route overflows (84,906 edges before its extra iterations,
+  30% of the layers used) and did not finish in 60 minutes with
+  `flow/top_global_route.tcl`. The overflow is horizontal and lies in the
+  staging channel under the bank macro row, where every port's buses reach
+  all four banks (`runs/top-cts-1.rst`). The channel must grow, or the buses
+  must cross the macros on M5 to M7. The top therefore has no routed database,
   GDS, hand-off views or sign-off run, and flat timing across both levels has
   not been run on routed netlists.
 - `sdc/llr_top_scan_shift.sdc` holds `scan_en` at 1, which stops the clock at
