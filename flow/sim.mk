@@ -1,0 +1,163 @@
+SIM := build/sim
+SIM_PORT_NETLIST ?= build/llr_port/6_final.v
+SIM_TOP_NETLIST ?= build/llr_top/6_final.v
+SIM_MUX_NETLIST ?= $(SIM_PORT_NETLIST)
+SIM_TIMEOUT ?= 1500
+
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_SRAMS := tb/sram_model_256x256.sv tb/sram_model_256x32.sv
+ICARUS := iverilog -g2012
+VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
+
+.PHONY: sim sim-reset sim-mux-pulse sim-mux-pulse-stress sim-scan-port sim-scan-top sim-fail-checks
+
+sim: sim-reset sim-mux-pulse sim-scan-port sim-scan-top
+
+# The netlists are read as they stand and never named as prerequisites, so
+# that a check never starts the flow. A missing netlist fails the check.
+define need_netlists
+	for netlist in $(1); do \
+	  [ -f $$netlist ] || { echo "FAIL: no netlist $$netlist"; exit 1; }; \
+	done
+endef
+
+# CELL MODELS
+# The kit ships four-state models for RVT only. The LVT and SLVT cells have the
+# same functions, so the models are repeated under their names.
+$(SIM)/cells/asap7_cells.v:
+	@mkdir -p $(@D)
+	for flavor in R L SL; do \
+	  for group in INVBUF SIMPLE AO OA SEQ; do \
+	    sed -E "s/^(module [A-Za-z0-9]+_ASAP7_75t)_R\b/\1_$$flavor/" $(KIT_MODELS)/asap7sc7p5t_$${group}_RVT_TT_*.v; \
+	  done; \
+	done > $@.tmp
+	mv $@.tmp $@
+
+# Filler and tap cells of the routed netlists have no function, and the kit
+# gives them empty models for RVT only.
+$(SIM)/cells/asap7_empty_cells.v:
+	@mkdir -p $(@D)
+	for flavor in R L SL; do \
+	  sed -E "s/^(module [A-Za-z0-9]+_ASAP7_75t)_R\b/\1_$$flavor/" $(KIT_MODELS)/empty.v; \
+	done > $@.tmp
+	mv $@.tmp $@
+
+# Verilator reads no UDP tables, so the scan flush uses two-state models that
+# Yosys writes from the Liberty functions, and an own clock gate model.
+$(SIM)/cells/asap7_liberty_cells.v: build/platform/lib/.unpacked
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(sort $(wildcard build/platform/lib/asap7sc7p5t_*_SS_*.lib)),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp"
+	mv $@.tmp $@
+
+# RESET
+sim-reset: $(SIM)/cells/asap7_cells.v $(SIM)/cells/asap7_empty_cells.v
+	@$(call need_netlists,$(SIM_TOP_NETLIST) $(SIM_PORT_NETLIST))
+	@mkdir -p $(SIM)/reset
+	$(ICARUS) -o $(SIM)/reset/reset_xcheck.vvp -s reset_xcheck_tb tb/reset_xcheck_tb.sv \
+	  $(SIM_TOP_NETLIST) $(SIM_PORT_NETLIST) $(SIM_SRAMS) $(SIM)/cells/asap7_cells.v $(SIM)/cells/asap7_empty_cells.v \
+	  > $(SIM)/reset/compile.log 2>&1 || { cat $(SIM)/reset/compile.log; exit 1; }
+	@echo "netlists: $(SIM_TOP_NETLIST) $(SIM_PORT_NETLIST)" > $(SIM)/reset/reset_xcheck.rpt
+	@status=0; timeout $(SIM_TIMEOUT) vvp -n $(SIM)/reset/reset_xcheck.vvp +report=$(SIM)/reset/reset_xcheck.rpt \
+	  > $(SIM)/reset/reset_xcheck.log 2>&1 || status=$$?; \
+	cat $(SIM)/reset/reset_xcheck.rpt; grep "RESET XCHECK" $(SIM)/reset/reset_xcheck.log || tail -3 $(SIM)/reset/reset_xcheck.log; \
+	grep -q "RESET XCHECK PASS" $(SIM)/reset/reset_xcheck.log && [ $$status -eq 0 ]
+
+# RATE MUX PULSE WIDTH
+# The mux is simulated as its cells in the partition netlist. Clock skews of
+# 50 ps either way stand for the unequal wiring from the two clock pins.
+MUX_PORTS := --input clk_full=clk_pf --input clk_half=clk_ph --input rst_n=rst_core_n --input sel_half=core_clk_half \
+	--output clk_out=u_clock_reset.u_rate_mux.u_merge/Y --output is_half=u_clock_reset.u_rate_mux.u_status/QN
+MUX_HEADER := "   skew  rapid  switches  pulses  shortest high  shortest low  under 640ps  unknown  unsettled"
+
+# Arguments: mux cells, report, runs as skew:rapid.
+define mux_runs
+	@$(call need_netlists,$(SIM_MUX_NETLIST))
+	@mkdir -p $(SIM)/mux_pulse
+	python3 scripts/extract_cells.py $(SIM_MUX_NETLIST) --top llr_port --prefix u_clock_reset.u_rate_mux. \
+	  --module clock_rate_mux $(MUX_PORTS) -o $(1)
+	$(ICARUS) -o $(1:.v=.vvp) -s rate_mux_pulse_tb tb/rate_mux_pulse_tb.sv $(1) $(SIM)/cells/asap7_cells.v \
+	  > $(SIM)/mux_pulse/compile.log 2>&1 || { cat $(SIM)/mux_pulse/compile.log; exit 1; }
+	@echo "netlist: $(SIM_MUX_NETLIST)" > $(2); echo $(MUX_HEADER) >> $(2); \
+	failed=0; \
+	for run in $(3); do \
+	  skew=$${run%:*}; rapid=$${run#*:}; \
+	  timeout $(SIM_TIMEOUT) vvp -n $(1:.v=.vvp) +skew_ps=$$skew +rapid=$$rapid +report=$(2) \
+	    > $(SIM)/mux_pulse/run.log 2>&1 || failed=1; \
+	  grep -v -e finish -e "^FATAL" -e "^ *Time:" $(SIM)/mux_pulse/run.log || true; \
+	done; \
+	cat $(2); [ $$failed -eq 0 ]
+endef
+
+sim-mux-pulse: $(SIM)/cells/asap7_cells.v
+	$(call mux_runs,$(SIM)/mux_pulse/clock_rate_mux_cells.v,$(SIM)/mux_pulse/rate_mux_pulse.rpt,0:1 50:0 -50:0)
+
+# Select changes faster than a switch completes, with skew. The rescale
+# controller never does this.
+sim-mux-pulse-stress: $(SIM)/cells/asap7_cells.v
+	$(call mux_runs,$(SIM)/mux_pulse/stress_cells.v,$(SIM)/mux_pulse/rate_mux_stress.rpt,50:1 -50:1)
+
+# SCAN FLUSH
+# Chains are traced in the netlist, then every chain shifts at once and each
+# scan output must give the pattern back after the traced number of cycles.
+SCAN_MODELS = tb/scan_icg_model.sv $(SIM_SRAMS) $(SIM)/cells/asap7_liberty_cells.v $(SIM)/cells/asap7_empty_cells.v
+
+# Arguments: level, chains, netlists, define for the top.
+define scan_flush
+	@$(call need_netlists,$(3))
+	@mkdir -p $(SIM)/scan_$(1)
+	@echo "netlists: $(3)" > $(SIM)/scan_$(1)/scan_flush.rpt
+	python3 scripts/scan_chains.py $(3) --top llr_$(1) --chains $(2) --table $(SIM)/scan_$(1)/chains.txt \
+	  --order $(SIM)/scan_$(1)/chain_order.txt --report $(SIM)/scan_$(1)/chains.rpt > /dev/null \
+	  || { cat $(SIM)/scan_$(1)/chains.rpt 2>/dev/null; exit 1; }
+	@cat $(SIM)/scan_$(1)/chains.rpt >> $(SIM)/scan_$(1)/scan_flush.rpt
+	timeout $(SIM_TIMEOUT) $(VERILATOR) $(4) --top-module scan_flush_tb -Mdir $(SIM)/scan_$(1)/obj -o scan_flush \
+	  tb/scan_flush_tb.sv $(3) $(SCAN_MODELS) > $(SIM)/scan_$(1)/verilate.log 2>&1 \
+	  || { tail -20 $(SIM)/scan_$(1)/verilate.log; exit 1; }
+	@echo >> $(SIM)/scan_$(1)/scan_flush.rpt
+	@status=0; timeout $(SIM_TIMEOUT) $(SIM)/scan_$(1)/obj/scan_flush +chains=$(SIM)/scan_$(1)/chains.txt \
+	  +report=$(SIM)/scan_$(1)/scan_flush.rpt > $(SIM)/scan_$(1)/scan_flush.log 2>&1 || status=$$?; \
+	cat $(SIM)/scan_$(1)/scan_flush.rpt; grep "SCAN FLUSH" $(SIM)/scan_$(1)/scan_flush.log || tail -3 $(SIM)/scan_$(1)/scan_flush.log; \
+	grep -q "SCAN FLUSH PASS" $(SIM)/scan_$(1)/scan_flush.log && [ $$status -eq 0 ]
+endef
+
+sim-scan-port: $(SIM)/cells/asap7_liberty_cells.v $(SIM)/cells/asap7_empty_cells.v
+	$(call scan_flush,port,8,$(SIM_PORT_NETLIST),)
+
+sim-scan-top: $(SIM)/cells/asap7_liberty_cells.v $(SIM)/cells/asap7_empty_cells.v
+	$(call scan_flush,top,40,$(SIM_TOP_NETLIST) $(SIM_PORT_NETLIST),-DSCAN_TOP)
+
+# CHECKS ON BAD INPUTS
+# Broken copies live under build/sim/bad, and the target passes when every
+# check stops on its copy.
+BAD_SIM := $(SIM)/bad
+
+define sim_expect_failure
+	echo "== $(1)"; \
+	if $(3) > $(BAD_SIM)/last.log 2>&1; then echo "the check passed on a bad input"; exit 1; fi; \
+	grep -q -e "$(2)" $(BAD_SIM)/last.log || { echo "failed without the expected message:"; tail -5 $(BAD_SIM)/last.log; exit 1; }; \
+	grep -m 3 -e "$(2)" $(BAD_SIM)/last.log
+endef
+
+sim-fail-checks: $(SIM)/cells/asap7_cells.v $(SIM)/cells/asap7_liberty_cells.v
+	@$(call need_netlists,$(SIM_PORT_NETLIST) $(SIM_TOP_NETLIST))
+	@rm -rf $(BAD_SIM); mkdir -p $(BAD_SIM)
+	@python3 scripts/netlist_fault.py $(SIM_PORT_NETLIST) -o $(BAD_SIM)/unknown_valid.v --unknown-d 'u_tx_link.pcs_tx_valid$$'
+	@$(call sim_expect_failure,transmit valid register without a known input,^pcs0_tx_valid ,\
+	  $(MAKE) --no-print-directory sim-reset SIM=$(BAD_SIM)/run SIM_PORT_NETLIST=$(BAD_SIM)/unknown_valid.v)
+	@$(ICARUS) -o $(BAD_SIM)/and_or.vvp -s rate_mux_pulse_tb tb/rate_mux_pulse_tb.sv tests/cases/rate_mux_and_or.v \
+	  $(SIM)/cells/asap7_cells.v > $(BAD_SIM)/compile.log 2>&1 || { cat $(BAD_SIM)/compile.log; exit 1; }
+	@$(call sim_expect_failure,rate mux without synchronization,MUX PULSE FAIL,\
+	  vvp -n $(BAD_SIM)/and_or.vvp +rapid=0 +report=$(BAD_SIM)/and_or.rpt)
+	@python3 scripts/scan_chains.py $(SIM_PORT_NETLIST) --top llr_port --chains 8 --table $(BAD_SIM)/chains.txt \
+	  --order $(BAD_SIM)/chain_order.txt --report $(BAD_SIM)/chains.rpt > /dev/null
+	@python3 scripts/netlist_fault.py $(SIM_PORT_NETLIST) -o $(BAD_SIM)/swapped_si.v --swap-si \
+	  "$$(awk '$$1 == 0 && $$2 == 100 {print $$4}' $(BAD_SIM)/chain_order.txt)" \
+	  "$$(awk '$$1 == 3 && $$2 == 100 {print $$4}' $(BAD_SIM)/chain_order.txt)"
+	@$(call sim_expect_failure,scan inputs of two flops swapped,FAIL scan chains,\
+	  python3 scripts/scan_chains.py $(BAD_SIM)/swapped_si.v --top llr_port --chains 8 \
+	  --table $(BAD_SIM)/swapped_chains.txt --order $(BAD_SIM)/swapped_order.txt --report $(BAD_SIM)/swapped.rpt)
+	@python3 scripts/netlist_fault.py $(SIM_PORT_NETLIST) -o $(BAD_SIM)/tied_se.v \
+	  --tie-se "$$(awk '$$1 == 2 && $$2 == 500 {print $$4}' $(BAD_SIM)/chain_order.txt)"
+	@$(call sim_expect_failure,scan enable of one flop tied low,SCAN FLUSH FAIL,\
+	  $(MAKE) --no-print-directory sim-scan-port SIM=$(BAD_SIM)/run SIM_PORT_NETLIST=$(BAD_SIM)/tied_se.v)
+	@echo "every simulation check stopped on its bad input"

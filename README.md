@@ -59,6 +59,9 @@ from a report, a review row or a failing test, written in its commit.
 | port clock insertion, pin to latest register (SS) | at most 420 ps | 378.4 ps at clock-tree time | `port-cts-1` |
 | clk_core insertion in the partition (SS) | part of 595 ps flat | 288.2 ps at clock-tree time | `port-cts-1` |
 | channels between partitions | at most 10 um | 8.21 um | `top-cts-1` (placement) |
+| rate-mux output pulses during a switch, kit cell models | none under 640 ps | shortest 640 ps, none under | `sim-1` |
+| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 40 of 40 (top before routing) | `sim-1` |
+| four-state reset, control outputs known after reset | every one | 16 unknown: `pcsN_tx_sop/eop`, `swN_rx_sop/eop/err` (missed) | `sim-1` |
 | `llr_top` setup after the clock tree, SS, func_full | no violation | -195.3 ps (missed) | `top-cts-1` |
 | `llr_top` hold after the clock tree, SS, func_full / scan_shift | no violation | -181.0 ps / -814.2 ps (missed) | `top-cts-1` |
 | clk_core insertion at the top's registers (SS) | part of 595 ps flat | 579.8 ps | `top-cts-1` |
@@ -106,6 +109,9 @@ something has a record beside it.
   parasitics), clk_core misses its skew (142.6 ps against 100) and insertion
   (607 ps against 595) in the top's own tree; the port clocks meet theirs
   (43.6 ps, 376 ps).
+- The four-state reset simulation fails: `pcsN_tx_sop`, `pcsN_tx_eop`,
+  `swN_rx_sop`, `swN_rx_eop` and `swN_rx_err` stay unknown after reset until
+  the first beat, because their registers have no reset (`runs/sim-1.rst`).
 - At the top, the PCS budgets count from the top's own pins, while the
   registers behind them are inside the partition, 194 to 312 ps later. The
   top's check of the partition view's hold arcs then misses by about 150 ps,
