@@ -51,7 +51,7 @@ from a report, a review row or a failing test, written in its commit.
 | `llr_port` setup, SS (func_full, func_half) | no violation | -59.1 ps (missed) | `port-route-1` |
 | `llr_port` hold, SS / FF | no violation | -21.1 ps / -17.9 ps (missed) | `port-route-1` |
 | `llr_port` scan shift setup, SS | no violation | +5,241.8 ps | `port-route-1` |
-| `llr_port` DRC, LVS, routing, antennas | clean | clean | `port-route-1` |
+| `llr_port` DRC, LVS, routing | clean | clean (antennas not judged: the kit has no antenna rules) | `port-route-1` |
 | `llr_port` static IR drop | at most 1% | 0.28% | `port-route-1` |
 | partition utilization | 58% | 65.0% after routing (missed) | `port-route-1` |
 | SLVT share, `llr_port` | at most 25% | 2.7% | `port-route-1` |
@@ -82,7 +82,8 @@ something has a record beside it.
 
 - `llr_port` setup misses by 59 ps at SS on `core_tx_sop`, which selects the
   header substitution of the TX FIFO's write data 700 ps into the cycle, and
-  by 36 ps on `core_rx_ready` into the RX FIFO's output register. Hold misses
+  by 36 ps at clock-tree time on `core_rx_ready` into the RX FIFO's output
+  register. Hold misses
   by 21 ps on core-side inputs into FIFO entries clocked up to 40 ps after the
   mean. `runs/port-route-1.rst` gives the fixes.
 - Sign-off does not take the partition's port clock pins as a built tree,
@@ -130,6 +131,11 @@ something has a record beside it.
   after 2.65 million states.
 - Sign-off's `levels` check needs the partition's own run to pass, so the top
   cannot pass while the partition is open.
+- Sign-off takes one Liberty view of a hardened block per corner, not per
+  mode, so the top is timed in func_half and scan_shift with the partition's
+  func_full views. The flow itself reads the view of each mode.
+- `make signoff` rebuilds both levels, but at the top it stops in the global
+  route until the staging channel is mended.
 
 ## Tools
 
