@@ -134,8 +134,8 @@ something has a record beside it.
 - Sign-off takes one Liberty view of a hardened block per corner, not per
   mode, so the top is timed in func_half and scan_shift with the partition's
   func_full views. The flow itself reads the view of each mode.
-- `make signoff` rebuilds both levels, but at the top it stops in the global
-  route until the staging channel is mended.
+- `make signoff` rebuilds both levels, but the top's global route does not
+  finish in reasonable time until the staging channel is mended.
 
 ## Tools
 
