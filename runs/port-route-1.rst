@@ -3,9 +3,9 @@ port-route-1: the partition routed to GDS and signed off in three modes
 
 ``make port-gds`` on commit ``ee2d598`` (RTL) with the stage scripts of
 ``a58a699`` and the detailed route of ``5f25696``, 6 threads up to global
-route and 8 for detailed route, then ``signoff run signoff/llr_port.toml``
-(verdict FAIL). The partition is tested where it stands, inside the top's
-bench.
+route and 8 for detailed route, then ``signoff run signoff/llr_port.toml
+--record`` with the sign-off configuration of ``6637f03`` (verdict FAIL). The
+partition is tested where it stands, inside the top's bench.
 
 Detailed route converged in 19 iterations, from 12,391 markers after the first
 to none::
