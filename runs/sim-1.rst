@@ -17,6 +17,15 @@ either way::
          50     no      2512  111628            640           640            0        0           0
         -50     no      2512  114031            640           640            0        0           0
 
+A stress run (``make sim-mux-pulse-stress``) toggles the select again before a
+switch has finished, with clk_ph 50 ps either side of clk_pf. With clk_ph 50 ps
+early it fails with 38 low pulses of 590 ps: when the select returns within
+about one clk_ph cycle, the half side's second synchronizer stage still holds
+the old request, both enables are on for one cycle, and the low phase shrinks
+by the skew. The rescale controller never changes the select before a switch
+has finished, so normal operation does not reach this case, but the mux alone
+does not guard against it. It is listed as a weakness of the mux.
+
 Scan flush, every chain at once::
 
     llr_port:  chains 8, shift cycles 1360, chains failed 0

@@ -113,6 +113,10 @@ something has a record beside it.
 - The four-state reset simulation fails: `pcsN_tx_sop`, `pcsN_tx_eop`,
   `swN_rx_sop`, `swN_rx_eop` and `swN_rx_err` stay unknown after reset until
   the first beat, because their registers have no reset (`runs/sim-1.rst`).
+- The rate mux alone does not guard against a select that returns before a
+  switch has finished: with clk_ph 50 ps ahead of clk_pf, such a toggle gives
+  low pulses of 590 ps (`runs/sim-1.rst`, stress run). The rescale controller
+  never does this, so the normal check passes.
 - At the top, the PCS budgets count from the top's own pins, while the
   registers behind them are inside the partition, 194 to 312 ps later. The
   top's check of the partition view's hold arcs then misses by about 150 ps,
