@@ -572,31 +572,42 @@ Floorplan
 Top
 ~~~
 
-The first outline is about 356 x 310 um and is fixed from the first synthesis.
-From south to north:
+The outline is 352.9 x 407.4 um. From south to north:
 
-1. Partition row. Four partitions of about 80 x 112 um, all R0, abut the south
-   die margin with 8 um channels between them. Each faces its PHY, so
+1. Partition row. Four partitions of 79.9 x 153.9 um, all R0, abut the south
+   die margin with 8.2 um channels between them. Each faces its PHY, so
    ``pcsN_*``, ``clk_pfN``, ``clk_phN`` and ``rst_portN_n`` sit on the die's
    south edge directly below partition N's pins.
-2. Staging channel, about 30 um. Each port's staging entries and in-order select
+2. Staging channel, 95 um. Each port's staging entries and in-order select
    are placed directly above its partition's north pins, so that bank read data
-   and TX FIFO writes travel the least.
+   and TX FIFO writes travel the least. The crossbar buses run through this
+   channel.
 3. Macro row, 84 um. Each bank is two macros facing each other across a 12 um
    channel, which holds the bank's forward mux, negative-edge input registers
    and macro select. The left macro is MY and the right one R0, so bit ``i`` of
    both is at the same height. The macro pins are on the channel side on M4,
    with ``rd_out`` in the lower 37 um next to the staging channel, ``wd_in`` in
    the middle and the address and controls at the top.
-4. North band, about 64 um. Four port columns (admission, credits, frame table,
+4. North band, 64 um. Four port columns (admission, credits, frame table,
    replay engine) sit above their partitions, with ``swN_*`` on the north edge
    above each. ``rescale_ctrl`` and ``ahb_regs`` are at the west end, with
    ``ahb_*``, ``hclk``, ``rst_ahb_n`` and ``scan_clk`` on the west edge.
 
-The outline follows from these bands. The partition row is 4 x 80 + 3 x 8 =
-344 um wide, and the bands are 112 + 30 + 84 + 64 = 290 um tall, with the rest
-in die margins. A bank is 33.25 + 12 + 33.25 = 78.5 um wide, so with each bank
-above its partition (88 um pitch) about 9.5 um remains between banks.
+The outline follows from these bands. The partition row is 4 x 79.9 + 3 x 8.2 =
+344.3 um wide, and the bands are 153.9 + 95 + 84 + 64 = 396.9 um tall, with the
+rest in die margins and the snapping of the macro row to 4.32 um. A bank is
+33.25 + 12 + 33.25 = 78.5 um wide, so with each bank above its partition
+(88.1 um pitch) about 9.6 um remains between banks.
+
+The staging channel is sized by the crossbar. Each port's entry k reaches bank
+k's forward mux, and each bank's read data reaches entry k of every port, so
+most crossbar nets run east to west between the partitions and the macro row.
+At the placement of run top-cts-1, 3,780 nets crossed a north-south line
+through bank 1's channel, 2,400 of them centred in the staging channel and the
+lower edge of the macro row. Over the macros only M6 is free for them. A 45 um
+channel gives about 2,500 horizontal tracks on M2, M4 and M6 after the
+global-route adjustments, and that global route overflowed by 84,906 edges
+there. At 95 um the channel gives about 5,300.
 
 The process-monitor keep-out is 12 x 12 um in the north band. It is centred
 above the gap between banks 0 and 1, with its lower edge 6 um above the macro
@@ -614,8 +625,11 @@ with the link-sync signals in the middle and ``clk_core``, ``rst_core_n`` and th
 scan pins also on the north edge. The FIFOs are at the north, CRC and link logic
 in the middle, and the clock muxes at the south centre.
 
-At 58% utilization the 80 x 112 um outline holds 5,200 um2 of cells, or 0.20 um2
-per cell at 26,000 cells (est.). The outline is set from the first synthesis.
+The outline is set from the synthesis with scan: 37,217 cells in 6,713 um2,
+and about 115 um2 of taps, need a core of 11,772 um2 at 58% utilization. The
+width is held at 80 um so that four partitions and their channels fit the top's
+partition row, which makes the core 77.76 x 151.74 um and the die, with a
+1.08 um margin, 79.92 x 153.9 um.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -784,7 +798,7 @@ Each level is fed at the points where the level above reaches its grid:
   one M6 strap every 5.4 um (about 230 points a net).
 - The top is fed where the chip's M8 straps cross its M7 straps. We take one
   chip strap of each net every 21.6 um, four rows of the partition grid, which
-  gives a feed point every 21.6 um along each M7 strap (about 530 points a
+  gives a feed point every 21.6 um along each M7 strap (about 600 points a
   net). The drop above M8 belongs to the chip's own budget.
 
 ``flow/power_sources.tcl`` derives both sets of points from the top's grid and

@@ -45,7 +45,7 @@ set grid_x 0.432
 set grid_y 4.32
 set margin 4.32          ;# die edge to core, room for the edge pins
 set channel 8.0          ;# between partitions
-set staging_height 45.0  ;# staging entries, in-order select and the crossbar
+set staging_height 95.0  ;# staging entries, in-order select and the crossbar buses
 set bank_channel 12.0    ;# forward mux and negative-edge input registers
 set north_height 64.0    ;# port columns, rescale controller and registers
 set row_height 0.27

@@ -11,19 +11,27 @@ set_layer_parasitics
 set_layout_dont_use
 
 # GLOBAL ROUTE
-# M2 and M3 carry the pin access and the short local nets, so they keep more
-# room for the detailed router than the upper layers. With 0.45 on M2, 0.35 on
-# M3 and 0.2 above, the partition overflowed at its PCS pins (312 edges, south
-# edge x = 50 to 80 um), while the whole grid was used to only 36%.
+# The adjustments are the partition's. A first global route with no extra
+# iterations left 7,513 edges of overflow at the foot of the macro row, so the
+# router gets its iterations, and any overflow that remains goes on to the
+# detailed router and into the run record rather than stopping the flow.
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-[dict get $level_layers top] 0.1
-# The top's first global route still overflowed after ten minutes of its 50
-# extra iterations, at about a minute each. The top therefore routes with ten
-# iterations and goes on with the overflow, which the run record gives, and
-# leaves the repair on routed estimates to the next pass.
-global_route -congestion_iterations 10 -allow_congestion \
+global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $report_dir/6_3_congestion.rpt -verbose
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -max_utilization 80 -sequence unbuffer,sizeup,swap,buffer
+repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 20
+
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $report_dir/6_3_congestion_incremental.rpt
+check_placement -verbose
 
 global_connect
 check_supplies

@@ -39,7 +39,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "pass-through nets kept unbuffered: $pass_through"
+
+# The test controls are held by case analysis in this mode, and buffer_ports and
+# repair_design pass over such nets, which left scan_en with 10,476 loads on one
+# wire. The case analysis is lifted while they run.
+set test_controls [get_ports {scan_en scan_mode scan_clk}]
+unset_case_analysis $test_controls
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+set_case_analysis 0 $test_controls
 
 # GLOBAL PLACEMENT
 set density 0.6
@@ -47,7 +54,9 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
+unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_controls
 
 # LEGALIZATION
 # Repair buffers join no region, and one that lands in a staging region has no

@@ -1,6 +1,10 @@
 include = ["signoff/llr_top.limits.toml", "signoff/llr_top.sources.toml"]
 design = "designs/llr_top.json"
 
+# The top is read flat with four partitions and twelve macros, so every tool
+# gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/llr_top/1_synth.v"
 odb = "build/llr_top/6_final.odb"
@@ -37,13 +41,15 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the database after synthesis"
 
 # PORT BUDGETS
-# Scan ports are static in the functional modes; they keep a budget there so
-# that no port is unconstrained. In shift every port is timed against scan_clk.
+# Scan ports are static in the functional modes. They keep a budget there so
+# that no port is unconstrained, and the outputs, which the tester samples only
+# in shift, are held to the period alone. In shift every port is timed against
+# scan_clk.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func_full", "func_half"]
 input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["*"]
