@@ -115,8 +115,8 @@ define scan_flush
 	  || { tail -20 $(SIM)/scan_$(1)/verilate.log; exit 1; }
 	@echo >> $(SIM)/scan_$(1)/scan_flush.rpt
 	@status=0; timeout $(SIM_TIMEOUT) $(SIM)/scan_$(1)/obj/scan_flush +chains=$(SIM)/scan_$(1)/chains.txt \
-	  +report=$(SIM)/scan_$(1)/scan_flush.rpt > $(SIM)/scan_$(1)/scan_flush.log 2>&1 || status=$$?; \
-	cat $(SIM)/scan_$(1)/scan_flush.rpt; grep "SCAN FLUSH" $(SIM)/scan_$(1)/scan_flush.log || tail -3 $(SIM)/scan_$(1)/scan_flush.log; \
+	  +report=$(SIM)/scan_$(1)/scan_flush.rpt $(SCAN_PLUSARGS) > $(SIM)/scan_$(1)/scan_flush.log 2>&1 || status=$$?; \
+	cat $(SIM)/scan_$(1)/scan_flush.rpt; grep -e "SCAN FLUSH" -e "SHIFT ENABLE" $(SIM)/scan_$(1)/scan_flush.log || tail -3 $(SIM)/scan_$(1)/scan_flush.log; \
 	grep -q "SCAN FLUSH PASS" $(SIM)/scan_$(1)/scan_flush.log && [ $$status -eq 0 ]
 endef
 
@@ -160,4 +160,6 @@ sim-fail-checks: $(SIM)/cells/asap7_cells.v $(SIM)/cells/asap7_liberty_cells.v
 	  --tie-se "$$(awk '$$1 == 2 && $$2 == 500 {print $$4}' $(BAD_SIM)/chain_order.txt)"
 	@$(call sim_expect_failure,scan enable of one flop tied low,SCAN FLUSH FAIL,\
 	  $(MAKE) --no-print-directory sim-scan-port SIM=$(BAD_SIM)/run SIM_PORT_NETLIST=$(BAD_SIM)/tied_se.v)
+	@$(call sim_expect_failure,scan enable low at one shift edge,SHIFT ENABLE FAIL,\
+	  $(MAKE) --no-print-directory sim-scan-port SIM=$(BAD_SIM)/run SCAN_PLUSARGS=+scan_en_low_cycle=20)
 	@echo "every simulation check stopped on its bad input"

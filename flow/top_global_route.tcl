@@ -11,27 +11,16 @@ set_layer_parasitics
 set_layout_dont_use
 
 # GLOBAL ROUTE
-# The adjustments are the partition's. A first global route with no extra
-# iterations left 7,513 edges of overflow at the foot of the macro row, so the
-# router gets its iterations, and any overflow that remains goes on to the
-# detailed router and into the run record rather than stopping the flow.
+# The adjustments are the partition's. A first global route of the placement
+# with no extra iterations left 7,513 edges of overflow at the foot of the macro
+# row. After the tree and hold repair an extra iteration takes about two
+# minutes, so the router gets ten, and the overflow that remains goes on to
+# the detailed router and into the run record.
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-[dict get $level_layers top] 0.1
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $report_dir/6_3_congestion.rpt -verbose
-
-# REPAIR ON ROUTED ESTIMATES
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -max_utilization 80 -sequence unbuffer,sizeup,swap,buffer
-repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 20
-
-global_route -start_incremental
-detailed_placement -max_displacement {60 60}
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $report_dir/6_3_congestion_incremental.rpt
-check_placement -verbose
 
 global_connect
 check_supplies

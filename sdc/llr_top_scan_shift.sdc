@@ -13,6 +13,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The kit's scan flops check D only under !SE, but each also has an unconditional
+# default check, which times D against scan_clk while scan_en is held at 1. Across
+# the top's trees, which no chain crosses, hold repair then put 11,387 buffers on
+# functional paths. The default arcs are turned off, so that the case analysis
+# on scan_en removes the D checks and leaves the scan-input ones.
+set ::sta_cond_default_arcs_enabled 0
+
 # The tester stops the functional clocks during shift. Flops that are on no chain
 # (the partitions' rate-mux flops) then hold their state instead of being clocked by
 # no defined clock.
@@ -43,9 +50,11 @@ source /opt/signoff/sdc.tcl
 
 # TESTER INTERFACE
 # Every pin is driven and sampled by the tester on scan_clk, which leaves 2 ns on
-# each side for the scan wiring across the top.
+# each side for the scan wiring across the top. The tester strobes the outputs
+# 1 ns before the next rising edge, so an output may change from 1 ns before
+# the edge that launches it.
 set scan_clock [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_clock -max 2000 $data_inputs
 set_input_delay {*}$scan_clock -min 0 $data_inputs
 set_output_delay {*}$scan_clock -max 2000 [all_outputs]
-set_output_delay {*}$scan_clock -min 0 [all_outputs]
+set_output_delay {*}$scan_clock -min 1000 [all_outputs]

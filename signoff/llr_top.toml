@@ -44,7 +44,7 @@ reason = "scan flops are swapped in and chains stitched on the database after sy
 # Scan ports are static in the functional modes. They keep a budget there so
 # that no port is unconstrained, and the outputs, which the tester samples only
 # in shift, are held to the period alone. In shift every port is timed against
-# scan_clk.
+# scan_clk, and the tester strobes the outputs 1 ns before the next edge.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func_full", "func_half"]
@@ -55,7 +55,7 @@ output_ns = [0.0, 0.0]
 name = ["*"]
 modes = ["scan_shift"]
 input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+output_ns = [1.0, 2.0]
 
 # CLOCK-DOMAIN CROSSINGS
 # The top's own crossings between hclk and clk_core. Crossings into and out of

@@ -126,6 +126,23 @@ module scan_flush_tb;
     end
   end
 
+  // SHIFT ENABLE
+  // The top's scan-shift constraints leave out the D checks of the scan flops,
+  // which holds only while scan_en is high at every shift edge. A cycle given by
+  // +scan_en_low_cycle drops it, to show that the check stops the run.
+  int scan_en_low_cycle = -1;
+
+  initial begin
+    void'($value$plusargs("scan_en_low_cycle=%d", scan_en_low_cycle));
+  end
+
+  always @(posedge scan_clk) begin
+    if (scan_en !== 1'b1) begin
+      $display("SHIFT ENABLE FAIL: scan_en is %b at the scan_clk edge at %0t", scan_en, $time);
+      $fatal(1);
+    end
+  end
+
   // SHIFT
   // Inputs change 2 ns after the rising edge and outputs are sampled 1 ns before
   // the next one, as the tester does in the scan shift constraints.
@@ -134,6 +151,7 @@ module scan_flush_tb;
   initial begin
     #(SCAN_PERIOD);
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      scan_en = cycle != scan_en_low_cycle;
       scan_clk = 1'b1;
       #2.0;
       for (int k = 0; k < CHAINS; k++) begin
