@@ -19,6 +19,14 @@ set_layout_dont_use
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-[dict get $level_layers top] 0.1
+# With overflow left after its iterations, the router takes the tree's
+# non-default rule off one clock net at a time and runs ten more each time, so
+# the rules are taken off every clock net first.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $report_dir/6_3_congestion.rpt -verbose
 

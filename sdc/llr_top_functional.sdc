@@ -85,7 +85,7 @@ set_output_delay {*}$ahb_clock -min 0 $ahb_outputs
 # Top chains 8p+8 to 8p+15 pass straight to partition p, whose chains 0 to 2 run on
 # its clk_core tree and chains 3 to 7 on its port clock tree. The inputs carry no
 # functional data and get half of their tree's period. The tester samples the
-# outputs only in shift, so here they are held to their tree's period alone.
+# outputs only in shift, so here they get 100 ps.
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 7} {incr chain} {
@@ -109,18 +109,18 @@ foreach port {0 1 2 3} {
   set half_period [expr {[get_property [get_clocks $port_clock$port] period] / 2}]
   set_input_delay {*}$pcs_clock -max $half_period [get_ports $port_scan_inputs]
   set_input_delay {*}$pcs_clock -min 0 [get_ports $port_scan_inputs]
-  set_output_delay {*}$pcs_clock -max 0 [get_ports $port_scan_outputs]
+  set_output_delay {*}$pcs_clock -max 100 [get_ports $port_scan_outputs]
   set_output_delay {*}$pcs_clock -min 0 [get_ports $port_scan_outputs]
 }
 # The top's chains start on negative-edge macro input registers, which leave
 # half a cycle from the scan inputs, so those budgets are 200 ps.
 set_input_delay {*}$core_clock -max 200 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core_clock -max 0 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -max 100 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
 set_input_delay {*}$ahb_clock -max 2000 [get_ports scan_in7]
 set_input_delay {*}$ahb_clock -min 0 [get_ports scan_in7]
-set_output_delay {*}$ahb_clock -max 0 [get_ports scan_out7]
+set_output_delay {*}$ahb_clock -max 100 [get_ports scan_out7]
 set_output_delay {*}$ahb_clock -min 0 [get_ports scan_out7]
 
 # ASYNCHRONOUS INPUTS

@@ -43,13 +43,13 @@ reason = "scan flops are swapped in and chains stitched on the database after sy
 # PORT BUDGETS
 # Scan ports are static in the functional modes. They keep a budget there so
 # that no port is unconstrained, and the outputs, which the tester samples only
-# in shift, are held to the period alone. In shift every port is timed against
+# in shift, get 100 ps. In shift every port is timed against
 # scan_clk, and the tester strobes the outputs 1 ns before the next edge.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func_full", "func_half"]
 input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["*"]
