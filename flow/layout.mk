@@ -1,7 +1,7 @@
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 # The same stages serve both levels. The top's stages also depend on the
 # partition's timing views, given as the third argument, and the top routes
-# globally with its own script, named by the prefix in the fifth.
+# with its own scripts, named by the prefix in the fifth.
 LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -31,10 +31,10 @@ $(1)/6_3_global_route.odb: $(1)/stamps/global_route.md5
 	$$(call stage,global route,$$@,LEVEL=$(2) $$(OPENROAD) -log $(1)/logs/6_3_global_route.log flow/$(5)global_route.tcl >$(1)/logs/6_3_global_route.out)
 
 $(1)/stamps/detail_route.md5: $(1)/6_3_global_route.odb FORCE
-	$$(call stamp,flow/detail_route.tcl $$(COMMON) $(1)/6_3_global_route.odb)
+	$$(call stamp,flow/$(5)detail_route.tcl $$(COMMON) $(1)/6_3_global_route.odb)
 
 $(1)/6_4_route.odb: $(1)/stamps/detail_route.md5
-	$$(call stage,detailed route,$$@,LEVEL=$(2) $$(OPENROAD) -log $(1)/logs/6_4_route.log flow/detail_route.tcl >$(1)/logs/6_4_route.out)
+	$$(call stage,detailed route,$$@,LEVEL=$(2) $$(OPENROAD) -log $(1)/logs/6_4_route.log flow/$(5)detail_route.tcl >$(1)/logs/6_4_route.out)
 
 $(1)/stamps/final.md5: $(1)/6_4_route.odb FORCE
 	$$(call stamp,flow/final.tcl $$(COMMON) $(1)/6_4_route.odb)
