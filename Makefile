@@ -209,6 +209,7 @@ FORCE:
 -include flow/signoff.mk
 -include flow/handoff.mk
 -include flow/flat.mk
+-include flow/eco.mk
 -include flow/sim.mk
 -include flow/figures.mk
 -include model/model.mk

@@ -1,0 +1,188 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# The routed partition is read from its own folder and never written back, so
+# make can rebuild it unchanged from its scripts.
+set start_dir $project_dir/build/llr_port
+set corners {ss tt ff}
+
+read_corners $corners
+read_db $start_dir/6_final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_thread_count 4
+
+set ::clock_tree_built 1
+read_sdc_strict $sdc_dir/${level}_func_full.sdc
+set_layer_parasitics
+set_layout_dont_use
+foreach corner $corners {
+  read_spef -corner $corner $start_dir/6_final.spef
+}
+
+set timing_report $report_dir/6_eco_start.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+
+# ECO START
+remove_fillers
+global_route -start_incremental
+
+# Width of every cell before the edits.
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [[$inst getMaster] getWidth]
+}
+
+# Point inside the core nearest to a pin, in microns.
+proc core_point {box} {
+  global block dbu
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# PORT BUFFERS
+# buffer_ports skips inputs under case analysis, so these three still drive logic
+# straight from their pins. scan_mode also runs 150 um to the south test mux and
+# the reset synchronizers, which the port's own driver reached with 330 ps of slew.
+# insert_buffer appends a number to each name, so every buffer is found again as
+# the only load of its pin.
+set port_buffers [dict create \
+  scan_clk BUFx12f_ASAP7_75t_SL \
+  scan_mode BUFx8_ASAP7_75t_R \
+  scan_en BUFx2_ASAP7_75t_R]
+dict for {port cell} $port_buffers {
+  set bterm [$block findBTerm $port]
+  insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] \
+    -location [core_point [$bterm getBBox]] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  puts "[$buffer getName] ([[$buffer getMaster] getName]) drives [[[$buffer findITerm Y] getNet] getName]"
+}
+
+# SCAN ENABLE HOLD
+# In shift, scan_en reached the six scan flops beside its pin 21 ps too early at
+# SS and 15 ps at FF. Hold repair below runs in a functional mode, where scan_en
+# is held at 0, so these loads get two delay buffers of their own.
+set scan_en_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_en_loads {}
+foreach pin [get_pins -of_objects [get_nets [[[$scan_en_buffer findITerm Y] getNet] getName]]] {
+  if {[get_property $pin lib_pin_name] eq "SE"} {
+    lappend scan_en_loads $pin
+  }
+}
+# insert_buffer appends the same number to both names, so each net is named
+# apart from its buffer. With equal names the SPEF's nodes of the net read as
+# pins of the buffer.
+foreach stage {1 2} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $scan_en_loads \
+    -buffer_name scan_en_hold_$stage -net_name scan_en_delayed_$stage
+}
+puts "scan_en hold buffers on [llength $scan_en_loads] scan flops"
+
+# RATE MUX CLOCK BUFFERS
+# The clock-tree stage takes the tree builder's buffers off clk_pf and clk_ph, so
+# the enable flop and both synchronizer flops of each side hung on the pin with
+# no tree between. They get one clock buffer per side, beside them, and the
+# side's AND gate stays on the pin.
+foreach port {clk_pf clk_ph} {
+  set sinks {}
+  set x 0
+  set y 0
+  foreach pin [get_pins -of_objects [get_nets $port]] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} continue
+    lappend sinks $pin
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  set count [llength $sinks]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $sinks \
+    -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+    -buffer_name ${port}_rate_mux_buffer -net_name ${port}_rate_mux
+  puts "$port: $count rate mux flops behind a clock buffer"
+}
+
+# SETUP
+# Only Vt swaps are made, because they keep every footprint and every wire.
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp
+
+# HOLD
+repair_timing -hold -hold_margin 10 -max_utilization 80 -max_buffer_percent 20
+
+# LEGALIZATION
+# Every cell that kept its width is locked, so that only new and resized cells
+# move, and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} continue
+  if {[[$inst getMaster] getWidth] != [dict get $start_cells $name]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement -max_displacement {60 60}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Every signal net loses its wires and keeps its guides, and the router starts
+# afresh from those. With only the changed nets and their neighbours unrouted,
+# the router's first passes took as long as a full route, and it then stopped
+# twice with DRT-1231 on pins of other nets that had kept their wires.
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    incr added
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "cells added: $added, nets rerouted: $rerouted"
+
+set timing_report $report_dir/6_eco_placed.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+
+global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+
+set_routing_layers -signal [dict get $level_layers signal] -clock [dict get $level_layers clock]
+detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+
+# FILL
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+
+global_connect
+check_supplies
+
+# FINAL VIEWS
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+set timing_report $report_dir/6_eco_final.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -violators >> $timing_report
