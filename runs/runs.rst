@@ -89,6 +89,17 @@ and the worst at any corner for routed runs.
      - 45,162
      - 7,615
      - ``port-route-1.rst``
+   * - port-eco-1
+     - llr_port
+     - ECO on the routed partition, sign-off in three modes
+     - -60.4
+     - -12,350
+     - -19.5
+     - 0
+     - 0
+     - 45,176
+     - 7,616
+     - ``port-eco-1.rst``
 
    * - top-place-1
      - llr_top
@@ -135,6 +146,17 @@ and the worst at any corner for routed runs.
      - 
      - 
      - ``top-cts-1.rst``
+   * - top-route-1
+     - llr_top
+     - GDS (detailed route held to two iterations), sign-off in three modes
+     - -840.3
+     - -431,900
+     - -262.1
+     - 1,860 edges
+     - 13,538 router markers
+     - about 74,300
+     - not reported
+     - ``top-route-1.rst``
 
 The bench runs are in ``bench-1.rst``.
 

@@ -26,21 +26,25 @@ registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst`, and the protocol models are described in
 `doc/protocol_models.rst`.
 
-<img src="runs/llr_port_route.png" alt="routed llr_port, coloured by unit" height="300"> <img src="runs/llr_top_cts.png" alt="llr_top after its clock trees" height="300">
+<img src="runs/llr_port_route.png" alt="routed llr_port, coloured by unit" height="300"> <img src="runs/llr_top_place.png" alt="placed llr_top, coloured by unit" height="300">
 
-Routed `llr_port` (left, run `port-route-1`) and `llr_top` after its clock
-trees (right, run `top-cts-1`), cells coloured by unit. At the top the four
+Routed `llr_port` (left, run `port-route-1`) and placed `llr_top` (right, run
+`top-route-1`), cells coloured by unit. At the top the four
 partitions are the grey blocks along the south edge and the eight bank macros
 form the row above them, with each port's staging and replay logic around its
 bank.
 
 ## Status
 
-This is the first full pass. The partition is routed to GDS and has been
-through `signoff run` in all three modes. The top has its clock trees, but its
-global route did not finish, so it has no routed database, GDS or sign-off run
-yet. Neither level is **signed off**: every miss stands in `signoff/pending`
-with its figure, and the open list below gives its cause.
+This is the first full pass. Both levels are routed to GDS and have been
+through `signoff run` in all three modes: the partition in run `port-route-1`,
+with an ECO on it in `port-eco-1`, and the top in `top-route-1`, whose detailed
+route was held to two iterations and ends with 13,538 router markers. The
+top's sign-off run covers all three modes, but its routing, IR drop, clock,
+sdc and exception checks had not finished when these figures were written
+(`runs/top-route-1.rst`). Neither
+level is **signed off**: every miss stands in `signoff/pending` with its
+figure, and the open list below gives its cause.
 
 The RTL is frozen at commit `ed8d8b2`. After it, an RTL change needs a reason
 from a report, a review row or a failing test, written in its commit.
@@ -58,17 +62,17 @@ from a report, a review row or a failing test, written in its commit.
 | port skew at the partition's port registers | within 44 ps of the mean | 43.6 ps | `port-route-1` |
 | port clock insertion, pin to latest register (SS) | at most 420 ps | 378.4 ps at clock-tree time | `port-cts-1` |
 | clk_core insertion in the partition (SS) | part of 595 ps flat | 288.2 ps at clock-tree time | `port-cts-1` |
-| channels between partitions | at most 10 um | 8.21 um | `top-cts-1` (placement) |
+| channels between partitions | at most 10 um | 8.21 um | `top-route-1` |
 | rate-mux output pulses during a switch, kit cell models | none under 640 ps | shortest 640 ps, none under | `sim-1` |
-| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 40 of 40 (top before routing) | `sim-1` |
-| four-state reset, control outputs known after reset | every one | 16 unknown: `pcsN_tx_sop/eop`, `swN_rx_sop/eop/err` (missed) | `sim-1` |
-| `llr_top` setup after the clock tree, SS, func_full | no violation | -195.3 ps (missed) | `top-cts-1` |
-| `llr_top` hold after the clock tree, SS, func_full / scan_shift | no violation | -181.0 ps / -814.2 ps (missed) | `top-cts-1` |
-| clk_core insertion at the top's registers (SS) | part of 595 ps flat | 579.8 ps | `top-cts-1` |
-| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 142.6 ps, 607.0 ps (missed, estimate) | `flat-1` |
-| port clock skew and insertion, flat from the top's pins (SS) | 80 ps, 420 ps | 43.6 ps, 376 ps (estimate) | `flat-1` |
-| `llr_top` routing, GDS, sign-off | clean, all modes | global route not finished | `top-cts-1` |
-| SLVT share, `llr_top` | at most 25% | 0.0% at placement | `top-cts-1` |
+| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 40 of 40 | `sim-1`, `top-route-1` (routed netlists) |
+| four-state reset, control outputs known after reset | every one | 16 unknown: `pcsN_tx_sop/eop`, `swN_rx_sop/eop/err` (missed) | `top-route-1` (routed netlists) |
+| `llr_top` setup, SS (func_full, func_half) | no violation | -840.3 ps (missed) | `top-route-1` |
+| `llr_top` hold, SS / FF | no violation | -262.1 ps / -253.0 ps (missed) | `top-route-1` |
+| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 570.8 ps, 1,060.5 ps (missed) | `top-route-1` |
+| port clock skew and insertion, flat from the top's pins (SS) | 80 ps, 420 ps | 43.5 ps, 365.7 ps | `top-route-1` |
+| flat timing across both levels, SS, func_full | no violation | setup -840.3 ps, hold -309.0 ps (missed) | `top-route-1` |
+| `llr_top` routing, GDS, sign-off | clean, all modes | GDS and sign-off in three modes; 13,538 router markers, 481 LVS shorts (missed) | `top-route-1` |
+| SLVT share, `llr_top` | at most 25% | 2.3% | `top-route-1` |
 | replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 over the twelve runs | `make bench-figures` on `ed8d8b2` |
 | rescale, window drained to first frame at the new rate | at most 64 core cycles | 25 | `port-route-1` (sign-off bench) |
 | scan chains | at most 1,600 flops | `llr_port` 8 chains, longest 1,304; `llr_top` 8 own chains, longest 1,469 | `port-route-1`, `top-place-3` |
@@ -90,29 +94,41 @@ something has a record beside it.
   since the clock-tree stage removes the tree builder's buffers there, and
   `scan_clk` and `scan_en` have no port buffer, because `buffer_ports` skips
   inputs under case analysis. `scan_mode` has 330 ps of slew at the far test
-  mux. An ECO for all three stopped in detailed route (`DRT-1231`) and is not
-  in the flow.
+  mux. The ECO stage (`make port-eco`, run `port-eco-1`) mends all three, but
+  it leaves functional hold into the TX FIFO entries (-19.5 ps) and setup, and
+  its run's database had two nets renamed after routing, a fix that the
+  script now makes itself and that has not been run to the end. The top is
+  built on the partition without the ECO.
 - The partition's utilization after routing is 65%, against 58%: the clock
   tree and 1,854 hold buffers added 4 points to the 61% of placement.
-- The top's global route overflows (84,906 edges before its extra iterations,
-  30% of the layers used) and did not finish in 60 minutes with
-  `flow/top_global_route.tcl`. The overflow is horizontal and lies in the
-  staging channel under the bank macro row, where every port's buses reach
-  all four banks (`runs/top-cts-1.rst`). The channel must grow, or the buses
-  must cross the macros on M5 to M7. The top therefore has no routed database,
-  GDS, hand-off views or sign-off run, and flat timing across both levels has
-  not been run on routed netlists.
-- `sdc/llr_top_scan_shift.sdc` holds `scan_en` at 1, which stops the clock at
-  every clock gate in the timer, and the top's placement then buffers no part
-  of the `scan_en` net (10,476 loads, 12.8 pF, run `flat-1`). The partition's
-  scan-shift SDC leaves `scan_en` free, as the top's should.
-- Flat across both levels (run `flat-1`, top not yet routed, estimated
-  parasitics), clk_core misses its skew (142.6 ps against 100) and insertion
-  (607 ps against 595) in the top's own tree; the port clocks meet theirs
-  (43.6 ps, 376 ps).
+- The top's detailed route is held to two iterations and ends with
+  13,538 router markers (run `top-route-1`). The global route leaves 1,860 edges of
+  overflow at the foot of the macro row, where each port's staging cells and
+  the bank logic crowd into the gaps between banks instead of the bank
+  channels, and a full detailed route went from 38,853 markers to 13,258 in
+  three iterations of 15 to 30 minutes. Keeping the bank logic in its channels
+  and spreading the staging cells over their regions is the next step.
+- `sdc/llr_top_scan_shift.sdc` holds `scan_en` at 1, and OpenSTA passes no
+  rising edge through a clock gate whose test enable is held high, so the
+  flow's shift-mode hold repair does not see the gated registers. The
+  partition's scan-shift SDC leaves `scan_en` free instead.
+- Flat across both levels on the routed netlists (run `top-route-1`),
+  clk_core misses its skew (570.8 ps against 100) and insertion (1,060.5 ps
+  against 595), and top registers see 402.5 ps of clock-pin slew. The cause
+  is not traced yet. The tree's non-default rules are taken off before global
+  route, and no stage repairs the tree after routing. The port clocks meet
+  theirs (43.5 ps, 365.7 ps).
+  Flat timing misses setup by 840.3 ps in func_full at SS, on bank paths
+  through an unbuffered 69 fF net and 358 ps of clock skew, since the top's
+  route has no repair on routed estimates yet.
+- Every gate-level test of the top stops at time 0 on the partition's
+  `ack_step` assertion, which has no reset guard, and sign-off's register
+  matching fails on 104 registers that synthesis merged with equal ones,
+  while equivalence passes (`runs/top-route-1.rst`).
 - The four-state reset simulation fails: `pcsN_tx_sop`, `pcsN_tx_eop`,
   `swN_rx_sop`, `swN_rx_eop` and `swN_rx_err` stay unknown after reset until
-  the first beat, because their registers have no reset (`runs/sim-1.rst`).
+  the first beat, because their registers have no reset (`runs/sim-1.rst`,
+  and again on the routed netlists in `top-route-1`).
 - The rate mux alone does not guard against a select that returns before a
   switch has finished: with clk_ph 50 ps ahead of clk_pf, such a toggle gives
   low pulses of 590 ps (`runs/sim-1.rst`, stress run). The rescale controller
@@ -138,8 +154,10 @@ something has a record beside it.
 - Sign-off takes one Liberty view of a hardened block per corner, not per
   mode, so the top is timed in func_half and scan_shift with the partition's
   func_full views. The flow itself reads the view of each mode.
-- `make signoff` rebuilds both levels, but the top's global route does not
-  finish in reasonable time until the staging channel is mended.
+- `make signoff` rebuilds both levels. The top's database of run
+  `top-route-1` was placed and routed globally with the scan outputs at a
+  0 ps functional budget, which sign-off does not take, so on the final commit
+  `make` places the top again with 100 ps.
 
 ## Tools
 
@@ -174,6 +192,7 @@ fail. `.ci/run` installs what it needs and calls it.
 | `make sim` | the four-state reset simulation, the rate-mux pulse widths with the kit's cell models, and a scan flush through every chain of both routed netlists |
 | `make bench-figures` | the replay latency and rescale figures of the bench against their limits |
 | `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and pin orders of both levels, in `build/handoff` |
+| `make port-eco` | the ECO stage on the routed partition (port buffers, clock buffers on the rate mux, Vt swaps), in `build/llr_port_eco`, signed off with `signoff/llr_port_eco.toml` |
 | `make power-sources` | regenerates the feed points that sign-off's drop analysis uses |
 | `make model` | both protocol models, outside CI |
 
