@@ -602,7 +602,7 @@ rest in die margins and the snapping of the macro row to 4.32 um. A bank is
 The staging channel is sized by the crossbar. Each port's entry k reaches bank
 k's forward mux, and each bank's read data reaches entry k of every port, so
 most crossbar nets run east to west between the partitions and the macro row.
-At the placement of run top-cts-1, 3,780 nets crossed a north-south line
+On the clock-tree database of run top-cts-1, 3,780 nets crossed a north-south line
 through bank 1's channel, 2,400 of them centred in the staging channel and the
 lower edge of the macro row. Over the macros only M6 is free for them. A 45 um
 channel gives about 2,500 horizontal tracks on M2, M4 and M6 after the

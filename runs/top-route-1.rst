@@ -1,17 +1,19 @@
-top-route-1: the top routed to GDS and signed off in three modes
-=================================================================
+top-route-1: the top routed to GDS and through sign-off in three modes
+=======================================================================
 
-``make top-gds`` on commit ``433b2db`` and its successors, with the partition's
+``make top-gds`` on commit ``3a10b17`` and its successors, with the partition's
 views written from the routed partition of ``port-route-1``, 8 threads up to
 global route and 10 for detailed route. The RTL is that of ``ed8d8b2``. The
 run went through several restarts, each from the stage that changed:
 
-- floorplan to hold repair on ``433b2db`` (95 um staging channel, scan
+- floorplan to hold repair on ``3a10b17`` (95 um staging channel, scan
   controls seen by ``buffer_ports`` and ``repair_design``);
 - hold repair again on ``35a3ffa`` (the scan flops' D checks left out of the
-  shift mode). The SDC change also touched the placement and clock-tree stamps,
-  whose stages read only the func_full SDC, so their databases were kept;
-- global route on ``bb15e58`` (the clock nets' non-default rules taken off);
+  shift mode). The SDC change also changed the placement and clock-tree
+  stamps, whose stages read only the func_full SDC, so those two stamps were
+  rewritten by hand and their databases kept;
+- global route with the script of ``bb15e58`` (the clock nets' non-default
+  rules taken off);
 - detailed route and the final stage on ``4c0d28d`` (two iterations), run with
   the stage commands directly, because the functional SDC of ``bb15e58`` gives
   the scan outputs a 100 ps budget in place of 0, which makes ``make`` place the
@@ -28,9 +30,9 @@ Staging channel
 The global route of ``top-cts-1`` overflowed by 84,906 edges in the 45 um
 staging channel, where 3,780 crossbar nets cross bank 1's column. With the
 channel at 95 um (die 352.9 x 407.4 um), a first global route of the
-placement with no extra iterations overflowed by 7,513 edges, all between
-y = 220 and 280 um at the foot of the macro row, most of them between banks 0
-and 1. After the tree and hold repair, ten iterations left 1,860::
+placement with no extra iterations overflowed by 7,513 edges, nearly all
+between y = 220 and 300 um at the foot of the macro row, and most of them
+between banks 0 and 1. After the tree and hold repair, ten iterations left 1,860::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2             1806465        416390           23.05%             3 /  1 / 54
