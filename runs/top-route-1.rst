@@ -154,11 +154,13 @@ placement, mutants, power, crossings, grid, parasitics and corners. It failed:
   assertion (``rtl/port/link_sync.sv``), which has no reset guard;
 - lvs, on the router's shorts;
 - slack and electrical, as in the table;
-- drc, on the router's markers (14 rules, all near y = 240 to 260 um).
+- drc, on the router's markers (14 rules, all near y = 240 to 260 um);
+- ir, with 2.598% of drop on VDD against 2% (18.2 mV at 216.4, 291.3 um, in
+  the macro row of bank 2), which is not traced yet.
 
 When this record was written the run had not finished. Its routing check (run
-in tiles), IR drop, clocks, sdc, constrained and exceptions checks were still
-running after 80 minutes, so their verdicts and the run's last line are not
+in tiles), clocks, sdc, constrained and exceptions checks were still running
+after 95 minutes, so their verdicts and the run's last line are not
 given here, and runs/signoff.csv holds no llr_top figures yet. The early run on
 the synthesized top passes sdc, constrained and exceptions with the
 constraints of this commit.

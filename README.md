@@ -40,8 +40,8 @@ This is the first full pass. Both levels are routed to GDS and have been
 through `signoff run` in all three modes: the partition in run `port-route-1`,
 with an ECO on it in `port-eco-1`, and the top in `top-route-1`, whose detailed
 route was held to two iterations and ends with 13,538 router markers. The
-top's sign-off run covers all three modes, but its routing, IR drop, clock,
-sdc and exception checks had not finished when these figures were written
+top's sign-off run covers all three modes, but its routing, clock, sdc and
+exception checks had not finished when these figures were written
 (`runs/top-route-1.rst`). Neither
 level is **signed off**: every miss stands in `signoff/pending` with its
 figure, and the open list below gives its cause.
@@ -72,6 +72,7 @@ from a report, a review row or a failing test, written in its commit.
 | port clock skew and insertion, flat from the top's pins (SS) | 80 ps, 420 ps | 43.5 ps, 365.7 ps | `top-route-1` |
 | flat timing across both levels, SS, func_full | no violation | setup -840.3 ps, hold -309.0 ps (missed) | `top-route-1` |
 | `llr_top` routing, GDS, sign-off | clean, all modes | GDS and sign-off in three modes; 13,538 router markers, 481 LVS shorts (missed) | `top-route-1` |
+| `llr_top` static IR drop | at most 2% | 2.598% on VDD (missed) | `top-route-1` |
 | SLVT share, `llr_top` | at most 25% | 2.3% | `top-route-1` |
 | replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 over the twelve runs | `make bench-figures` on `ed8d8b2` |
 | rescale, window drained to first frame at the new rate | at most 64 core cycles | 25 | `port-route-1` (sign-off bench) |
