@@ -68,8 +68,8 @@ set_output_delay -clock $port_clock -min 0 $pcs_outputs
 # CORE INTERFACE
 # The top and the partition share one clk_core cycle on every core-side path. The
 # transmit inputs leave the top's staging register through the in-order select and
-# the decision on core_tx_free, and reach the TX FIFO storage through a clock gate
-# per entry. The switch core's 440 ps reaches the partition after the top's
+# the decision on core_tx_free, and reach the TX FIFO input register under their
+# pins. The switch core's 440 ps reaches the partition after the top's
 # pass-through wire. Registered outputs must leave within 250 ps, and core_tx_free
 # within 300 ps of its synchronizer, because the top decides core_tx_valid from it
 # in the same cycle.
