@@ -110,7 +110,13 @@ if {$level eq "llr_port"} {
   estimate_parasitics -global_routing
 }
 
+# scan_mode is held low in this mode, and the resizer leaves a constant net
+# alone. On the routed wire its net to the south test mux still reached 330 ps
+# of slew (run port-route-3), so the hold is lifted for the electrical repair
+# here too, as at placement.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -max_utilization 80 -sequence unbuffer,sizeup,swap,buffer
 repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 20
 
