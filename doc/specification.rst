@@ -347,16 +347,10 @@ edges:
    * - S+3
      - read data registered in the staging entry, which is the top's boundary register
    * - S+4
-     - beat taken into the TX FIFO's input register in the partition, which is the partition's input register for this path
-   * - S+5
-     - TX FIFO storage written from the input register
+     - TX FIFO storage written in the partition, which is the partition's input register for this path
 
-The FIFO takes the beat 5 to 8 core cycles after E0, against the
-specification's limit of 8, with no register to spare. The storage write one
-cycle later is internal to the FIFO and adds one core cycle on the way to the
-PCS. The input register came after run ``port-route-3``, where the inputs
-could not reach all eight entries within their share of the cycle and still
-meet hold at FF (see "Top to partition"). The access stage at
+The FIFO write therefore falls 5 to 8 core cycles after E0, against the
+specification's limit of 8, with no register to spare. The access stage at
 S+1 was not in the plan. The first placed top (runs ``top-place-1`` and
 ``top-place-2``) showed that the forward path, from staging entries up to
 300 um away through the 4:1 forward mux into the negative-edge registers, could
@@ -416,9 +410,6 @@ and back to the read of it. The top takes a beat from the switch core only when
    * - beat taken into its staging entry
      - core
      - Tc
-   * - beat taken into the TX FIFO input register
-     - core
-     - Tc
    * - beat written into the TX FIFO storage, write pointer updated
      - core
      - Tc
@@ -433,12 +424,10 @@ and back to the read of it. The top takes a beat from the switch core only when
      - Tp
    * - total
      -
-     - 5 Tc + 3 Tp = 8.29 ns
+     - 4 Tc + 3 Tp = 7.40 ns
 
-At line rate one entry is read every ``Tp``, so the loop keeps 8.29 / 1.28 =
-6.5 entries in use. The input register is the one register on this loop. The
-free count already drops when the register takes a beat, so it adds nothing on
-the top's side of the loop, only on the way to the port side.
+At line rate one entry is read every ``Tp``, so the loop keeps 7.40 / 1.28 =
+5.8 entries in use.
 
 Receive loop
 ~~~~~~~~~~~~
@@ -480,7 +469,7 @@ At line rate the writer therefore sees 6.51 / 1.28 = 5.1 entries occupied with
 Choice of depth
 ~~~~~~~~~~~~~~~
 
-Depth 4 holds neither loop (6.5 and 5.1 entries needed). Depth 6 fails for
+Depth 4 holds neither loop (5.8 and 5.1 entries needed). Depth 6 fails for
 three reasons:
 
 - With a register on each side of the boundary, as first planned, the transmit
@@ -497,7 +486,7 @@ three reasons:
   valid CRC.
 
 We choose ``FIFO_DEPTH`` = 8. Its 4-bit pointers wrap from Gray 1000 to 0000 in
-one bit. The transmit loop has 1.5 entries of slack and the receive loop 2.9.
+one bit. The transmit loop has 2.2 entries of slack and the receive loop 2.9.
 
 Receive backpressure
 ~~~~~~~~~~~~~~~~~~~~
@@ -1000,8 +989,8 @@ the mean port clock arrival. Two things follow:
 Top to partition
 ~~~~~~~~~~~~~~~~
 
-Every core-side signal is registered in at least one level. The TX FIFO input
-register is the partition's input register for transmit data, the FIFO flags leave
+Every core-side signal is registered in at least one level. The TX FIFO storage
+is the partition's input register for transmit data, the FIFO flags leave
 straight from the synchronizers, and the RX FIFO output register drives the
 top's receive boundary buffer. Because ``clk_core`` is balanced flat across both
 levels, the two shares of each path add up to one cycle.
@@ -1014,10 +1003,14 @@ levels, the two shares of each path add up to one cycle.
      - dir
      - SDC delay
      - split of the cycle
-   * - ``core_tx_valid``, ``core_tx_data``, ``core_tx_sop``, ``core_tx_eop``, ``core_tx_len``, ``core_tx_seq``, ``core_tx_tc``, ``core_tx_abort``
+   * - ``core_tx_valid``
      - in
      - input 700 ps
-     - top 700 ps (staging register, in-order select, decision on ``core_tx_free``, 150 um of wire), partition 162 ps to the TX FIFO input register, one flop per pin. The input register takes the pins in every cycle, so ``core_tx_valid`` reaches only the accept pointer and the valid flop
+     - top 700 ps (staging register, in-order select, decision on ``core_tx_free``, 150 um of wire), partition 162 ps to the TX FIFO write pointer
+   * - ``core_tx_data``, ``core_tx_sop``, ``core_tx_eop``, ``core_tx_len``, ``core_tx_seq``, ``core_tx_tc``, ``core_tx_abort``
+     - in
+     - input 500 ps
+     - top 500 ps (staging register, in-order select, 150 um of wire), partition 362 ps to its bit in all eight TX FIFO entries. The free entry at the write pointer takes the inputs in every cycle, so only ``core_tx_valid`` waits for ``core_tx_free``, and the top forms ``core_tx_sop`` without it
    * - ``core_rx_ready``
      - in
      - input 600 ps
@@ -1083,16 +1076,20 @@ Clock trees
   registers are balanced to within 40 ps.
 - Each port clock has a skew target of 80 ps and an insertion of 420 ps from the
   top's pin, through the rate mux and the test mux.
-- Until run ``port-route-3`` the TX FIFO storage was the partition's input
-  register, and each ``core_tx`` input reached its bit in all eight entries.
-  The entries' last clock wires carry most of their delay after the gate, and
+- The TX FIFO entries are clocked ahead of the ``clk_core`` mean, by 11 to
+  24 ps at SS and 5 to 15 ps at FF at global route in run ``port-route-3``.
+  The clock-tree stage feeds each entry's clock gate from one tree level
+  higher and sizes it to ``ICGx2_ASAP7_75t_SL``. The input buffers of the
+  ``core_tx`` pins are held under the pins, and the TX FIFO storage and the RX
+  FIFO output register are SLVT flops.
+- The entries' last clock wires carry most of their delay after the gate, and
   wire delay does not shrink at FF, while the reference register's path is
-  mostly gate delay. The entries therefore sat later against the mean at FF
-  than at SS (run ``port-gr-4``), and no pad met both hold at FF and setup at
-  SS. Lifted entry gates, shorter leaf clusters and SLVT storage left 2.5 ps of
-  setup and 13.0 ps of hold missing. Each input now has one flop under its pin
-  (the TX FIFO input register, SLVT like the RX FIFO output register), and the
-  storage is written from it in the next cycle.
+  mostly gate delay. The entries therefore sit later against the mean at FF
+  than at SS (run ``port-gr-4``). While every ``core_tx`` input had 700 ps, no
+  pad met both hold at FF and setup at SS into the storage (2.5 ps of setup
+  and 13.0 ps of hold missing in run ``port-route-3``). Only ``core_tx_valid``
+  depends on the top's decision on ``core_tx_free``, so the beat fields now
+  arrive by 500 ps, and hold repair has 200 ps of setup to pad into.
 - The read pointer synchronizer behind ``core_tx_free`` is clocked two tree
   levels early, 30 to 35 ps ahead of the mean at SS.
 - The enable and synchronizer flops of the rate mux hang on one clock buffer

@@ -191,6 +191,34 @@ foreach inst $muxes {
   incr index
 }
 
+# TX FIFO ENTRY CLOCKS
+# A core-side input reaches its TX FIFO entries through one input buffer, and
+# its hold check derates the whole latency of both the entry and the reference
+# register, with no common path to credit (about 27 ps at FF). The entries hold
+# more than half of the clk_core registers, so the tree puts them at the mean.
+# Each entry's clock gate is therefore fed from one tree level higher, past any
+# delay buffer, and sized to SLVT, which clocks the entries ahead of the mean.
+# The tree builder hangs dummy loads (clkload*) on some gated nets to balance
+# them. They are no registers, and counting them once left every entry gate
+# where it was (run port-route-2).
+proc gated_registers {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set inst [$sink getInst]
+    if {[string match clkload* [$inst getName]]} continue
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[gated_registers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
 # Moves a clock pin up the tree by the given number of buffer levels, past
 # any delay buffer on the way, and returns the buffers it passed.
 proc lift_clock_pin {clock_pin levels} {
@@ -216,7 +244,21 @@ proc lift_clock_pin {clock_pin levels} {
 }
 
 if {$level eq "llr_port"} {
+  set entry_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
   set bypassed {}
+  set entry_gates 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set registers [gated_registers [[$inst findITerm GCLK] getNet]]
+    if {![llength $registers] || [llength [lsearch -all -inline -not -glob $registers {u_tx_fifo.storage*}]]} continue
+    lappend bypassed {*}[lift_clock_pin [$inst findITerm CLK] 1]
+    $inst swapMaster $entry_gate
+    incr entry_gates
+  }
+  if {$entry_gates != 8} {
+    error "$entry_gates TX FIFO entry gates found, not 8"
+  }
+  puts "TX FIFO entry gates lifted one tree level: $entry_gates"
 
   # READ POINTER SYNCHRONIZER
   # core_tx_free is decoded from the synchronized read pointer in the same
@@ -498,23 +540,33 @@ if {$level eq "llr_top"} {
 
 report_clock_skew -digits 1 > $report_dir/6_1_cts_skew.rpt
 
-# TX FIFO input register against the clk_core mean, late at SS and early at FF
+# Arrival of each TX FIFO entry's clock against the mean of every clk_core
+# register, late at SS and early at FF.
 proc mean_property {pins property} {
   set values [lmap pin $pins {get_property $pin $property}]
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 if {$level eq "llr_port"} {
-  set report [open $report_dir/6_1_cts_input_register.rpt w]
+  set report [open $report_dir/6_1_cts_entries.rpt w]
   set core_registers [all_registers -clock clk_core -edge_triggered -clock_pins]
   set mean_ss [mean_property $core_registers arrival_max_rise]
   set mean_ff [mean_property $core_registers arrival_min_rise]
   puts $report [format "clk_core, %d registers: SS late %.1f ps, FF early %.1f ps" [llength $core_registers] $mean_ss $mean_ff]
-  set input_pins [get_pins u_tx_fifo.input_entry*/CLK]
-  set late_mean [mean_property $input_pins arrival_max_rise]
-  set early_mean [mean_property $input_pins arrival_min_rise]
-  puts $report [format "TX FIFO input register: %d registers, SS late %.1f ps (%+.1f), FF early %.1f ps (%+.1f)" \
-    [llength $input_pins] $late_mean [expr {$late_mean - $mean_ss}] $early_mean [expr {$early_mean - $mean_ff}]]
+  set late [dict create]
+  set early [dict create]
+  foreach pin [get_pins u_tx_fifo.storage*/CLK] {
+    regexp {storage\\?\[([0-9]+)} [get_full_name $pin] -> entry
+    dict lappend late $entry [get_property $pin arrival_max_rise]
+    dict lappend early $entry [get_property $pin arrival_min_rise]
+  }
+  foreach entry [lsort -integer [dict keys $late]] {
+    set count [llength [dict get $late $entry]]
+    set late_mean [expr {[tcl::mathop::+ {*}[dict get $late $entry]] / $count}]
+    set early_mean [expr {[tcl::mathop::+ {*}[dict get $early $entry]] / $count}]
+    puts $report [format "entry %d: %d registers, SS late %.1f ps (%+.1f), FF early %.1f ps (%+.1f)" $entry $count \
+      $late_mean [expr {$late_mean - $mean_ss}] $early_mean [expr {$early_mean - $mean_ff}]]
+  }
   close $report
 }
 

@@ -36,21 +36,57 @@ dict for {port cell} $held_ports {
   puts "[[[lindex $loads 0] getInst] getName] buffers $port"
 }
 
+# TX FIFO INPUT BUFFERS
+# Each core_tx input fans out to its bit in all 8 TX FIFO entries, 7 to 50 um
+# below the pins. Left to the placer, the input buffer sits beside those flops,
+# and the port's driver then carries the long wire alone (88 ps at SS against 42
+# on a near bit), so the bits' hold and setup windows no longer overlap. The
+# buffers are held in a strip of 12 rows under the core_tx pins instead.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set tx_buffers {}
+set strip_left [$core xMax]
+set strip_right [$core xMin]
+foreach bterm [$block getBTerms] {
+  if {![string match core_tx_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "[$bterm getName] drives [llength $loads] pins after buffer_ports"
+  }
+  lappend tx_buffers [[lindex $loads 0] getInst]
+  set pin_x [[$bterm getBBox] xCenter]
+  set strip_left [expr {min($strip_left, $pin_x)}]
+  set strip_right [expr {max($strip_right, $pin_x)}]
+}
+set strip_left [expr {max([$core xMin], $strip_left - round(0.3 * $dbu))}]
+set strip_right [expr {$strip_right + round(0.3 * $dbu)}]
+set strip_bottom [expr {[$core yMax] - round(12 * 0.27 * $dbu)}]
+set strip [odb::dbRegion_create $block tx_input_buffers]
+odb::dbBox_create $strip $strip_left $strip_bottom $strip_right [$core yMax]
+$strip setRegionType INCLUSIVE
+set strip_group [odb::dbGroup_create $strip tx_input_buffers]
+foreach inst $tx_buffers {
+  $strip_group addInst $inst
+}
+puts "[llength $tx_buffers] core_tx input buffers held under their pins"
+
 # CORE-SIDE PORT REGISTERS IN SLVT
-# The TX FIFO input register and the RX FIFO output register sit on the
-# core-side budgets. In SLVT an output register gained 9 ps on core_rx_ready
-# and 44 ps on its output, and a TX FIFO flop 7 ps of hold (run port-gr-4).
+# The TX FIFO storage and the RX FIFO output register sit on the core-side
+# budgets, where setup at SS and hold at FF leave almost no common window. In
+# SLVT a storage flop gained 17 ps of setup and 7 ps of hold, and an output
+# register 9 ps on core_rx_ready and 44 ps on its output (run port-gr-4). The
+# 2,566 flops raise the SLVT share by about 6 points.
 set slvt_flops 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match u_tx_fifo.input_entry* $name] && ![string match u_rx_fifo.core_rx_* $name]} continue
+  if {![string match u_tx_fifo.storage* $name] && ![string match u_rx_fifo.core_rx_* $name]} continue
   set master [[$inst getMaster] getName]
   if {![regexp {^(SDF\w+)_ASAP7_75t_R$} $master -> base]} continue
   $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
   incr slvt_flops
 }
-if {$slvt_flops < 550} {
-  error "only $slvt_flops TX FIFO input and RX output flops found for SLVT"
+if {$slvt_flops < 2560} {
+  error "only $slvt_flops TX FIFO and RX output flops found for SLVT"
 }
 puts "core-side port registers in SLVT: $slvt_flops"
 

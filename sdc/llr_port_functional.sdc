@@ -67,23 +67,25 @@ set_output_delay -clock $port_clock -min 0 $pcs_outputs
 
 # CORE INTERFACE
 # The top and the partition share one clk_core cycle on every core-side path. The
-# transmit inputs leave the top's staging register through the in-order select and
-# the decision on core_tx_free, and reach the TX FIFO input register under their
-# pins. The switch core's 440 ps reaches the partition after the top's
+# transmit beat leaves the top's staging register through the in-order select
+# and reaches its bit in every TX FIFO entry. Only core_tx_valid also waits for
+# the decision on core_tx_free, and it reaches just the write pointer. The switch core's 440 ps reaches the partition after the top's
 # pass-through wire. Registered outputs must leave within 250 ps, and core_tx_free
 # within 300 ps of its synchronizer, because the top decides core_tx_valid from it
 # in the same cycle.
 set core_clock [at_mean_arrival clk_core]
-set core_tx_inputs [get_ports {core_tx_valid core_tx_data core_tx_sop core_tx_eop core_tx_len
-  core_tx_seq core_tx_tc core_tx_abort}]
+set core_tx_valid [get_ports core_tx_valid]
+set core_tx_beat [get_ports {core_tx_data core_tx_sop core_tx_eop core_tx_len core_tx_seq core_tx_tc
+  core_tx_abort}]
 set core_rx_inputs [get_ports {core_rx_ready core_rx_credit_valid core_rx_credit_tc core_rx_credit_beats}]
 set core_outputs [get_ports {core_rx_valid core_rx_data core_rx_sop core_rx_eop core_rx_len core_rx_tc
   core_rx_err core_ack_seq core_nack_valid core_nack_seq core_credit_ret core_link_init core_link_up
   core_rate_req core_rate_half core_clk_is_half core_tx_idle core_evt_crc core_evt_drop}]
 set core_free [get_ports core_tx_free]
-set_input_delay {*}$core_clock -max 700 $core_tx_inputs
+set_input_delay {*}$core_clock -max 700 $core_tx_valid
+set_input_delay {*}$core_clock -max 500 $core_tx_beat
 set_input_delay {*}$core_clock -max 600 $core_rx_inputs
-set_input_delay {*}$core_clock -min 0 [concat $core_tx_inputs $core_rx_inputs]
+set_input_delay {*}$core_clock -min 0 [concat $core_tx_valid $core_tx_beat $core_rx_inputs]
 set_output_delay {*}$core_clock -max 639 $core_outputs
 set_output_delay {*}$core_clock -max 589 $core_free
 set_output_delay {*}$core_clock -min 0 [concat $core_outputs $core_free]

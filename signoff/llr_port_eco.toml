@@ -58,9 +58,14 @@ output_ns = [0.0, 1.0]
 against = "pin"
 
 [[timing.port]]
-name = ["core_tx_valid", "core_tx_data*", "core_tx_sop", "core_tx_eop", "core_tx_len*", "core_tx_seq*", "core_tx_tc*", "core_tx_abort"]
+name = ["core_tx_valid"]
 modes = ["func_full", "func_half"]
 input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["core_tx_data*", "core_tx_sop", "core_tx_eop", "core_tx_len*", "core_tx_seq*", "core_tx_tc*", "core_tx_abort"]
+modes = ["func_full", "func_half"]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["core_rx_ready", "core_rx_credit_*"]

@@ -43,19 +43,15 @@ module tx_fifo #(
 
   logic [WIDTH-1:0] storage [DEPTH];
 
-  logic [INDEX:0]   accept_bin;           // beats taken at the pins
-  logic [INDEX:0]   accept_gray;
-  logic [INDEX:0]   accept_next;
-  logic [INDEX:0]   write_bin;            // beats written into the storage
+  logic [INDEX:0]   write_bin;
   logic [INDEX:0]   write_gray;
   logic [INDEX:0]   write_next;
   logic [INDEX:0]   read_gray_core;
   logic [INDEX:0]   read_bin_core;
   logic [INDEX:0]   used;
   logic             full;
-  logic             accept;
-  logic [WIDTH-1:0] input_entry;
-  logic             input_valid;
+  logic             write_enable;
+  logic [WIDTH-1:0] write_entry;
 
   logic [INDEX:0]   read_bin;
   logic [INDEX:0]   read_gray;
@@ -71,61 +67,40 @@ module tx_fifo #(
   );
 
   assign read_bin_core = gray_to_binary(read_gray_core);
-  assign used          = accept_bin - read_bin_core;
-  assign core_empty    = (accept_bin == read_bin_core);
-  // Full is taken from the Gray codes directly, to keep the decode off the accept.
-  assign full          = (accept_gray == {~read_gray_core[INDEX:INDEX-1], read_gray_core[INDEX-2:0]});
-  assign accept        = core_tx_valid && !full && rst_core_n;
-  assign accept_next   = accept_bin + 1'b1;
+  assign used          = write_bin - read_bin_core;
+  assign core_empty    = (write_bin == read_bin_core);
+  // Full is taken from the Gray codes directly, to keep the decode off the write enable.
+  assign full          = (write_gray == {~read_gray_core[INDEX:INDEX-1], read_gray_core[INDEX-2:0]});
+  assign write_enable  = core_tx_valid && !full && rst_core_n;
+  assign write_next    = write_bin + 1'b1;
 
   // Held at zero in reset, because the pointers are not yet valid.
   assign core_tx_free = rst_core_n ? 4'(DEPTH[INDEX:0] - used) : 4'd0;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      accept_bin  <= '0;
-      accept_gray <= '0;
-    end else if (accept) begin
-      accept_bin  <= accept_next;
-      accept_gray <= accept_next ^ (accept_next >> 1);
-    end
-  end
-
-  // INPUT REGISTER
-  // The inputs leave the top's staging register 700 ps into the cycle, which
-  // left too little of it to reach all eight entries and still meet hold at
-  // FF, so every beat is registered under the pins first. The free count and
-  // the empty flag follow the accept pointer, and so count the beat held here.
-  always_ff @(posedge clk_core) begin
-    input_entry <= {core_tx_len, core_tx_seq, core_tx_tc, core_tx_abort, core_tx_eop, core_tx_sop, core_tx_data};
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= accept;
-    end
-  end
-
-  // STORAGE
-  // Length, sequence number and class have their own bits in every entry,
-  // valid only on a first beat, and transmit stamps the header from them.
-  assign write_next = write_bin + 1'b1;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
       write_bin  <= '0;
       write_gray <= '0;
-    end else if (input_valid) begin
+    end else if (write_enable) begin
       write_bin  <= write_next;
       write_gray <= write_next ^ (write_next >> 1);
     end
   end
 
+  // STORAGE
+  // Length, sequence number and class have their own bits in every entry,
+  // valid only on a first beat. Writing them into the header bytes would put a
+  // mux on core_tx_sop, which arrives late in the cycle, so transmit stamps the
+  // header from these bits instead.
+  assign write_entry = {core_tx_len, core_tx_seq, core_tx_tc, core_tx_abort, core_tx_eop, core_tx_sop, core_tx_data};
+
+  // The free entry at the write pointer takes the inputs in every cycle, valid
+  // or not, and only the pointer waits for core_tx_valid. The entry is not yet
+  // visible to the reader, and core_tx_valid, which arrives late in the cycle,
+  // then reaches a few pointer bits instead of every storage enable.
   always_ff @(posedge clk_core) begin
-    if (input_valid && rst_core_n) begin
-      storage[write_bin[INDEX-1:0]] <= input_entry;
+    if (!full && rst_core_n) begin
+      storage[write_bin[INDEX-1:0]] <= write_entry;
     end
   end
 

@@ -89,6 +89,7 @@ module port_staging #(
   logic         send_eop;
   logic         send_abort;
   logic         filler;
+  logic         filler_due;             // filler, before the room check
   logic         cut_pending_next;
 
   // BANK SLOT
@@ -127,7 +128,8 @@ module port_staging #(
   // A restart can cut a frame whose next beat will never come, because the
   // switch core is held off while the link is down. An empty entry then goes
   // out as the cut beat, with eop and abort and without sop.
-  assign filler = cut_pending & cut_for_link & !unsent[send_index] & (tx_free != 4'd0) & !flushing;
+  assign filler_due = cut_pending & cut_for_link & !unsent[send_index] & !flushing;
+  assign filler     = filler_due & (tx_free != 4'd0);
 
   // A replay cut that meets the frame's own last beat lets it go out whole,
   // since a complete replayed frame is only a duplicate.
@@ -135,7 +137,9 @@ module port_staging #(
 
   assign tx_valid = send | filler;
   assign tx_data  = data[send_index];
-  assign tx_sop   = sop[send_index] & !filler;
+  // Only tx_valid waits for core_tx_free, which arrives late in the cycle. Every
+  // beat field is ready early, and the partition's budget for them counts on it.
+  assign tx_sop   = sop[send_index] & !filler_due;
   assign tx_eop   = send_eop;
   assign tx_len   = len[send_index];
   assign tx_seq   = seq[send_index];
