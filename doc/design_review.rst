@@ -10,7 +10,9 @@ and rows 22 to 24 from placement and clock-tree runs. Rows 25 to 29 are the
 second review, of the corrections after the first full pass. Rows 30 to 40 are
 a third review of the changed plan by one reviewer with no part in it, which
 took in rows 22 to 24, the switch-core boundary buffers, the top's port
-buffers, the PCS budgets across levels and the half-rate region.
+buffers, the PCS budgets across levels and the half-rate region. Row 41 is a
+review of one later change to the partition's transmit input by a reviewer
+with no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +225,11 @@ buffers, the PCS budgets across levels and the half-rate region.
      - low
      - ``swN_tx_ready`` is gated by a core-clock synchronizer of ``rst_portN_n`` that asserts at once.
      - ``test=reset_port``
+   * - 41
+     - A TX FIFO input register ahead of the storage, tried against the storage's setup and hold window at the ``core_tx`` pins (run ``port-route-3``), writes the storage at E9 in the worst slot phase (E0 frame-table read, E1 address, E2 to E4 slot wait, E5 to E7 access stage, macro read and staging, E8 input register), against the limit of 8.
+     - high
+     - The register was taken out again. The beat fields get a 500 ps input budget instead of 700 ps, since only ``core_tx_valid`` waits for the top's decision on ``core_tx_free``, and the top forms ``core_tx_sop`` without it.
+     - the replay-latency assertion and figure; partition setup at SS and hold at FF
 
 Checked and sound
 -----------------
