@@ -108,6 +108,20 @@ from = ["u_core_reset.u_second"]
 reason = "the core reset asserts hreadyout low at once, as its own assertion does; its release is taken through u_regs.u_core_ready_sync"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_port*_n"]
+to = ["g_port[*].u_tx_skid_reset.*"]
+modes = ["func_full", "func_half"]
+reason = "each port reset also enters a clk_core reset synchronizer beside its transmit boundary buffer, asserted asynchronously and released synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_port*_n"]
+to = ["g_port[*].u_tx_skid_reset.*"]
+modes = ["scan_shift"]
+reason = "in scan shift scan_mode bypasses the reset synchronizers, and the tester holds every reset inactive"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_port*_n", "pcs*_rate_req", "pcs*_rate_half", "g_port[*].u_rescale.rate_ack", "g_port[*].u_rescale.clk_half", "scan_in*", "pcs*_tx_ready", "pcs*_rx_valid", "pcs*_rx_sop", "pcs*_rx_len", "pcs*_rx_eop", "pcs*_rx_data", "u_port*.scan_out*", "u_port*.pcs_tx_valid", "u_port*.pcs_tx_sop", "u_port*.pcs_tx_len", "u_port*.pcs_tx_eop", "u_port*.pcs_tx_data", "u_port*.pcs_rx_ready", "u_port*.pcs_rate_ack"]
 reason = "pins of a partition, whose own sign-off run checks the synchronizers and port-clock registers behind them (run port-route-1); its view times these pins against both port clocks"
