@@ -321,9 +321,15 @@ A NACK or the replay timer starts a go-back-N replay (Interface, "Transmit
 rules"). Admission for the port stops at the next frame boundary. The engine
 reads the frame table only once the port's staging entries are empty, which
 takes at most four cycles, so a replay never waits behind a lane write and
-never reads a beat that is still in a lane. It then requests the next four
-beats from their banks in whichever slot comes first. Returns land in the staging entries
-and go to the TX FIFO in order.
+never reads a beat that is still in a lane. The engine sees the entries
+through a registered copy, so the read comes at least one cycle after the last
+new beat has left for the TX FIFO. The read also waits for a free TX FIFO
+entry, taken from the previous cycle's free count in a cycle without a write.
+Nothing else writes the FIFO until the first replayed beat, so that entry is
+still free when the beat arrives, and the latency below holds even when the PCS
+holds the FIFO full. The engine then requests the next four beats from their
+banks in whichever slot comes first. Returns land in the staging entries and go
+to the TX FIFO in order.
 
 The latency from the frame-table read to the TX FIFO write is counted in core
 edges:
@@ -366,6 +372,35 @@ also selecting the row and the enables. Each copy then drives about 64 to 75
 mux bits. The copies are equal, so each carries a keep attribute. Without it
 synthesis merges them back into one register. The latency count above is
 unchanged, and no layout run has seen the copies yet.
+
+At line rate the TX FIFO is full in the core's view when the last new beat
+before a replay goes in, and it receives nothing more until the first replayed
+beat. That gap is made up as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - core cycles
+   * - registered view of the empty staging entries
+     - 1
+   * - free TX FIFO entry seen in a cycle without a write
+     - 1 to 2
+   * - frame-table read and registered descriptor
+     - 2
+   * - first beat waits for its bank's slot
+     - 0 to 3
+   * - access stage, bank macro and staging entry
+     - 3
+
+This gives 7 to 11 core cycles, more than the beats already in the FIFO cover,
+so a replay start can cost one or two beats at ``pcsN_tx`` unless a control
+frame is due. In the workload this gives 199 Gb/s against 200 (runs
+``bench-2`` and ``replay-start-1``). No change local to the replay start closes
+the gap at every bank phase. Line rate through a replay needs the table read
+and the slot wait to overlap the last new beats, and the latency limit, counted
+from a read that has found a free entry, does not allow that today.
 
 Receive
 ~~~~~~~

@@ -345,7 +345,8 @@ and the worst at any corner for routed runs.
      - 12,661
      - ``top-gr-2.rst``
 
-The bench runs are in ``bench-1.rst`` and ``bench-2.rst``, and the half-rate
+The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
+``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate
 region change is in ``half-1.rst``.
 
 Area is the cell area with taps. ``cells`` is the synthesized count for
