@@ -260,23 +260,36 @@ if {$level eq "llr_port"} {
   }
   puts "TX FIFO entry gates lifted one tree level: $entry_gates"
 
-  # READ POINTER SYNCHRONIZER
-  # core_tx_free is decoded from the synchronized read pointer in the same
-  # cycle and must leave 589 ps before the next edge, so its synchronizer
-  # flops are clocked two tree levels early, about 25 ps ahead of the mean at
-  # SS. The port-register skew limit of 44 ps leaves no room for a third.
+  # EARLY FLOPS ON CORE-SIDE PORTS
+  # core_tx_free is decoded from the write pointer and the synchronized read
+  # pointer in the same cycle and must leave 589 ps before the next edge. The
+  # lifted TX FIFO entries set the mean, and on their own leaves these flops
+  # sat up to 60 ps after it, which cost 13.7 ps at core_tx_free and 26.6 ps
+  # of hold at FF from core_tx_valid (run port-route-4, global route). The read
+  # pointer synchronizer is therefore clocked three tree levels early and the
+  # write pointer two. core_rx_valid sat 56 ps after the mean at FF and missed
+  # hold from core_rx_ready by 22.8 ps, so it is clocked one level early.
   set sync_flops 0
   foreach inst [$block getInsts] {
-    if {![string match u_tx_fifo.u_read_sync.* [$inst getName]]} continue
+    set name [$inst getName]
+    if {[string match u_tx_fifo.u_read_sync.* $name]} {
+      set levels 3
+    } elseif {[regexp {^u_tx_fifo\.write_(bin|gray)} $name]} {
+      set levels 2
+    } elseif {[string match u_rx_fifo.core_rx_valid* $name]} {
+      set levels 1
+    } else {
+      continue
+    }
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL"} continue
-    lappend bypassed {*}[lift_clock_pin $clock_pin 2]
+    lappend bypassed {*}[lift_clock_pin $clock_pin $levels]
     incr sync_flops
   }
   if {!$sync_flops} {
     error "no flop of u_tx_fifo.u_read_sync found"
   }
-  puts "read pointer synchronizer flops lifted two tree levels: $sync_flops"
+  puts "core-side port flops clocked early: $sync_flops"
 
   foreach buffer [lsort -unique $bypassed] {
     set loads [llength [lsearch -all [lmap sink [[[$buffer findITerm Y] getNet] getITerms] {$sink isInputSignal}] 1]]
