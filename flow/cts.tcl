@@ -319,6 +319,156 @@ set ::clock_tree_built 1
 read_sdc_strict $sdc_dir/${level}_func_full.sdc
 estimate_parasitics -placement
 
+# BRANCH BALANCE
+# With the levels balanced, the top's registers still spread over 143 ps at
+# global route in run top-gr-2 (north band 437 ps, bank channels 580 ps). Delay
+# buffers go ahead of every tree node whose sinks all arrive early, highest
+# node first, until each sink is within the window below the latest one. The
+# window leaves room for the route estimate, which moves the groups apart by
+# up to 11 ps. A node is never delayed past the latest arrival.
+# A BUFx2 ahead of a tree buffer adds about 28 ps at SS, so the count rounds up
+# on that figure and the room is judged at 32 ps a buffer.
+if {$level eq "llr_top"} {
+  set balance_window 70.0  ;# ps, placement parasitics
+  set balance_step 28.0
+  set balance_room 32.0
+  set dbu [$block getDbUnitsPerMicron]
+  set period [get_property [get_clocks clk_core] period]
+
+  proc sink_arrivals {period} {
+    set arrivals [dict create]
+    foreach edge {rise fall} {
+      foreach pin [all_registers -clock_pins -${edge}_clock clk_core] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {$master eq "llr_port" || [string match ICG* $master]} continue
+        set arrival [get_property $pin arrival_max_$edge]
+        if {![string is double -strict $arrival]} continue
+        if {$edge eq "fall"} {
+          set arrival [expr {$arrival - $period / 2.0}]
+        }
+        dict set arrivals [string map {\\ {}} [get_full_name $cell]] $arrival
+      }
+    }
+    return $arrivals
+  }
+
+  # Tree nodes are the buffers and clock gates below the root buffer.
+  proc tree_node {inst} {
+    return [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
+  }
+
+  proc node_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  }
+
+  proc node_output {inst} {
+    return [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+  }
+
+  # Earliest and latest sink below each node, children first
+  proc node_ranges {inst arrivals ranges_name} {
+    upvar $ranges_name ranges
+    set low 1e9
+    set high -1e9
+    set net [node_output $inst]
+    if {$net ne "NULL"} {
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set child [$sink getInst]
+        set name [string map {\\ {}} [$child getName]]
+        if {[tree_node $child] && $sink eq [node_input $child]} {
+          lassign [node_ranges $child $arrivals ranges] child_low child_high
+        } elseif {[dict exists $arrivals $name]} {
+          set child_low [dict get $arrivals $name]
+          set child_high $child_low
+        } else {
+          continue
+        }
+        set low [expr {min($low, $child_low)}]
+        set high [expr {max($high, $child_high)}]
+      }
+    }
+    dict set ranges [$inst getName] [list $low $high]
+    return [list $low $high]
+  }
+
+  proc balance_node {inst offset floor ceiling} {
+    global ranges balance_step balance_room balance_count block dbu
+    lassign [dict get $ranges [$inst getName]] low high
+    if {$low > $high} {
+      return
+    }
+    set low [expr {$low + $offset}]
+    set high [expr {$high + $offset}]
+    set count [expr {min(int(ceil(($floor - $low) / $balance_step)), int(floor(($ceiling - $high) / $balance_room)))}]
+    if {$count > 0} {
+      set input [node_input $inst]
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name clock_balance_$balance_count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+        set output [odb::dbNet_create $block ${name}_clock]
+        $output setSigType CLOCK
+        set net [$input getNet]
+        $input disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $input connect $output
+        $buffer setLocation [expr {$x - round((1.0 + $index) * $dbu)}] $y
+        $buffer setPlacementStatus PLACED
+        incr balance_count
+      }
+      set offset [expr {$offset + $count * $balance_step}]
+    }
+    set net [node_output $inst]
+    foreach sink [$net getITerms] {
+      set child [$sink getInst]
+      if {[$sink isInputSignal] && [tree_node $child] && $sink eq [node_input $child]} {
+        balance_node $child $offset $floor $ceiling
+      }
+    }
+  }
+
+  set mux [$block findInst u_core_clock_mux.u_mux]
+  foreach sink [[[$mux findITerm Y] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      set tree_root [$sink getInst]
+    }
+  }
+  set balance_count 0
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [sink_arrivals $period]
+    set values [dict values $arrivals]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    if {$round == 0} {
+      set ceiling $latest
+      set floor [expr {$ceiling - $balance_window}]
+    }
+    set below 0
+    foreach value $values {
+      if {$value < $floor} {
+        incr below
+      }
+    }
+    puts [format "branch balance round %d: %d sinks %.1f to %.1f ps, %d below %.1f ps, %d delay buffers" \
+      $round [llength $values] $earliest $latest $below $floor $balance_count]
+    if {!$below || $round == 4} break
+    set ranges [dict create]
+    node_ranges $tree_root $arrivals ranges
+    set before $balance_count
+    foreach sink [[node_output $tree_root] getITerms] {
+      set child [$sink getInst]
+      if {[$sink isInputSignal] && [tree_node $child] && $sink eq [node_input $child]} {
+        balance_node $child 0.0 $floor $ceiling
+      }
+    }
+    if {$balance_count == $before} break
+  }
+}
+
 # TRUNK TO THE PARTITIONS
 # Each partition's clk_core pin must see the clock earlier than the top's
 # registers by the partition's own insertion, which its view gives as the
@@ -492,7 +642,22 @@ if {$level eq "llr_top"} {
     [lindex $scan_pins [expr {2 * $side}]] connect $arm
     [lindex $scan_pins [expr {2 * $side + 1}]] connect $arm
   }
-  puts "scan_clk trunk to the partitions built, $removed buffers of the old net removed"
+
+  # The top's own shift feed leaves the trunk after its second buffer, for a
+  # buffer beside the clk_core test mux. Fed from the pin by one input buffer,
+  # its 240 um wire was estimated 360 ps slower on placement parasitics than on
+  # the route estimate (run top-gr-2), and the shift balance made on the first
+  # was 140 ps off on the second.
+  set core_mux [$block findInst u_core_clock_mux.u_mux]
+  set scan_input [$core_mux findITerm B1]
+  set old_feed [$scan_input getNet]
+  $scan_input disconnect
+  incr removed [unloaded_buffers $old_feed]
+  lassign [$core_mux getLocation] mux_x mux_y
+  set feed [trunk_stage [[[$block findInst scan_trunk_1] findITerm Y] getNet] \
+    [expr {$mux_x / double($dbu) - 3.0}] [expr {$mux_y / double($dbu) - 1.08}] $trunk_buffer scan_trunk_core]
+  $scan_input connect $feed
+  puts "scan_clk trunk to the partitions and the clk_core test mux built, $removed buffers of the old nets removed"
   estimate_parasitics -placement
 }
 

@@ -48,7 +48,8 @@ proc tree_registers {net} {
 # The scan_clk trunk of the tree stage must reach the partitions' scan_clk pins
 # earlier than the top's registers by the partition's own shift insertion,
 # which its view gives. Delay buffers go at the root of whichever side is early,
-# the trunk's first buffer or the scan input of the clk_core test mux.
+# the trunk's third buffer, where the top's feed has left it, or the scan input
+# of the clk_core test mux.
 proc shift_register_mean {} {
   set arrivals {}
   foreach pin [all_registers -clock_pins -rise_clock scan_clk] {
@@ -82,7 +83,7 @@ if {$level eq "llr_top" && $mode eq "scan_shift"} {
   source [file join [file dirname [info script]] clock_latency.tcl]
   set shift_insertion [partition_insertion $build_dir/views/llr_port_scan_shift_ss.lib scan_clk]
   set dbu [$block getDbUnitsPerMicron]
-  set roots [dict create partitions [[$block findInst scan_trunk_0] findITerm A] \
+  set roots [dict create partitions [[$block findInst scan_trunk_2] findITerm A] \
     top [[$block findInst u_core_clock_mux.u_mux] findITerm B1]]
   set chain_length 0
   for {set round 0} {$round < 8} {incr round} {
