@@ -324,18 +324,23 @@ estimate_parasitics -placement
 # global route in run top-gr-2 (north band 437 ps, bank channels 580 ps). Delay
 # buffers go ahead of every tree node whose sinks all arrive early, highest
 # node first, until each sink is within the window below the latest one. The
-# window leaves room for the route estimate, which moves the groups apart by
-# up to 11 ps. A node is never delayed past the latest arrival.
+# window leaves room for the route estimate, which moves the groups apart. A
+# node is never delayed past the latest arrival. The staging subtrees moved
+# most on the route estimate (16.5 ps in the median and up to 67 ps, against
+# 5 to 14 ps in the median for the other groups, run top-gr-4 trial A), so
+# their sinks count 12 ps late here.
 # A BUFx2 ahead of a tree buffer adds about 28 ps at SS, so the count rounds up
 # on that figure and the room is judged at 32 ps a buffer.
 if {$level eq "llr_top"} {
-  set balance_window 70.0  ;# ps, placement parasitics
+  set balance_window 65.0  ;# ps, placement parasitics
+  set staging_allowance 12.0
   set balance_step 28.0
   set balance_room 32.0
   set dbu [$block getDbUnitsPerMicron]
   set period [get_property [get_clocks clk_core] period]
 
   proc sink_arrivals {period} {
+    global staging_allowance
     set arrivals [dict create]
     foreach edge {rise fall} {
       foreach pin [all_registers -clock_pins -${edge}_clock clk_core] {
@@ -347,7 +352,11 @@ if {$level eq "llr_top"} {
         if {$edge eq "fall"} {
           set arrival [expr {$arrival - $period / 2.0}]
         }
-        dict set arrivals [string map {\\ {}} [get_full_name $cell]] $arrival
+        set name [string map {\\ {}} [get_full_name $cell]]
+        if {[string match {g_port\[[0-3]\].u_staging.*} $name]} {
+          set arrival [expr {$arrival + $staging_allowance}]
+        }
+        dict set arrivals $name $arrival
       }
     }
     return $arrivals
@@ -393,39 +402,55 @@ if {$level eq "llr_top"} {
     return [list $low $high]
   }
 
-  proc balance_node {inst offset floor ceiling} {
-    global ranges balance_step balance_room balance_count block dbu
+  proc delay_chain {input count} {
+    global block dbu balance_count
+    lassign [[$input getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name clock_balance_$balance_count
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+      set output [odb::dbNet_create $block ${name}_clock]
+      $output setSigType CLOCK
+      set net [$input getNet]
+      $input disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $input connect $output
+      $buffer setLocation [expr {$x - round((1.0 + $index) * $dbu)}] $y
+      $buffer setPlacementStatus PLACED
+      incr balance_count
+    }
+  }
+
+  proc delay_count {low high floor ceiling} {
+    global balance_step balance_room
+    return [expr {min(int(ceil(($floor - $low) / $balance_step)), int(floor(($ceiling - $high) / $balance_room)))}]
+  }
+
+  # A register that stays early on a leaf whose other sinks are late gets a
+  # chain of its own at its clock pin.
+  proc balance_node {inst offset floor ceiling arrivals} {
+    global ranges balance_step
     lassign [dict get $ranges [$inst getName]] low high
     if {$low > $high} {
       return
     }
-    set low [expr {$low + $offset}]
-    set high [expr {$high + $offset}]
-    set count [expr {min(int(ceil(($floor - $low) / $balance_step)), int(floor(($ceiling - $high) / $balance_room)))}]
+    set count [delay_count [expr {$low + $offset}] [expr {$high + $offset}] $floor $ceiling]
     if {$count > 0} {
-      set input [node_input $inst]
-      lassign [$inst getLocation] x y
-      for {set index 0} {$index < $count} {incr index} {
-        set name clock_balance_$balance_count
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
-        set output [odb::dbNet_create $block ${name}_clock]
-        $output setSigType CLOCK
-        set net [$input getNet]
-        $input disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $input connect $output
-        $buffer setLocation [expr {$x - round((1.0 + $index) * $dbu)}] $y
-        $buffer setPlacementStatus PLACED
-        incr balance_count
-      }
+      delay_chain [node_input $inst] $count
       set offset [expr {$offset + $count * $balance_step}]
     }
-    set net [node_output $inst]
-    foreach sink [$net getITerms] {
+    foreach sink [[node_output $inst] getITerms] {
+      if {![$sink isInputSignal]} continue
       set child [$sink getInst]
-      if {[$sink isInputSignal] && [tree_node $child] && $sink eq [node_input $child]} {
-        balance_node $child $offset $floor $ceiling
+      set name [string map {\\ {}} [$child getName]]
+      if {[tree_node $child] && $sink eq [node_input $child]} {
+        balance_node $child $offset $floor $ceiling $arrivals
+      } elseif {[dict exists $arrivals $name]} {
+        set arrival [expr {[dict get $arrivals $name] + $offset}]
+        set count [delay_count $arrival $arrival $floor $ceiling]
+        if {$count > 0} {
+          delay_chain $sink $count
+        }
       }
     }
   }
@@ -462,7 +487,7 @@ if {$level eq "llr_top"} {
     foreach sink [[node_output $tree_root] getITerms] {
       set child [$sink getInst]
       if {[$sink isInputSignal] && [tree_node $child] && $sink eq [node_input $child]} {
-        balance_node $child 0.0 $floor $ceiling
+        balance_node $child 0.0 $floor $ceiling $arrivals
       }
     }
     if {$balance_count == $before} break
@@ -560,7 +585,10 @@ if {$level eq "llr_top"} {
       puts [format "  %s: input %.1f ps, output %.1f ps" $stage [get_property [get_pins $stage/A] arrival_max_rise] \
         [get_property [get_pins $stage/Y] arrival_max_rise]]
     }
-    if {abs($early) < 12.0} break
+    # Once a chain has passed the mean, a buffer on the other side would only
+    # undo it, and on the top's side it also adds to the insertion.
+    if {abs($early) < 12.0 || ($round && $early * $last_early < 0)} break
+    set last_early $early
 
     set count [expr {max(1, int(abs($early) / 25.0))}]
     if {$chain_length + $count > 40} {
