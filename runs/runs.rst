@@ -344,6 +344,17 @@ and the worst at any corner for routed runs.
      - 91,972
      - 12,661
      - ``top-gr-2.rst``
+   * - top-gr-4
+     - llr_top
+     - global route (no detailed route, no sign-off)
+     - -116.3
+     - -1,585
+     - -15.5
+     - 639 edges
+     - not run
+     - not counted
+     - not counted
+     - ``top-gr-4.rst``
 
 The bench runs are in ``bench-1.rst`` and ``bench-2.rst``, and the half-rate
 region change is in ``half-1.rst``.
