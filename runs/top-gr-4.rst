@@ -263,14 +263,13 @@ The functional hold misses of trial B (-15.5 ps at FF) are at scan inputs of
 on placement parasitics. The partitions' ``scan_in3`` to ``scan_in7`` now
 meet (2.9 ps or more).
 
-
 Shift clock
 -----------
 
 In top-gr-2 the scan input of the ``clk_core`` test mux hung on the
 ``scan_clk`` pin's input buffer, over about 240 um of signal wire from the
-west edge to the middle of the north edge. Placement parasitics made that
-wire about 360 ps slower than the route estimate did, so the shift balance,
+west edge to the middle of the north edge. By the figures of its record,
+placement parasitics made that wire about 360 ps slower than the route estimate did, so the shift balance,
 made on placement parasitics, was about 140 ps off on the route estimate,
 and the 18 delay buffers that the shift hold stage put ahead of the hclk tree
 were far too many there.
@@ -343,8 +342,8 @@ What was not run or not met
   top's own session with the partitions as their views, not from sign-off's
   clocks check or flat timing, and FF clock figures were not taken.
 - Setup on the route estimate misses by 116.3 ps (TNS -1,585.4 ps), far worse
-  than the -5.3 ps of top-gr-2. Goal and trade-off are in conflict here, since
-  the setup of top-gr-2 lived on the 143 ps spread that the skew target
+  than the -5.3 ps of top-gr-2. The skew target and setup pull apart here,
+  since the setup of top-gr-2 lived on the 143 ps spread that the target
   forbids. The north-band to bank paths need either a shorter data path or a
   setup repair that sees the route estimate.
 - Functional hold on the route estimate misses by 15.5 ps at FF on scan
