@@ -1,5 +1,5 @@
 top-gr-4: balanced clk_core branches and the top's shift feed on the scan_clk trunk
-=================================================================================
+===================================================================================
 
 The top's clock-tree, hold and global-route stages, run again on the
 placement of run top-gr-2 (same RTL, floorplan and partition views). The
