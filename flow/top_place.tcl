@@ -79,6 +79,30 @@ foreach tie [list $tie_high $tie_low] {
   repair_tie_fanout -separation 1 [lindex [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]] 0]
 }
 
+# CORE RESET SYNCHRONIZER
+# The registered ready outputs are gated by the synchronized core reset. Left
+# to the placer, u_core_reset sat in bank 1's channel at the middle of its
+# 13,000 loads, and the ready outputs missed setup at placement by up to
+# 81 ps (run top-gr-2). Moved there after global placement, it left the
+# buffers of its net behind and missed by 162 ps. It is placed beside its pin
+# on the north edge, between the boundary strips of ports 1 and 2, before
+# global placement, so that its tree is built from there.
+set core [$block getCoreArea]
+set pin_box [[$block findBTerm rst_core_n] getBBox]
+set reset_x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - 2000)}]
+set reset_y [expr {[$core yMax] - 2000}]
+set reset_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset.* [$inst getName]]} {
+    $inst setLocation $reset_x $reset_y
+    $inst setPlacementStatus FIRM
+    lappend reset_cells $inst
+  }
+}
+if {![llength $reset_cells]} {
+  error "no u_core_reset cells in the netlist"
+}
+
 # GLOBAL PLACEMENT
 # The staging regions are 16% full. At a target density of 0.6 each port's
 # staging packed into a wedge at the foot of its bank channel, and every
@@ -89,11 +113,14 @@ foreach tie [list $tie_high $tie_low] {
 set density 0.35
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
+foreach inst $reset_cells {
+  $inst setPlacementStatus PLACED
+}
+
 # CLOCK ROOTS AT THEIR PINS
 # Each top test mux is moved next to its clock pin, so that the tree starts at
 # the pin. The placer put the clk_core mux 170 um from its pin, about 190 ps
 # of insertion ahead of the tree.
-set core [$block getCoreArea]
 foreach {mux pin} {u_core_clock_mux clk_core u_ahb_clock_mux hclk} {
   set pin_box [[$block findBTerm $pin] getBBox]
   set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - 2000)}]
