@@ -78,11 +78,25 @@ proc join_regions {block} {
 # the partition, and hold repair on them put about 1,750 buffers under each
 # partition, more than its strip holds (DPL-0036). Their nets are kept from
 # repair, and the top's hold at those pins stands as the partition's.
+# The scan inputs share the strip but are not PCS data, and their hold at the
+# partition pin (-48.8 ps in run top-gr-2) is the top's to repair, so their
+# buffers are left out.
 proc keep_pcs_nets {block} {
   set kept 0
   foreach group [$block getGroups] {
     if {![string match pcs_* [$group getName]]} continue
     foreach inst [$group getInsts] {
+      set scan 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+          if {[string match scan_* [$bterm getName]]} {
+            set scan 1
+          }
+        }
+      }
+      if {$scan} continue
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
