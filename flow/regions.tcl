@@ -7,68 +7,27 @@
 # outside the core. Such a cell is taken into the core first, or it joins no
 # region and has no free site within reach (DPL-0036 on 37 hold buffers of the
 # sw0_* inputs, which the west region and the boundary strip enclose).
-# The macro row has no room outside the bank regions, so a cell that lies over
-# a bank macro joins the nearest bank region (DPL-0036 on 251 buffers of the
-# nets that cross the macro row).
 proc join_regions {block} {
   set core [$block getCoreArea]
-  set regions {}
   foreach group [$block getGroups] {
     set region [$group getRegion]
     if {$region eq "NULL"} continue
-    foreach box [$region getBoundaries] {
-      lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-      set box [$inst getBBox]
-      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set joined [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
-    set target NULL
-    foreach entry $regions {
-      lassign $entry group x1 y1 x2 y2
-      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-        set target $group
-        break
+    set boxes [$region getBoundaries]
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
       }
     }
-    if {$target eq "NULL"} {
-      foreach macro $macros {
-        lassign $macro x1 y1 x2 y2
-        if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} continue
-        set nearest {}
-        foreach entry $regions {
-          lassign $entry group rx1 ry1 rx2 ry2
-          if {![string match bank_* [$group getName]] || $y < $ry1 || $y >= $ry2} continue
-          set distance [expr {$x < $rx1 ? $rx1 - $x : ($x >= $rx2 ? $x - $rx2 : 0)}]
-          if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $group]
-          }
-        }
-        if {[llength $nearest]} {
-          set target [lindex $nearest 1]
-        }
-        break
-      }
-    }
-    if {$target ne "NULL"} {
-      $target addInst $inst
-      dict incr joined [$target getName]
-    }
-  }
-  foreach group [$block getGroups] {
-    if {[$group getRegion] eq "NULL"} continue
-    set name [$group getName]
-    puts "$name: [expr {[dict exists $joined $name] ? [dict get $joined $name] : 0}] cells joined"
+    puts "[$group getName]: $joined cells joined"
   }
 }
 

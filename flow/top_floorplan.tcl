@@ -165,7 +165,9 @@ foreach inst [$block getInsts] {
 # crossbar does not pull them to the die's center, and the rescale controllers
 # and AHB-Lite registers to the west end. The placer keeps every other cell out
 # of a region, so each staging region leaves out the column below its bank's
-# channel.
+# channel. The bank logic, which is held by no region, takes that column and
+# the channel, since a bank held in its channel stopped repair_design with
+# RSZ-2008 (wire step options empty).
 set west_width 20.0  ;# rescale controllers and AHB-Lite registers
 set west_right [expr {$margin + $west_width}]
 set unit_regions {}
@@ -177,22 +179,6 @@ for {set port 0} {$port < 4} {incr port} {
     [list [list $x1 $partition_top $column_left $macro_y] [list $column_right $partition_top $x2 $macro_y]] \
     [format {^g_port\[%d\]\.u_staging\.} $port]
 }
-
-# Each bank's logic is held in its channel and the column below it. Left
-# free, the placer put 650 to 1,570 cells of each bank elsewhere, most of
-# them the return select, at x = 130 to 180 um under the macro row between
-# the four ports that it feeds. The macros' read nets then crossed the
-# staging band to the die's middle, and global route overflowed at the edges
-# of bank 2's column (run top-gr-2). Held in the column alone, the bank
-# logic made global placement diverge (GPL-0305). The channel is also the
-# only room in the macro row for the buffers of the nets that cross it, which
-# join the bank's region.
-for {set bank 0} {$bank < 4} {incr bank} {
-  lassign [lindex $bank_channels $bank] column_left column_right
-  lappend unit_regions bank_$bank [list [list $column_left $partition_top $column_right $macro_top]] \
-    [format {^g_bank\[%d\]\.u_bank\.(?!u_macro)} $bank]
-}
-
 set skid_y [expr {$core_top - $skid_height}]
 lappend unit_regions west [list [list $margin $macro_top $west_right $skid_y]] \
   {^(u_regs\.|u_ahb_clock_mux\.|g_port\[[0-3]\]\.u_rescale\.)}

@@ -148,13 +148,7 @@ join_regions $block
 # Long-wire repeaters can land over a partition, 40 um from the nearest row,
 # so the legalizer may move a cell up to 60 um.
 set_placement_padding -global -left 0 -right 0
-# With the bank regions in the channels the macro row has no free site for
-# other cells, and 94 buffers of nets crossing it found none within 60 um
-# (DPL-0036). Those are legalized in a second pass that may move them further.
-if {[catch {detailed_placement -max_displacement {60 60}} message]} {
-  puts "legalization within 60 um failed ($message), second pass"
-  detailed_placement -max_displacement {200 200}
-}
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
 
