@@ -38,7 +38,7 @@ proc join_regions {block} {
 # partition, more than its strip holds (DPL-0036). Their nets are kept from
 # repair, and the top's hold at those pins stands as the partition's.
 # The scan inputs share the strip but are not PCS data, and their hold at the
-# partition pin (-48.8 ps in run top-gr-2) is the top's to repair, so their
+# partition pin (-48.8 ps reported for run top-gr-2) is the top's to repair, so their
 # buffers are left out.
 proc keep_pcs_nets {block} {
   set kept 0

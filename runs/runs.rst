@@ -344,6 +344,17 @@ and the worst at any corner for routed runs.
      - 91,972
      - 12,661
      - ``top-gr-2.rst``
+   * - top-gr-3
+     - llr_top
+     - global route with bank regions, reverted (no detailed route, no sign-off)
+     - -91.4 (clock-tree stage, placement parasitics)
+     - -4,184.5
+     - 15.7 (scan_shift hold stage)
+     - 1,979 edges
+     - not run
+     - 
+     - 
+     - ``top-gr-3.rst``
 
 The bench runs are in ``bench-1.rst`` and ``bench-2.rst``, and the half-rate
 region change is in ``half-1.rst``.
