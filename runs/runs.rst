@@ -347,9 +347,9 @@ and the worst at any corner for routed runs.
    * - top-gr-3
      - llr_top
      - global route with bank regions, reverted (no detailed route, no sign-off)
-     - -91.4 (clock-tree stage, placement parasitics)
-     - -4,184.5
-     - 15.7 (scan_shift hold stage)
+     - -517.3 (route estimate)
+     - -52,912
+     - -26.2
      - 1,979 edges
      - not run
      - 

@@ -148,9 +148,23 @@ endpoints (top-gr-2: -218.2 ps on 1,419) and ended at -92.2 ps (top-gr-2:
      - 4,819
      - 4,269
 
-The stage's timing on the route estimate had not been written when this
-record was closed, so setup, hold and slew at global route are not given
-for this run.
+On the route's estimate, func_full, as the stage reports it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-gr-2
+     - top-gr-3
+   * - setup WNS / TNS, SS (ps)
+     - -93.3 / -14,521.8
+     - -517.3 / -52,911.9
+   * - hold WNS (ps)
+     - -15.2
+     - -26.2
+   * - slew and capacitance violators
+     - 404, worst 577.3 ps
+     - 643, worst 750.3 ps (``place49050/A``)
 
 Baseline figures on the route estimate
 --------------------------------------
@@ -182,5 +196,6 @@ What was not run or not met
   is not in the flow. The figures above come from the stage as committed.
 - Timing of func_half and scan_shift on the route estimate, and the ready
   outputs and the partitions' scan inputs on that estimate, were not
-  measured for this run.
+  measured for this run, so the effect of the core reset placement and of
+  repairing the scan inputs is not separated from that of the bank regions.
 - No detailed route and no sign-off ran.
