@@ -344,6 +344,17 @@ and the worst at any corner for routed runs.
      - 91,972
      - 12,661
      - ``top-gr-2.rst``
+   * - top-gr-3
+     - llr_top
+     - global route with bank regions, reverted (no detailed route, no sign-off)
+     - -517.3 (route estimate)
+     - -52,912
+     - -26.2
+     - 1,979 edges
+     - not run
+     - 
+     - 
+     - ``top-gr-3.rst``
    * - top-gr-4
      - llr_top
      - global route (no detailed route, no sign-off)
