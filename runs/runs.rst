@@ -336,9 +336,9 @@ and the worst at any corner for routed runs.
    * - top-gr-2
      - llr_top
      - global route (no detailed route, no sign-off)
-     - -5.3
-     - -57.2
-     - -48.8
+     - -93.3 (stage report; -5.3 in the record, not on the route estimate)
+     - -14,522
+     - -15.2
      - 634 edges
      - not run
      - 91,972
@@ -366,6 +366,17 @@ and the worst at any corner for routed runs.
      - not counted
      - not counted
      - ``top-gr-4.rst``
+   * - top-route-4
+     - llr_top
+     - global route; detailed route stopped in its first iteration
+     - -74.2
+     - -7,226
+     - -25.6
+     - 226 edges
+     - not run
+     - 
+     - 
+     - ``top-route-4.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate
