@@ -266,16 +266,19 @@ if {$level eq "llr_port"} {
   # lifted TX FIFO entries set the mean, and on their own leaves these flops
   # sat up to 60 ps after it, which cost 13.7 ps at core_tx_free and 26.6 ps
   # of hold at FF from core_tx_valid (run port-route-4, global route). The read
-  # pointer synchronizer is therefore clocked three tree levels early and the
-  # write pointer two. core_rx_valid sat 56 ps after the mean at FF and missed
-  # hold from core_rx_ready by 22.8 ps, so it is clocked one level early.
+  # pointer synchronizer is therefore clocked three tree levels early. The
+  # write pointer also captures core_tx_valid, 700 ps into the cycle: two
+  # levels early it missed that setup by 13.8 ps at sign-off with 29.6 ps left
+  # at core_tx_free (run port-route-4), so it is clocked one level early.
+  # core_rx_valid sat 56 ps after the mean at FF and missed hold from
+  # core_rx_ready by 22.8 ps, so it is clocked one level early too.
   set sync_flops 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match u_tx_fifo.u_read_sync.* $name]} {
       set levels 3
     } elseif {[regexp {^u_tx_fifo\.write_(bin|gray)} $name]} {
-      set levels 2
+      set levels 1
     } elseif {[string match u_rx_fifo.core_rx_valid* $name]} {
       set levels 1
     } else {
