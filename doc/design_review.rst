@@ -10,9 +10,9 @@ and rows 22 to 24 from placement and clock-tree runs. Rows 25 to 29 are the
 second review, of the corrections after the first full pass. Rows 30 to 40 are
 a third review of the changed plan by one reviewer with no part in it, which
 took in rows 22 to 24, the switch-core boundary buffers, the top's port
-buffers, the PCS budgets across levels and the half-rate region. Row 41 is a
-review of one later change to the partition's transmit input by a reviewer
-with no part in it.
+buffers, the PCS budgets across levels and the half-rate region. Rows 41 and 42
+are reviews of two later changes to the partition's transmit input, each by a
+reviewer with no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +230,11 @@ with no part in it.
      - high
      - The register was taken out again. The beat fields get a 500 ps input budget instead of 700 ps, since only ``core_tx_valid`` waits for the top's decision on ``core_tx_free``, and the top forms ``core_tx_sop`` without it.
      - the replay-latency assertion and figure; partition setup at SS and hold at FF
+   * - 42
+     - The 500 ps split of row 41 rests on the top's side, and on the placed top of this RTL (run ``top-route-4``, placement estimate) 624 of the 1,148 beat pins arrive more than 500 ps after the partition's mean, the worst at 591 ps. The longest term is the fan-out of the in-order select (454 ps through three buffers), not the decision on ``core_tx_free``.
+     - medium
+     - Open. The top's binding check times these pins through the partition's view. Candidates are a registered select copied per group of beat bits among the staging entries, or a split that both sides meet (600 and 262 ps).
+     - top setup at the partition pins through the view of run ``port-route-5``, and the hand-off budget check
 
 Checked and sound
 -----------------

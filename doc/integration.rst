@@ -531,7 +531,7 @@ other changes of the second pass.
      - the partition's own run is not a pass, so the top's cannot be
      - top-route-1, top-route-2
    * - budgets at the partition pins, hand-off check
-     - ``core_tx_data`` arrives up to 946.5 ps after the partition's mean against 700 ps. With the PCS budgets counted from the pin, as the partition's configuration now gives them, no PCS pin fails on the same views
+     - ``core_tx_data`` arrives up to 946.5 ps after the partition's mean against the 700 ps of that run (the beat fields now have 500 ps). With the PCS budgets counted from the pin, as the partition's configuration now gives them, no PCS pin fails on the same views
      - handoff-1
 
 Sign-off takes one view of a hardened block per corner. The partition now
