@@ -2,12 +2,16 @@
 # The ECO reads the routed partition and writes a database of its own, so the
 # partition's stages and scripts stay as they are and make rebuilds them first.
 
+# Where the ECO makes Vt swaps alone, it lists them, and a second session makes
+# them on the routed database with its wires kept.
 $(PORT_ECO)/stamps/eco.md5: $(PORT)/6_final.odb $(PORT)/6_final.spef FORCE
-	$(call stamp,flow/port_eco.tcl $(COMMON) $(PORT_SDC) $(PORT)/6_final.odb $(PORT)/6_final.spef)
+	$(call stamp,flow/port_eco.tcl flow/port_eco_swap.tcl $(COMMON) $(PORT_SDC) $(PORT)/6_final.odb $(PORT)/6_final.spef)
 
 $(PORT_ECO)/6_final.odb: $(PORT_ECO)/stamps/eco.md5
-	$(call stage,eco,$@,LEVEL=llr_port BUILD_DIR=$(PORT_ECO) \
-	  $(OPENROAD) -log $(PORT_ECO)/logs/6_eco.log flow/port_eco.tcl >$(PORT_ECO)/logs/6_eco.out)
+	$(call stage,eco,$@,rm -f $(PORT_ECO)/6_eco_swaps.txt; LEVEL=llr_port BUILD_DIR=$(PORT_ECO) \
+	  $(OPENROAD) -log $(PORT_ECO)/logs/6_eco.log flow/port_eco.tcl >$(PORT_ECO)/logs/6_eco.out; \
+	  if [ -f $(PORT_ECO)/6_eco_swaps.txt ]; then LEVEL=llr_port BUILD_DIR=$(PORT_ECO) \
+	  $(OPENROAD) -log $(PORT_ECO)/logs/6_eco_swap.log flow/port_eco_swap.tcl >$(PORT_ECO)/logs/6_eco_swap.out; fi)
 
 $(PORT_ECO)/6_final.def $(PORT_ECO)/6_final.v $(PORT_ECO)/6_final.spef: $(PORT_ECO)/6_final.odb
 

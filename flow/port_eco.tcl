@@ -39,14 +39,33 @@ if {$edit} {
   # included, and stops with signal 11 when it is not started.
   global_route -start_incremental
 
+  # Master of every cell before the edits.
+  set start_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_masters [$inst getName] [[$inst getMaster] getName]
+  }
+
   # SETUP
-  # Only Vt swaps are made, because they keep every footprint and every wire.
+  # Only Vt swaps are made, because they keep every footprint.
   repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp
 
   # HOLD AND LAYOUT
   # Hold buffers need room and wires, so the layout is opened only for a hold
-  # miss. Vt swaps alone keep the routed database as it is.
-  if {[sta::worst_slack -min] < 0} {
+  # miss. The global router drops the wires of every net on a swapped cell
+  # (179 nets for 57 swaps in run port-route-4), so Vt swaps alone are listed
+  # here and made by flow/port_eco_swap.tcl in a session of its own, where
+  # the routed wires stay as they are.
+  if {[sta::worst_slack -min] >= 0} {
+    set swaps [open $build_dir/6_eco_swaps.txt w]
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {$master ne [dict get $start_masters [$inst getName]]} {
+        puts $swaps "[$inst getName] $master"
+      }
+    }
+    close $swaps
+    exit
+  } else {
     # ECO START
     remove_fillers
 
