@@ -289,6 +289,17 @@ and the worst at any corner for routed runs.
      - 45,424
      - 7,808
      - ``port-route-3.rst``
+   * - port-route-4
+     - llr_port
+     - GDS, sign-off in three modes; ECO (Vt swaps) not signed off
+     - -25.1 (ECO -13.9)
+     - -1,021
+     - met
+     - 0
+     - 0
+     - 45,750
+     - 7,757
+     - ``port-route-4.rst``
    * - top-eco-1
      - llr_top
      - ECO on top-route-2: repair done, detailed route stopped after 54 minutes
