@@ -1125,8 +1125,11 @@ Clock trees
   and 13.0 ps of hold missing in run ``port-route-3``). Only ``core_tx_valid``
   depends on the top's decision on ``core_tx_free``, so the beat fields now
   arrive by 500 ps, and hold repair has 200 ps of setup to pad into.
-- The read pointer synchronizer behind ``core_tx_free`` is clocked two tree
-  levels early, 30 to 35 ps ahead of the mean at SS.
+- The flops behind ``core_tx_free`` and ``core_rx_ready`` are clocked early
+  against the mean that the lifted entries set: the read pointer synchronizer
+  three tree levels, the write pointer one (it also captures
+  ``core_tx_valid`` 700 ps into the cycle) and ``core_rx_valid`` one. On their
+  own leaves they sat up to 60 ps after the mean (run ``port-route-4``).
 - The enable and synchronizer flops of the rate mux hang on one clock buffer
   per side, placed beside them, while each side's AND gate stays on its pin.
 

@@ -300,6 +300,17 @@ and the worst at any corner for routed runs.
      - 45,750
      - 7,757
      - ``port-route-4.rst``
+   * - port-route-5
+     - llr_port
+     - GDS, sign-off in three modes; ECO wrote it unchanged
+     - met
+     - 0
+     - -9.6
+     - 0
+     - 0
+     - 45,629 (global route)
+     - 7,809 (global route)
+     - ``port-route-5.rst``
    * - top-eco-1
      - llr_top
      - ECO on top-route-2: repair done, detailed route stopped after 54 minutes
