@@ -28,140 +28,127 @@ registers are in `doc/interface.rst`, the review table is
 
 <img src="runs/llr_port_route.png" alt="routed llr_port, coloured by unit" height="320">
 
-The routed partition of run `port-route-2`, cells coloured by unit (79.92 x
-170.91 um, 58.0% utilization, no router marker). Run `port-route-3` keeps the
-outline and the unit placement.
+The routed partition of run `port-route-5`, cells coloured by unit (79.92 x
+170.91 um, 59.5% utilization, no router marker).
 
 ## Status
 
-Neither level is **signed off**. This is the second pass. It changed the RTL,
-the constraints and the flow after the first routed pass and its review, and
-it routed and signed off the partition twice (`port-route-2`, `port-route-3`).
-The top on the new RTL has been taken to global route (`top-gr-2`) but not
-routed, so the top's routed figures below still come from run `top-route-2`,
-whose RTL lacks this pass's changes. Every miss stands in `signoff/pending`
-with its figure and cause, and the open list below names what comes next.
+Neither level is **signed off**. The partition's last run (`port-route-5`)
+meets setup in every mode and corner and passes every layout, clock,
+electrical, bench and gate-level check, and misses hold at FF by 9.6 ps on 24
+endpoints of the TX FIFO write pointer. Both levels miss the throughput goal
+(199 against 200 Gb/s). The top on this RTL has been taken to global route
+(`top-route-4`, `top-route-5`) but has no routed database, so its routed
+figures below still come from run `top-route-2`, whose RTL is older. Every
+miss stands in `signoff/pending` with its figure and cause.
 
-Each figure below names the run that made it, and each run's record names
-its commit. Coverage, mutants and the gate-level bench come from commit
-`f85f7fe`; the partition's and top's runs of this pass are `port-route-3`
-(stage scripts of `44aa734`) and `top-gr-2` (stage scripts of the branch
-merged in `d181aba`). The RTL was frozen at `ed8d8b2`. Every later RTL
-change gives its reason in its commit (a report, a review row or a failing
-test).
+Each figure below names the run that made it, and each run's record names its
+commit. The partition's figures come from `port-route-5` (commit `85b1e58`,
+ECO on `41d0c26`), the top's from `top-route-5` (stage scripts of `7810dc8`),
+and coverage and mutants from the CI trial on `41d0c26`. The RTL was frozen at
+`ed8d8b2`, and every later RTL change gives its reason in its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput at the PCS, lowest port and direction, 200G | 200 Gb/s | 199 Gb/s (missed: 1 to 2 beats are lost at each replay start) | `bench-2` |
-| throughput at 100G | 100 Gb/s (goal) | 100 Gb/s (81 before the 100G region grew to 96 rows per bank) | `half-1`, `port-route-2` |
+| sustained throughput at the PCS, lowest port and direction, 200G | 200 Gb/s | 199 Gb/s (missed: 1 to 2 beats are lost at each replay start) | `bench-2`, `replay-start-1` |
+| throughput at 100G | 100 Gb/s (goal) | 100 Gb/s | `half-1`, `port-route-5` |
 | rescale, window drained to first frame at the new rate | at most 64 core cycles | 17 to 26 over every live change | bench `test=rate_change`, `test=rate_cross` |
-| replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 6 and 7 at the replay starts traced | `bench-2` |
-| `llr_port` die area | at most 14,000 um2 (goal) | 13,659 um2, 79.92 x 170.91 um | `port-route-2` |
-| partition utilization, final layout | 58% | 59.5% (58.0% in `port-route-2`) | `port-route-3` |
-| `llr_port` setup, SS, func_full and func_half | no violation | -2.5 ps on 9 endpoints, `core_tx_data` into the TX FIFO storage (missed; -48.1 ps in `port-route-2`); output setup +9.0 ps | `port-route-3` |
-| `llr_port` hold, SS / TT / FF | no violation | -0.5 / -5.8 / -13.0 ps, `core_tx_data`, `core_tx_seq` and `core_tx_valid` into the TX FIFO (missed; -22.3 / -19.1 / -16.9 ps in `port-route-2`) | `port-route-3` |
-| PCS inputs from the pin, setup SS / hold FF | no violation | +19.5 / +24.2 ps | `port-route-3` |
-| `llr_port` scan shift setup / hold, SS | no violation | +5,030.7 / +40.4 ps, every register timed | `port-route-2` |
-| `llr_port` DRC, LVS, routing | clean | clean (the kit has no antenna rules) | `port-route-2`, `port-route-3` |
-| `llr_port` static IR drop | at most 1% | 0.28% | `port-route-3` with the feed points of the new top grid |
-| port skew at the partition's port registers, SS | 44.4 ps (clk_core), 64 ps (clk_pf) | 14.9 ps, 24.9 ps | `port-route-2` |
-| clock-pin slew, TT | at most 60 ps | 39.5 ps | `port-route-2` |
-| SLVT share, `llr_port` | at most 25% | 8.6% | `port-route-3` |
-| rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 634 ps at SS against 6 ps of distortion | `port-route-2` (`make sim-mux-sdf`) |
+| replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 (8 when the first beat waits three cycles for its bank slot) | `replay-start-1` |
+| `llr_port` die area | at most 14,000 um2 (goal) | 13,659 um2, 79.92 x 170.91 um | `port-route-5` |
+| partition utilization, final layout | 58% | 59.5% (check band 55 to 61%) | `port-route-5` |
+| `llr_port` setup, SS, func_full and func_half | no violation | met (-25.1 ps in `port-route-4`, -2.5 ps in `port-route-3`) | `port-route-5` |
+| `llr_port` hold, SS / TT / FF | no violation | met / -1.7 / -9.6 ps, `core_tx_valid` into the TX FIFO write pointer, 24 endpoints (missed) | `port-route-5` |
+| `llr_port` PCS inputs from the pin, `core_tx_free`, `core_rx_ready` | no violation | met | `port-route-5` |
+| `llr_port` scan shift setup / hold | no violation | met, every register timed | `port-route-5` |
+| `llr_port` DRC, LVS, routing, crossings | clean | clean (the kit has no antenna rules) | `port-route-5` |
+| `llr_port` static IR drop | at most 1% | 0.28% | `port-route-5` |
+| port registers against the mean, clock-pin slew, `scan_mode` slew | sign-off's limits | met (21 of 21 clock items, every electrical item) | `port-route-5` |
+| SLVT share, `llr_port` | at most 25% | 8.0% | `port-route-5` |
+| rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS and TT against 4 ps of distortion | `port-route-5` (`make sim-mux-sdf`) |
 | rate-mux pulses with a select that returns early, no delay | none under 640 ps | 640 ps | `port-route-2` (`make sim-mux-pulse-stress`) |
+| scan flush through every chain | every chain | `llr_port` 8 of 8 (`port-route-5`); `llr_top` 40 of 40 on the routed netlists of the first pass only | `port-route-5`, `top-route-2` |
 | `llr_top` synthesized size | 61,000 cells planned | 65,324 | `top-gr-1` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
-| `llr_top` setup, SS | no violation | -298.9 ps routed (`top-route-2`); -5.3 ps on the global-route estimate of the new RTL (`top-gr-2`) (missed) | `top-route-2`, `top-gr-2` |
-| `llr_top` hold, SS / FF | no violation | -180.4 / -147.2 ps routed (`top-route-2`); -48.8 ps on the global-route estimate (`top-gr-2`) (missed) | `top-route-2`, `top-gr-2` |
-| `llr_top` global route | no overflow | 634 edges, at the two edges of bank 2's column (missed) | `top-gr-2` |
-| `llr_top` routing, DRC, LVS | clean | 7,439 router markers, 448 LVS shorts (missed) | `top-route-2` |
-| `llr_top` static IR drop | at most 2% | 2.976% routed (missed); the grid of `top-route-3` mends its cause, not yet measured | `top-route-2`, `top-route-3` |
-| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 223.8 ps, 704.7 ps routed (missed); the top's registers span 142.6 ps with the latest at 579.8 ps on the global-route estimate | `top-route-2`, `top-gr-2` |
-| four-state reset, control outputs known after reset | every one | every one in a synthesized partition inside the top; not run on routed netlists of this RTL | `port-rtl-1` |
-| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 40 of 40 on the routed netlists of the first pass; not run on this RTL | `sim-1`, `top-route-2` |
-| coverage, lines / branches | 90% | `llr_port` 100% / 99.7%, `llr_top` 99.7% / 99.3% | CI trial on `f85f7fe` |
-| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16, `llr_top` 29 / 15 | CI trial on `f85f7fe` |
-| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass on the synthesized and the routed partition inside the top's RTL; no routed top of this RTL yet | `port-route-2` (sign-off's gate-level bench on `f85f7fe`) |
+| `llr_top` setup, SS | no violation | -116.4 ps on the global-route estimate (missed); -298.9 ps routed on the RTL of `top-route-2` | `top-route-5`, `top-route-2` |
+| `llr_top` hold | no violation | -31.9 ps on the global-route estimate (missed) | `top-route-5` |
+| `llr_top` global route | no overflow | 379 edges (226 in `top-route-4`) (missed) | `top-route-5` |
+| `llr_top` routing, DRC, LVS, IR | clean, IR at most 2% | not routed on this RTL; `top-route-2` had 7,439 router markers, 448 LVS shorts and 2.976% | `top-route-2` |
+| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | the top's registers span 111.7 ps, latest 587.6 ps, partitions' registers at 501 ps, on the global-route estimate (missed); 223.8 and 704.7 ps routed in `top-route-2` | `top-route-5` |
+| four-state reset, control outputs known after reset | every one | not run on routed netlists of this RTL | `port-rtl-1` |
+| coverage, lines / branches | 90% | `llr_port` 100% / 99.7%, `llr_top` 99.7% / 99.3% | CI trial on `41d0c26` |
+| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16, `llr_top` 29 / 15 | CI trial on `41d0c26` |
+| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass on the synthesized and routed partition inside the top's RTL (sign-off's gate-level bench); no routed top of this RTL | `port-route-5` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
 something has a record beside it.
 
 ### Closed in this pass
 
-- The TX FIFO keeps the header fields beside the beat, so `core_tx_sop` no
-  longer selects a substitution on the write side, and `core_tx_idle` comes
-  from a register (`runs/port-rtl-1.rst`).
-- The control outputs `pcsN_tx_sop/eop` and `swN_rx_sop/eop/err` have reset
-  registers.
-- The rate mux holds its select while a switch runs. Its stress case passes
-  with no delay and with the routed partition's delays at three corners.
-- The restart tag in INIT and ANSWER closes review rows 18 and 19. The link
-  model passes without rules that the RTL lacks, and `test=link_restart`
-  replays its four traces on the partition.
-- The 100G region is 96 rows per bank, and the half-rate workload reaches
-  100 Gb/s at both levels (`runs/half-1.rst`). The pipeline model finishes in
-  169 s.
-- Each port's switch-core streams pass a two-entry buffer behind the `swN_*`
-  pins, with ready gated by the synchronized core reset and by a core-clock
-  synchronizer of the port reset. The bench checks that no beat moves while a
-  reset is asserted, with each reset in each phase of a transfer.
-- Registers that synthesis merged are gone from the RTL or named apart where
-  they stand far apart on purpose.
-- The partition is drawn from its final cell area (58.0%), its PCS budgets
-  count from the pin, its scan shift times every register, and its clock pins,
-  scan ports and `scan_mode` are buffered in the stages that build it.
-- The bench runs a live rate change under full load with replays in flight on
-  every port, two ports at once and with the partner's change crossing ours,
-  on the RTL and on the synthesized and routed partition netlists, and reaches
-  the mutant bar at both levels (`runs/bench-2.rst`).
-- The top gives the partitions' `scan_clk` a trunk of its own, holds the
-  boundary buffers in wider strips along the north edge, and reaches setup of
-  -5.3 ps on the global-route estimate (`runs/top-gr-2.rst`).
-- A third review of the changed plan is in `doc/design_review.rst`, rows 30
-  to 40.
-- The top has an ECO stage (`make top-eco`, `signoff/llr_top_eco.toml`), and
-  `make handoff` writes and `make handoff-check` checks the hand-off views of
-  both levels from the ECO databases.
+- The partition's transmit beat fields have a 500 ps input budget and
+  `core_tx_valid` keeps 700 ps, since only the valid waits for the top's
+  decision on `core_tx_free`. The TX FIFO storage then meets setup and hold
+  (`runs/port-route-4.rst`). A TX FIFO input register was tried first and
+  taken out again, because it would have put the storage write at 9 core
+  cycles after the frame-table read (review row 41).
+- The flops behind `core_tx_free` and `core_rx_ready` are clocked early
+  against the mean, so the partition meets setup at every corner
+  (`runs/port-route-5.rst`). The `scan_mode` slew is repaired at global route.
+- The partition's ECO loads one corner, as sign-off does, and makes Vt swaps
+  in a session of its own that keeps every routed wire.
+- The top's crossings list the port reset's core-clock synchronizer beside the
+  transmit boundary buffer.
+- The top's clock-tree stage balances the clk_core branches and feeds the
+  clk_core test mux's scan input from the scan_clk trunk (`runs/top-gr-4.rst`).
+  On its own placement that brought the top's registers to 80.7 ps of spread
+  and shift hold to +3.7 ps on the route estimate.
+- The top's detailed route runs without an iteration cap.
+- Earlier in this pass: header fields beside the beat in the TX FIFO, a
+  registered `core_tx_idle`, reset registers on the control outputs, the rate
+  mux's held select, the restart tag, the 100G region of 96 rows per bank, the
+  switch-core boundary buffers with gated ready, registers that synthesis
+  merged, the partition outline from its final cell area, PCS budgets from the
+  pin, and the third design review (rows 30 to 40).
 
 ### Open
 
-- The partition misses setup by 2.5 ps on 9 TX FIFO storage inputs and hold
-  by 13.0 ps at FF on 862 endpoints into the TX FIFO: the entries' last clock
-  wires are mostly wire delay, which does not shrink at FF, so the entries sit
-  ahead of the mean at SS and behind it at FF, and no pad meets both. An input
-  register under the pins would cut the window, at the cost of a core cycle
-  that the replay latency (at its limit of 8) does not have. The `scan_mode`
-  net at the south test mux has 329.6 ps of slew against 320
-  (`runs/port-route-3.rst`). The PCS inputs, `core_rx_ready` and
-  `core_tx_free` now meet their budgets. The ECO stage has not been run on
-  this database.
-- The workload loses 1 to 2 beats at each replay start (199 against 200 Gb/s):
-  `port_replay` waits for the registered staging view, a cycle without a TX
-  FIFO write and the bank slot before its first read (`runs/bench-2.rst`).
-- The top on the new RTL reaches global route (`runs/top-gr-2.rst`) with
-  setup at -5.3 ps and the partitions' `scan_clk` on a trunk of its own, but
-  global route overflows by 634 edges at the two edges of bank 2's column,
-  the top's registers span 142.6 ps against 100, and shift hold on the route
-  estimate misses by 193.8 ps at the AHB-Lite reset. Trial `top-gr-1` had
-  stopped in the clock-tree stage on hold buffers in the boundary-buffer
-  strips, which are now wider. No top of this pass has been routed, so
-  routing, DRC, LVS, IR, flat timing, the scan flush and the four-state reset
-  on routed netlists are not measured on it.
-- Review rows 31 (second half), 32, 33, 35, 36 and 39 are open: a constant
-  replay latency, the access stage in the pipeline model, a committed frame
-  meeting a changed credit limit, the region and ACK wait for frames just
-  above a quarter of the region, the credit counter's step lag, and the PCS
-  strip's delay in the partition's budget.
-- A stale ANSWER after a core reset can still carry tag 0 and is taken as
-  current (review row 18).
+- Partition hold at FF: `core_tx_valid` into the TX FIFO write pointer misses
+  by 9.6 ps on 24 endpoints. The pointer captures the valid 700 ps into the
+  cycle and also launches `core_tx_free`; two tree levels early it missed setup
+  by 13.8 ps at SS, one level early it misses hold, and a pad that mends FF
+  hold costs about 24 ps at SS. The flow did not see the miss, because its
+  sessions pick the reference register before reading parasitics and load
+  several corners at once, while sign-off reads one corner with extracted
+  parasitics. The next run would give `core_tx_valid` about 670 ps (the top
+  reached 600 ps in `top-route-4`) and read the constraints after the
+  parasitics in the flow's repair stages.
+- Throughput 199 against 200 Gb/s: from the last new beat to the first
+  replayed one the TX FIFO gets nothing for 7 to 11 core cycles, more than
+  the beats in the FIFO cover. No change local to the replay start closes it
+  (`runs/replay-start-1.rst`); the frame-table read and slot wait would have to
+  overlap the last new beats.
+- The top: global route overflows by 379 edges and setup misses by 116.4 ps on
+  the route estimate (`runs/top-route-5.rst`). With the clk_core branches
+  balanced, the replay engine's read issue from the north band to a far bank's
+  access stage has no skew in its favour (853 ps of data path,
+  `runs/top-gr-4.rst`). Bank regions raised the overflow (`runs/top-gr-3.rst`).
+  The placement of `top-gr-2` read -93.3 ps on its stage's own route estimate,
+  not the -5.3 ps that its record gave.
+- Review row 42: on the placed top of `top-route-4`, 624 of 1,148 beat pins
+  reach the partition more than 500 ps after its mean; the in-order select's
+  fan-out is the longest term.
+- Review rows 31 (second half), 32, 33, 35, 36 and 39 are open, and a stale
+  ANSWER after a core reset can still carry tag 0 (row 18).
 - The top cannot pass sign-off's `levels` check while the partition is open.
-- `make signoff` has not yet been run from a clean checkout in this pass.
-  Runs `top-gr-1` and `top-gr-2` called the top's stage scripts directly, not
-  by make, because the clock-tree and hold scripts that both levels share
-  changed after the partition was routed, and make would have rebuilt the
-  partition first. The top is now built on the partition's ECO database and
-  timed by one partition view per corner that holds both port clocks; no
-  sign-off run has read those views yet.
+- `make signoff` has not been run from a clean checkout. The top's runs call
+  its stage scripts directly, because the clock-tree and hold scripts that both
+  levels share changed after the partition was routed, and make would rebuild
+  the partition first. Run `top-route-5`'s tree session ended with an error
+  after it wrote its database, because `flow/cts.tcl` was edited for the
+  partition while it ran.
+- CI took 1,853 s on the trial of `41d0c26` beside two detailed routes,
+  against an aim of 1,200 s.
+- The four-state reset and the top's scan flush have not been rerun on routed
+  netlists of this RTL, and flat timing has no routed top to read.
 
 ## Tools
 
