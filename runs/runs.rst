@@ -399,6 +399,17 @@ and the worst at any corner for routed runs.
      - 
      - 
      - ``top-route-4.rst``
+   * - top-route-5
+     - llr_top
+     - global route; detailed route running at the time of this table
+     - -116.4
+     - -4,921
+     - -31.9
+     - 379 edges
+     - 
+     - 
+     - 
+     - ``top-route-5.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate
