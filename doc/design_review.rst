@@ -278,8 +278,13 @@ What has been run
   the routed delays (row 11).
 - ``test=link_restart`` on the partition for rows 18 and 19, and the reset
   phases of row 27 in ``test=reset_core`` and ``test=reset_port``.
+- For rows 41 and 42, the sign-off runs of ``port-route-4`` and
+  ``port-route-5`` (partition setup met at every corner in the latter) and a
+  timing session on the placed top of ``top-route-4``; the replay-latency
+  figure of ``replay-start-1`` (8 at the limit).
 
 Not yet run: ``formal/gray_pointer.sby`` (not written; the pointer codes of
 row 8 are covered only by the bench), flat timing and the skew script of row
-10 on a routed top of this RTL, and the bench runs that rows 33, 35 and 36
-name.
+10 on a routed top of this RTL, the top's setup at the partition pins on the
+views of the 500 ps split (row 42), and the bench runs that rows 33, 35 and
+36 name.
