@@ -81,3 +81,29 @@ The rate-mux pulse simulation on this netlist with its extracted delays at
 SS, TT and FF (``make sim-mux-sdf``) passes, and so does the scan flush
 through all 8 chains (``make sim-scan-port``: 1,392 shift cycles, no chain
 failed).
+
+Verdicts::
+
+    SIGNOFF FAIL llr_port (not signed off): 24 passed; failed: slack, electrical, record; open: goals
+    SIGNOFF FAIL llr_port_eco (not signed off): 25 passed; failed: frozen, slack, goals, record
+
+``electrical`` fails only on the slew row that this run made empty, and
+``record`` because the figures moved since they were recorded (die and core
+area, the half-rate throughput of 81 then and 100 now, and others). ``goals``
+is the workload's 199 Gb/s. In the ECO configuration ``frozen`` stops with
+``frozen.start is the final layout itself``, since the ECO made no edit.
+
+A further trial
+---------------
+
+A trial on branch ``port6`` gave ``core_tx_valid`` 670 ps and put the write
+pointer back two tree levels early, rebuilt from placement in a folder of its
+own. At global route, read as sign-off reads it, setup was -41.9 ps at the
+write pointer (its flops placed anew and sized to ``SDFHx4`` in RVT) and
+-11.0 ps on ``core_rx_ready`` into the RX FIFO output register, with hold at
+FF -2.4 ps on ``core_rx_credit_tc`` into ``u_rx_credit``. It was stopped in
+detailed route and is not on ``main``. The three runs show that these two
+core-side families move by 20 to 40 ps from one placement to the next, which
+points at their structure (a 287-bit enable fan-out from ``core_rx_ready``, a
+valid that reaches the pointer through its increment) more than at their
+clocks.
