@@ -118,9 +118,13 @@ something has a record beside it.
   hold costs about 24 ps at SS. The flow did not see the miss, because its
   sessions pick the reference register before reading parasitics and load
   several corners at once, while sign-off reads one corner with extracted
-  parasitics. The next run would give `core_tx_valid` about 670 ps (the top
-  reached 600 ps in `top-route-4`) and read the constraints after the
-  parasitics in the flow's repair stages.
+  parasitics. A trial with `core_tx_valid` at 670 ps and the pointer two
+  levels early, placed anew, read -41.9 ps at the pointer at global route and
+  was stopped (`runs/port-route-5.rst`). These core-side families move by 20
+  to 40 ps between placements, so the next step is structural (the valid's
+  path through the pointer increment, the 287-bit enable fan-out from
+  `core_rx_ready`), with the flow's repair stages reading the constraints
+  after the parasitics and one corner a session.
 - Throughput 199 against 200 Gb/s: from the last new beat to the first
   replayed one the TX FIFO gets nothing for 7 to 11 core cycles, more than
   the beats in the FIFO cover. No change local to the replay start closes it
