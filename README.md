@@ -188,7 +188,7 @@ fail. `.ci/run` installs what it needs and calls it.
 | `make bench-figures` | the replay latency and rescale figures of the bench against their limits |
 | `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode and pin orders of both levels, from the ECO databases, in `build/handoff` |
 | `make handoff-check` | reads the hand-off views as integration would and checks the top's timing at the partition pins against the partition's own budgets, and the pin orders against the abstracts |
-| `make port-eco` | the ECO stage on the routed partition in `build/llr_port_eco`, signed off with `signoff/llr_port_eco.toml`: Vt swaps for setup at SS, made in a session of their own that keeps the routed wires, or hold repair and a reroute where hold misses; a partition that meets both is written unchanged; the top is built on its views |
+| `make port-eco` | the ECO stage on the routed partition in `build/llr_port_eco`, signed off with `signoff/llr_port_eco.toml`: Vt swaps for setup at SS, made in a session of their own that keeps the routed wires, or hold repair and a reroute where hold misses at SS (FF hold is not loaded, see `runs/port-route-5.rst`); a partition that meets both at SS is written unchanged; the top is built on its views |
 | `make top-eco` | the ECO stage on the routed top with extracted parasitics (setup, hold and electrical repair, then an incremental route), in `build/llr_top_eco`, signed off with `signoff/llr_top_eco.toml` |
 | `make power-sources` | regenerates the feed points that sign-off's drop analysis uses |
 | `make model` | both protocol models, outside CI |
