@@ -401,7 +401,7 @@ and the worst at any corner for routed runs.
      - ``top-route-4.rst``
    * - top-route-5
      - llr_top
-     - global route; detailed route running at the time of this table
+     - global route; detailed route at 2,724 markers after nine iterations, not converged
      - -116.4
      - -4,921
      - -31.9

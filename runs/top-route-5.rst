@@ -65,6 +65,21 @@ checks need one.
 Detailed route
 --------------
 
-The route runs at 8 threads without an iteration cap. After its first
-iteration it held 44,570 markers (38,853 in ``top-route-2``, whose global
-route overflowed by 1,860 edges).
+The route runs at 8 threads without an iteration cap. Markers after each
+iteration, at 15:26 after 107 minutes::
+
+    44570  13748  10870  5381  4317  3758  3407  3071  2724
+
+``top-route-2``, held to two iterations after 1,860 edges of overflow, had
+38,853 and 13,538. This route keeps falling, by about 10% an iteration over
+the last five, and had not converged when the records were written, so there
+is no routed database, GDS or sign-off run of this RTL. The next run should
+start from a global route without overflow.
+
+Also run on this placement
+--------------------------
+
+``make sim-reset`` on the top's scan netlist of this run with the routed
+partition of ``port-route-5`` passes: 98 of 98 watched signals are never
+unknown after the resets of 20.48 ns (core and port) and 32.00 ns (AHB-Lite).
+It does not stand for a routed top.

@@ -74,7 +74,7 @@ and coverage and mutants from the CI trial on `41d0c26`. The RTL was frozen at
 | `llr_top` global route | no overflow | 379 edges (226 in `top-route-4`) (missed) | `top-route-5` |
 | `llr_top` routing, DRC, LVS, IR | clean, IR at most 2% | not routed on this RTL; `top-route-2` had 7,439 router markers, 448 LVS shorts and 2.976% | `top-route-2` |
 | clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | the top's registers span 111.7 ps, latest 587.6 ps, partitions' registers at 501 ps, on the global-route estimate (missed); 223.8 and 704.7 ps routed in `top-route-2` | `top-route-5` |
-| four-state reset, control outputs known after reset | every one | not run on routed netlists of this RTL | `port-rtl-1` |
+| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known, on the top's scan netlist with the routed partition; not run on a routed top | `top-route-5` and `port-route-5` (`make sim-reset`) |
 | coverage, lines / branches | 90% | `llr_port` 100% / 99.7%, `llr_top` 99.7% / 99.3% | CI trial on `41d0c26` |
 | mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16, `llr_top` 29 / 15 | CI trial on `41d0c26` |
 | live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass on the synthesized and routed partition inside the top's RTL (sign-off's gate-level bench); no routed top of this RTL | `port-route-5` |
@@ -149,10 +149,11 @@ something has a record beside it.
   the partition first. Run `top-route-5`'s tree session ended with an error
   after it wrote its database, because `flow/cts.tcl` was edited for the
   partition while it ran.
-- CI took 1,853 s on the trial of `41d0c26` beside two detailed routes,
-  against an aim of 1,200 s.
-- The four-state reset and the top's scan flush have not been rerun on routed
-  netlists of this RTL, and flat timing has no routed top to read.
+- CI took 1,853 s on the trial of `41d0c26` and 1,658 s on `b10f707`, each
+  beside detailed routes, against an aim of 1,200 s.
+- The four-state reset passes on the top's scan netlist with the routed
+  partition, but neither it nor the top's scan flush has run on a routed top,
+  and flat timing has no routed top to read.
 
 ## Tools
 
