@@ -131,7 +131,9 @@ something has a record beside it.
   (`runs/replay-start-1.rst`); the frame-table read and slot wait would have to
   overlap the last new beats.
 - The top: global route overflows by 379 edges and setup misses by 116.4 ps on
-  the route estimate (`runs/top-route-5.rst`). With the clk_core branches
+  the route estimate (`runs/top-route-5.rst`). Its uncapped detailed route
+  fell from 44,570 to 2,724 markers in nine iterations and had not converged
+  when these records were written. With the clk_core branches
   balanced, the replay engine's read issue from the north band to a far bank's
   access stage has no skew in its favour (853 ps of data path,
   `runs/top-gr-4.rst`). Bank regions raised the overflow (`runs/top-gr-3.rst`).
