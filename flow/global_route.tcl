@@ -96,8 +96,11 @@ if {$level eq "llr_port"} {
     }
   }
   set instances_before [llength [$block getInsts]]
-  if {[llength $trimmed]} {
-    remove_buffers {*}$trimmed
+  # One cell a call: with two cells of one chain in a single call, the second
+  # one's input net had already been merged away, and the router stopped with
+  # signal 11 in GlobalRouter::removeNet (run port-route-6).
+  foreach name $trimmed {
+    remove_buffers $name
   }
   if {[llength [$block getInsts]] != $instances_before - [llength $trimmed]} {
     error "remove_buffers took [expr {$instances_before - [llength [$block getInsts]]}] cells, not [llength $trimmed]"

@@ -85,7 +85,17 @@ set core_free [get_ports core_tx_free]
 set_input_delay {*}$core_clock -max 700 $core_tx_valid
 set_input_delay {*}$core_clock -max 500 $core_tx_beat
 set_input_delay {*}$core_clock -max 600 $core_rx_inputs
-set_input_delay {*}$core_clock -min 0 [concat $core_tx_valid $core_tx_beat $core_rx_inputs]
+# Minimum input delays. core_tx_valid, the beat fields and core_rx_ready leave
+# registers of the top (the staging entries, the receive boundary buffer's ready
+# flop) and reach the pin no earlier than that register's clock-to-output at FF,
+# about 37 ps for SDFHx1 with the early derate: the partition counts 25 ps of it.
+# The top times its side of each of these paths against the hold arcs of the
+# partition's timing view, so the top's sign-off binds this figure. The credit
+# inputs pass straight from the switch-core pins and keep 0.
+set core_registered_inputs [concat $core_tx_valid $core_tx_beat [get_ports core_rx_ready]]
+set core_passed_inputs [get_ports {core_rx_credit_valid core_rx_credit_tc core_rx_credit_beats}]
+set_input_delay {*}$core_clock -min 25 $core_registered_inputs
+set_input_delay {*}$core_clock -min 0 $core_passed_inputs
 set_output_delay {*}$core_clock -max 639 $core_outputs
 set_output_delay {*}$core_clock -max 589 $core_free
 set_output_delay {*}$core_clock -min 0 [concat $core_outputs $core_free]

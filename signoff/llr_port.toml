@@ -53,15 +53,20 @@ against = "pin"
 [[timing.port]]
 name = ["core_tx_valid"]
 modes = ["func_full", "func_half"]
-input_ns = [0.0, 0.7]
+input_ns = [0.025, 0.7]
 
 [[timing.port]]
 name = ["core_tx_data*", "core_tx_sop", "core_tx_eop", "core_tx_len*", "core_tx_seq*", "core_tx_tc*", "core_tx_abort"]
 modes = ["func_full", "func_half"]
-input_ns = [0.0, 0.5]
+input_ns = [0.025, 0.5]
 
 [[timing.port]]
-name = ["core_rx_ready", "core_rx_credit_*"]
+name = ["core_rx_ready"]
+modes = ["func_full", "func_half"]
+input_ns = [0.025, 0.6]
+
+[[timing.port]]
+name = ["core_rx_credit_*"]
 modes = ["func_full", "func_half"]
 input_ns = [0.0, 0.6]
 
