@@ -1040,15 +1040,15 @@ levels, the two shares of each path add up to one cycle.
      - split of the cycle
    * - ``core_tx_valid``
      - in
-     - input 700 ps
+     - input 700 ps, min 25 ps
      - top 700 ps (staging register, in-order select, decision on ``core_tx_free``, 150 um of wire), partition 162 ps to the TX FIFO write pointer
    * - ``core_tx_data``, ``core_tx_sop``, ``core_tx_eop``, ``core_tx_len``, ``core_tx_seq``, ``core_tx_tc``, ``core_tx_abort``
      - in
-     - input 500 ps
+     - input 500 ps, min 25 ps
      - top 500 ps (staging register, in-order select, 150 um of wire), partition 362 ps to its bit in all eight TX FIFO entries. The free entry at the write pointer takes the inputs in every cycle, so only ``core_tx_valid`` waits for ``core_tx_free``, and the top forms ``core_tx_sop`` without it
    * - ``core_rx_ready``
      - in
-     - input 600 ps
+     - input 600 ps, min 25 ps
      - top 600 ps from the receive boundary buffer's valid flags, partition 262 ps
    * - ``core_rx_credit_valid``, ``core_rx_credit_tc``, ``core_rx_credit_beats``
      - in
@@ -1073,6 +1073,22 @@ levels, the two shares of each path add up to one cycle.
 
 Note that the partition's own check also takes the 26.7 ps uncertainty, so its
 outputs close at 223 ps (273 ps for ``core_tx_free``) from the clock.
+
+The minimum input delay is 25 ps on ``core_tx_valid``, the beat fields and
+``core_rx_ready``, and 0 on the credit inputs. The first group leaves
+registers of the top, so no pin of it changes before a register's
+clock-to-output at FF (about 37 ps for ``SDFHx1`` with the 0.95 early derate).
+The credit inputs pass from the switch-core pins without a register. The top
+times its side of these paths against the hold arcs of the partition's timing
+view, so the top's sign-off binds the 25 ps.
+
+With 0 ps on ``core_tx_valid`` the write pointer had no window. Sign-off puts
+the reference register's clock path and the pointer's on the two sides of the
+5% derate without common-path credit, so the pointer needs 32 ps of minimum
+data path at FF even when it sits at the mean, while ``core_tx_valid`` arrives
+700 ps into the cycle. Run ``port-route-5`` met setup at SS by 6.8 ps and
+missed hold at FF by 9.6 ps on the pointer, and a pad for FF hold costs about
+twice its delay at SS.
 
 The first placed partition (run ``port-place-1`` in the runs table) missed
 these paths with a 550 ps input and a 200 ps ``core_tx_free`` budget: the
