@@ -1075,12 +1075,17 @@ Note that the partition's own check also takes the 26.7 ps uncertainty, so its
 outputs close at 223 ps (273 ps for ``core_tx_free``) from the clock.
 
 The minimum input delay is 25 ps on ``core_tx_valid``, the beat fields and
-``core_rx_ready``, and 0 on the credit inputs. The first group leaves
-registers of the top, so no pin of it changes before a register's
-clock-to-output at FF (about 37 ps for ``SDFHx1`` with the 0.95 early derate).
-The credit inputs pass from the switch-core pins without a register. The top
-times its side of these paths against the hold arcs of the partition's timing
-view, so the top's sign-off binds the 25 ps.
+``core_rx_ready``, and 0 on the credit inputs. Every data path into the first
+group starts at a register of the top (or at ``core_tx_free``, which leaves
+partition registers), while the credit inputs pass from the switch-core pins
+without a register. A register's clock-to-output at FF is about 37 ps for
+``SDFHx1`` with the 0.95 early derate, but the staging registers may be
+clocked earlier than the partition's registers, so the figure rests on the
+top's clock tree as well. The top times its side of these paths against the
+hold arcs of the partition's timing view, and the top's sign-off binds the
+25 ps. On the placed top the smallest margin over 25 ps is 40.5 ps
+(``core_tx_data`` of port 3, FF, placement parasitics, run
+``core-input-min-1``).
 
 With 0 ps on ``core_tx_valid`` the write pointer had no window. Sign-off puts
 the reference register's clock path and the pointer's on the two sides of the
