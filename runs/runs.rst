@@ -311,6 +311,17 @@ and the worst at any corner for routed runs.
      - 45,629 (global route)
      - 7,809 (global route)
      - ``port-route-5.rst``
+   * - port-route-6
+     - llr_port
+     - GDS, ECO (one Vt swap), sign-off in three modes: every check passes but the throughput goal
+     - -0.45 (ECO met)
+     - -0.45 (ECO 0)
+     - met
+     - 0
+     - 0
+     - 45,621
+     - 7,744
+     - ``port-route-6.rst``
    * - top-eco-1
      - llr_top
      - ECO on top-route-2: repair done, detailed route stopped after 54 minutes

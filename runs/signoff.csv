@@ -1,38 +1,38 @@
 name,figure,value
-llr_port,bench_cycles,5237
-llr_port,bench_gbps_half_min,81
-llr_port,bench_gbps_min,200
-llr_port,bench_rescale_cycles,25
-llr_port,cell_area_um2,7614.73
-llr_port,core_area_um2,11799.3
-llr_port,die_area_um2,12299.7
-llr_port,excepted_endpoints,4336
-llr_port,exceptions,16
-llr_port,hold_slack_ns,-0.021095
+llr_port,bench_cycles,5350
+llr_port,bench_gbps_half_min,100
+llr_port,bench_gbps_min,199
+llr_port,bench_rescale_cycles,26
+llr_port,cell_area_um2,7743.74
+llr_port,core_area_um2,13122
+llr_port,die_area_um2,13659.1
+llr_port,excepted_endpoints,4388
+llr_port,exceptions,17
+llr_port,hold_slack_ns,0.002705
 llr_port,max_delays_ns,0.888889
 llr_port,period_ns,0.888889
-llr_port,power_mw,15.7145
-llr_port,setup_slack_ns,-0.059069
-llr_port,synth_cells,37236
-llr_port,timed_endpoints,74442
-llr_port,wire_length_um,286027
-llr_port_eco,bench_cycles,5237
-llr_port_eco,bench_gbps_half_min,81
-llr_port_eco,bench_gbps_min,200
-llr_port_eco,bench_rescale_cycles,25
-llr_port_eco,cell_area_um2,7616.1
-llr_port_eco,core_area_um2,11799.3
-llr_port_eco,die_area_um2,12299.7
-llr_port_eco,excepted_endpoints,4336
-llr_port_eco,exceptions,16
-llr_port_eco,hold_slack_ns,-0.019464
+llr_port,power_mw,16.067
+llr_port,setup_slack_ns,-0.000454
+llr_port,synth_cells,37629
+llr_port,timed_endpoints,65824
+llr_port,wire_length_um,300396
+llr_port_eco,bench_cycles,5350
+llr_port_eco,bench_gbps_half_min,100
+llr_port_eco,bench_gbps_min,199
+llr_port_eco,bench_rescale_cycles,26
+llr_port_eco,cell_area_um2,7743.74
+llr_port_eco,core_area_um2,13122
+llr_port_eco,die_area_um2,13659.1
+llr_port_eco,excepted_endpoints,4388
+llr_port_eco,exceptions,17
+llr_port_eco,hold_slack_ns,0.002705
 llr_port_eco,max_delays_ns,0.888889
 llr_port_eco,period_ns,0.888889
-llr_port_eco,power_mw,15.7696
-llr_port_eco,setup_slack_ns,-0.060376
-llr_port_eco,synth_cells,37236
-llr_port_eco,timed_endpoints,74442
-llr_port_eco,wire_length_um,286061
+llr_port_eco,power_mw,16.0671
+llr_port_eco,setup_slack_ns,0.004888
+llr_port_eco,synth_cells,37629
+llr_port_eco,timed_endpoints,65824
+llr_port_eco,wire_length_um,300396
 llr_top,bench_cycles,5237
 llr_top,bench_gbps_half_min,81
 llr_top,bench_gbps_min,200
