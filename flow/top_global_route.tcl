@@ -48,23 +48,6 @@ foreach net [$block getNets] {
 }
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $report_dir/6_3_congestion.rpt -verbose
-
-# SETUP REPAIR ON THE ROUTE ESTIMATE
-# The tree stage repairs setup on placement parasitics, which missed the long
-# runs from the north band to the far banks: run top-route-5 read -116.4 ps on
-# the route estimate, on a path with a BUFx2 stage of 176 ps, where the tree
-# stage had read -7.5 ps (top-gr-4). The repair here sees the route's layers
-# and detours. The router follows each change, and the moved cells are
-# legalized and their nets routed again before the timing report.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -digits 1
-global_route -start_incremental
-repair_timing -setup -skip_pin_swap -repair_tns 100 -max_utilization 60
-join_regions $block
-detailed_placement -max_displacement {60 60}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/6_3_congestion_repaired.rpt
 write_guides $build_dir/6_3_global_route.guide
 
 global_connect
