@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] regions.tcl]
 
 read_corners {ss ff}
 read_macro_libraries {ss ff}
-read_db $build_dir/6_2_hold.odb
+set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "6_3_repaired.odb"}]
+read_db $build_dir/$source_db
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -46,9 +47,26 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+# With thirty iterations the repaired placement of run top-route-5 routed with
+# no overflow, but on detours that left 1,626 slew violators (up to 1,440 ps)
+# and -830.6 ps of setup (run top-gr-5), so the overflow goes on to the
+# detailed router instead.
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $report_dir/6_3_congestion.rpt -verbose
 write_guides $build_dir/6_3_global_route.guide
+
+# ROUTE ESTIMATE FOR SETUP REPAIR
+# The first route of the hold-repaired database only gives its parasitics to
+# the repair stage, flow/top_route_repair.tcl. The repair runs in a session
+# of its own, because repair with the router following each change took
+# 17 minutes for one of 262 endpoints.
+if {[info exists ::env(ROUTE_ESTIMATE)]} {
+  estimate_parasitics -global_routing -spef_file $build_dir/6_3_route_estimate.spef
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  write_db $build_dir/6_3_route_estimate.odb
+  exit
+}
 
 global_connect
 check_supplies
