@@ -322,6 +322,17 @@ and the worst at any corner for routed runs.
      - 45,621
      - 7,744
      - ``port-route-6.rst``
+   * - top-gr-5
+     - llr_top
+     - global route after a repair on the route estimate (no detailed route, no sign-off)
+     - -96.8 (route estimate)
+     - -5,121
+     - -18.7
+     - 385 edges
+     - not run
+     - 
+     - 
+     - ``top-gr-5.rst``
    * - top-eco-1
      - llr_top
      - ECO on top-route-2: repair done, detailed route stopped after 54 minutes
