@@ -28,134 +28,120 @@ registers are in `doc/interface.rst`, the review table is
 
 <img src="runs/llr_port_route.png" alt="routed llr_port, coloured by unit" height="320">
 
-The routed partition of run `port-route-5`, cells coloured by unit (79.92 x
-170.91 um, 59.5% utilization, no router marker).
+The routed partition of run `port-route-6` after its ECO, cells coloured by
+unit (79.92 x 170.91 um, 59.5% utilization, no router marker).
 
 ## Status
 
-Neither level is **signed off**. The partition's last run (`port-route-5`)
-meets setup in every mode and corner and passes every layout, clock,
-electrical, bench and gate-level check, and misses hold at FF by 9.6 ps on 24
-endpoints of the TX FIFO write pointer. Both levels miss the throughput goal
-(199 against 200 Gb/s). The top on this RTL has been taken to global route
-(`top-route-4`, `top-route-5`) but has no routed database, so its routed
-figures below still come from run `top-route-2`, whose RTL is older. Every
-miss stands in `signoff/pending` with its figure and cause.
+Neither level is **signed off**.
+
+- `llr_port` passes every sign-off check but one in all three modes
+  (`port-route-6`, ECO configuration `llr_port_eco`: 27 checks pass, among
+  them setup and hold at every corner, clocks, electrical, DRC, LVS, IR drop,
+  bench, gate-level bench, coverage, mutants and equivalence). The one miss is
+  the throughput goal, 199 against 200 Gb/s, which both levels share.
+- `llr_top` has no routed database of the current RTL. Its global route still
+  overflows by about 380 edges at the columns of banks 1 and 2, and setup
+  misses by 96.8 ps on the route estimate (`top-gr-5`). The top's routed
+  figures below come from run `top-route-2`, whose RTL is older.
+
+Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
+has not been made, because neither level signs off and `make signoff` has not
+run from a clean checkout.
 
 Each figure below names the run that made it, and each run's record names its
-commit. The partition's figures come from `port-route-5` (commit `85b1e58`,
-ECO on `41d0c26`), the top's from `top-route-5` (stage scripts of `7810dc8`),
-and coverage and mutants from the CI trial on `41d0c26`. The RTL was frozen at
-`ed8d8b2`, and every later RTL change gives its reason in its commit.
+commit. The partition's figures come from `port-route-6` (commit `7336d67`,
+sign-off on `a6e05ab`), the top's from `top-gr-5` (stage scripts of `2b4bb7a`)
+and `top-route-5`, and coverage and mutants of the top from the CI trial on
+`41d0c26`. The RTL was frozen at `ed8d8b2`, and every later RTL change gives
+its reason in its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput at the PCS, lowest port and direction, 200G | 200 Gb/s | 199 Gb/s (missed: 1 to 2 beats are lost at each replay start) | `bench-2`, `replay-start-1` |
-| throughput at 100G | 100 Gb/s (goal) | 100 Gb/s | `half-1`, `port-route-5` |
+| sustained throughput at the PCS, lowest port and direction, 200G | 200 Gb/s | 199 Gb/s (missed: 1 to 2 beats are lost at each replay start) | `bench-2`, `replay-start-1`, `port-route-6` |
+| throughput at 100G | 100 Gb/s (goal) | 100 Gb/s | `half-1`, `port-route-6` |
 | rescale, window drained to first frame at the new rate | at most 64 core cycles | 17 to 26 over every live change | bench `test=rate_change`, `test=rate_cross` |
 | replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 (8 when the first beat waits three cycles for its bank slot) | `replay-start-1` |
-| `llr_port` die area | at most 14,000 um2 (goal) | 13,659 um2, 79.92 x 170.91 um | `port-route-5` |
-| partition utilization, final layout | 58% | 59.5% (check band 55 to 61%) | `port-route-5` |
-| `llr_port` setup, SS, func_full and func_half | no violation | met (-25.1 ps in `port-route-4`, -2.5 ps in `port-route-3`) | `port-route-5` |
-| `llr_port` hold, SS / TT / FF | no violation | met / -1.7 / -9.6 ps, `core_tx_valid` into the TX FIFO write pointer, 24 endpoints (missed) | `port-route-5` |
-| `llr_port` PCS inputs from the pin, `core_tx_free`, `core_rx_ready` | no violation | met | `port-route-5` |
-| `llr_port` scan shift setup / hold | no violation | met, every register timed | `port-route-5` |
-| `llr_port` DRC, LVS, routing, crossings | clean | clean (the kit has no antenna rules) | `port-route-5` |
-| `llr_port` static IR drop | at most 1% | 0.28% | `port-route-5` |
-| port registers against the mean, clock-pin slew, `scan_mode` slew | sign-off's limits | met (21 of 21 clock items, every electrical item) | `port-route-5` |
-| SLVT share, `llr_port` | at most 25% | 8.0% | `port-route-5` |
-| rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS and TT against 4 ps of distortion | `port-route-5` (`make sim-mux-sdf`) |
+| `llr_port` die area | at most 14,000 um2 (goal) | 13,659 um2, 79.92 x 170.91 um | `port-route-6` |
+| partition utilization, final layout | 58% | 59.5% (check band 55 to 61%) | `port-route-6` |
+| `llr_port` setup, SS / TT / FF, every mode | no violation | +4.9 / +56.2 / +79.3 ps after the ECO's one Vt swap (-0.45 ps at SS before it) | `port-route-6` |
+| `llr_port` hold, SS / TT / FF, every mode | no violation | +25.2 / +15.1 / +2.7 ps (shift +8.7 ps at FF) | `port-route-6` |
+| `llr_port` PCS inputs from the pin, `core_tx_free`, `core_rx_ready` | no violation | met | `port-route-6` |
+| `llr_port` DRC, LVS, routing, crossings | clean | clean (the kit has no antenna rules) | `port-route-6` |
+| `llr_port` static IR drop | at most 1% | 0.28% | `port-route-6` |
+| port registers against the mean, clock-pin slew | sign-off's limits | met; `clk_core` port registers 42.0 ps from the mean at SS against 44.4 | `port-route-6` |
+| SLVT share, `llr_port` | at most 25% | 8.0% | `port-route-6` |
+| rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS and TT against 4 ps of distortion | `port-route-6` (`make sim-mux-sdf`) |
 | rate-mux pulses with a select that returns early, no delay | none under 640 ps | 640 ps | `port-route-2` (`make sim-mux-pulse-stress`) |
-| scan flush through every chain | every chain | `llr_port` 8 of 8 (`port-route-5`); `llr_top` 40 of 40 on the routed netlists of the first pass only | `port-route-5`, `top-route-2` |
+| scan flush through every chain | every chain | `llr_port` 8 of 8 (`port-route-6`); `llr_top` 40 of 40 on the routed netlists of the first pass only | `port-route-6`, `top-route-2` |
 | `llr_top` synthesized size | 61,000 cells planned | 65,324 | `top-gr-1` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
-| `llr_top` setup, SS | no violation | -116.4 ps on the global-route estimate (missed); -298.9 ps routed on the RTL of `top-route-2` | `top-route-5`, `top-route-2` |
-| `llr_top` hold | no violation | -31.9 ps on the global-route estimate (missed) | `top-route-5` |
-| `llr_top` global route | no overflow | 379 edges (226 in `top-route-4`) (missed) | `top-route-5` |
+| `llr_top` setup, SS | no violation | -96.8 ps on the global-route estimate (missed); -298.9 ps routed on the RTL of `top-route-2` | `top-gr-5`, `top-route-2` |
+| `llr_top` hold | no violation | -18.7 ps on the global-route estimate (missed) | `top-gr-5` |
+| `llr_top` global route | no overflow | 385 edges (missed) | `top-gr-5` |
 | `llr_top` routing, DRC, LVS, IR | clean, IR at most 2% | not routed on this RTL; `top-route-2` had 7,439 router markers, 448 LVS shorts and 2.976% | `top-route-2` |
 | clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | the top's registers span 111.7 ps, latest 587.6 ps, partitions' registers at 501 ps, on the global-route estimate (missed); 223.8 and 704.7 ps routed in `top-route-2` | `top-route-5` |
-| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known, on the top's scan netlist with the routed partition; not run on a routed top | `top-route-5` and `port-route-5` (`make sim-reset`) |
-| coverage, lines / branches | 90% | `llr_port` 100% / 99.7%, `llr_top` 99.7% / 99.3% | CI trial on `41d0c26` |
-| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16, `llr_top` 29 / 15 | CI trial on `41d0c26` |
-| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass on the synthesized and routed partition inside the top's RTL (sign-off's gate-level bench); no routed top of this RTL | `port-route-5` |
+| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known, on the top's scan netlist with the routed partition of `port-route-5`; not run on a routed top | `top-route-5` (`make sim-reset`) |
+| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-6`), `llr_top` 99.7% / 99.3% (CI trial on `41d0c26`) | |
+| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-6`), `llr_top` 29 / 15 (CI trial on `41d0c26`) | |
+| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass on the synthesized and routed partition inside the top's RTL (sign-off's gate-level bench); no routed top of this RTL | `port-route-6` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
 something has a record beside it.
 
 ### Closed in this pass
 
-- The partition's transmit beat fields have a 500 ps input budget and
-  `core_tx_valid` keeps 700 ps, since only the valid waits for the top's
-  decision on `core_tx_free`. The TX FIFO storage then meets setup and hold
-  (`runs/port-route-4.rst`). A TX FIFO input register was tried first and
-  taken out again, because it would have put the storage write at 9 core
-  cycles after the frame-table read (review row 41).
-- The flops behind `core_tx_free` and `core_rx_ready` are clocked early
-  against the mean, so the partition meets setup at every corner
-  (`runs/port-route-5.rst`). The `scan_mode` slew is repaired at global route.
-- The partition's ECO loads one corner, as sign-off does, and makes Vt swaps
-  in a session of its own that keeps every routed wire.
-- The top's crossings list the port reset's core-clock synchronizer beside the
-  transmit boundary buffer.
-- The top's clock-tree stage balances the clk_core branches and feeds the
-  clk_core test mux's scan input from the scan_clk trunk (`runs/top-gr-4.rst`).
-  On its own placement that brought the top's registers to 80.7 ps of spread
-  and shift hold to +3.7 ps on the route estimate.
-- The top's detailed route runs without an iteration cap.
-- Earlier in this pass: header fields beside the beat in the TX FIFO, a
-  registered `core_tx_idle`, reset registers on the control outputs, the rate
-  mux's held select, the restart tag, the 100G region of 96 rows per bank, the
-  switch-core boundary buffers with gated ready, registers that synthesis
-  merged, the partition outline from its final cell area, PCS budgets from the
-  pin, and the third design review (rows 30 to 40).
+- The partition's write pointer meets hold at FF. The registered core-side
+  inputs (`core_tx_valid`, the beat fields, `core_rx_ready`) now have a 25 ps
+  minimum input delay, since they leave top registers, and the credit inputs
+  keep 0. The placed top gives them at least 40.5 ps at FF
+  (`runs/core-input-min-1.rst`), and the top's sign-off binds the figure
+  through the partition's hold arcs. With 0 ps the pointer had no window
+  between SS setup and FF hold (`runs/port-route-6.rst`).
+- The partition's global-route stage removes trimmed hold cells one per call;
+  two cells of one chain in one call crashed the router.
+- The top's global-route stage repairs setup and hold on the route estimate in
+  a session of its own (`runs/top-gr-5.rst`). On the first route it took setup
+  from -102.4 to -25.2 ps and hold from -33.0 to +5.0 ps, but the final route
+  gave back most of it (-96.8 ps).
+- Earlier in this pass: the 500 ps budget of the beat fields, the flops behind
+  `core_tx_free` and `core_rx_ready` clocked early, the one-corner partition
+  ECO with Vt swaps that keep every wire, the top's balanced clk_core branches
+  and shift feed, the uncapped detailed route, header fields beside the beat
+  in the TX FIFO, a registered `core_tx_idle`, reset registers on the control
+  outputs, the rate mux's held select, the restart tag, the 100G region of 96
+  rows per bank, the switch-core boundary buffers with gated ready, registers
+  that synthesis merged, the partition outline from its final cell area, PCS
+  budgets from the pin, and the third design review (rows 30 to 40).
 
 ### Open
 
-- Partition hold at FF: `core_tx_valid` into the TX FIFO write pointer misses
-  by 9.6 ps on 24 endpoints. The pointer captures the valid 700 ps into the
-  cycle and also launches `core_tx_free`; two tree levels early it missed setup
-  by 13.8 ps at SS, one level early it misses hold, and a pad that mends FF
-  hold costs about 24 ps at SS. The flow did not see the miss, because its
-  sessions pick the reference register before reading parasitics and load
-  several corners at once, while sign-off reads one corner with extracted
-  parasitics. A trial with `core_tx_valid` at 670 ps and the pointer two
-  levels early, placed anew, read -41.9 ps at the pointer at global route and
-  was stopped (`runs/port-route-5.rst`). These core-side families move by 20
-  to 40 ps between placements, so the next step is structural (the valid's
-  path through the pointer increment, the 287-bit enable fan-out from
-  `core_rx_ready`), with the flow's repair stages reading the constraints
-  after the parasitics and one corner a session.
-- Throughput 199 against 200 Gb/s: from the last new beat to the first
-  replayed one the TX FIFO gets nothing for 7 to 11 core cycles, more than
-  the beats in the FIFO cover. No change local to the replay start closes it
-  (`runs/replay-start-1.rst`); the frame-table read and slot wait would have to
-  overlap the last new beats.
-- The top: global route overflows by 379 edges and setup misses by 116.4 ps on
-  the route estimate (`runs/top-route-5.rst`). Its uncapped detailed route
-  fell from 44,570 to 2,724 markers in nine iterations and had not converged
-  when these records were written. With the clk_core branches
-  balanced, the replay engine's read issue from the north band to a far bank's
-  access stage has no skew in its favour (853 ps of data path,
-  `runs/top-gr-4.rst`). Bank regions raised the overflow (`runs/top-gr-3.rst`).
-  The placement of `top-gr-2` read -93.3 ps on its stage's own route estimate,
-  not the -5.3 ps that its record gave.
+- Throughput 199 against 200 Gb/s, at both levels: from the last new beat to
+  the first replayed one the TX FIFO gets nothing for 7 to 11 core cycles,
+  more than the beats in the FIFO cover (about 6). No change local to the
+  replay start closes it (`runs/replay-start-1.rst`). The frame-table read
+  and slot wait would have to overlap the last new beats, which the
+  8-cycle replay latency, counted from the frame-table read, does not allow
+  while the PCS may hold the FIFO full. This is the one check that keeps the
+  partition from SIGNOFF PASS.
+- The top's global route overflows by about 380 edges, all horizontal, at the
+  columns under the channels of banks 1 and 2, 200 to 280 um up. Wider columns
+  raised it to 1,257 edges, and thirty congestion iterations removed it on
+  detours that broke timing (-830.6 ps, slew up to 1,440 ps). Setup misses by
+  96.8 ps and hold by 18.7 ps on the route estimate (`runs/top-gr-5.rst`). The
+  top has no routed database of this RTL, so its routing, DRC, LVS, IR, clock,
+  rtl and levels checks, the top ECO, flat timing, the top's scan flush and
+  the four-state reset on a routed top have not run.
 - Review row 42: on the placed top of `top-route-4`, 624 of 1,148 beat pins
-  reach the partition more than 500 ps after its mean; the in-order select's
-  fan-out is the longest term.
+  reach the partition more than 500 ps after its mean. The route-estimate
+  repair of `top-gr-5` still starts at `u_port2/core_tx_data[253]`.
 - Review rows 31 (second half), 32, 33, 35, 36 and 39 are open, and a stale
   ANSWER after a core reset can still carry tag 0 (row 18).
-- The top cannot pass sign-off's `levels` check while the partition is open.
-- `make signoff` has not been run from a clean checkout. The top's runs call
-  its stage scripts directly, because the clock-tree and hold scripts that both
-  levels share changed after the partition was routed, and make would rebuild
-  the partition first. Run `top-route-5`'s tree session ended with an error
-  after it wrote its database, because `flow/cts.tcl` was edited for the
-  partition while it ran.
+- `make signoff` has not been run from a clean checkout, and `make handoff`
+  has written the partition's views only (from `port-route-6`), since the top
+  has no final database.
 - CI took 1,853 s on the trial of `41d0c26` and 1,658 s on `b10f707`, each
   beside detailed routes, against an aim of 1,200 s.
-- The four-state reset passes on the top's scan netlist with the routed
-  partition, but neither it nor the top's scan flush has run on a routed top,
-  and flat timing has no routed top to read.
 
 ## Tools
 
