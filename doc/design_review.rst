@@ -10,8 +10,8 @@ and rows 22 to 24 from placement and clock-tree runs. Rows 25 to 29 are the
 second review, of the corrections after the first full pass. Rows 30 to 40 are
 a third review of the changed plan by one reviewer with no part in it, which
 took in rows 22 to 24, the switch-core boundary buffers, the top's port
-buffers, the PCS budgets across levels and the half-rate region. Rows 41 and 42
-are reviews of two later changes to the partition's transmit input, each by a
+buffers, the PCS budgets across levels and the half-rate region. Rows 41 to 43
+are reviews of later changes to the partition's transmit input, each by a
 reviewer with no part in it.
 
 .. list-table::
@@ -235,6 +235,11 @@ reviewer with no part in it.
      - medium
      - Open. The top's binding check times these pins through the partition's view. Candidates are a registered select copied per group of beat bits among the staging entries, or a split that both sides meet (600 and 262 ps).
      - top setup at the partition pins through the view of run ``port-route-5``, and the hand-off budget check
+   * - 43
+     - The 25 ps minimum input delay on ``core_tx_valid``, the beat fields and ``core_rx_ready`` was argued from a register's clock-to-output alone. The top's staging registers are clocked up to 31.8 ps before the partition's registers, so the figure also rests on the top's clock tree, and ``core_rx_ready`` and ``core_tx_free`` carry reset and scan paths from top pins.
+     - low
+     - The specification now names the top's hold check against the partition's view as the binding check. The reset and scan paths are false for hold or held by case analysis in the functional modes. Every data path into these pins starts at a register, and the placed top gives at least 40.5 ps at FF.
+     - ``core-input-min-1`` (placement parasitics); the top's hold at the partition pins on a routed top, not yet run
 
 Checked and sound
 -----------------
@@ -282,6 +287,9 @@ What has been run
   ``port-route-5`` (partition setup met at every corner in the latter) and a
   timing session on the placed top of ``top-route-4``; the replay-latency
   figure of ``replay-start-1`` (8 at the limit).
+- For row 43, the cone trace and the FF timing session of
+  ``core-input-min-1`` on the placed top, and the sign-off run of
+  ``port-route-6`` (partition hold met at every corner).
 
 Not yet run: ``formal/gray_pointer.sby`` (not written; the pointer codes of
 row 8 are covered only by the bench), flat timing and the skew script of row
