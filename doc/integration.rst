@@ -254,7 +254,11 @@ Inside the block the partitions' registers are clocked 510.6 to 525.7 ps
 339.2 ps after the ``clk_pfN`` pin (top-route-2). The partition counts its own
 PCS and core-side budgets from those means (Specification, "Top to
 partition"). The hand-off check below holds the top's timing at every
-partition pin to those budgets.
+partition pin to those budgets. The partition's registered core-side inputs
+(``core_tx_valid``, the beat fields and ``core_rx_ready``) also carry a 25 ps
+minimum input delay from that mean, which the top's hold check against the
+partition view must meet. The credit inputs have 0 ps. On the placed top the
+smallest margin is 40.5 ps at FF (run core-input-min-1).
 
 Resets
 ------
@@ -512,18 +516,12 @@ other changes of the second pass.
    * - flat timing
      - ``func_full`` setup -298.9 ps (SS) and hold -106.9 ps (FF), ``scan_shift`` hold -249.9 ps
      - top-route-2
-   * - ``llr_port`` setup and output setup at SS
-     - -48.1 ps on the PCS inputs (``pcs_rx_data``) through their hold delay, -29.7 ps on ``core_rx_ready`` in ``func_half``, -22.3 ps on ``core_tx_free``
-     - port-route-2
-   * - ``llr_port`` hold at SS / TT / FF
-     - -22.3 / -19.1 / -16.9 ps, ``core_tx_data`` into the TX FIFO storage
-     - port-route-2
-   * - ``llr_port`` slew
-     - 320.4 ps at SS and 326.9 ps at FF against 320 ps on 5 and 11 pins of the RX FIFO's output muxes
-     - port-route-2
+   * - ``llr_port`` setup before the ECO
+     - -0.45 ps at SS on one ``clk_pf`` endpoint, mended by the ECO's one Vt swap (the hand-off views come from the ECO's database)
+     - port-route-6
    * - throughput at full rate
-     - 199 Gb/s against 200 Gb/s: one or two beats are lost at each replay start
-     - bench-2
+     - 199 Gb/s against 200 Gb/s: one or two beats are lost at each replay start. This is the one sign-off check that the partition fails
+     - bench-2, port-route-6
    * - four-state reset
      - the 16 outputs of run sim-1 now have reset registers; not yet run on routed netlists of both levels
      - port-rtl-1
@@ -547,8 +545,10 @@ the partition's ``scan_shift`` view the top's shift hold reads -680.4 ps at SS
 Final runs
 ----------
 
-The final runs of both levels, with their ECOs, will fill this table. Until
-then the figures above are those of the named runs.
+The final runs of both levels, with their ECOs, fill this table. The
+partition's column holds run port-route-6 after its ECO. The top has no final
+run yet, so its column and the hand-off check are empty, and the figures above
+are those of the named runs.
 
 .. list-table::
    :header-rows: 1
@@ -559,30 +559,30 @@ then the figures above are those of the named runs.
      - ``llr_top``
      - hand-off check
    * - run
-     - not run yet
+     - port-route-6 (ECO)
      - not run yet
      - not run yet
    * - setup and hold, worst mode and corner (ps)
-     -
+     - +4.9 (SS) and +2.7 (FF)
      -
      -
    * - ``clk_core`` insertion and skew, flat, SS (ps)
-     -
+     - not flat: mean 239.9 ps after the partition's pin, port registers within 42.0 ps of it
      -
      -
    * - port clock insertion and skew, flat, SS (ps)
-     -
+     - not flat: ``clk_pf`` mean 322.6 ps after the pin, port registers within 48.5 ps of it
      -
      -
    * - reference of the ``swN_*`` and ``ahb_*`` budgets, SS (ps)
-     -
+     - (top only)
      -
      -
    * - static drop on ``VDD`` and ``VSS``
-     -
+     - 0.28% and 0.27%
      -
      -
    * - sign-off verdict
-     -
+     - not signed off: 27 checks pass, the throughput goal fails (199 against 200 Gb/s)
      -
      -
