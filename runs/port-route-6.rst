@@ -53,10 +53,15 @@ with every wire kept. Its final report reads +4.9 ps of setup at SS.
 Sign-off
 --------
 
-``llr_port_eco`` passes 27 checks and fails one, the throughput goal::
+``llr_port_eco`` passes 28 checks and leaves one open, the throughput goal::
 
-    FAIL  goals        2 of 3 items passed, 0 s
-    SIGNOFF FAIL llr_port_eco (not signed off): 27 passed; failed: goals
+    OPEN  goals        2 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN llr_port_eco (not signed off): 28 passed; open: goals; not applicable: macros, antenna, rebuilt, levels, faults
+
+The first run of this configuration (with ``--record``) had no pending row for
+the goal and read ``SIGNOFF FAIL ... failed: goals``. The row was added, and
+the second run, on ``3e5c574``, gave the verdict above.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +92,7 @@ Sign-off
      - 199 (goal 200)
 
 The worst FF hold is on ``core_rx_credit_tc[1]``, one of the credit inputs,
-which keep 0 ps. The throughput miss is the one of ``replay-start-1``; its
-pending row now covers ``llr_port_eco`` as well, where it was missing.
+which keep 0 ps. The throughput miss is the one of ``replay-start-1``.
 
 ``llr_port`` (before the ECO) fails setup at SS by 0.45 ps on the same
 endpoint, under a pending row that names the ECO's swap.
@@ -97,8 +101,7 @@ Not run
 -------
 
 Flat timing across both levels and the top's hold at these pins on a routed
-top, since no top of this RTL is routed. ``llr_port_eco`` was not run again
-after its pending row for the throughput goal was added.
+top, since no top of this RTL is routed.
 
 Also run on this netlist
 ------------------------

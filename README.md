@@ -36,10 +36,11 @@ unit (79.92 x 170.91 um, 59.5% utilization, no router marker).
 Neither level is **signed off**.
 
 - `llr_port` passes every sign-off check but one in all three modes
-  (`port-route-6`, ECO configuration `llr_port_eco`: 27 checks pass, among
-  them setup and hold at every corner, clocks, electrical, DRC, LVS, IR drop,
-  bench, gate-level bench, coverage, mutants and equivalence). The one miss is
-  the throughput goal, 199 against 200 Gb/s, which both levels share.
+  (`port-route-6`, ECO configuration `llr_port_eco`: `SIGNOFF OPEN`, 28 checks
+  pass, among them setup and hold at every corner, clocks, electrical, DRC,
+  LVS, IR drop, bench, gate-level bench, coverage, mutants and equivalence).
+  The one open check is the throughput goal, 199 against 200 Gb/s, which both
+  levels share.
 - `llr_top` has no routed database of the current RTL. Its global route still
   overflows by about 380 edges at the columns of banks 1 and 2, and setup
   misses by 96.8 ps on the route estimate (`top-gr-5`). The top's routed
@@ -51,7 +52,7 @@ run from a clean checkout.
 
 Each figure below names the run that made it, and each run's record names its
 commit. The partition's figures come from `port-route-6` (commit `7336d67`,
-sign-off on `a6e05ab`), the top's from `top-gr-5` (stage scripts of `2b4bb7a`)
+sign-off on `a6e05ab` and `3e5c574`), the top's from `top-gr-5` (stage scripts of `2b4bb7a`)
 and `top-route-5`, and coverage and mutants of the top from the CI trial on
 `41d0c26`. The RTL was frozen at `ed8d8b2`, and every later RTL change gives
 its reason in its commit.
