@@ -141,8 +141,9 @@ something has a record beside it.
 - `make signoff` has not been run from a clean checkout, and `make handoff`
   has written the partition's views only (from `port-route-6`), since the top
   has no final database.
-- CI took 1,853 s on the trial of `41d0c26` and 1,658 s on `b10f707`, each
-  beside detailed routes, against an aim of 1,200 s.
+- CI took 1,534 s on a clean clone of `3e5c574` (beside a top run and a
+  helper's global routes), 1,853 s on `41d0c26` and 1,658 s on `b10f707`,
+  against an aim of 1,200 s.
 
 ## Tools
 
