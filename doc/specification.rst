@@ -253,7 +253,9 @@ the rest follow one per cycle.
 Each port has four staging entries, entry ``k`` for bank ``k``. For a new frame
 the entry is the write lane. In a replay it is
 the reorder buffer, and entry ``k`` takes bank ``k``'s read data directly, so
-the crossbar has no return mux.
+the crossbar has no return mux. In each cycle a port sends the entry of the
+bank that it owns on one 256-bit write bus, which passes all four banks, and
+each bank's forward mux selects the bus of its owner.
 
 The macro inputs are launched from negative-edge registers in the bank
 channels. This gives the macros' 50 ps hold (est.) half a cycle of margin, where
@@ -867,9 +869,10 @@ region therefore has two boxes, one on each side of the column below its bank
 channel, and each port column has a region in the north band. Without these,
 the port columns were pulled down into the bank channels.
 
-The staging band is sized by the crossbar. Each port's entry k reaches bank
-k's forward mux, and each bank's read data reaches entry k of every port, so
-most crossbar nets run east to west between the partitions and the macro row.
+The staging band is sized by the crossbar. Each port's write bus reaches the
+forward mux of every bank, and each bank's read data reaches entry k of every
+port, so most crossbar nets run east to west between the partitions and the
+macro row.
 On the clock-tree database of run top-cts-1, 3,780 nets crossed a north-south line
 through bank 1's channel, 2,400 of them centred in the staging channel and the
 lower edge of the macro row. Over the macros only M6 is free for them. A 45 um

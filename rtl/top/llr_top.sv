@@ -478,7 +478,7 @@ module llr_top (
   // CROSSBAR
   logic [3:0]    write_pending [4];     // per port, one bit per entry
   logic [35:0]   write_row [4];
-  logic [1023:0] entry_data [4];
+  logic [255:0]  write_data [4];       // per port, entry of the bank that it owns
   logic [3:0]    read_issue;
   logic [8:0]    read_row [4];
   logic [1023:0] bank_data;
@@ -492,8 +492,7 @@ module llr_top (
       .slot          (slot),
       .write_pending ({write_pending[3][b], write_pending[2][b], write_pending[1][b], write_pending[0][b]}),
       .write_row     ({write_row[3][9*b +: 9], write_row[2][9*b +: 9], write_row[1][9*b +: 9], write_row[0][9*b +: 9]}),
-      .write_data    ({entry_data[3][256*b +: 256], entry_data[2][256*b +: 256],
-                       entry_data[1][256*b +: 256], entry_data[0][256*b +: 256]}),
+      .write_data    ({write_data[3], write_data[2], write_data[1], write_data[0]}),
       .read_issue    (read_issue),
       .read_row      ({read_row[3], read_row[2], read_row[1], read_row[0]}),
       .read_data     (bank_data[256*b +: 256])
@@ -689,7 +688,7 @@ module llr_top (
       .bank_data     (bank_data),
       .write_pending (write_pending[p]),
       .write_row     (write_row[p]),
-      .entry_data    (entry_data[p]),
+      .write_data    (write_data[p]),
       .free_next     (entry_free),
       .empty         (staging_empty),
       .cut_request   (cut_request),

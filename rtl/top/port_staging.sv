@@ -31,7 +31,7 @@ module port_staging #(
   // BANK WRITES
   output logic [3:0]      write_pending,
   output logic [35:0]     write_row,
-  output logic [1023:0]   entry_data,
+  output logic [255:0]    write_data,       // entry of the bank owned in this cycle
 
   // STATE
   output logic [3:0]      free_next,        // idle next cycle, before this cycle's load or issue
@@ -58,6 +58,7 @@ module port_staging #(
   localparam logic [1:0] PORT_INDEX = 2'(PORT);
 
   logic [1:0]   entry_bank;
+  logic [7:0]   write_bank;                 // copy k in bits 2k+1:2k, one per 64 data bits
   logic         load_take;
   logic [3:0]   entry_idle;
 
@@ -284,12 +285,30 @@ module port_staging #(
   assign free_next  = ~((unsent & ~send_now) | (wpend & ~write_now) | inflight | landing);
 
   // BANK WRITE PORT
+  // The port sends only the entry of the bank that it owns in this cycle, on
+  // one bus past all four banks, and each bank's forward mux takes its owner's
+  // bus. With a bus from every entry to its bank, about 2,900 crossbar nets
+  // crossed the staging band at the columns of banks 1 and 2, against 4,840
+  // horizontal tracks, and global route overflowed there (run top-gr-5b). The
+  // select is held four times, one copy for each 64 bits, to split its
+  // fan-out, and the copies carry keep like entry_bank.
+  for (genvar k = 0; k < 4; k++) begin : g_write_bank
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_bank[2*k +: 2] <= PORT_INDEX;
+      end else begin
+        write_bank[2*k +: 2] <= slot + PORT_INDEX + 2'd1;
+      end
+    end
+  end
+
   assign write_pending = wpend;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      write_row[9*k +: 9]      = row[k];
-      entry_data[256*k +: 256] = data[k];
+      write_row[9*k +: 9]    = row[k];
+      write_data[64*k +: 64] = data[write_bank[2*k +: 2]][64*k +: 64];
     end
   end
 
