@@ -165,13 +165,9 @@ foreach inst [$block getInsts] {
 # crossbar does not pull them to the die's center, and the rescale controllers
 # and AHB-Lite registers to the west end. The placer keeps every other cell out
 # of a region, so each staging region leaves out the column below its bank's
-# channel, and the bank's logic is held in that column and the channel above
-# it. Left free, the forward mux of every bank put the gates that take the far
-# ports' data next to those ports, and the only free space there was the
-# columns of banks 1 and 2: they held 2,648 and 3,080 cells, about 750 each
-# of them from other banks, against about 1,000 in the outer columns, and
-# global route overflowed there (run top-gr-5b). A bank held in its channel
-# alone stopped repair_design with RSZ-2008 (wire step options empty).
+# channel. The bank logic, which is held by no region, takes that column and
+# the channel, since a bank held in its channel stopped repair_design with
+# RSZ-2008 (wire step options empty).
 set west_width 20.0  ;# rescale controllers and AHB-Lite registers
 set west_right [expr {$margin + $west_width}]
 set unit_regions {}
@@ -182,11 +178,6 @@ for {set port 0} {$port < 4} {incr port} {
   lappend unit_regions staging_$port \
     [list [list $x1 $partition_top $column_left $macro_y] [list $column_right $partition_top $x2 $macro_y]] \
     [format {^g_port\[%d\]\.u_staging\.} $port]
-}
-for {set bank 0} {$bank < 4} {incr bank} {
-  lassign [lindex $bank_channels $bank] column_left column_right
-  lappend unit_regions bank_$bank [list [list $column_left $partition_top $column_right $macro_top]] \
-    [format {^g_bank\[%d\]\.u_bank\.} $bank]
 }
 set skid_y [expr {$core_top - $skid_height}]
 lappend unit_regions west [list [list $margin $macro_top $west_right $skid_y]] \
@@ -212,7 +203,6 @@ for {set port 0} {$port < 4} {incr port} {
 foreach {name boxes pattern} $unit_regions {
   set members {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
     if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
       lappend members $inst
     }
