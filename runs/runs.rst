@@ -410,6 +410,17 @@ and the worst at any corner for routed runs.
      - 
      - 
      - ``top-route-5.rst``
+   * - top-gr-5b
+     - llr_top
+     - global route (no detailed route, no sign-off)
+     - -92.3
+     - -2,023
+     - -25.5
+     - 43 edges
+     - not run
+     - not counted
+     - not counted
+     - ``top-gr-5b.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate
