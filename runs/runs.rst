@@ -443,6 +443,17 @@ and the worst at any corner for routed runs.
      - not counted
      - not counted
      - ``top-gr-5b.rst``
+   * - top-gr-6
+     - llr_top
+     - global route through make, on the views of port-route-6 (no detailed route, no sign-off)
+     - -153.5 (route estimate)
+     - -3,699
+     - -26.9
+     - 323 edges
+     - not run
+     - 
+     - 
+     - ``top-gr-6.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate
