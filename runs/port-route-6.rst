@@ -61,7 +61,9 @@ Sign-off
 
 The first run of this configuration (with ``--record``) had no pending row for
 the goal and read ``SIGNOFF FAIL ... failed: goals``. The row was added, and
-the second run, on ``3e5c574``, gave the verdict above.
+the second run, on ``3e5c574``, gave the verdict above. A third run, on
+``929c39f``, whose bench holds the top's write bus of ``top-gr-5b``, gave the
+same verdict and the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ run from a clean checkout.
 
 Each figure below names the run that made it, and each run's record names its
 commit. The partition's figures come from `port-route-6` (commit `7336d67`,
-sign-off on `a6e05ab` and `3e5c574`), the top's from `top-gr-5` (stage scripts of `2b4bb7a`)
+sign-off on `a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-gr-5` (stage scripts of `2b4bb7a`)
 and `top-route-5`, and coverage and mutants of the top from the CI trial on
 `41d0c26`. The RTL was frozen at `ed8d8b2`, and every later RTL change gives
 its reason in its commit.
