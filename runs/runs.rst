@@ -454,6 +454,17 @@ and the worst at any corner for routed runs.
      - 
      - 
      - ``top-gr-6.rst``
+   * - top-gr-7
+     - llr_top
+     - global route through make with a write bus per port (no detailed route, no sign-off)
+     - -82.8 (route estimate)
+     - -1,510
+     - -18.7
+     - 51 edges
+     - not run
+     - 
+     - 
+     - ``top-gr-7.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate
