@@ -41,10 +41,10 @@ Neither level is **signed off**.
   LVS, IR drop, bench, gate-level bench, coverage, mutants and equivalence).
   The one open check is the throughput goal, 199 against 200 Gb/s, which both
   levels share.
-- `llr_top` has no routed database of the current RTL. Its global route still
-  overflows by about 380 edges at the columns of banks 1 and 2, and setup
-  misses by 96.8 ps on the route estimate (`top-gr-5`). The top's routed
-  figures below come from run `top-route-2`, whose RTL is older.
+- `llr_top` has no routed database of the current RTL. With a write bus per
+  port its global route overflows by 51 edges (385 before), and setup misses
+  by 82.8 ps on the route estimate (`top-gr-7`). The top's routed figures
+  below come from run `top-route-2`, whose RTL is older.
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
 has not been made, because neither level signs off and `make signoff` has not
@@ -52,9 +52,9 @@ run from a clean checkout.
 
 Each figure below names the run that made it, and each run's record names its
 commit. The partition's figures come from `port-route-6` (commit `7336d67`,
-sign-off on `a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-gr-5` (stage scripts of `2b4bb7a`)
+sign-off on `a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-gr-7` (commit `929c39f`)
 and `top-route-5`, and coverage and mutants of the top from the CI trial on
-`41d0c26`. The RTL was frozen at `ed8d8b2`, and every later RTL change gives
+`be58eab`. The RTL was frozen at `ed8d8b2`, and every later RTL change gives
 its reason in its commit.
 
 | target | specification | measured | run |
@@ -77,14 +77,14 @@ its reason in its commit.
 | scan flush through every chain | every chain | `llr_port` 8 of 8 (`port-route-6`); `llr_top` 40 of 40 on the routed netlists of the first pass only | `port-route-6`, `top-route-2` |
 | `llr_top` synthesized size | 61,000 cells planned | 65,324 | `top-gr-1` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
-| `llr_top` setup, SS | no violation | -96.8 ps on the global-route estimate (missed); -298.9 ps routed on the RTL of `top-route-2` | `top-gr-5`, `top-route-2` |
-| `llr_top` hold | no violation | -18.7 ps on the global-route estimate (missed) | `top-gr-5` |
-| `llr_top` global route | no overflow | 385 edges (missed) | `top-gr-5` |
+| `llr_top` setup, SS | no violation | -82.8 ps, TNS -1,510 ps, on the global-route estimate (missed); -298.9 ps routed on the RTL of `top-route-2` | `top-gr-7`, `top-route-2` |
+| `llr_top` hold | no violation | -18.7 ps on the global-route estimate (missed) | `top-gr-7` |
+| `llr_top` global route | no overflow | 51 edges (missed; 385 with sixteen write buses in `top-gr-5`) | `top-gr-7` |
 | `llr_top` routing, DRC, LVS, IR | clean, IR at most 2% | not routed on this RTL; `top-route-2` had 7,439 router markers, 448 LVS shorts and 2.976% | `top-route-2` |
-| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | the top's registers span 111.7 ps, latest 587.6 ps, partitions' registers at 501 ps, on the global-route estimate (missed); 223.8 and 704.7 ps routed in `top-route-2` | `top-route-5` |
+| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | the top's sinks span 111.0 ps, latest 614.3 ps in the bank channels, partitions' registers at 534 ps, on the global-route estimate (missed); 223.8 and 704.7 ps routed in `top-route-2` | `top-gr-7` |
 | four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known, on the top's scan netlist with the routed partition of `port-route-5`; not run on a routed top | `top-route-5` (`make sim-reset`) |
-| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-6`), `llr_top` 99.7% / 99.3% (CI trial on `41d0c26`) | |
-| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-6`), `llr_top` 29 / 15 (CI trial on `41d0c26`) | |
+| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-6`), `llr_top` 99.7% / 99.3% (CI trial on `be58eab`) | |
+| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-6`), `llr_top` 29 / 15 (CI trial on `be58eab`) | |
 | live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass on the synthesized and routed partition inside the top's RTL (sign-off's gate-level bench); no routed top of this RTL | `port-route-6` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
@@ -101,10 +101,15 @@ something has a record beside it.
   between SS setup and FF hold (`runs/port-route-6.rst`).
 - The partition's global-route stage removes trimmed hold cells one per call;
   two cells of one chain in one call crashed the router.
+- Each port sends the staging entry of the bank it owns on one write bus past
+  all four banks, in place of a bus from every entry to its bank. The crossbar
+  nets across the inner bank columns fell from about 2,900 to 2,000, and the
+  top's global-route overflow from 385 to 51 edges, with setup TNS from -5,121
+  to -1,510 ps (`runs/top-gr-5b.rst`, `runs/top-gr-7.rst`). The top's bench
+  passes with the same figures, and so does the partition's sign-off.
 - The top's global-route stage repairs setup and hold on the route estimate in
-  a session of its own (`runs/top-gr-5.rst`). On the first route it took setup
-  from -102.4 to -25.2 ps and hold from -33.0 to +5.0 ps, but the final route
-  gave back most of it (-96.8 ps).
+  a session of its own (`runs/top-gr-5.rst`), and make runs it
+  (`runs/top-gr-6.rst`). The final route gives back part of the gain.
 - Earlier in this pass: the 500 ps budget of the beat fields, the flops behind
   `core_tx_free` and `core_rx_ready` clocked early, the one-corner partition
   ECO with Vt swaps that keep every wire, the top's balanced clk_core branches
@@ -125,25 +130,26 @@ something has a record beside it.
   8-cycle replay latency, counted from the frame-table read, does not allow
   while the PCS may hold the FIFO full. This is the one check that keeps the
   partition from SIGNOFF PASS.
-- The top's global route overflows by about 380 edges, all horizontal, at the
-  columns under the channels of banks 1 and 2, 200 to 280 um up. Wider columns
-  raised it to 1,257 edges, and thirty congestion iterations removed it on
-  detours that broke timing (-830.6 ps, slew up to 1,440 ps). Setup misses by
-  96.8 ps and hold by 18.7 ps on the route estimate (`runs/top-gr-5.rst`). The
-  top has no routed database of this RTL, so its routing, DRC, LVS, IR, clock,
-  rtl and levels checks, the top ECO, flat timing, the top's scan flush and
-  the four-state reset on a routed top have not run.
+- The top's global route still overflows by 51 edges in the channels of
+  banks 1 and 2 (`runs/top-gr-7.rst`), where the far banks' mux gates still
+  spread along the buses. Setup misses by 82.8 ps, hold by 18.7 ps, and 121
+  pins miss slew or capacitance on the route estimate, and the bank channels'
+  clock reaches 614.3 ps against 595. Wider columns and thirty congestion
+  iterations were tried and not kept (`runs/top-gr-5.rst`), and so was a region
+  per bank (`runs/top-gr-5b.rst`). The top has no routed database of this RTL,
+  so its routing, DRC, LVS, IR, clock, rtl and levels checks, the top ECO,
+  flat timing, the top's scan flush and the four-state reset on a routed top
+  have not run.
 - Review row 42: on the placed top of `top-route-4`, 624 of 1,148 beat pins
   reach the partition more than 500 ps after its mean. The route-estimate
-  repair of `top-gr-5` still starts at `u_port2/core_tx_data[253]`.
+  repair of `top-gr-5` started at `u_port2/core_tx_data[253]`.
 - Review rows 31 (second half), 32, 33, 35, 36 and 39 are open, and a stale
   ANSWER after a core reset can still carry tag 0 (row 18).
 - `make signoff` has not been run from a clean checkout, and `make handoff`
   has written the partition's views only (from `port-route-6`), since the top
   has no final database.
-- CI took 1,534 s on a clean clone of `3e5c574` (beside a top run and a
-  helper's global routes), 1,853 s on `41d0c26` and 1,658 s on `b10f707`,
-  against an aim of 1,200 s.
+- CI took 1,500 s on a clean clone of `be58eab` and 1,534 s on `3e5c574`,
+  each beside a top run, against an aim of 1,200 s.
 
 ## Tools
 
