@@ -31,10 +31,12 @@ all: port
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs or the tool versions change,
 # never on dates alone: each stamp is rewritten only when its digest differs.
+# CI's steps run side by side and check the same stamps, so each digest goes to
+# a file of its own first and replaces the stamp in one move.
 define stamp
 	@mkdir -p $(@D)
-	@{ yosys -V; openroad -version 2>/dev/null | head -1; md5sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { yosys -V; openroad -version 2>/dev/null | head -1; md5sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Runs a step and appends its wall time to the level's runtime report.
@@ -186,24 +188,45 @@ endef
 # The top's rules add their own steps to CI_TOP_STEPS in flow/top.mk.
 CI_TOP_STEPS ?=
 CI_STEPS = ci-model-tests ci-top-function ci-port-function port-place port-report ci-port-early $(CI_TOP_STEPS) port-check fail-checks
+CI_LOGS := build/ci
+CI_JOBS ?= 8
 
+# Steps run side by side under one job server, and each writes its own log,
+# which is printed whole when the step ends. A step waits for the steps whose
+# files it reads, so that no two steps build one file.
 ci:
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS))
 	@failed=""; \
+	echo "== CI steps"; \
 	for step in $(CI_STEPS); do \
-	  echo "== CI step $$step"; \
-	  $(MAKE) --no-print-directory $$step PORT_VIEW_DB=5_place.odb || failed="$$failed $$step"; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.rc 2>/dev/null)" = 0 ]; then verdict=passed; else verdict=failed; failed="$$failed $$step"; fi; \
+	  printf '%-18s %-7s %5s s\n' $$step $$verdict "$$(cat $(CI_LOGS)/$$step.time 2>/dev/null)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CI failed in:$$failed"; exit 1; fi; \
 	echo "CI passed"
 
+ci-step-%:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory $* PORT_VIEW_DB=5_place.odb > $(CI_LOGS)/$*.log 2>&1 || status=$$?; \
+	echo $$(( $$(date +%s) - start )) > $(CI_LOGS)/$*.time; \
+	echo $$status > $(CI_LOGS)/$*.rc; \
+	if [ $$status = 0 ]; then verdict=passed; else verdict=failed; fi; \
+	{ echo "== CI step $* $$verdict after $$(cat $(CI_LOGS)/$*.time) s"; cat $(CI_LOGS)/$*.log; } | flock $(CI_LOGS)/.print cat
+
+ci-step-port-report ci-step-ci-port-early ci-step-port-check ci-step-fail-checks: ci-step-port-place
+
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 8
+CI_PORT_FUNCTION_JOBS ?= 4
 
 ci-top-function:
 	signoff run signoff/llr_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
 
+# The partition's bench is shorter than the top's, so it gets fewer jobs and
+# still ends before the top's run.
 ci-port-function:
-	signoff run signoff/llr_port.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_port_function
+	signoff run signoff/llr_port.toml --only $(CI_FUNCTION) -j $(CI_PORT_FUNCTION_JOBS) --out build/signoff/ci_port_function
 
 ci-port-early: $(PORT)/5_place.odb
 	signoff run signoff/llr_port.toml --early $(PORT)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_port_early

@@ -126,6 +126,10 @@ top-early: $(TOP)/2_scan.odb $(TOP_VIEWS)/llr_port.lef $(TOP_VIEW_LIBS)
 
 CI_TOP_STEPS += top-early
 
+# fail-checks reads the partition's abstract, which top-early writes.
+ci-step-top-early: ci-step-port-place
+ci-step-fail-checks: ci-step-top-early
+
 top-views: $(TOP_VIEWS)/llr_port.lef $(TOP_VIEW_LIBS)
 top-synth: $(TOP)/1_synth.v
 top-scan: $(TOP)/2_scan.odb
