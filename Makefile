@@ -189,11 +189,13 @@ endef
 CI_TOP_STEPS ?=
 CI_STEPS = ci-model-tests ci-top-function ci-port-function port-place port-report ci-port-early $(CI_TOP_STEPS) port-check fail-checks
 CI_LOGS := build/ci
-CI_JOBS ?= 8
+CI_JOBS ?= 16
 
 # Steps run side by side under one job server, and each writes its own log,
 # which is printed whole when the step ends. A step waits for the steps whose
-# files it reads, so that no two steps build one file.
+# files it reads, so that no two steps build one file. The job server limits
+# make's own jobs, such as the partition's thirteen views, and not the jobs of
+# a sign-off run.
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS))
@@ -218,18 +220,19 @@ ci-step-port-report ci-step-ci-port-early ci-step-port-check ci-step-fail-checks
 
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 8
-CI_PORT_FUNCTION_JOBS ?= 4
+
+# The partition's two sign-off runs end well before the top's function run and
+# top-early, so they take fewer jobs and leave the cores to those two chains.
+CI_PORT_JOBS ?= 4
 
 ci-top-function:
 	signoff run signoff/llr_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
 
-# The partition's bench is shorter than the top's, so it gets fewer jobs and
-# still ends before the top's run.
 ci-port-function:
-	signoff run signoff/llr_port.toml --only $(CI_FUNCTION) -j $(CI_PORT_FUNCTION_JOBS) --out build/signoff/ci_port_function
+	signoff run signoff/llr_port.toml --only $(CI_FUNCTION) -j $(CI_PORT_JOBS) --out build/signoff/ci_port_function
 
 ci-port-early: $(PORT)/5_place.odb
-	signoff run signoff/llr_port.toml --early $(PORT)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_port_early
+	signoff run signoff/llr_port.toml --early $(PORT)/5_place.odb -j $(CI_PORT_JOBS) --out build/signoff/ci_port_early
 
 ci-model-tests:
 	$(PYTHON) -m pytest -q model/test_llr_model.py

@@ -124,11 +124,13 @@ top-check: $(TOP)/5_place.odb
 top-early: $(TOP)/2_scan.odb $(TOP_VIEWS)/llr_port.lef $(TOP_VIEW_LIBS)
 	signoff run signoff/llr_top.toml --early $(TOP)/2_scan.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 
-CI_TOP_STEPS += top-early
+# The views are a step of their own, so that the top's synthesis doesn't wait
+# for a job behind them and fail-checks, which reads the abstract, can start
+# beside top-early.
+CI_TOP_STEPS += top-views top-early
 
-# fail-checks reads the partition's abstract, which top-early writes.
-ci-step-top-early: ci-step-port-place
-ci-step-fail-checks: ci-step-top-early
+ci-step-top-views: ci-step-port-place
+ci-step-top-early ci-step-fail-checks: ci-step-top-views
 
 top-views: $(TOP_VIEWS)/llr_port.lef $(TOP_VIEW_LIBS)
 top-synth: $(TOP)/1_synth.v
