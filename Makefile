@@ -198,7 +198,7 @@ CI_JOBS ?= 16
 # a sign-off run.
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS))
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS))
 	@failed=""; \
 	echo "== CI steps"; \
 	for step in $(CI_STEPS); do \
