@@ -110,6 +110,10 @@ something has a record beside it.
 - The top's global-route stage repairs setup and hold on the route estimate in
   a session of its own (`runs/top-gr-5.rst`), and make runs it
   (`runs/top-gr-6.rst`). The final route gives back part of the gain.
+- CI runs its steps side by side and took 576 s on a clean clone of
+  `b723ac0` beside a top run, against 1,500 s with one step after another on
+  `be58eab` and an aim of 1,200 s. The two longest chains are now the top's
+  function run and the partition's flow into the top's early sign-off.
 - Earlier in this pass: the 500 ps budget of the beat fields, the flops behind
   `core_tx_free` and `core_rx_ready` clocked early, the one-corner partition
   ECO with Vt swaps that keep every wire, the top's balanced clk_core branches
@@ -148,8 +152,6 @@ something has a record beside it.
 - `make signoff` has not been run from a clean checkout, and `make handoff`
   has written the partition's views only (from `port-route-6`), since the top
   has no final database.
-- CI took 1,500 s on a clean clone of `be58eab` and 1,534 s on `3e5c574`,
-  each beside a top run, against an aim of 1,200 s.
 
 ## Tools
 
@@ -172,6 +174,14 @@ that matches nothing, an illegal macro or an unconnected supply stops it),
 floorplan and scan check (`scripts/check_floorplan.py`), and a pass that
 plants a fault in a copy of each check's input and expects that check to
 fail. `.ci/run` installs what it needs and calls it.
+
+The steps run side by side, and a step that reads another step's files starts
+when that step has ended. Each step writes its own log in `build/ci`, which is
+printed whole with the step's verdict and time when the step ends, and a table
+of every step closes the output. Every step runs even when another has failed,
+and CI then fails and names the failed steps. Make's own jobs are limited by
+`CI_JOBS` (16). The partition's sign-off runs take `CI_PORT_JOBS` (4) jobs
+and the top's take `SIGNOFF_JOBS` (8).
 
 ## Other targets
 
