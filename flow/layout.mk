@@ -24,16 +24,21 @@ $(1)/6_2_hold.odb: $(1)/stamps/hold.md5
 	$$(call stage,hold scan_shift,$$@,MODE=scan_shift SOURCE_DB=6_2_hold_func_half.odb TARGET_DB=6_2_hold.odb LEVEL=$(2) \
 	  $$(OPENROAD) -log $(1)/logs/6_2_hold_scan_shift.log flow/hold.tcl >$(1)/logs/6_2_hold_scan_shift.out)
 
-# The top routes once for parasitics, repairs setup and hold on them in a
-# session of its own, and then routes the repaired database.
+# The top routes twice for parasitics, each time repairing setup and hold on
+# them in a session of its own, and then routes the repaired database and
+# repairs it once more on that route.
 $(1)/stamps/global_route.md5: $(1)/6_2_hold.odb FORCE
 	$$(call stamp,flow/$(5)global_route.tcl $(if $(5),flow/top_route_repair.tcl flow/regions.tcl flow/clock_latency.tcl) $$(COMMON) $(4) $(1)/6_2_hold.odb $(3))
 
 $(1)/6_3_global_route.odb: $(1)/stamps/global_route.md5
-	$(if $(5),$$(call stage,route estimate,$$@,SOURCE_DB=6_2_hold.odb ROUTE_ESTIMATE=1 LEVEL=$(2) \
+	$(if $(5),$$(call stage,route estimate,$$@,SOURCE_DB=6_2_hold.odb ROUTE_ESTIMATE=1 GR_ITERATIONS=10 LEVEL=$(2) \
 	  $$(OPENROAD) -log $(1)/logs/6_3_route_estimate.log flow/$(5)global_route.tcl >$(1)/logs/6_3_route_estimate.out))
 	$(if $(5),$$(call stage,route repair,$$@,LEVEL=$(2) \
 	  $$(OPENROAD) -log $(1)/logs/6_3_route_repair.log flow/top_route_repair.tcl >$(1)/logs/6_3_route_repair.out))
+	$(if $(5),$$(call stage,route estimate 2,$$@,SOURCE_DB=6_3_repaired.odb ROUTE_ESTIMATE=1 LEVEL=$(2) \
+	  $$(OPENROAD) -log $(1)/logs/6_3_route_estimate_2.log flow/$(5)global_route.tcl >$(1)/logs/6_3_route_estimate_2.out))
+	$(if $(5),$$(call stage,route repair 2,$$@,LEVEL=$(2) \
+	  $$(OPENROAD) -log $(1)/logs/6_3_route_repair_2.log flow/top_route_repair.tcl >$(1)/logs/6_3_route_repair_2.out))
 	$$(call stage,global route,$$@,LEVEL=$(2) $$(OPENROAD) -log $(1)/logs/6_3_global_route.log flow/$(5)global_route.tcl >$(1)/logs/6_3_global_route.out)
 
 $(1)/stamps/detail_route.md5: $(1)/6_3_global_route.odb FORCE

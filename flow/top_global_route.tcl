@@ -47,12 +47,39 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-# With thirty iterations the repaired placement of run top-route-5 routed with
-# no overflow, but on detours that left 1,626 slew violators (up to 1,440 ps)
-# and -830.6 ps of setup (run top-gr-5), so the overflow goes on to the
-# detailed router instead.
-global_route -congestion_iterations 10 -allow_congestion \
+# The final route takes twenty iterations, which clear the overflow that ten
+# left (51 edges in run top-gr-7). The detours cost about 55 ps of setup, and
+# the repair on the route's own parasitics below wins it back (run top-gr-8).
+# The first route estimate keeps ten, as make gives it.
+set gr_iterations [expr {[info exists ::env(GR_ITERATIONS)] ? $::env(GR_ITERATIONS) : 20}]
+global_route -congestion_iterations $gr_iterations -allow_congestion \
   -congestion_report_file $report_dir/6_3_congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+# The repair sessions before this route read a route estimate, and each net
+# that they change falls back to a placement estimate. Some of those nets
+# then detour in this route and reach 350 to 530 ps of slew at the bank
+# channels' row select, -143.0 ps in all (run top-gr-8). Here the repair
+# reads this route's own parasitics and reroutes what it changes. With no
+# overflow left the incremental router keeps up, where run top-route-3 had
+# not finished one pass in 30 minutes with 554 edges.
+if {![info exists ::env(ROUTE_ESTIMATE)]} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
+  global_route -start_incremental
+  join_regions $block
+  detailed_placement -max_displacement {60 60}
+  global_route -end_incremental
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_utilization 85
+  repair_timing -hold -hold_margin 5 -max_utilization 85 -max_buffer_percent 5
+  global_route -start_incremental
+  join_regions $block
+  detailed_placement -max_displacement {60 60}
+  check_placement -verbose
+  global_route -end_incremental
+}
 write_guides $build_dir/6_3_global_route.guide
 
 # ROUTE ESTIMATE FOR SETUP REPAIR
@@ -78,6 +105,9 @@ report_worst_slack -max -digits 1 > $timing_report
 report_worst_slack -min -digits 1 >> $timing_report
 report_tns -digits 1 >> $timing_report
 report_check_types -max_slew -max_capacitance -violators > $report_dir/6_3_global_route_electrical.rpt
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end -digits 1 > $report_dir/6_3_setup_ends.rpt
+report_checks -path_delay max -group_path_count 12 -fields {fanout cap slew input_pins} -digits 1 > $report_dir/6_3_setup_paths.rpt
+report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -format end -digits 1 > $report_dir/6_3_hold_ends.rpt
 
 source [file join [file dirname [info script]] clock_latency.tcl]
 write_clock_latency $report_dir/6_3_global_route_clock_latency.txt \
