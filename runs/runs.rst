@@ -465,6 +465,17 @@ and the worst at any corner for routed runs.
      - 
      - 
      - ``top-gr-7.rst``
+   * - top-gr-8
+     - llr_top
+     - global route, second repair pass and repair on the route's own parasitics (detailed route started from it)
+     - -20.1 (route estimate)
+     - -54.5
+     - +5.2
+     - 0 edges before the incremental reroutes
+     - not run
+     - 
+     - 
+     - ``top-gr-8.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate
