@@ -30,6 +30,7 @@ $(TOP_ECO)/stamps/eco.md5: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_VIEW_LIB
 	$(call stamp,flow/top_eco.tcl flow/regions.tcl $(COMMON) $(TOP_SDC) $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_VIEW_LIBS))
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/stamps/eco.md5
+	@mkdir -p $(TOP_ECO); ln -sfn $(abspath $(TOP_VIEWS)) $(TOP_ECO)/views
 	$(call stage,eco,$@,LEVEL=llr_top BUILD_DIR=$(TOP_ECO) \
 	  $(OPENROAD) -log $(TOP_ECO)/logs/6_eco.log flow/top_eco.tcl >$(TOP_ECO)/logs/6_eco.out)
 

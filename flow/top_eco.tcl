@@ -160,12 +160,13 @@ write_db $build_dir/6_eco_placed.odb
 # ROUTING
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_eco_congestion.rpt
 
+# The route runs to convergence, as the top's own route does.
 # The router can stop with DRT-1231 on a pin of a net that kept its wires, when
 # those wires leave it no access point. Every net on that pin's cell then loses
 # its wires too, and the route starts again.
 set_routing_layers -signal [dict get $level_layers signal] -clock [dict get $level_layers clock]
 set attempts 0
-while {[catch {detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -droute_end_iter 1 \
+while {[catch {detailed_route -output_drc $report_dir/6_eco_route_drc.rpt \
     -save_guide_updates -verbose 1} message]} {
   incr attempts
   if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
