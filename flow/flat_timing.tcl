@@ -103,6 +103,39 @@ read_sdc_strict $sdc_dir/llr_top_$mode.sdc
 
 # FLAT CONSTRAINTS AFTER THE SDC
 if {$mode ne "scan_shift"} {
+  # The PHY launches and captures on the port clock at the top's pins, so the
+  # PCS budgets, and those of the scan ports on the port clock, count from
+  # there. The SDC places them at the mean arrival of the port clock's
+  # registers, which flat lie inside the partition, 350 ps after the pin, and
+  # the partition's hold delay on the PCS inputs would then be counted against
+  # setup twice.
+  if {![info exists ::pcs_budget]} {
+    error "the top's SDC for $mode set no PCS budget"
+  }
+  foreach port {0 1 2 3} {
+    set pcs_inputs [get_ports [string map [list N $port] {pcsN_tx_ready pcsN_rx_valid pcsN_rx_data
+      pcsN_rx_sop pcsN_rx_eop pcsN_rx_len}]]
+    set pcs_outputs [get_ports [string map [list N $port] {pcsN_tx_valid pcsN_tx_data pcsN_tx_sop
+      pcsN_tx_eop pcsN_tx_len pcsN_rx_ready}]]
+    set_input_delay -clock $port_clock$port -max $::pcs_budget $pcs_inputs
+    set_input_delay -clock $port_clock$port -min 0 $pcs_inputs
+    set_output_delay -clock $port_clock$port -max $::pcs_budget $pcs_outputs
+    set_output_delay -clock $port_clock$port -min 0 $pcs_outputs
+
+    # The partition's own chains, which the SDC also times on the port clock
+    set scan_inputs {}
+    set scan_outputs {}
+    for {set chain 3} {$chain < 8} {incr chain} {
+      lappend scan_inputs scan_in[expr {8 * $port + 8 + $chain}]
+      lappend scan_outputs scan_out[expr {8 * $port + 8 + $chain}]
+    }
+    set half_period [expr {[get_property [get_clocks $port_clock$port] period] / 2}]
+    set_input_delay -clock $port_clock$port -max $half_period [get_ports $scan_inputs]
+    set_input_delay -clock $port_clock$port -min 0 [get_ports $scan_inputs]
+    set_output_delay -clock $port_clock$port -max 100 [get_ports $scan_outputs]
+    set_output_delay -clock $port_clock$port -min 0 [get_ports $scan_outputs]
+  }
+
   # The partition bounds its crossings between clk_core and its port clock. Flat,
   # that port clock is clk_pfN or clk_phN of its own port. The top has no register
   # on a port clock, so these match only the partition's crossings, and they also
