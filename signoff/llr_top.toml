@@ -114,8 +114,8 @@ reason = "in scan shift scan_mode bypasses the reset synchronizers, and the test
 
 [[crossing]]
 scheme = "other"
-from = ["rst_port*_n", "pcs*_rate_req", "pcs*_rate_half", "g_port[*].u_rescale.rate_ack", "g_port[*].u_rescale.clk_half", "scan_in*", "pcs*_tx_ready", "pcs*_rx_valid", "pcs*_rx_sop", "pcs*_rx_len", "pcs*_rx_eop", "pcs*_rx_data", "u_port*.scan_out*", "u_port*.pcs_tx_valid", "u_port*.pcs_tx_sop", "u_port*.pcs_tx_len", "u_port*.pcs_tx_eop", "u_port*.pcs_tx_data", "u_port*.pcs_rx_ready", "u_port*.pcs_rate_ack"]
-reason = "pins of a partition, whose own sign-off run checks the synchronizers and port-clock registers behind them (run port-route-1); its view times these pins against both port clocks"
+from = ["rst_port*_n", "pcs*_rate_req", "pcs*_rate_half", "g_port[*].u_rescale.rate_ack", "g_port[*].u_rescale.clk_half", "scan_in*", "pcs*_tx_ready", "pcs*_rx_valid", "pcs*_rx_sop", "pcs*_rx_len", "pcs*_rx_eop", "pcs*_rx_data"]
+reason = "pins of a partition, whose own sign-off run checks the synchronizers and port-clock registers behind them (run port-route-6); its view times these pins against both port clocks. The partition's outputs reach the top's ports through the top's port buffers on their own port clock, so they cross nothing here"
 
 # AHB-LITE BITS
 # No register holds a writable field above bit 15, so the upper write data is
