@@ -476,6 +476,17 @@ and the worst at any corner for routed runs.
      - 
      - 
      - ``top-gr-8.rst``
+   * - top-route-6
+     - llr_top
+     - GDS, sign-off in three modes (top ECO stopped in its detailed route)
+     - -69.4
+     - -2,281
+     - -7.4
+     - 0 (no router marker)
+     - clean
+     - 
+     - 149,899
+     - ``top-route-6.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

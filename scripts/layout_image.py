@@ -53,7 +53,7 @@ def main():
     for match in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components):
         name, master, x, y, orient = match.groups()
         size = sizes.get(master)
-        if size is None:
+        if size is None or master.startswith("FILLER"):
             continue
         width, height = (round(value * units) for value in size)
         if orient in ("E", "W", "FE", "FW"):

@@ -41,10 +41,13 @@ Neither level is **signed off**.
   LVS, IR drop, bench, gate-level bench, coverage, mutants and equivalence).
   The one open check is the throughput goal, 199 against 200 Gb/s, which both
   levels share.
-- `llr_top` has no routed database of the current RTL. With a write bus per
-  port its global route overflows by 51 edges (385 before), and setup misses
-  by 82.8 ps on the route estimate (`top-gr-7`). The top's routed figures
-  below come from run `top-route-2`, whose RTL is older.
+- `llr_top` is routed to GDS on the current RTL (`top-route-6`): the global
+  route has no overflow, the detailed route converged with no marker, and
+  DRC, LVS, port buffers, output budgets, crossings, scan flush and the
+  four-state reset are clean. Setup misses by 69.4 ps at SS on 113 endpoints,
+  hold by 7.4 ps at FF on 32, and 83 pins miss slew. The top's ECO repaired
+  part of this and was then stopped by the out-of-memory killer in its
+  detailed route, so it has no database.
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
 has not been made, because neither level signs off and `make signoff` has not
@@ -52,9 +55,9 @@ run from a clean checkout.
 
 Each figure below names the run that made it, and each run's record names its
 commit. The partition's figures come from `port-route-6` (commit `7336d67`,
-sign-off on `a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-gr-7` (commit `929c39f`)
-and `top-route-5`, and coverage and mutants of the top from the CI trial on
-`be58eab`. The RTL was frozen at `ed8d8b2`, and every later RTL change gives
+sign-off on `a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-route-6`
+(commit `3674e91`, global route of `top-gr-8`), and coverage and mutants of
+the top from that run's sign-off. The RTL was frozen at `ed8d8b2`, and every later RTL change gives
 its reason in its commit.
 
 | target | specification | measured | run |
@@ -74,17 +77,19 @@ its reason in its commit.
 | SLVT share, `llr_port` | at most 25% | 8.0% | `port-route-6` |
 | rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS and TT against 4 ps of distortion | `port-route-6` (`make sim-mux-sdf`) |
 | rate-mux pulses with a select that returns early, no delay | none under 640 ps | 640 ps | `port-route-2` (`make sim-mux-pulse-stress`) |
-| scan flush through every chain | every chain | `llr_port` 8 of 8 (`port-route-6`); `llr_top` 40 of 40 on the routed netlists of the first pass only | `port-route-6`, `top-route-2` |
+| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 40 of 40 on the routed netlists | `port-route-6`, `top-route-6` |
 | `llr_top` synthesized size | 61,000 cells planned | 65,324 | `top-gr-1` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
-| `llr_top` setup, SS | no violation | -82.8 ps, TNS -1,510 ps, on the global-route estimate (missed); -298.9 ps routed on the RTL of `top-route-2` | `top-gr-7`, `top-route-2` |
-| `llr_top` hold | no violation | -18.7 ps on the global-route estimate (missed) | `top-gr-7` |
-| `llr_top` global route | no overflow | 51 edges (missed; 385 with sixteen write buses in `top-gr-5`) | `top-gr-7` |
+| `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -69.4 ps on 113 endpoints, TNS -2,281 ps (missed) / met / met; scan_shift met | `top-route-6` |
+| `llr_top` hold | no violation | -7.4 ps at FF on 32 endpoints, -1.8 ps at TT on one (missed) | `top-route-6` |
+| `llr_top` output budgets, port buffers | no violation | met | `top-route-6` |
+| `llr_top` slew | 320 ps | 83 pins over at SS, worst 401 ps (missed) | `top-route-6` |
+| `llr_top` global route | no overflow | none | `top-gr-8` |
 | `llr_top` routing, DRC, LVS, IR | clean, IR at most 2% | not routed on this RTL; `top-route-2` had 7,439 router markers, 448 LVS shorts and 2.976% | `top-route-2` |
 | clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | the top's sinks span 111.0 ps, latest 614.3 ps in the bank channels, partitions' registers at 534 ps, on the global-route estimate (missed); 223.8 and 704.7 ps routed in `top-route-2` | `top-gr-7` |
-| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known, on the top's scan netlist with the routed partition of `port-route-5`; not run on a routed top | `top-route-5` (`make sim-reset`) |
-| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-6`), `llr_top` 99.7% / 99.3% (CI trial on `be58eab`) | |
-| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-6`), `llr_top` 29 / 15 (CI trial on `be58eab`) | |
+| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known, on the routed top with the partition after its ECO | `top-route-6` (`make sim-reset`) |
+| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-6`), `llr_top` 99.7% / 99.3% (`top-route-6`) | |
+| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-6`), `llr_top` 29 / 15 (`top-route-6`) | |
 | live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass on the synthesized and routed partition inside the top's RTL (sign-off's gate-level bench); no routed top of this RTL | `port-route-6` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
@@ -92,6 +97,21 @@ something has a record beside it.
 
 ### Closed in this pass
 
+- The top routes. Its global-route stage now runs a second estimate and
+  repair pass, takes twenty congestion iterations, which clear the overflow,
+  and repairs once more on the final route's own parasitics with the
+  incremental router following each change (`runs/top-gr-8.rst`). The route
+  estimate's repairs had fallen back to placement estimates on the nets they
+  changed, and those nets detoured to 350 to 530 ps of slew. The detailed
+  route then converged in 14 iterations with no marker, and DRC, LVS, the
+  port buffers, the output budgets and the crossings pass
+  (`runs/top-route-6.rst`).
+- The scan flush (40 of 40 chains) and the four-state reset (98 of 98
+  signals) pass on the routed top.
+- Flat timing counts the PCS budgets, and those of the scan ports on the
+  port clock, from the top's pins, as the specification puts the PHY's
+  launch and capture there. From the SDC's reference register, 352 ps inside
+  the partition, every PCS input had missed by up to 353 ps.
 - The partition's write pointer meets hold at FF. The registered core-side
   inputs (`core_tx_valid`, the beat fields, `core_rx_ready`) now have a 25 ps
   minimum input delay, since they leave top registers, and the credit inputs
@@ -134,24 +154,29 @@ something has a record beside it.
   8-cycle replay latency, counted from the frame-table read, does not allow
   while the PCS may hold the FIFO full. This is the one check that keeps the
   partition from SIGNOFF PASS.
-- The top's global route still overflows by 51 edges in the channels of
-  banks 1 and 2 (`runs/top-gr-7.rst`), where the far banks' mux gates still
-  spread along the buses. Setup misses by 82.8 ps, hold by 18.7 ps, and 121
-  pins miss slew or capacitance on the route estimate, and the bank channels'
-  clock reaches 614.3 ps against 595. Wider columns and thirty congestion
-  iterations were tried and not kept (`runs/top-gr-5.rst`), and so was a region
-  per bank (`runs/top-gr-5b.rst`). The top has no routed database of this RTL,
-  so its routing, DRC, LVS, IR, clock, rtl and levels checks, the top ECO,
-  flat timing, the top's scan flush and the four-state reset on a routed top
-  have not run.
+- The routed top misses setup by 69.4 ps at SS (113 endpoints), on the
+  switch-core credit inputs that run straight into the partitions'
+  `core_rx_credit` pins and on the write bus to the far banks. Hold misses by
+  7.4 ps at FF on 32 endpoints, and 83 pins miss slew (`runs/top-route-6.rst`).
+  The top's ECO reached -51.5 ps and +10.0 ps in its repair and was then
+  stopped by the out-of-memory killer in its detailed route, beside the
+  sign-off run, so it has no database and no sign-off.
+- Flat timing misses by 131.5 ps on the same credit inputs, since the
+  partition delays `core_rx_credit` for hold from a 0 ps minimum, and by
+  17.6 ps of hold at FF into the north band's boundary buffers. Flat,
+  `clk_core` spans 178.0 ps with 600.4 ps of insertion, and the partitions'
+  registers are about 70 ps ahead of the top's.
+- The `rtl` check reports 1,024 registers whose next states differ from the
+  RTL, the banks' `stage_data` behind the kept owner copies, while the
+  equivalence of the whole netlist passes. The cause was not traced.
 - Review row 42: on the placed top of `top-route-4`, 624 of 1,148 beat pins
   reach the partition more than 500 ps after its mean. The route-estimate
   repair of `top-gr-5` started at `u_port2/core_tx_data[253]`.
 - Review rows 31 (second half), 32, 33, 35, 36 and 39 are open, and a stale
   ANSWER after a core reset can still carry tag 0 (row 18).
 - `make signoff` has not been run from a clean checkout, and `make handoff`
-  has written the partition's views only (from `port-route-6`), since the top
-  has no final database.
+  has written the partition's views only (from `port-route-6`), since the
+  top's ECO, whose database the hand-off takes, has none.
 
 ## Tools
 
