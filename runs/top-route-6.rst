@@ -54,6 +54,21 @@ Sign-off
    * - registers against the RTL
      - 104 differ
      - 1,024 differ, 16 undecided
+   * - routing check
+     - 7,439 markers
+     - clean
+   * - port registers against the mean
+     - 139.7 ps
+     - met
+   * - clock-pin slew at TT
+     - 114.0 ps on 15 pins
+     - 154.8 ps on 23 of 14,793 pins (the hclk tree at ``u_regs.ahb_hrdata``)
+   * - gate-level bench, coverage, mutants
+     - 
+     - 24 of 24 items (synthesized and routed netlists), lines 99.7% and branches 99.3%, 29 of 30 and 15 of 20
+   * - verdict
+     - 
+     - ``SIGNOFF FAIL``, 18 checks pass
 
 The two worst setup paths at SS are the switch-core credit inputs into the
 partition (``sw1_rx_credit_valid`` to ``u_port1/core_rx_credit_valid``,
@@ -61,6 +76,13 @@ partition (``sw1_rx_credit_valid`` to ``u_port1/core_rx_credit_valid``,
 access stage (``g_port[2].u_staging.write_bank[0]`` to
 ``g_bank[0].u_bank.stage_data[178]``, -68.9 ps). The hold misses at FF run
 from the staging entries into the access stage of the bank beside them.
+
+Static IR drop did not run in this sign-off: the committed feed points held a
+VDD point (M7 at 88.08, 9.72 um) that lies on no wire of the present grid.
+The feed points were written again from the grid with ``make power-sources``,
+and ``--only ir`` on them after this run passes with 1.35% on VDD and 1.34% on
+VSS, against 2.976% in ``top-route-2``. ``record`` fails
+because ``runs/signoff.csv`` still holds the top's figures of ``top-route-1``.
 
 The 1,024 registers that the ``rtl`` check reports are the four banks'
 ``stage_data``, whose 64-bit groups each read their own kept copy of the bank

@@ -33,7 +33,8 @@ unit (79.92 x 170.91 um, 59.5% utilization, no router marker).
 
 ## Status
 
-Neither level is **signed off**.
+Neither level is **signed off**. The top's sign-off on `top-route-6` reads
+`SIGNOFF FAIL` (18 checks pass).
 
 - `llr_port` passes every sign-off check but one in all three modes
   (`port-route-6`, ECO configuration `llr_port_eco`: `SIGNOFF OPEN`, 28 checks
@@ -43,8 +44,8 @@ Neither level is **signed off**.
   levels share.
 - `llr_top` is routed to GDS on the current RTL (`top-route-6`): the global
   route has no overflow, the detailed route converged with no marker, and
-  DRC, LVS, port buffers, output budgets, crossings, scan flush and the
-  four-state reset are clean. Setup misses by 69.4 ps at SS on 113 endpoints,
+  DRC, LVS, IR drop, port buffers, output budgets, crossings, scan flush and
+  the four-state reset are clean. Setup misses by 69.4 ps at SS on 113 endpoints,
   hold by 7.4 ps at FF on 32, and 83 pins miss slew. The top's ECO repaired
   part of this and was then stopped by the out-of-memory killer in its
   detailed route, so it has no database.
@@ -78,19 +79,22 @@ its reason in its commit.
 | rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS and TT against 4 ps of distortion | `port-route-6` (`make sim-mux-sdf`) |
 | rate-mux pulses with a select that returns early, no delay | none under 640 ps | 640 ps | `port-route-2` (`make sim-mux-pulse-stress`) |
 | scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 40 of 40 on the routed netlists | `port-route-6`, `top-route-6` |
-| `llr_top` synthesized size | 61,000 cells planned | 65,324 | `top-gr-1` |
+| `llr_top` synthesized size | 61,000 cells planned | 67,420 | `top-route-6` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
 | `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -69.4 ps on 113 endpoints, TNS -2,281 ps (missed) / met / met; scan_shift met | `top-route-6` |
 | `llr_top` hold | no violation | -7.4 ps at FF on 32 endpoints, -1.8 ps at TT on one (missed) | `top-route-6` |
 | `llr_top` output budgets, port buffers | no violation | met | `top-route-6` |
 | `llr_top` slew | 320 ps | 83 pins over at SS, worst 401 ps (missed) | `top-route-6` |
 | `llr_top` global route | no overflow | none | `top-gr-8` |
-| `llr_top` routing, DRC, LVS, IR | clean, IR at most 2% | not routed on this RTL; `top-route-2` had 7,439 router markers, 448 LVS shorts and 2.976% | `top-route-2` |
-| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | the top's sinks span 111.0 ps, latest 614.3 ps in the bank channels, partitions' registers at 534 ps, on the global-route estimate (missed); 223.8 and 704.7 ps routed in `top-route-2` | `top-gr-7` |
+| `llr_top` routing, DRC, LVS, crossings | clean | clean, no router marker (crossings after one configuration entry was trimmed, `--only crossings`) | `top-route-6` |
+| `llr_top` static IR drop | at most 2% | 1.35% on VDD, 1.34% on VSS, on feed points written again from the grid (`--only ir`) | `top-route-6` |
+| `llr_top` clock-pin slew at TT | 60 ps | 154.8 ps on 23 of 14,793 pins, on the hclk tree (missed); port registers against the mean met | `top-route-6` |
+| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 178.0 and 600.4 ps, partitions' registers about 70 ps ahead of the top's (missed) | `top-route-6` |
+| flat timing across both levels | no violation | setup -131.5 ps at SS on the switch-core credit inputs, hold -17.6 ps at FF, shift hold -32.9 ps (missed) | `top-route-6` |
 | four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known, on the routed top with the partition after its ECO | `top-route-6` (`make sim-reset`) |
 | coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-6`), `llr_top` 99.7% / 99.3% (`top-route-6`) | |
 | mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-6`), `llr_top` 29 / 15 (`top-route-6`) | |
-| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass on the synthesized and routed partition inside the top's RTL (sign-off's gate-level bench); no routed top of this RTL | `port-route-6` |
+| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (`port-route-6`) and of the top (24 of 24 items, `top-route-6`) | `port-route-6`, `top-route-6` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
 something has a record beside it.
@@ -107,7 +111,9 @@ something has a record beside it.
   port buffers, the output budgets and the crossings pass
   (`runs/top-route-6.rst`).
 - The scan flush (40 of 40 chains) and the four-state reset (98 of 98
-  signals) pass on the routed top.
+  signals) pass on the routed top, and so does static IR drop (1.35% on VDD
+  against 2.976% in `top-route-2`) once the feed points were written again
+  from the present grid, since one of them lay on no VDD wire.
 - Flat timing counts the PCS budgets, and those of the scan ports on the
   port clock, from the top's pins, as the specification puts the PHY's
   launch and capture there. From the SDC's reference register, 352 ps inside
@@ -130,8 +136,8 @@ something has a record beside it.
 - The top's global-route stage repairs setup and hold on the route estimate in
   a session of its own (`runs/top-gr-5.rst`), and make runs it
   (`runs/top-gr-6.rst`). The final route gives back part of the gain.
-- CI runs its steps side by side and took 576 s on a clean clone of
-  `b723ac0` beside a top run, against 1,500 s with one step after another on
+- CI runs its steps side by side and took 553 s on a clean clone of
+  `c031901` beside the top's sign-off run (576 s on `b723ac0`), against 1,500 s with one step after another on
   `be58eab` and an aim of 1,200 s. The two longest chains are now the top's
   function run and the partition's flow into the top's early sign-off.
 - Earlier in this pass: the 500 ps budget of the beat fields, the flops behind
