@@ -27,7 +27,7 @@ port-eco: $(PORT_ECO)/6_final.odb $(PORT_ECO)/6_final.gds
 # timed by the same partition views as the top, which come from the
 # partition's ECO database, and its GDS holds that partition.
 $(TOP_ECO)/stamps/eco.md5: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_VIEW_LIBS) FORCE
-	$(call stamp,flow/top_eco.tcl flow/regions.tcl $(COMMON) $(TOP_SDC) $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_VIEW_LIBS))
+	$(call stamp,flow/top_eco.tcl flow/top_eco_ports.tcl flow/regions.tcl $(COMMON) $(TOP_SDC) $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_VIEW_LIBS))
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/stamps/eco.md5
 	@mkdir -p $(TOP_ECO); ln -sfn $(abspath $(TOP_VIEWS)) $(TOP_ECO)/views

@@ -31,6 +31,8 @@ proc report_eco_timing {name} {
     report_checks -path_delay max -scenes $corner -digits 1 >> $path
     report_checks -path_delay min -scenes $corner -digits 1 >> $path
   }
+  report_checks -path_delay max -scenes ss -group_path_count 60 -format end -digits 1 > $report_dir/6_eco_${name}_ends.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 60 -format end -digits 1 >> $report_dir/6_eco_${name}_ends.rpt
   report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_${name}_electrical.rpt
 }
 
@@ -54,6 +56,15 @@ foreach net [$block getNets] {
   }
   dict set start_nets [$net getName] [lsort $pins]
 }
+
+# PORT BUFFERS
+# The resizer has no estimate of the wires of the nets that it makes here and
+# in the repairs below (EST-0027: wire load models), since an estimate next to
+# the routed parasitics stops the first change with EST-0104. The port
+# buffers are therefore placed by geometry, and the final timing comes from
+# the extraction after the route.
+source [file join [file dirname [info script]] top_eco_ports.tcl]
+
 
 # PCS INPUTS
 # The top checks the partition view's hold arcs against PCS budgets that count
@@ -82,7 +93,9 @@ foreach tie [list $tie_high $tie_low] {
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
 
 # SETUP
-repair_timing -setup -skip_last_gasp -max_utilization 80
+# A buffer removal in the incremental route stops the router (GRT-0703), so
+# the repair keeps every buffer.
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization 80
 
 # HOLD
 repair_timing -hold -hold_margin 10 -max_utilization 80 -max_buffer_percent 20
@@ -91,13 +104,13 @@ unset_dont_touch $pcs_nets
 report_eco_timing repaired
 
 # LEGALIZATION
-# Every cell that kept its master and place is locked, so that only new and
-# resized cells move.
+# Every cell that kept its master and place is locked, so that only new,
+# resized and moved cells are placed.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} continue
-  if {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -156,6 +169,11 @@ dict for {name net} $changed_nets {
 puts "cells added: $added, cells changed: [expr {[llength $changed_cells] - $added}], nets unrouted: [dict size $changed_nets]"
 
 write_db $build_dir/6_eco_placed.odb
+# ECO_STOP=placed ends the session here, to judge the repair before routing.
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
+  report_eco_timing placed
+  exit
+}
 
 # ROUTING
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_eco_congestion.rpt
@@ -166,12 +184,21 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # its wires too, and the route starts again.
 set_routing_layers -signal [dict get $level_layers signal] -clock [dict get $level_layers clock]
 set attempts 0
-while {[catch {detailed_route -output_drc $report_dir/6_eco_route_drc.rpt \
-    -save_guide_updates -verbose 1} message]} {
+# The error that the router returns holds only its code, so its output is
+# kept in a string to find the pin.
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/6_eco_route_drc.rpt \
+    -save_guide_updates -verbose 1} message]
+  set route_output [utl::teeStringEnd]
+  if {!$failed} break
   incr attempts
-  if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
+  if {$attempts > 5 || [llength $pins] == 0} {
     error $message
   }
+  set pin_name [lindex $pins end]
+  unset route_output
   set cell_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
   set inst [$block findInst $cell_name]
   if {$inst eq "NULL"} {

@@ -28,11 +28,14 @@ name = "fakeram7_256x256"
 name = "fakeram7_256x32"
 
 # The ECO repairs slew, capacitance, setup and hold on the routed top. Cells are
-# resized and buffers added or removed, and resized cells may move in
-# legalization, so placement is not held. The clock tree, pins and outline are.
+# resized and buffers added, the port buffers and the switch-core credit
+# feedthroughs' repeaters are placed again by their pins, and resized cells may
+# move in legalization, so placement is not held. The clock tree changes at the
+# two hclk leaves of the register file, which get a buffer for each group of
+# registers, so it is not held either. Pins and outline are.
 [frozen]
 start = "build/llr_top/6_final.odb"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "last timing and electrical repair of closure on the routed top, with extracted parasitics"
 
 [[mode]]
