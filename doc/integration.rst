@@ -9,8 +9,12 @@ and the AHB-Lite fabric on the west edge. Pins, protocols and registers are
 given in the Interface document, and this note covers what the chip floorplan,
 clock tree, power grid and test need from it.
 
-The block is not signed off. Every figure below names the run that made it,
-and the column for the final runs stays empty until those runs exist.
+The block is not signed off. The top is routed to GDS as run top-route-6, from
+the global route of run top-gr-8, with the partition of run port-route-6 after
+its ECO. The top's ECO (``make top-eco``) has no signed-off database yet, so the
+top's figures below are those of top-route-6 before its ECO. Every figure names
+the run that made it, and figures that no later run has measured keep the name
+of their older run.
 
 Outline and pins
 ----------------
@@ -24,17 +28,19 @@ Outline and pins
      - routing and supply layers
      - signal pins
    * - ``llr_top``
-     - 352.944 x 424.710 in the floorplan of runs top-route-3 and top-gr-1 (352.944 x 407.430 in top-route-2), origin at the lower left
+     - 352.944 x 424.710 (run top-route-6, 352.944 x 407.430 in top-route-2), origin at the lower left
      - M1 to M7, supply pins on M7
      - 4,673, on M4 (west edge) and M5 (north and south edges)
    * - ``llr_port``
-     - 79.92 x 170.91 (run port-route-2), placed R0 at x = 4.32, 92.448, 180.576 and 268.704 um, y = 8.64 um in the floorplan of runs top-route-3 and top-gr-1 (79.92 x 153.9 at y = 4.32 um in top-route-2)
+     - 79.92 x 170.91 (run port-route-6), placed R0 at x = 4.32, 92.448, 180.576 and 268.704 um, y = 8.64 um (run top-route-6, 79.92 x 153.9 at y = 4.32 um in top-route-2)
      - M1 to M6, supply pins on M6
      - 1,285, on M5
 
 The partitions stand in a row along the south edge with 8.21 um channels
-between them (run top-route-2), 4.32 um above the die edge. The chip must keep its own routing out of the block's area on M1 to
-M7, because the abstract blocks every layer that the block uses.
+between them and 8.64 um above the die edge (run top-route-6). The lower
+4.32 um of that holds the PCS port buffers below each partition. The chip must
+keep its own routing out of the block's area on M1 to M7, because the abstract
+blocks every layer that the block uses.
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +83,9 @@ Keep-out
 --------
 
 The group's process monitor is placed in a 12 x 12 um keep-out in the north
-band of ``llr_top``, at x = 82.553 to 94.553 um and y = 344.880 to
-356.880 um. That is above the gap between banks 0 and 1, 6 um above the
-macro row. The block places no cells there and keeps its routing off M1 to M4
+band of ``llr_top``, at x = 84.281 to 96.281 um and y = 362.160 to
+374.160 um in the floorplan of run top-route-6. That is above the gap between
+banks 0 and 1, 6 um above the macro row. The block places no cells there and keeps its routing off M1 to M4
 over it, so those layers are left to the monitor and its wiring. M5 to M7
 carry the block's own signal wires and supply straps across it.
 
@@ -123,8 +129,9 @@ each other.
 
 Insertion is the latest arrival at a register clock pin from the block's clock
 pin, and skew the spread of those arrivals. The figures below come from flat
-timing of both routed netlists with their extracted SPEF (``make flat``, run
-top-route-2), which counts the partitions' registers as well.
+timing of both routed netlists with their extracted SPEF (``make flat``), which
+counts the partitions' registers as well. Run top-route-6 records only the
+``clk_core`` figures at SS, so the other rows keep those of run top-route-2.
 
 .. list-table::
    :header-rows: 1
@@ -135,80 +142,84 @@ top-route-2), which counts the partitions' registers as well.
      - corner
      - insertion / skew, target (ps)
      - top-route-2 (ps)
-     - final run (ps)
+     - top-route-6 (ps)
    * - ``clk_core``
      - both functional
      - SS
      - 595 / 100
      - 704.7 / 223.8 (missed)
-     - not run yet
+     - 600.4 / 178.0 (missed)
    * - ``clk_core``
      - both functional
      - TT
      -
      - 580.2 / 200.3
-     - not run yet
+     - not recorded
    * - ``clk_core``
      - both functional
      - FF
      -
      - 513.2 / 191.5
-     - not run yet
+     - not recorded
    * - ``clk_pfN``
      - ``func_full``
      - SS
      - 420 / 80
      - 365.6 / 43.5
-     - not run yet
+     - not recorded
    * - ``clk_pfN``
      - ``func_full``
      - TT
      -
      - 279.0 / 39.2
-     - not run yet
+     - not recorded
    * - ``clk_pfN``
      - ``func_full``
      - FF
      -
      - 233.9 / 37.9
-     - not run yet
+     - not recorded
    * - ``clk_phN``
      - ``func_half``
      - SS
      - 420 / 80
      - 365.4 / 43.5
-     - not run yet
+     - not recorded
    * - ``clk_phN``
      - ``func_half``
      - TT
      -
      - 278.7 / 39.2
-     - not run yet
+     - not recorded
    * - ``clk_phN``
      - ``func_half``
      - FF
      -
      - 233.3 / 37.9
-     - not run yet
+     - not recorded
    * - ``hclk``
      - both functional
      - SS / TT / FF
      -
      - 172.7 / 8.8, 126.1 / 2.7, 104.3 / 4.3
-     - not run yet
+     - not recorded
    * - ``scan_clk``
      - ``scan_shift``
      - SS / TT / FF
      -
      - 1,091.2 / 871.6, 896.3 / 735.7, 779.3 / 650.6
-     - not run yet
+     - not recorded
 
-In run top-route-1 the ``clk_core`` figures at SS were 1,060.5 ps and
-570.8 ps. The 12 SRAM clock pins are on the ``clk_core`` tree too, 577.6 to
+In top-route-6 the partitions' registers reach ``clk_core`` 422.4 to
+524.8 ps after the pin at SS and the top's own registers 495.1 to 600.4 ps, so
+the partitions' registers lie about 70 ps ahead of the top's (means of 472 and
+543 ps). The port-path registers are 86.1 ps from the mean against a limit
+of 40 ps. The 12 SRAM clock pins are on the ``clk_core`` tree too, 577.6 to
 765.6 ps after the pin at SS (top-route-2). Their views are typical only, so
 those figures are estimates. In ``scan_shift`` every tree is driven from
-``scan_clk`` through the test muxes. Flat shift setup is met there with
-20.5 ps to spare, and shift hold is not (top-route-2, listed under open items).
+``scan_clk`` through the test muxes. Flat shift setup was met there with
+20.5 ps to spare (top-route-2). Flat shift hold misses by 15.8 ps at SS and
+32.9 ps at FF on 8 endpoints (top-route-6, listed under open items).
 
 Interface budgets
 -----------------
@@ -223,7 +234,7 @@ takes, and the chip must close its own side of each path within it.
    * - pins
      - budget
      - counted from
-     - reference at SS / TT / FF, top-route-2
+     - reference
    * - ``pcsN_*``, ``func_full``
      - 500 ps
      - the port clock at the block's ``clk_pfN`` pin
@@ -234,29 +245,30 @@ takes, and the chip must close its own side of each path within it.
      - 0 ps (the pin itself)
    * - ``swN_*``
      - 440 ps
-     - the mean ``clk_core`` arrival at the top's 10,285 registers
-     - 554.9 / 440.6 / 380.4 ps after the ``clk_core`` pin
+     - the mean ``clk_core`` arrival at the top's own registers
+     - about 543 ps after the ``clk_core`` pin at SS (flat, top-route-6), 554.9 / 440.6 / 380.4 ps at SS / TT / FF in top-route-2
    * - ``ahb_*``
      - 1.8 ns
-     - the mean ``hclk`` arrival at the top's 56 registers
-     - 168.4 / 125.0 / 102.2 ps after the ``hclk`` pin
+     - the mean ``hclk`` arrival at the top's own registers
+     - 168.4 / 125.0 / 102.2 ps after the ``hclk`` pin at SS / TT / FF (top-route-2)
 
 The PHY launches and captures on the port clock as it arrives at our pin, so
 the PCS budgets need no insertion figure. The switch core's budget counts from
 the mean arrival inside the block. The chip tree must therefore deliver the
 block's ``clk_core`` pin early, against the switch core's registers, by the
-reference figure of the corner (554.9 ps at SS), and ``hclk`` likewise by
-168.4 ps. A tree that delivers the pin later eats into the 440 ps and 1.8 ns
-on the chip's side.
+reference figure of the corner (about 543 ps at SS in top-route-6), and
+``hclk`` likewise by 168.4 ps (top-route-2). A tree that delivers the pin later
+eats into the 440 ps and 1.8 ns on the chip's side.
 
-Inside the block the partitions' registers are clocked 510.6 to 525.7 ps
-(mean, SS) after the top's ``clk_core`` pin, and their port registers
-339.2 ps after the ``clk_pfN`` pin (top-route-2). The partition counts its own
-PCS and core-side budgets from those means (Specification, "Top to
-partition"). The hand-off check below holds the top's timing at every
-partition pin to those budgets. The partition's registered core-side inputs
-(``core_tx_valid``, the beat fields and ``core_rx_ready``) also carry a 25 ps
-minimum input delay from that mean, which the top's hold check against the
+Inside the block the partitions' registers are clocked 422.4 to 524.8 ps
+(mean 472 ps, SS) after the top's ``clk_core`` pin, and their port registers
+about 352 ps (mean, SS) after the ``clk_pfN`` pin (flat, top-route-6). The
+partition counts its core-side budgets from its mean ``clk_core`` arrival
+(Specification, "Top to partition") and its PCS budgets from its port clock
+pin. The hand-off check below holds the top's timing at every partition pin to
+those budgets. The partition's registered core-side inputs (``core_tx_valid``,
+the beat fields and ``core_rx_ready``) also carry a 25 ps minimum input delay
+from the mean ``clk_core`` arrival, which the top's hold check against the
 partition view must meet. The credit inputs have 0 ps. On the placed top the
 smallest margin is 40.5 ps at FF (run core-input-min-1).
 
@@ -308,8 +320,8 @@ handshake (Interface, "Rate change"):
 Both clocks of the port must run from step 1 until ``pcsN_rate_ack`` rises,
 because the mux needs the old clock to end its pulse and the new one to start.
 Frames lost on the link during the switch are recovered by replay. The block
-resumes new frames within 64 core cycles of its window draining (25 in the
-sign-off bench, run port-route-1).
+resumes new frames within 64 core cycles of its window draining (at most 26 in
+the partition's sign-off bench, run port-route-6).
 
 Power
 -----
@@ -327,11 +339,11 @@ The block has one supply (``VDD``) and one ground (``VSS``).
    * - ``llr_port``
      - M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um pitch, supply pins on the M6 straps
      - 1%
-     - 0.29% (port-route-2, with the feed points of the new top grid), final run not yet
+     - 0.28% on ``VDD`` and 0.27% on ``VSS`` (port-route-6)
    * - ``llr_top``
      - the same rails and M5 and M6 straps, M7 straps (0.544 um) at a 10.8 um pitch that cross the partitions' M6 pins, M5 straps over the SRAMs' M4 supply pins, supply pins on the M7 straps
      - 2%
-     - 2.598% (top-route-1), 2.976% (top-route-2, missed), final run not yet
+     - 1.35% on ``VDD`` and 1.34% on ``VSS`` (top-route-6, ``--only ir`` on feed points written again from the grid), 2.976% in top-route-2
 
 The limit is 3% per rail from the chip's feed points to the cells, and the
 drops of the levels add, so it is shared as 1% inside a partition and 2% at the
@@ -339,9 +351,15 @@ top. The drop in the chip's grid above M7 is not part of either share. Our
 figures assume that the chip feeds the block from M8 straps that cross every
 M7 strap once every 21.6 um (``signoff/llr_top.sources.toml``). The chip must
 give its real feed points to repeat the analysis. The figures take 6 mW for
-each 256x256 and 2 mW for each 256x32 SRAM, so they are estimates. Power on
-the sign-off workload was 207.5 mW for the top with its partitions (top-route-1)
-and 15.9 mW for one partition (port-route-2).
+each 256x256 and 2 mW for each 256x32 SRAM, so they are estimates.
+
+The drop check of the top-route-6 sign-off did not run, because one committed
+``VDD`` feed point lay on no wire of the present grid. The feed points were
+then written again from the grid (``make power-sources``), and the top's
+figures above come from a separate ``--only ir`` run on them. Power on the
+sign-off workload was 16.1 mW for one partition (port-route-6). For the top
+with its partitions the last recorded figure is 207.5 mW (top-route-1),
+because the top-route-6 sign-off ran without ``--record``.
 
 Scan
 ----
@@ -362,29 +380,31 @@ them through the test mux at each clock root.
    * - 0 to 6
      - ``llr_top``
      - ``clk_core``
-     - 1,469 each
+     - 2,103 to 2,104 each (top-route-6, over the limit)
    * - 7
      - ``llr_top``
      - ``hclk``
-     - 54
+     - 54 (top-route-6)
    * - ``8p+8`` to ``8p+10``
      - partition ``p``
      - ``clk_core``
-     - 1,256 each
+     - 1,335 to 1,336 each (port-route-6)
    * - ``8p+11`` to ``8p+15``
      - partition ``p``
      - port clock
-     - 1,303 to 1,304
+     - 1,311 to 1,312 each (port-route-6)
 
-- Each chain stays inside one clock tree of one level, below the limit of
-  1,600 flops.
+- Each chain stays inside one clock tree of one level. The limit is 1,600
+  flops. The top's ``clk_core`` chains exceed it in top-route-6, which no
+  pending row covers yet, and the partition's chains are within it.
 - Only shift is timed (``scan_shift``, ``scan_clk`` at 100 MHz). Capture is
   not signed off.
 - ASAP7 scan flops have only an inverting output, so a chain inverts once per
   flop. The pattern tool must take each chain's polarity from the netlist.
 - Reset synchronizers and the rate-mux flops are in no chain.
-- Every chain of both routed netlists passes a flush simulation (runs sim-1
-  and top-route-2).
+- Every chain of both routed netlists passes a flush simulation: 8 of 8 in
+  1,392 shift cycles on the partition (port-route-6) and 40 of 40 in 2,160
+  shift cycles on the top (top-route-6).
 
 The chain orders are written by each level's scan stage
 (``build/llr_top/reports/2_scan.rpt`` and its partition twin) and are not yet
@@ -463,96 +483,100 @@ Views and the hand-off check
   static in the functional modes.
 
 In run handoff-1, on the views of port-route-1 and top-route-2, every view
-agrees with the others, and the top timed from the views alone gives the
-slack of its own sign-off run. The budget comparison fails, as the last row of
-the open items gives.
+agreed with the others, and the top timed from the views alone gave the slack
+of its own sign-off run. The budget comparison failed, as the row
+``llr_handoff_budgets`` below gives. Those views are older than both present
+layouts. ``make handoff`` has since written the partition's views from
+port-route-6, but no hand-off view of the top has been written from
+top-route-6, because the top's ECO, whose database the hand-off takes, has no
+signed-off database yet. The hand-off check has not been run on either level
+since handoff-1.
 
 Open items
 ----------
 
-Integration inherits these misses of the sign-off runs, each listed in
-``signoff/pending`` with its figure. The hand-off views of the final runs will
-carry whatever of them remains. The top rows come from run top-route-2, the
-last routed top, whose RTL predates the switch-core boundary buffers and the
-other changes of the second pass.
+Integration inherits these misses, each listed in ``signoff/pending`` under
+the row given here with its figure and cause. The top's rows come from run
+top-route-6 before its ECO. The top's ECO has no signed-off database yet, so
+no row reflects it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 44 26
+   :widths: 28 50 22
 
-   * - item
+   * - pending row
      - figure
      - run
-   * - ``llr_top`` setup at SS
-     - -298.9 ps, bank owner registers to ``stage_data``, 2,669 endpoints
-     - top-route-2
-   * - ``llr_top`` hold at SS / FF
-     - -180.4 / -147.2 ps, the partitions' PCS inputs timed by the partition view against budgets that count from the top's pins
-     - top-route-2
-   * - ``llr_top`` output setup
-     - -56.0 ps on ``swN_rx_data`` (``func_full``), -469.8 ps on ``pcsN_rx_ready`` in ``func_half`` timed with the ``func_full`` view
-     - top-route-2
-   * - ``clk_core`` skew, insertion and port registers, flat
-     - 223.8 ps, 704.7 ps and 170.1 ps from the mean against 100, 595 and 40 ps
-     - top-route-2
-   * - ``llr_top`` clock-pin slew and port skew
-     - 114.0 ps at TT against 60 ps on 15 pins, port registers 139.7 ps from the mean against 44.4 ps
-     - top-route-2
-   * - ``llr_top`` slew
-     - 500 pins over 320 ps at SS, worst 1,762 ps
-     - top-route-2
-   * - ``llr_top`` routing, DRC and LVS
-     - 7,439 router markers, 13 rules on 296 of 1,476 windows, 448 shorts
-     - top-route-2
-   * - ``llr_top`` static drop on ``VDD``
-     - 2.976% against 2%
-     - top-route-2
-   * - ``llr_top`` port buffers
-     - 2,200 PCS ports with no buffer between the pin and the partition
-     - top-route-1, top-route-2
-   * - ``llr_top`` register matching
-     - 104 merged registers, 4 frame-table write bits (equivalence passes)
-     - top-route-1, top-route-2
-   * - flat timing
-     - ``func_full`` setup -298.9 ps (SS) and hold -106.9 ps (FF), ``scan_shift`` hold -249.9 ps
-     - top-route-2
-   * - ``llr_port`` setup before the ECO
-     - -0.45 ps at SS on one ``clk_pf`` endpoint, mended by the ECO's one Vt swap (the hand-off views come from the ECO's database)
+   * - ``llr_port:slack:setup/*``
+     - -0.45 ps at SS on one ``clk_pf`` endpoint (``u_tx_link.out_data_frame``) of the partition before its ECO, mended by the ECO's one Vt swap (``u_tx_link.cell_3714`` to SLVT)
      - port-route-6
-   * - throughput at full rate
-     - 199 Gb/s against 200 Gb/s: one or two beats are lost at each replay start. This is the one sign-off check that the partition fails
-     - bench-2, port-route-6
-   * - four-state reset
-     - the 16 outputs of run sim-1 now have reset registers; not yet run on routed netlists of both levels
-     - port-rtl-1
-   * - ``llr_top`` levels
-     - the partition's own run is not a pass, so the top's cannot be
-     - top-route-1, top-route-2
-   * - budgets at the partition pins, hand-off check
+   * - ``llr_reset_xcheck``
+     - ``make sim-reset`` passes on the routed top (98 of 98 watched signals never unknown, with the partition's ECO netlist), but ``make signoff`` reads the top's ECO netlist, which does not exist yet
+     - top-route-6
+   * - ``llr_top:rtl:registers``
+     - 1,024 registers whose next states differ from the RTL and 16 undecided, the four banks' ``stage_data`` behind the kept copies of the bank owner and staging row bits 7 and 8. Equivalence of the whole netlist passes, and the cause inside the check was not traced
+     - top-route-6
+   * - ``llr_top:levels:*``
+     - the partition's own run (``llr_port_eco``, port-route-6) is ``SIGNOFF OPEN`` on its throughput goal, so the top cannot pass
+     - top-route-6
+   * - ``llr_top_clock_tree``
+     - ``clk_core`` flat at SS: skew 178.0 ps against 100 ps, insertion 600.4 ps against 595 ps, port-path registers 86.1 ps from the mean against 40 ps. The partitions' registers are about 70 ps ahead of the top's
+     - top-route-6
+   * - ``llr_top_flat_timing``
+     - ``func_full`` setup -131.5 ps at SS on 473 endpoints (switch-core credit inputs through the partition's hold delay on ``core_rx_credit``), hold -17.6 ps at FF on 493 (switch-core inputs into the north band's boundary buffers) and -3.8 ps on one ``hclk`` register, ``scan_shift`` hold -32.9 ps at FF on 8 (``pcsN_rate_req`` and ``pcsN_rate_half`` into the first synchronizer stage), ``pcsN_tx_ready`` into ``u_tx_link.out_data_frame`` of ports 1 to 3 -1.1 ps at SS, and the 888.9 ps bound on ``rst_core_n`` into the partitions' reset gates -33.8 ps on 8
+     - top-route-6
+   * - ``llr_handoff_budgets``
      - ``core_tx_data`` arrives up to 946.5 ps after the partition's mean against the 700 ps of that run (the beat fields now have 500 ps). With the PCS budgets counted from the pin, as the partition's configuration now gives them, no PCS pin fails on the same views
      - handoff-1
+   * - ``llr_top:slack:setup/*``
+     - -69.4 ps at SS in ``func_full`` and ``func_half``, 113 endpoints, TNS -2,281 ps, on the switch-core credit inputs into the partitions' ``core_rx_credit`` pins and on the write bus to a far bank's access stage (-68.9 ps). TT and FF are met
+     - top-route-6
+   * - ``llr_top:slack:hold/*``
+     - -7.4 ps at FF on 32 endpoints (staging entries into the access stage of the bank beside them) and -1.8 ps at TT on one, in ``func_full`` and ``func_half``
+     - top-route-6
+   * - ``llr_top:electrical:slew/*``
+     - 83 pins over 320 ps at SS (35 at TT, 28 at FF), worst ``scan_out32`` at 401 ps
+     - top-route-6
+   * - ``llr_top:clocks:slew/*``
+     - clock-pin slew up to 154.8 ps at TT against 60 ps on 23 of 14,793 pins, worst on the ``hclk`` tree at ``u_regs.ahb_hrdata[10]``
+     - top-route-6
+   * - ``llr_top:goals:bench_gbps_min``
+     - 199 against 200 Gb/s: from the last new beat to the first replayed one the TX FIFO gets no beat for 7 to 11 core cycles, so one or two beats are lost at each replay start
+     - bench-2, replay-start-1
+   * - ``llr_port:goals:bench_gbps_min``
+     - 199 against 200 Gb/s, the same lost beats
+     - bench-2, replay-start-1
+   * - ``llr_port_eco:goals:bench_gbps_min``
+     - 199 against 200 Gb/s, the same lost beats. This is the one sign-off check that the partition fails
+     - bench-2, replay-start-1, port-route-6
+   * - ``llr_top:record:*``
+     - ``runs/signoff.csv`` holds the top's figures of top-route-1, because the sign-off of top-route-6 ran without ``--record``
+     - top-route-6
 
-Sign-off takes one view of a hardened block per corner. The partition now
-writes, for each corner, one view that holds the arcs of both port clocks
-through the rate mux, and the top's SDC keeps each port's two clocks apart, so
-``func_half`` is timed on ``clk_phN``. No sign-off run has read these views
-yet. Run top-route-2 was timed in ``func_half`` and ``scan_shift`` with the
-``func_full`` views.
-The hand-off views and the hand-off check use the view of each mode, and with
-the partition's ``scan_shift`` view the top's shift hold reads -680.4 ps at SS
-(run handoff-1), which is not traced yet.
+The top's ``clk_core`` scan chains are over the 1,600-flop limit as well (see
+"Scan"), and no pending row covers them.
+
+Sign-off takes one view of a hardened block per corner. The partition writes,
+for each corner, one view that holds the arcs of both port clocks through the
+rate mux, and the top's SDC keeps each port's two clocks apart, so
+``func_half`` is timed on ``clk_phN``. Run top-route-6 is the first sign-off of
+the top on these views (from port-route-6). Run top-route-2 was timed in
+``func_half`` and ``scan_shift`` with the ``func_full`` views. The hand-off
+views and the hand-off check use the view of each mode, and with the
+partition's ``scan_shift`` view the top's shift hold read -680.4 ps at SS
+(run handoff-1), which was not traced.
 
 Final runs
 ----------
 
 The final runs of both levels, with their ECOs, fill this table. The
-partition's column holds run port-route-6 after its ECO. The top has no final
-run yet, so its column and the hand-off check are empty, and the figures above
-are those of the named runs.
+partition's column holds run port-route-6 after its ECO. The top's ECO has no
+signed-off database yet, so the top's column holds run top-route-6 before its
+ECO, and the hand-off check has not been run on either.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 26 26 20
 
    * - figure
      - ``llr_port``
@@ -560,29 +584,29 @@ are those of the named runs.
      - hand-off check
    * - run
      - port-route-6 (ECO)
-     - not run yet
+     - top-route-6 (before its ECO)
      - not run yet
    * - setup and hold, worst mode and corner (ps)
      - +4.9 (SS) and +2.7 (FF)
-     -
+     - -69.4 (SS) and -7.4 (FF)
      -
    * - ``clk_core`` insertion and skew, flat, SS (ps)
      - not flat: mean 239.9 ps after the partition's pin, port registers within 42.0 ps of it
-     -
+     - 600.4 and 178.0
      -
    * - port clock insertion and skew, flat, SS (ps)
      - not flat: ``clk_pf`` mean 322.6 ps after the pin, port registers within 48.5 ps of it
-     -
+     - mean about 352 ps after the ``clk_pfN`` pin, insertion and skew not recorded
      -
    * - reference of the ``swN_*`` and ``ahb_*`` budgets, SS (ps)
      - (top only)
-     -
+     - about 543 (flat mean), ``ahb_*`` not recorded
      -
    * - static drop on ``VDD`` and ``VSS``
      - 0.28% and 0.27%
-     -
+     - 1.35% and 1.34% (``--only ir``)
      -
    * - sign-off verdict
      - ``SIGNOFF OPEN``, not signed off: 28 checks pass, the throughput goal is open (199 against 200 Gb/s)
-     -
+     - ``SIGNOFF FAIL``, 18 checks pass
      -
