@@ -40,7 +40,6 @@ report_eco_timing start
 
 # START STATE
 remove_fillers
-global_route -start_incremental
 
 set start_cells [dict create]
 foreach inst [$block getInsts] {
@@ -93,9 +92,7 @@ foreach tie [list $tie_high $tie_low] {
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
 
 # SETUP
-# A buffer removal in the incremental route stops the router (GRT-0703), so
-# the repair keeps every buffer.
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization 80
+repair_timing -setup -skip_last_gasp -max_utilization 80
 
 # HOLD
 repair_timing -hold -hold_margin 10 -max_utilization 80 -max_buffer_percent 20
@@ -122,8 +119,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
-# A net loses its wires when its pins changed, or when one of its cells is new,
-# resized or moved. The rest keep their wires, and the router starts from them.
+# Counted for the record: nets whose pins changed, or one of whose cells is
+# new, resized or moved.
 set changed_cells {}
 set added 0
 foreach inst [$block getInsts] {
@@ -157,87 +154,12 @@ foreach net [$block getNets] {
   }
 }
 
-proc unroute {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+puts "cells added: $added, cells changed: [expr {[llength $changed_cells] - $added}], nets changed: [dict size $changed_nets]"
 
-dict for {name net} $changed_nets {
-  unroute $net
-}
-puts "cells added: $added, cells changed: [expr {[llength $changed_cells] - $added}], nets unrouted: [dict size $changed_nets]"
+report_eco_timing placed
 
+# The route is a session of its own (flow/top_eco_route.tcl). An incremental
+# route that kept the unchanged nets' wires stalled at 7,036 markers over 64
+# iterations in run top-eco-2, so every net is routed again.
 write_db $build_dir/6_eco_placed.odb
-# ECO_STOP=placed ends the session here, to judge the repair before routing.
-if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
-  report_eco_timing placed
-  exit
-}
 
-# ROUTING
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_eco_congestion.rpt
-
-# The route runs to convergence, as the top's own route does.
-# The router can stop with DRT-1231 on a pin of a net that kept its wires, when
-# those wires leave it no access point. Every net on that pin's cell then loses
-# its wires too, and the route starts again.
-set_routing_layers -signal [dict get $level_layers signal] -clock [dict get $level_layers clock]
-set attempts 0
-# The error that the router returns holds only its code, so its output is
-# kept in a string to find the pin.
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/6_eco_route_drc.rpt \
-    -save_guide_updates -verbose 1} message]
-  set route_output [utl::teeStringEnd]
-  if {!$failed} break
-  incr attempts
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
-  if {$attempts > 5 || [llength $pins] == 0} {
-    error $message
-  }
-  set pin_name [lindex $pins end]
-  unset route_output
-  set cell_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $cell_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $cell_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "no cell $cell_name for $message"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      unroute $net
-    }
-  }
-  puts "detailed route stopped on $pin_name, its cell's nets unrouted, attempt [expr {$attempts + 1}]"
-}
-
-# FILL
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-check_placement -verbose
-
-global_connect
-check_supplies
-
-# FINAL VIEWS
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
-report_eco_timing final

@@ -7,7 +7,7 @@ if {$port_master eq "NULL"} {
   error "no master $port_cell"
 }
 set feed_pitch 80.0
-set pin_reach 20.0
+set pin_reach 60.0
 
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -25,6 +25,20 @@ proc feed_spot {x y} {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
       if {$x - $x0 < $x1 - $x} { set x [expr {$x0 - 1.0}] } else { set x [expr {$x1 + 1.0}] }
+    }
+  }
+  return [list $x $y]
+}
+
+# A repeater inside a macro moves up or down to the nearer edge, so that the
+# wire crosses the macro row above the macros rather than through the bank
+# channels, which the route needs for the banks' own pins.
+proc repeater_spot {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - 20.0 && $x < $x1 + 20.0 && $y > $y0 && $y < $y1} {
+      if {$y - $y0 < $y1 - $y} { set y [expr {$y0 - 1.0}] } else { set y [expr {$y1 + 1.0}] }
     }
   }
   return [list $x $y]
@@ -97,8 +111,7 @@ proc inst_centre {inst} {
 # the partition (80 ps): -69.4 ps against the 440 ps switch-core budget, which
 # repair_timing took only to -51.5 ps. Each such net gets its buffers placed
 # again: one at its pin, then a repeater every feed_pitch along the straight
-# line to the partition pin, moved sideways out of any macro into the channel
-# beside it.
+# line to the partition pin, moved up or down out of the macro row.
 set feed_nets 0
 set feed_buffers 0
 set feed_moved 0
@@ -133,8 +146,8 @@ foreach bterm [$block getBTerms] {
   set segments [expr {max([llength $chain], 1, int(ceil($length / $feed_pitch)))}]
   set spots [list [pin_spot $bterm $qx $qy]]
   for {set k 1} {$k < $segments} {incr k} {
-    lappend spots [feed_spot [expr {$px + ($qx - $px) * $k / double($segments)}] \
-                             [expr {$py + ($qy - $py) * $k / double($segments)}]]
+    lappend spots [repeater_spot [expr {$px + ($qx - $px) * $k / double($segments)}] \
+                                 [expr {$py + ($qy - $py) * $k / double($segments)}]]
   }
   # The chain's own buffers take the first spots, in their order from the
   # pin, and new ones follow them to the partition. Buffers are moved rather
@@ -166,11 +179,12 @@ if {$feed_nets == 0} {
 }
 
 # PORT BUFFERS AT THE PINS
-# In top-route-6, 440 ports had their first or last cell more than 20 um from
+# In top-route-6, 98 ports had their first or last cell more than 60 um from
 # the pin (up to 121 um on scan_out12), so the pin's own wire was long: the
 # scan outputs reached 401 ps of slew at SS against 320. Every other signal
 # port whose net reaches a cell farther than pin_reach from its pin gets a
-# buffer at the pin. The PCS ports are left to the strip under the partitions,
+# buffer at the pin. With 20 um, 402 buffers crowded the north edge, and the
+# ECO's route stalled with 1,069 markers there (top-eco-2). The PCS ports are left to the strip under the partitions,
 # and the clock ports to the clock tree.
 set pin_buffers 0
 foreach bterm [$block getBTerms] {
