@@ -487,6 +487,39 @@ and the worst at any corner for routed runs.
      - 
      - 149,899
      - ``top-route-6.rst``
+   * - top-eco-2
+     - llr_top
+     - ECO repair and legalization; incremental route stopped at 7,036 markers
+     - -39.5 (estimate, stale parasitics on moved nets)
+     - -317.9 (estimate)
+     - +10.0 (estimate)
+     - congestion (incremental)
+     - 7,036 router markers
+     - 
+     - 
+     - ``top-eco-2.rst``
+   * - top-eco-3
+     - llr_top
+     - ECO repaired, every net routed again, GDS; sign-off of slack, electrical, DRC, LVS, equivalence, frozen
+     - -89.4
+     - -3,788
+     - -14.1
+     - 0
+     - clean (one router marker, M2 spacing at a macro pin)
+     - 
+     - 149,899
+     - ``top-eco-3.rst``
+   * - handoff-2
+     - both
+     - hand-off views of port-route-6 and top-eco-3, and their check
+     - -89.4 (from the views)
+     - 
+     - -14.1 (from the views)
+     - 
+     - 
+     - 
+     - 
+     - ``handoff-2.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate
