@@ -50,3 +50,6 @@ llr_top,setup_slack_ns,-0.840299
 llr_top,synth_cells,54219
 llr_top,timed_endpoints,55369
 llr_top,wire_length_um,2.10321e+06
+llr_top_eco,hold_slack_ns,-0.014113
+llr_top_eco,period_ns,0.888889
+llr_top_eco,setup_slack_ns,-0.089427

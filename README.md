@@ -33,8 +33,8 @@ unit (79.92 x 170.91 um, 59.5% utilization, no router marker).
 
 ## Status
 
-Neither level is **signed off**. The top's sign-off on `top-route-6` reads
-`SIGNOFF FAIL` (18 checks pass).
+Neither level is **signed off**. The top's last full sign-off, on
+`top-route-6`, reads `SIGNOFF FAIL` (18 checks pass).
 
 - `llr_port` passes every sign-off check but one in all three modes
   (`port-route-6`, ECO configuration `llr_port_eco`: `SIGNOFF OPEN`, 28 checks
@@ -46,9 +46,15 @@ Neither level is **signed off**. The top's sign-off on `top-route-6` reads
   route has no overflow, the detailed route converged with no marker, and
   DRC, LVS, IR drop, port buffers, output budgets, crossings, scan flush and
   the four-state reset are clean. Setup misses by 69.4 ps at SS on 113 endpoints,
-  hold by 7.4 ps at FF on 32, and 83 pins miss slew. The top's ECO repaired
-  part of this and was then stopped by the out-of-memory killer in its
-  detailed route, so it has no database.
+  hold by 7.4 ps at FF on 32, and 83 pins miss slew.
+- The top's ECO (`make top-eco`, `top-eco-3`) now runs to GDS: it repairs the
+  routed top, routes every net again with one router marker left, and its
+  equivalence and frozen checks pass. It times worse than its start (setup
+  -76.2 ps, hold -14.1 ps in its own session), because the repair comes before
+  the route that gives every net new wires. Its sign-off is partial (see the
+  table).
+- The top's scan chains hold up to 2,104 flops against the specification's
+  1,600 (`make top-final-check`).
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
 has not been made, because neither level signs off and `make signoff` has not
@@ -58,8 +64,10 @@ Each figure below names the run that made it, and each run's record names its
 commit. The partition's figures come from `port-route-6` (commit `7336d67`,
 sign-off on `a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-route-6`
 (commit `3674e91`, global route of `top-gr-8`), and coverage and mutants of
-the top from that run's sign-off. The RTL was frozen at `ed8d8b2`, and every later RTL change gives
-its reason in its commit.
+the top from that run's sign-off. The top's ECO is `top-eco-3` (scripts of
+commit `885337b`), and its hand-off views and their check are `handoff-2`.
+The RTL was frozen at `ed8d8b2`, and every later RTL change gives its reason
+in its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -78,20 +86,22 @@ its reason in its commit.
 | SLVT share, `llr_port` | at most 25% | 8.0% | `port-route-6` |
 | rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS and TT against 4 ps of distortion | `port-route-6` (`make sim-mux-sdf`) |
 | rate-mux pulses with a select that returns early, no delay | none under 640 ps | 640 ps | `port-route-2` (`make sim-mux-pulse-stress`) |
-| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 40 of 40 on the routed netlists | `port-route-6`, `top-route-6` |
+| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 40 of 40 on the routed netlists, before and after the top's ECO | `port-route-6`, `top-route-6`, `top-eco-3` |
+| scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 2,104 (missed) | `port-route-6`, `top-route-6` (`make top-final-check`) |
 | `llr_top` synthesized size | 61,000 cells planned | 67,420 | `top-route-6` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
 | `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -69.4 ps on 113 endpoints, TNS -2,281 ps (missed) / met / met; scan_shift met | `top-route-6` |
 | `llr_top` hold | no violation | -7.4 ps at FF on 32 endpoints, -1.8 ps at TT on one (missed) | `top-route-6` |
+| `llr_top` after its ECO, sign-off of slack, electrical, DRC, LVS, equivalence and frozen | no violation | setup -89.4 ps at SS on 133 endpoints, hold -14.1 ps at FF on 27, 138 pins over the slew limit at SS (missed); DRC clean; equivalence and frozen pass; LVS clean | `top-eco-3` |
 | `llr_top` output budgets, port buffers | no violation | met | `top-route-6` |
 | `llr_top` slew | 320 ps | 83 pins over at SS, worst 401 ps (missed) | `top-route-6` |
 | `llr_top` global route | no overflow | none | `top-gr-8` |
 | `llr_top` routing, DRC, LVS, crossings | clean | clean, no router marker (crossings after one configuration entry was trimmed, `--only crossings`) | `top-route-6` |
 | `llr_top` static IR drop | at most 2% | 1.35% on VDD, 1.34% on VSS, on feed points written again from the grid (`--only ir`) | `top-route-6` |
-| `llr_top` clock-pin slew at TT | 60 ps | 154.8 ps on 23 of 14,793 pins, on the hclk tree (missed); port registers against the mean met | `top-route-6` |
-| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 178.0 and 600.4 ps, partitions' registers about 70 ps ahead of the top's (missed) | `top-route-6` |
-| flat timing across both levels | no violation | setup -131.5 ps at SS on the switch-core credit inputs, hold -17.6 ps at FF, shift hold -32.9 ps (missed) | `top-route-6` |
-| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known, on the routed top with the partition after its ECO | `top-route-6` (`make sim-reset`) |
+| `llr_top` clock-pin slew at TT | 60 ps | 154.8 ps on 23 of 14,793 pins, on the hclk tree (missed, `top-route-6`); after the ECO's split of the two hclk leaves, flat `make flat` reads hclk 52.2 ps and clk_core 80.0 ps at TT (not measured by sign-off, `top-eco-3`); port registers against the mean met | `top-route-6`, `top-eco-3` |
+| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 178.0 and 600.4 ps (`top-route-6`), 194.5 and 616.5 ps after the ECO (`top-eco-3`); partitions' registers about 70 ps ahead of the top's (missed) | `top-route-6`, `top-eco-3` |
+| flat timing across both levels | no violation | after the ECO: setup -97.0 ps at SS on 783 endpoints (credit inputs and the TX beat fields into the partition), hold -14.1 ps at FF on 39, shift hold -31.9 ps at FF on 8, -9.8 ps on the `rst_core_n` bound (missed); `top-route-6` had setup -131.5 ps, hold -17.6 ps | `top-eco-3` |
+| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known, on the routed top before and after its ECO, with the partition after its ECO | `top-route-6`, `top-eco-3` (`make sim-reset`) |
 | coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-6`), `llr_top` 99.7% / 99.3% (`top-route-6`) | |
 | mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-6`), `llr_top` 29 / 15 (`top-route-6`) | |
 | live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (`port-route-6`) and of the top (24 of 24 items, `top-route-6`) | `port-route-6`, `top-route-6` |
@@ -101,6 +111,17 @@ something has a record beside it.
 
 ### Closed in this pass
 
+- The top's ECO stage runs to GDS from make (`runs/top-eco-3.rst`). It places
+  the credit feedthroughs' buffers again from the pin to the partition, puts a
+  buffer at each port whose net reaches a cell more than 60 um away, splits the
+  two hclk leaves of the register file, repairs, and routes every net again
+  with the top's own settings: no global-route overflow, one router marker,
+  equivalence and frozen checks pass. An incremental route that kept the
+  unchanged nets' wires had stalled at 7,036 markers (`runs/top-eco-2.rst`).
+- `make handoff` writes every view of both levels, the top's from the ECO's
+  database, and `make handoff-check` reads them as integration would: the
+  abstracts, the 18 Liberty views, both netlists and the pin orders agree
+  (`runs/handoff-2.rst`).
 - The top routes. Its global-route stage now runs a second estimate and
   repair pass, takes twenty congestion iterations, which clear the overflow,
   and repairs once more on the final route's own parasitics with the
@@ -164,14 +185,26 @@ something has a record beside it.
   switch-core credit inputs that run straight into the partitions'
   `core_rx_credit` pins and on the write bus to the far banks. Hold misses by
   7.4 ps at FF on 32 endpoints, and 83 pins miss slew (`runs/top-route-6.rst`).
-  The top's ECO reached -51.5 ps and +10.0 ps in its repair and was then
-  stopped by the out-of-memory killer in its detailed route, beside the
-  sign-off run, so it has no database and no sign-off.
-- Flat timing misses by 131.5 ps on the same credit inputs, since the
-  partition delays `core_rx_credit` for hold from a 0 ps minimum, and by
-  17.6 ps of hold at FF into the north band's boundary buffers. Flat,
-  `clk_core` spans 178.0 ps with 600.4 ps of insertion, and the partitions'
-  registers are about 70 ps ahead of the top's.
+  The ECO (`top-eco-3`) does not mend it: its repair is made on the start's
+  parasitics and the full route that follows gives every net new wires
+  (-76.2 ps setup, -14.1 ps hold, 146 pins over the slew limit in its own
+  session). The repair has to follow the route, which the ECO does not do yet.
+- The credit inputs cannot meet the 440 ps switch-core budget by buffering:
+  the chain from the pin to the partition now takes 182 ps against 200, and
+  the slack stays at -69.7 ps in the ECO's own timing (-89.4 ps in its
+  sign-off), because the budget counts from the top
+  registers' mean arrival (529.4 ps) while the partition's `clk_core` pin is
+  clocked at 186.4 ps. The partitions must be clocked later by the top's tree,
+  which is also the flat skew miss below.
+- The top's scan chains hold 2,103 to 2,104 flops each against the
+  specification's 1,600. Its 14,727 `clk_core` flops need ten chains, and the
+  top has 40 scan ports, 32 of them for the partitions.
+- Flat timing on the ECO's netlists misses by 97.0 ps on the same credit
+  inputs, since the partition delays `core_rx_credit` for hold from a 0 ps
+  minimum, and by 14.1 ps of hold at FF (131.5 and 17.6 ps on `top-route-6`).
+  Flat, `clk_core` spans 194.5 ps with 616.5 ps of insertion after the ECO
+  (178.0 and 600.4 ps before it), and the partitions' registers are about
+  70 ps ahead of the top's.
 - The `rtl` check reports 1,024 registers whose next states differ from the
   RTL, the banks' `stage_data` behind the kept owner copies, while the
   equivalence of the whole netlist passes. The cause was not traced.
@@ -180,9 +213,14 @@ something has a record beside it.
   repair of `top-gr-5` started at `u_port2/core_tx_data[253]`.
 - Review rows 31 (second half), 32, 33, 35, 36 and 39 are open, and a stale
   ANSWER after a core reset can still carry tag 0 (row 18).
-- `make signoff` has not been run from a clean checkout, and `make handoff`
-  has written the partition's views only (from `port-route-6`), since the
-  top's ECO, whose database the hand-off takes, has none.
+- `make handoff-check` fails on the top's timing at the partition pins
+  against the partition's own budgets: 3,287 beat pins arrive up to 772.4 ps
+  after the partition's mean against 500 ps, and 126 pins (`core_tx_free`,
+  `core_credit_ret`) need up to 55.3 ps of hold past it against 0. Timed from
+  the hand-off views, shift hold misses by 153.5 ps at FF, far more than flat
+  timing shows (31.9 ps); the cause is not traced (`runs/handoff-2.rst`).
+- `make signoff` has not been run from a clean checkout, so there is no
+  release 1.0.
 
 ## Tools
 
