@@ -11,8 +11,10 @@ clock tree, power grid and test need from it.
 
 The block is not signed off. The top is routed to GDS as run top-route-6, from
 the global route of run top-gr-8, with the partition of run port-route-6 after
-its ECO. The top's ECO (``make top-eco``) has no signed-off database yet, so the
-top's figures below are those of top-route-6 before its ECO. Every figure names
+its ECO. The top's ECO (``make top-eco``, run top-eco-3) routes to GDS but
+times worse than its start and is signed off only in part, so the top's
+figures below are those of top-route-6 before its ECO unless a row names
+top-eco-3. The hand-off views are those of the ECO. Every figure names
 the run that made it, and figures that no later run has measured keep the name
 of their older run.
 
@@ -482,23 +484,23 @@ Views and the hand-off check
   Rate, reset and scan pins are left out, because they are asynchronous or
   static in the functional modes.
 
-In run handoff-1, on the views of port-route-1 and top-route-2, every view
-agreed with the others, and the top timed from the views alone gave the slack
-of its own sign-off run. The budget comparison failed, as the row
-``llr_handoff_budgets`` below gives. Those views are older than both present
-layouts. ``make handoff`` has since written the partition's views from
-port-route-6, but no hand-off view of the top has been written from
-top-route-6, because the top's ECO, whose database the hand-off takes, has no
-signed-off database yet. The hand-off check has not been run on either level
-since handoff-1.
+In run handoff-2 the views were written from the partition after its ECO
+(port-route-6) and from the top after its ECO (top-eco-3). The abstracts, the
+18 Liberty views, both netlists and the pin orders agree. The budget
+comparison fails, as the row ``llr_handoff_budgets`` below gives: 3,287 beat
+pins arrive up to 772.4 ps after the partition's mean against 500 ps, and
+126 pins need up to 55.3 ps of hold past it against 0. Timed from the views,
+the top reads -89.4 ps of setup at SS and -14.1 ps of hold at FF in both
+functional modes, and -153.5 ps of shift hold at FF, which flat timing does
+not confirm (-31.9 ps) and which was not traced.
 
 Open items
 ----------
 
 Integration inherits these misses, each listed in ``signoff/pending`` under
-the row given here with its figure and cause. The top's rows come from run
-top-route-6 before its ECO. The top's ECO has no signed-off database yet, so
-no row reflects it.
+the row given here with its figure and cause. The ``llr_top`` rows come from
+run top-route-6 before its ECO, and the ``llr_top_eco`` rows from the sign-off
+of slack and electrical checks on the ECO (top-eco-3).
 
 .. list-table::
    :header-rows: 1
@@ -510,9 +512,6 @@ no row reflects it.
    * - ``llr_port:slack:setup/*``
      - -0.45 ps at SS on one ``clk_pf`` endpoint (``u_tx_link.out_data_frame``) of the partition before its ECO, mended by the ECO's one Vt swap (``u_tx_link.cell_3714`` to SLVT)
      - port-route-6
-   * - ``llr_reset_xcheck``
-     - ``make sim-reset`` passes on the routed top (98 of 98 watched signals never unknown, with the partition's ECO netlist), but ``make signoff`` reads the top's ECO netlist, which does not exist yet
-     - top-route-6
    * - ``llr_top:rtl:registers``
      - 1,024 registers whose next states differ from the RTL and 16 undecided, the four banks' ``stage_data`` behind the kept copies of the bank owner and staging row bits 7 and 8. Equivalence of the whole netlist passes, and the cause inside the check was not traced
      - top-route-6
@@ -520,14 +519,17 @@ no row reflects it.
      - the partition's own run (``llr_port_eco``, port-route-6) is ``SIGNOFF OPEN`` on its throughput goal, so the top cannot pass
      - top-route-6
    * - ``llr_top_clock_tree``
-     - ``clk_core`` flat at SS: skew 178.0 ps against 100 ps, insertion 600.4 ps against 595 ps, port-path registers 86.1 ps from the mean against 40 ps. The partitions' registers are about 70 ps ahead of the top's
-     - top-route-6
+     - ``clk_core`` flat at SS after the ECO: skew 194.5 ps against 100 ps, insertion 616.5 ps against 595 ps, port-path registers 92.8 ps from the mean against 40 ps (178.0, 600.4 and 86.1 ps in top-route-6). The partitions' registers are about 70 ps ahead of the top's
+     - top-eco-3
    * - ``llr_top_flat_timing``
-     - ``func_full`` setup -131.5 ps at SS on 473 endpoints (switch-core credit inputs through the partition's hold delay on ``core_rx_credit``), hold -17.6 ps at FF on 493 (switch-core inputs into the north band's boundary buffers) and -3.8 ps on one ``hclk`` register, ``scan_shift`` hold -32.9 ps at FF on 8 (``pcsN_rate_req`` and ``pcsN_rate_half`` into the first synchronizer stage), ``pcsN_tx_ready`` into ``u_tx_link.out_data_frame`` of ports 1 to 3 -1.1 ps at SS, and the 888.9 ps bound on ``rst_core_n`` into the partitions' reset gates -33.8 ps on 8
+     - after the ECO, ``func_full`` setup -97.0 ps at SS on 783 endpoints (switch-core credit inputs through the partition's hold delay on ``core_rx_credit``, and the TX beat fields), hold -14.1 ps at FF on 39, ``scan_shift`` hold -31.9 ps at FF on 8 (``pcsN_rate_req`` and ``pcsN_rate_half``), ``pcsN_tx_ready`` -0.8 ps at SS, and the ``rst_core_n`` bound -9.8 ps on 2 (top-route-6: -131.5, -17.6, -32.9, -1.1 and -33.8 ps)
+     - top-eco-3
+   * - ``llr_top_scan_chains``
+     - the top's seven ``clk_core`` chains hold 2,103 to 2,104 flops each against 1,600. The 14,727 ``clk_core`` flops need ten chains, and the top has 40 scan ports, 32 of them for the partitions
      - top-route-6
    * - ``llr_handoff_budgets``
-     - ``core_tx_data`` arrives up to 946.5 ps after the partition's mean against the 700 ps of that run (the beat fields now have 500 ps). With the PCS budgets counted from the pin, as the partition's configuration now gives them, no PCS pin fails on the same views
-     - handoff-1
+     - the views agree, but 3,287 beat pins (``core_tx_data``) arrive up to 772.4 ps after the partition's mean against 500 ps at SS, and 126 pins (``core_tx_free``, ``core_credit_ret``) need up to 55.3 ps of hold past it against 0 at FF. Shift hold from the views is -153.5 ps at FF, not traced
+     - handoff-2
    * - ``llr_top:slack:setup/*``
      - -69.4 ps at SS in ``func_full`` and ``func_half``, 113 endpoints, TNS -2,281 ps, on the switch-core credit inputs into the partitions' ``core_rx_credit`` pins and on the write bus to a far bank's access stage (-68.9 ps). TT and FF are met
      - top-route-6
@@ -552,9 +554,15 @@ no row reflects it.
    * - ``llr_top:record:*``
      - ``runs/signoff.csv`` holds the top's figures of top-route-1, because the sign-off of top-route-6 ran without ``--record``
      - top-route-6
-
-The top's ``clk_core`` scan chains are over the 1,600-flop limit as well (see
-"Scan"), and no pending row covers them.
+   * - ``llr_top_eco:slack:setup/*``
+     - -89.4 ps at SS in ``func_full`` and ``func_half``, 133 endpoints, TNS -3,788 ps, on the credit inputs and the write bus to the far banks, on wires that the ECO's full route made after its repair
+     - top-eco-3
+   * - ``llr_top_eco:slack:hold/*``
+     - -14.1 ps at FF on 27 endpoints, staging entries into the bank beside them
+     - top-eco-3
+   * - ``llr_top_eco:electrical:slew/*``
+     - 138 pins over 320 ps at SS, worst 510 ps in bank 2
+     - top-eco-3
 
 Sign-off takes one view of a hardened block per corner. The partition writes,
 for each corner, one view that holds the arcs of both port clocks through the
@@ -570,9 +578,10 @@ Final runs
 ----------
 
 The final runs of both levels, with their ECOs, fill this table. The
-partition's column holds run port-route-6 after its ECO. The top's ECO has no
-signed-off database yet, so the top's column holds run top-route-6 before its
-ECO, and the hand-off check has not been run on either.
+partition's column holds run port-route-6 after its ECO. The top's ECO
+(top-eco-3) times worse than its start and has only a partial sign-off, so
+the top's column holds run top-route-6 before its ECO. The hand-off check ran
+on the views of both ECOs (handoff-2).
 
 .. list-table::
    :header-rows: 1
