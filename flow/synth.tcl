@@ -30,7 +30,15 @@ hierarchy -check -top $top
 # COARSE SYNTHESIS
 # Units keep their own modules up to the cell count, so that every cell can be
 # charged to its unit. They are flattened only after the count.
-synth -top $top -noabc
+# At the top no register is folded into a memory read port. The staging entries
+# are read through four equal copies of the bank select, one per 64-bit group of
+# the write bus, and once folded into the read ports the copies were merged and
+# one of them drove all 256 bits (run top-route-6).
+if {$level eq "llr_top"} {
+  synth -top $top -noabc -nordff
+} else {
+  synth -top $top -noabc
+}
 chformal -remove
 delete t:\$print
 
