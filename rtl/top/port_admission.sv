@@ -40,7 +40,7 @@ module port_admission #(
   input  logic          flushing,         // staging flush, registered north of the macro row
   output logic          load_open,        // the staging side accepts an offered beat
   output logic [1:0]    load_index,
-  output logic [8:0]    load_row,
+  output logic [6:0]    load_row,         // row within the port's region
   output logic [255:0]  load_data,
   output logic          load_sop,
   output logic          load_eop,
@@ -155,7 +155,7 @@ module port_admission #(
   assign fill_step = (fill == last_beat) ? 9'd0 : fill + 9'd1;
 
   assign load_index = fill[1:0];
-  assign load_row   = {PORT_INDEX, fill[8:2]};
+  assign load_row   = fill[8:2];
   assign load_data  = sw_tx_data;
   assign load_sop   = sw_tx_sop;
   assign load_eop   = sw_tx_eop;

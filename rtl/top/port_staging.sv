@@ -11,7 +11,7 @@ module port_staging #(
   input  logic            load_open,        // admission takes the offered beat
   input  logic            link_up,
   input  logic [1:0]      load_index,
-  input  logic [8:0]      load_row,
+  input  logic [6:0]      load_row,
   input  logic [255:0]    load_data,
   input  logic            load_sop,
   input  logic            load_eop,
@@ -63,7 +63,7 @@ module port_staging #(
   logic [3:0]   entry_idle;
 
   logic [255:0] data [4];
-  logic [8:0]   row [4];
+  logic [6:0]   row [4];
   logic [3:0]   sop;
   logic [3:0]   eop;
   logic [12:0]  len [4];
@@ -307,7 +307,7 @@ module port_staging #(
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      write_row[9*k +: 9]    = row[k];
+      write_row[9*k +: 9]    = {PORT_INDEX, row[k]};
       write_data[64*k +: 64] = data[write_bank[2*k +: 2]][64*k +: 64];
     end
   end
