@@ -58,7 +58,7 @@ Clocks and resets
      - scan shift enable
    * - ``scan_inK``, ``scan_outK``
      - both
-     - scan chain K; the partition has chains 0 to 7, the top 0 to 39 (8p+8 to 8p+15 are partition p's)
+     - scan chain K; the partition has chains 0 to 7, the top 0 to 42 (0 to 10 are the top's own, 8p+11 to 8p+18 are partition p's)
 
 The port clock of a partition is ``clk_pf`` or ``clk_ph``, chosen by the
 glitch-free rate mux. Every ``pcs_*`` pin of port N is timed against that port

@@ -1295,6 +1295,10 @@ Risks
   buffers fit only in the bank channels.
 - Scan chains were sized from the first synthesis. The partition holds about
   10,300 flops (3,770 on the ``clk_core`` tree and 6,520 on the port tree), so
-  it has eight chains, three and five. The top holds about 8,700 flops, nearly
-  all on ``clk_core``, so it has eight chains of its own, one of them for the
-  ``hclk`` flops.
+  it has eight chains, three and five. The top held about 8,700 flops at the
+  first synthesis and had eight chains of its own, seven on ``clk_core`` and
+  one for the ``hclk`` flops. The switch-core boundary registers, the write
+  bus copies and the bank stages brought its ``clk_core`` flops to 14,727, so
+  seven chains held 2,104 flops each (top-route-6). The top now has ten
+  ``clk_core`` chains (0 to 9, about 1,473 flops each) and chain 10 on
+  ``hclk``, and the partitions' chains follow as ``8p+11`` to ``8p+18``.

@@ -82,7 +82,7 @@ set level_layers [dict get $routing_layers $level]
 set chain_limit 1600
 set scan_chains [dict create \
   llr_port {clk_core {0 1 2} {clk_pf clk_ph} {3 4 5 6 7}} \
-  llr_top {clk_core {0 1 2 3 4 5 6} hclk {7}}]
+  llr_top {clk_core {0 1 2 3 4 5 6 7 8 9} hclk {10}}]
 
 # OPENROAD PROCEDURES
 

@@ -126,8 +126,8 @@ if {$mode ne "scan_shift"} {
     set scan_inputs {}
     set scan_outputs {}
     for {set chain 3} {$chain < 8} {incr chain} {
-      lappend scan_inputs scan_in[expr {8 * $port + 8 + $chain}]
-      lappend scan_outputs scan_out[expr {8 * $port + 8 + $chain}]
+      lappend scan_inputs scan_in[expr {8 * $port + 11 + $chain}]
+      lappend scan_outputs scan_out[expr {8 * $port + 11 + $chain}]
     }
     set half_period [expr {[get_property [get_clocks $port_clock$port] period] / 2}]
     set_input_delay -clock $port_clock$port -max $half_period [get_ports $scan_inputs]

@@ -164,7 +164,7 @@ sim-scan-port: $(SIM)/cells/asap7_liberty_cells.v $(SIM)/cells/asap7_empty_cells
 	$(call scan_flush,port,8,$(SIM_PORT_NETLIST),)
 
 sim-scan-top: $(SIM)/cells/asap7_liberty_cells.v $(SIM)/cells/asap7_empty_cells.v
-	$(call scan_flush,top,40,$(SIM_TOP_NETLIST) $(SIM_PORT_NETLIST),-DSCAN_TOP)
+	$(call scan_flush,top,43,$(SIM_TOP_NETLIST) $(SIM_PORT_NETLIST),-DSCAN_TOP)
 
 # CHECKS ON BAD INPUTS
 # Broken copies live under build/sim/bad, and the target passes when every

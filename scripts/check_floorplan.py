@@ -50,7 +50,7 @@ TOP_PINS = [
 ]
 LEVELS = {
     "llr_port": {"pins": PORT_PINS, "chains": 8, "utilization": True, "keepout": False},
-    "llr_top": {"pins": TOP_PINS, "chains": 8, "utilization": False, "keepout": True},
+    "llr_top": {"pins": TOP_PINS, "chains": 11, "utilization": False, "keepout": True},
 }
 
 

@@ -92,14 +92,14 @@ set_output_delay {*}$ahb_clock -max 1800 $ahb_outputs
 set_output_delay {*}$ahb_clock -min 0 $ahb_outputs
 
 # SCAN PORTS
-# The top's own chains 0 to 6 run on the clk_core tree and chain 7 on the hclk tree.
-# Top chains 8p+8 to 8p+15 pass straight to partition p, whose chains 0 to 2 run on
+# The top's own chains 0 to 9 run on the clk_core tree and chain 10 on the hclk tree.
+# Top chains 8p+11 to 8p+18 pass straight to partition p, whose chains 0 to 2 run on
 # its clk_core tree and chains 3 to 7 on its port clock tree. The inputs carry no
 # functional data and get half of their tree's period. The tester samples the
 # outputs only in shift, so here they get 100 ps.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 7} {incr chain} {
+for {set chain 0} {$chain < 10} {incr chain} {
   lappend core_scan_inputs scan_in$chain
   lappend core_scan_outputs scan_out$chain
 }
@@ -107,7 +107,7 @@ foreach port {0 1 2 3} {
   set port_scan_inputs {}
   set port_scan_outputs {}
   for {set chain 0} {$chain < 8} {incr chain} {
-    set top_chain [expr {8 * $port + 8 + $chain}]
+    set top_chain [expr {8 * $port + 11 + $chain}]
     if {$chain < 3} {
       lappend core_scan_inputs scan_in$top_chain
       lappend core_scan_outputs scan_out$top_chain
@@ -129,10 +129,10 @@ set_input_delay {*}$core_clock -max 200 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_clock -max 100 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$ahb_clock -max 2000 [get_ports scan_in7]
-set_input_delay {*}$ahb_clock -min 0 [get_ports scan_in7]
-set_output_delay {*}$ahb_clock -max 100 [get_ports scan_out7]
-set_output_delay {*}$ahb_clock -min 0 [get_ports scan_out7]
+set_input_delay {*}$ahb_clock -max 2000 [get_ports scan_in10]
+set_input_delay {*}$ahb_clock -min 0 [get_ports scan_in10]
+set_output_delay {*}$ahb_clock -max 100 [get_ports scan_out10]
+set_output_delay {*}$ahb_clock -min 0 [get_ports scan_out10]
 
 # ASYNCHRONOUS INPUTS
 # The resets assert asynchronously and are released through reset synchronizers,

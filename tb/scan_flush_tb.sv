@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 `ifdef SCAN_TOP
-`define CHAINS 40
+`define CHAINS 43
 `else
 `define CHAINS 8
 `endif
@@ -59,7 +59,8 @@ module scan_flush_tb;
     `SCAN_PINS(24), `SCAN_PINS(25), `SCAN_PINS(26), `SCAN_PINS(27),
     `SCAN_PINS(28), `SCAN_PINS(29), `SCAN_PINS(30), `SCAN_PINS(31),
     `SCAN_PINS(32), `SCAN_PINS(33), `SCAN_PINS(34), `SCAN_PINS(35),
-    `SCAN_PINS(36), `SCAN_PINS(37), `SCAN_PINS(38), `SCAN_PINS(39)
+    `SCAN_PINS(36), `SCAN_PINS(37), `SCAN_PINS(38), `SCAN_PINS(39),
+    `SCAN_PINS(40), `SCAN_PINS(41), `SCAN_PINS(42)
   );
 `else
   llr_port dut (
