@@ -72,6 +72,27 @@ if {$mode eq "all"} {
 set view_file $views/${level}_$view.lib
 write_timing_model -library_name ${level}_$view -cell_name $level $view_file
 
+# MEAN CLOCK ARRIVAL
+# The partition's core-side budgets count from the mean clock arrival at its
+# clk_core registers, which the view does not carry: it gives only the earliest
+# and the latest register. The top's clock tree reads the mean from this file
+# to clock the partition's registers at the mean of its own. Before the tree
+# there is no insertion, as in the view. Scan shift has no clk_core.
+if {$level eq "llr_port" && [llength [get_clocks -quiet clk_core]]} {
+  set mean_file [open $views/${level}_$view.mean w]
+  puts $mean_file "# mean clk_core arrival at the partition's registers from its clk_core pin, ps, $corner corner"
+  if {$routed} {
+    set mean [mean_clock_arrival clk_core]
+    if {$mean <= 0.0} {
+      error "clk_core has no propagated arrival at the partition's registers"
+    }
+    puts $mean_file [format "clk_core %.3f" $mean]
+  } else {
+    puts $mean_file "clk_core 0.0"
+  }
+  close $mean_file
+}
+
 if {$routed} {
   exit
 }

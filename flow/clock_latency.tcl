@@ -1,7 +1,8 @@
 # Clock arrival of every clk_core sink at the top, by group, with the timing
 # of the session that sources it (late arrival at SS, propagated clocks).
-# A partition counts with its registers, at its pin's arrival plus the
-# insertion that its view gives.
+# A partition counts with its registers, at its pin's arrival plus the mean
+# insertion of its clk_core registers, which the .mean file beside its timing
+# view gives.
 
 # The partition's insertion is the max_clock_tree_path of its clock pin in its
 # timing view at SS.
@@ -15,6 +16,22 @@ proc partition_insertion {view_path {clock_pin clk_core}} {
     error "$view_path gives no max_clock_tree_path for $clock_pin"
   }
   return $insertion
+}
+
+# The mean clk_core insertion of the partition's registers, written beside the
+# timing view from the partition's own routed database.
+proc partition_mean_insertion {view_path} {
+  set mean_path [file rootname $view_path].mean
+  if {![file exists $mean_path]} {
+    error "$mean_path is missing: the partition's views were written without it"
+  }
+  set stream [open $mean_path]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^clk_core ([0-9.]+)$} $text -> mean]} {
+    error "$mean_path gives no clk_core mean"
+  }
+  return $mean
 }
 
 proc latency_group {name master} {
@@ -64,7 +81,7 @@ proc write_clock_latency {path title partition_insertion} {
 
   set stream [open $path w]
   puts $stream $title
-  puts $stream "clk_core late arrival at SS in ps, counted in 20 ps bins; partitions at pin + $partition_insertion ps\n"
+  puts $stream "clk_core late arrival at SS in ps, counted in 20 ps bins; partitions at pin + $partition_insertion ps (their registers' mean)\n"
   puts $stream [format "%-10s %6s %7s %7s %7s %7s" group sinks min median max spread]
   foreach group $groups {
     if {![dict exists $arrivals $group]} continue

@@ -554,14 +554,19 @@ if {$level eq "llr_top"} {
 
 # TRUNK TO THE PARTITIONS
 # Each partition's clk_core pin must see the clock earlier than the top's
-# registers by the partition's own insertion, which its view gives as the
-# max_clock_tree_path of the pin. The trunk runs from the pin down between
-# banks 1 and 2 to an H above the partitions, five buffers from the pin to
-# any partition.
+# registers by the partition's own insertion, so that the mean arrival at its
+# registers, from which its core-side budgets count, meets the mean arrival at
+# the top's registers, from which the top's count. The insertion is the mean
+# that the .mean file beside the partition's view gives, not the view's
+# max_clock_tree_path: aligning the latest partition register put the mean of
+# its registers 77 ps ahead of the top's in run top-eco-3 (flat timing, SS).
+# The trunk runs from the pin down between banks 1 and 2 to an H above the
+# partitions, five buffers from the pin to any partition.
 if {$level eq "llr_top"} {
   source [file join [file dirname [info script]] clock_latency.tcl]
-  set partition_insertion [partition_insertion $build_dir/views/llr_port_func_full_ss.lib]
-  puts "partition insertion from its view: $partition_insertion ps"
+  set partition_insertion [partition_mean_insertion $build_dir/views/llr_port_func_full_ss.lib]
+  puts "partition mean insertion from its view: $partition_insertion ps, latest register\
+    [partition_insertion $build_dir/views/llr_port_func_full_ss.lib] ps"
 
   set dbu [$block getDbUnitsPerMicron]
   set trunk_buffer BUFx12f_ASAP7_75t_SL

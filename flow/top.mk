@@ -68,7 +68,12 @@ $(TOP)/5_place.odb: $(TOP)/stamps/place.md5
 	$(call stage,place,$@,LEVEL=llr_top $(OPENROAD) -log $(TOP)/logs/5_place.log flow/top_place.tcl >$(TOP)/logs/5_place.out)
 
 # CLOCK TREE TO GDS
-$(eval $(call layout_stages,$(TOP),llr_top,$(TOP_VIEW_LIBS),$(TOP_SDC),top_))
+# The top's clock tree also reads the partition's mean clk_core insertion,
+# which the func_full SS view's session writes beside it.
+TOP_VIEW_MEAN := $(TOP_VIEWS)/llr_port_func_full_ss.mean
+$(TOP_VIEW_MEAN): $(TOP_VIEWS)/llr_port_func_full_ss.lib ;
+
+$(eval $(call layout_stages,$(TOP),llr_top,$(TOP_VIEW_LIBS) $(TOP_VIEW_MEAN),$(TOP_SDC),top_))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PORT_ECO)/6_final.gds scripts/write_gds.py
 	$(PYTHON_EXE) scripts/write_gds.py --def $(TOP)/6_final.def --lyt $(LYT) \

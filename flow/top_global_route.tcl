@@ -112,6 +112,6 @@ report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -form
 source [file join [file dirname [info script]] clock_latency.tcl]
 write_clock_latency $report_dir/6_3_global_route_clock_latency.txt \
   "clock arrivals by group after global route (global-route parasitics)" \
-  [partition_insertion $build_dir/views/llr_port_func_full_ss.lib]
+  [partition_mean_insertion $build_dir/views/llr_port_func_full_ss.lib]
 
 write_db $build_dir/6_3_global_route.odb
