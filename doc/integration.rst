@@ -366,8 +366,8 @@ because the top-route-6 sign-off ran without ``--record``.
 Scan
 ----
 
-The top has chains 0 to 39 on ``scan_inK`` and ``scan_outK``. Chains 0 to 7 are
-the top's own, and chains ``8p+8`` to ``8p+15`` are those of partition ``p``.
+The top has chains 0 to 42 on ``scan_inK`` and ``scan_outK``. Chains 0 to 10 are
+the top's own, and chains ``8p+11`` to ``8p+18`` are those of partition ``p``.
 ``scan_mode`` and ``scan_en`` serve every chain, and ``scan_clk`` clocks all of
 them through the test mux at each clock root.
 
@@ -379,26 +379,26 @@ them through the test mux at each clock root.
      - level
      - clock tree
      - flops
-   * - 0 to 6
+   * - 0 to 9
      - ``llr_top``
      - ``clk_core``
-     - 2,103 to 2,104 each (top-route-6, over the limit)
-   * - 7
+     - 1,467 to 1,468 each (top-route-7)
+   * - 10
      - ``llr_top``
      - ``hclk``
-     - 54 (top-route-6)
-   * - ``8p+8`` to ``8p+10``
+     - 54 (top-route-7)
+   * - ``8p+11`` to ``8p+13``
      - partition ``p``
      - ``clk_core``
      - 1,335 to 1,336 each (port-route-6)
-   * - ``8p+11`` to ``8p+15``
+   * - ``8p+14`` to ``8p+18``
      - partition ``p``
      - port clock
      - 1,311 to 1,312 each (port-route-6)
 
 - Each chain stays inside one clock tree of one level. The limit is 1,600
-  flops. The top's ``clk_core`` chains exceed it in top-route-6, which no
-  pending row covers yet, and the partition's chains are within it.
+  flops. Up to top-route-6 the top had seven ``clk_core`` chains of 2,104
+  flops, and top-route-7 has ten.
 - Only shift is timed (``scan_shift``, ``scan_clk`` at 100 MHz). Capture is
   not signed off.
 - ASAP7 scan flops have only an inverting output, so a chain inverts once per

@@ -1179,12 +1179,20 @@ The ``clk_core`` tree of the top is planned as follows.
   before the tree and joined afterwards to the nearest leaf net that drives
   registers and has no clock gate above it, so each SRAM is clocked with its
   own input registers.
-- Balance between the levels. The partition's registers see the clock at its
-  pin plus its insertion, which the partition's timing view gives as the
-  ``max_clock_tree_path`` of ``clk_core`` (262.5 ps at SS in the view of run
-  port-route-1). The clock-tree stage measures the mean arrival of the top's
-  registers with the tree built, and adds delay buffers at the root of the
-  early side until the partitions' registers are within 12 ps of that mean.
+- Balance between the levels. The partition's core-side budgets count from
+  the mean clock arrival at its own registers, and the top's from the mean at
+  the top's registers, so the two means are aimed at one arrival. The
+  partition's registers see the clock at its pin plus their mean insertion,
+  which the session that writes the partition's SS timing view measures on
+  the routed partition and writes beside the view (233.4 ps for port-route-6,
+  against a ``max_clock_tree_path`` of 287.3 ps). The clock-tree stage
+  measures the mean arrival of the top's registers with the tree built, and
+  adds delay buffers at the root of the early side until the partitions'
+  registers are within 12 ps of that mean. Up to top-eco-3 the stage aimed
+  the partition's latest register at the mean instead, which left the mean of
+  its registers 77 ps ahead of the top's (flat timing at SS) and cost the
+  switch-core credit inputs, which reach the partition straight from their
+  pins, 69.4 ps of setup.
   The trunk alone takes about 206 ps at SS, mostly in its wire, and the top's
   registers arrive at about 388 ps from a root at the pin, so the delay goes
   to the top's root (three buffers in run top-route-3, which bring the top's

@@ -19,7 +19,7 @@ of 28 GB, and ended with no marker::
 
 ``top-route-5`` had stood at 2,724 markers after nine iterations with 379
 edges of overflow. The final stage took 310 s. The layout picture is
-``runs/llr_top_route.png`` (fill cells left out).
+``runs/llr_top_route_top-route-6.png`` (fill cells left out).
 
 Sign-off
 --------
