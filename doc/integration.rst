@@ -9,12 +9,12 @@ and the AHB-Lite fabric on the west edge. Pins, protocols and registers are
 given in the Interface document, and this note covers what the chip floorplan,
 clock tree, power grid and test need from it.
 
-The block is not signed off. The top is routed to GDS as run top-route-6, from
-the global route of run top-gr-8, with the partition of run port-route-6 after
-its ECO. The top's ECO (``make top-eco``, run top-eco-3) routes to GDS but
-times worse than its start and is signed off only in part, so the top's
-figures below are those of top-route-6 before its ECO unless a row names
-top-eco-3. The hand-off views are those of the ECO. Every figure names
+The block is not signed off. The top is routed to GDS as run top-route-7,
+rebuilt from synthesis with the partition of run port-route-6 after its ECO,
+and its sign-off had not ended its clocks, routing and IR checks when its
+figures were taken. Figures of those checks, and of the hand-off views, come
+from run top-route-6 and its ECO (``make top-eco``, run top-eco-3), which
+routes to GDS but times worse than its start and is signed off only in part. Every figure names
 the run that made it, and figures that no later run has measured keep the name
 of their older run.
 
@@ -405,8 +405,8 @@ them through the test mux at each clock root.
   flop. The pattern tool must take each chain's polarity from the netlist.
 - Reset synchronizers and the rate-mux flops are in no chain.
 - Every chain of both routed netlists passes a flush simulation: 8 of 8 in
-  1,392 shift cycles on the partition (port-route-6) and 40 of 40 in 2,160
-  shift cycles on the top (top-route-6).
+  1,392 shift cycles on the partition (port-route-6) and 43 of 43 in 1,524
+  shift cycles on the top (top-route-7).
 
 The chain orders are written by each level's scan stage
 (``build/llr_top/reports/2_scan.rpt`` and its partition twin) and are not yet
@@ -499,8 +499,9 @@ Open items
 
 Integration inherits these misses, each listed in ``signoff/pending`` under
 the row given here with its figure and cause. The ``llr_top`` rows come from
-run top-route-6 before its ECO, and the ``llr_top_eco`` rows from the sign-off
-of slack and electrical checks on the ECO (top-eco-3).
+run top-route-7 unless they name top-route-6, and the ``llr_top_eco`` rows
+from the sign-off of slack and electrical checks on the ECO of top-route-6
+(top-eco-3).
 
 .. list-table::
    :header-rows: 1
@@ -512,33 +513,30 @@ of slack and electrical checks on the ECO (top-eco-3).
    * - ``llr_port:slack:setup/*``
      - -0.45 ps at SS on one ``clk_pf`` endpoint (``u_tx_link.out_data_frame``) of the partition before its ECO, mended by the ECO's one Vt swap (``u_tx_link.cell_3714`` to SLVT)
      - port-route-6
-   * - ``llr_top:rtl:registers``
-     - 1,024 registers whose next states differ from the RTL and 16 undecided, the four banks' ``stage_data`` behind the kept copies of the bank owner and staging row bits 7 and 8. Equivalence of the whole netlist passes, and the cause inside the check was not traced
-     - top-route-6
    * - ``llr_top:levels:*``
      - the partition's own run (``llr_port_eco``, port-route-6) is ``SIGNOFF OPEN`` on its throughput goal, so the top cannot pass
      - top-route-6
    * - ``llr_top_clock_tree``
-     - ``clk_core`` flat at SS after the ECO: skew 194.5 ps against 100 ps, insertion 616.5 ps against 595 ps, port-path registers 92.8 ps from the mean against 40 ps (178.0, 600.4 and 86.1 ps in top-route-6). The partitions' registers are about 70 ps ahead of the top's
-     - top-eco-3
+     - ``clk_core`` flat at SS: skew 123.4 ps against 100 ps, insertion 623.4 ps against 595 ps, port-path registers 62.2 ps from the mean against 40 ps (194.5, 616.5 and 92.8 ps in top-eco-3). The partitions' registers are within 26 ps of the top's mean, and the top's own tree spans 117.2 ps
+     - top-route-7
    * - ``llr_top_flat_timing``
-     - after the ECO, ``func_full`` setup -97.0 ps at SS on 783 endpoints (switch-core credit inputs through the partition's hold delay on ``core_rx_credit``, and the TX beat fields), hold -14.1 ps at FF on 39, ``scan_shift`` hold -31.9 ps at FF on 8 (``pcsN_rate_req`` and ``pcsN_rate_half``), ``pcsN_tx_ready`` -0.8 ps at SS, and the ``rst_core_n`` bound -9.8 ps on 2 (top-route-6: -131.5, -17.6, -32.9, -1.1 and -33.8 ps)
-     - top-eco-3
-   * - ``llr_top_scan_chains``
-     - the top's seven ``clk_core`` chains hold 2,103 to 2,104 flops each against 1,600. The 14,727 ``clk_core`` flops need ten chains, and the top has 40 scan ports, 32 of them for the partitions
-     - top-route-6
+     - ``func_full`` setup -213.9 ps at SS on 3,226 endpoints (switch-core credit inputs through the partition's hold buffer on ``core_rx_credit``, 412 ps behind a 53 fF wire), hold -13.5 ps at FF on 1,039 (switch-core beat inputs into the boundary buffer), ``scan_shift`` hold -34.2 ps at FF on 9 (``pcsN_rate_req`` and ``pcsN_rate_half``), ``pcsN_tx_ready`` -1.3 ps at SS, and the ``rst_core_n`` bound -39.7 ps on 9 (top-eco-3: -97.0, -14.1, -31.9, -0.8 and -9.8 ps)
+     - top-route-7
    * - ``llr_handoff_budgets``
      - the views agree, but 3,287 beat pins (``core_tx_data``) arrive up to 772.4 ps after the partition's mean against 500 ps at SS, and 126 pins (``core_tx_free``, ``core_credit_ret``) need up to 55.3 ps of hold past it against 0 at FF. Shift hold from the views is -153.5 ps at FF, not traced
      - handoff-2
    * - ``llr_top:slack:setup/*``
-     - -69.4 ps at SS in ``func_full`` and ``func_half``, 113 endpoints, TNS -2,281 ps, on the switch-core credit inputs into the partitions' ``core_rx_credit`` pins and on the write bus to a far bank's access stage (-68.9 ps). TT and FF are met
-     - top-route-6
+     - -77.1 ps at SS in ``func_full`` and ``func_half``, 197 endpoints, TNS -3,120 ps, on the write bus to a far bank's access stage and on the switch-core credit inputs into the partitions' ``core_rx_credit`` pins (-58.1 ps). TT and FF are met
+     - top-route-7
    * - ``llr_top:slack:hold/*``
-     - -7.4 ps at FF on 32 endpoints (staging entries into the access stage of the bank beside them) and -1.8 ps at TT on one, in ``func_full`` and ``func_half``
-     - top-route-6
+     - -16.8 ps at TT on 4 endpoints, -16.2 ps at SS on 3 and -10.2 ps at FF on 22, in ``func_full`` and ``func_half``, worst a scan path that the functional constraints time (``capture_available[11]`` into the scan input of ``capture_beats[0]``)
+     - top-route-7
+   * - ``llr_top:slack:removal/*``
+     - -6.2 ps at SS in ``scan_shift`` on 2 endpoints, ``rst_ahb_n`` into the AHB reset synchronizer
+     - top-route-7
    * - ``llr_top:electrical:slew/*``
-     - 83 pins over 320 ps at SS (35 at TT, 28 at FF), worst ``scan_out32`` at 401 ps
-     - top-route-6
+     - 82 pins over 320 ps at SS (19 at TT, 11 at FF), worst ``u_port0/core_rx_credit_valid`` at 488 ps
+     - top-route-7
    * - ``llr_top:clocks:slew/*``
      - clock-pin slew up to 154.8 ps at TT against 60 ps on 23 of 14,793 pins, worst on the ``hclk`` tree at ``u_regs.ahb_hrdata[10]``
      - top-route-6
@@ -552,8 +550,8 @@ of slack and electrical checks on the ECO (top-eco-3).
      - 199 against 200 Gb/s, the same lost beats. This is the one sign-off check that the partition fails
      - bench-2, replay-start-1, port-route-6
    * - ``llr_top:record:*``
-     - ``runs/signoff.csv`` holds the top's figures of top-route-1, because the sign-off of top-route-6 ran without ``--record``
-     - top-route-6
+     - ``runs/signoff.csv`` holds the top's figures of top-route-1, because the sign-off of top-route-6 ran without ``--record`` and that of top-route-7 had not ended
+     - top-route-7
    * - ``llr_top_eco:slack:setup/*``
      - -89.4 ps at SS in ``func_full`` and ``func_half``, 133 endpoints, TNS -3,788 ps, on the credit inputs and the write bus to the far banks, on wires that the ECO's full route made after its repair
      - top-eco-3
@@ -562,6 +560,9 @@ of slack and electrical checks on the ECO (top-eco-3).
      - top-eco-3
    * - ``llr_top_eco:electrical:slew/*``
      - 138 pins over 320 ps at SS, worst 510 ps in bank 2
+     - top-eco-3
+   * - ``llr_top_eco:rtl:registers``
+     - 1,024 ``stage_data`` registers differ from the RTL, because the ECO's database keeps the netlist of top-route-6, synthesized before the top took ``-nordff``
      - top-eco-3
 
 Sign-off takes one view of a hardened block per corner. The partition writes,

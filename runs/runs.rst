@@ -520,6 +520,17 @@ and the worst at any corner for routed runs.
      - 
      - 
      - ``handoff-2.rst``
+   * - top-route-7
+     - llr_top
+     - GDS from synthesis with -nordff, seven-bit staging rows, ten scan chains and the partitions clocked at their mean; sign-off without clocks, routing and IR
+     - -77.1
+     - -3,120
+     - -16.8
+     - 0 (no router marker)
+     - clean
+     - 
+     - 149,899
+     - ``top-route-7.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

@@ -33,8 +33,11 @@ unit (79.92 x 170.91 um, 59.5% utilization, no router marker).
 
 ## Status
 
-Neither level is **signed off**. The top's last full sign-off, on
-`top-route-6`, reads `SIGNOFF FAIL` (18 checks pass).
+Neither level is **signed off**. The top's last complete sign-off, on
+`top-route-6`, reads `SIGNOFF FAIL` (18 checks pass). The top was rebuilt from
+synthesis as `top-route-7`, whose sign-off had passed 17 checks and failed
+slack and electrical when its record was written, with clocks, routing and IR
+not yet ended.
 
 - `llr_port` passes every sign-off check but one in all three modes
   (`port-route-6`, ECO configuration `llr_port_eco`: `SIGNOFF OPEN`, 28 checks
@@ -42,19 +45,19 @@ Neither level is **signed off**. The top's last full sign-off, on
   LVS, IR drop, bench, gate-level bench, coverage, mutants and equivalence).
   The one open check is the throughput goal, 199 against 200 Gb/s, which both
   levels share.
-- `llr_top` is routed to GDS on the current RTL (`top-route-6`): the global
-  route has no overflow, the detailed route converged with no marker, and
-  DRC, LVS, IR drop, port buffers, output budgets, crossings, scan flush and
-  the four-state reset are clean. Setup misses by 69.4 ps at SS on 113 endpoints,
-  hold by 7.4 ps at FF on 32, and 83 pins miss slew.
-- The top's ECO (`make top-eco`, `top-eco-3`) now runs to GDS: it repairs the
-  routed top, routes every net again with one router marker left, and its
-  equivalence and frozen checks pass. It times worse than its start (setup
-  -76.2 ps, hold -14.1 ps in its own session), because the repair comes before
-  the route that gives every net new wires. Its sign-off is partial (see the
-  table).
-- The top's scan chains hold up to 2,104 flops against the specification's
-  1,600 (`make top-final-check`).
+- `llr_top` is routed to GDS on the current RTL and scripts (`top-route-7`):
+  the global route has no overflow, the detailed route converged with no
+  marker, and DRC, LVS, equivalence, the registers against the RTL, port
+  buffers, crossings, the scan chain lengths, the scan flush and the
+  four-state reset are clean. Setup misses by 77.1 ps at SS on 197 endpoints,
+  hold by 16.8 ps at TT on 4, removal in shift by 6.2 ps on 2, and 82 pins
+  miss slew.
+- The top's ECO (`make top-eco`, `top-eco-3`) runs to GDS, and was last run
+  on `top-route-6`: it repairs the routed top, routes every net again with one
+  router marker left, and its equivalence and frozen checks pass. It times
+  worse than its start (setup -76.2 ps, hold -14.1 ps in its own session),
+  because the repair comes before the route that gives every net new wires.
+  It has not been run on `top-route-7`.
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
 has not been made, because neither level signs off and `make signoff` has not
@@ -62,10 +65,11 @@ run from a clean checkout.
 
 Each figure below names the run that made it, and each run's record names its
 commit. The partition's figures come from `port-route-6` (commit `7336d67`,
-sign-off on `a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-route-6`
-(commit `3674e91`, global route of `top-gr-8`), and coverage and mutants of
-the top from that run's sign-off. The top's ECO is `top-eco-3` (scripts of
-commit `885337b`), and its hand-off views and their check are `handoff-2`.
+sign-off on `a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-route-7`
+(scripts and RTL of commit `04e4268`) where that run's checks had ended, and
+otherwise from `top-route-6` (commit `3674e91`), as each row names. The top's
+ECO is `top-eco-3` (scripts of commit `885337b`, on `top-route-6`), and its
+hand-off views and their check are `handoff-2`.
 The RTL was frozen at `ed8d8b2`, and every later RTL change gives its reason
 in its commit.
 
@@ -86,22 +90,22 @@ in its commit.
 | SLVT share, `llr_port` | at most 25% | 8.0% | `port-route-6` |
 | rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS and TT against 4 ps of distortion | `port-route-6` (`make sim-mux-sdf`) |
 | rate-mux pulses with a select that returns early, no delay | none under 640 ps | 640 ps | `port-route-2` (`make sim-mux-pulse-stress`) |
-| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 40 of 40 on the routed netlists, before and after the top's ECO | `port-route-6`, `top-route-6`, `top-eco-3` |
-| scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 2,104 (missed) | `port-route-6`, `top-route-6` (`make top-final-check`) |
-| `llr_top` synthesized size | 61,000 cells planned | 67,420 | `top-route-6` |
+| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 43 of 43 on the routed netlists | `port-route-6`, `top-route-7` |
+| scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 1,468 (2,104 in `top-route-6`) | `port-route-6`, `top-route-7` (`make top-final-check`) |
+| `llr_top` synthesized size | 61,000 cells planned | 60,730 | `top-route-7` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
-| `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -69.4 ps on 113 endpoints, TNS -2,281 ps (missed) / met / met; scan_shift met | `top-route-6` |
-| `llr_top` hold | no violation | -7.4 ps at FF on 32 endpoints, -1.8 ps at TT on one (missed) | `top-route-6` |
+| `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -77.1 ps on 197 endpoints, TNS -3,120 ps (missed) / met / met; scan_shift met (`top-route-6`: -69.4 ps on 113) | `top-route-7` |
+| `llr_top` hold | no violation | -16.8 ps at TT on 4 endpoints, -16.2 ps at SS on 3, -10.2 ps at FF on 22 (missed); removal in scan_shift -6.2 ps on 2 (missed) (`top-route-6`: -7.4 ps at FF on 32) | `top-route-7` |
 | `llr_top` after its ECO, sign-off of slack, electrical, DRC, LVS, equivalence and frozen | no violation | setup -89.4 ps at SS on 133 endpoints, hold -14.1 ps at FF on 27, 138 pins over the slew limit at SS (missed); DRC clean; equivalence and frozen pass; LVS clean | `top-eco-3` |
 | `llr_top` output budgets, port buffers | no violation | met | `top-route-6` |
-| `llr_top` slew | 320 ps | 83 pins over at SS, worst 401 ps (missed) | `top-route-6` |
-| `llr_top` global route | no overflow | none | `top-gr-8` |
-| `llr_top` routing, DRC, LVS, crossings | clean | clean, no router marker (crossings after one configuration entry was trimmed, `--only crossings`) | `top-route-6` |
+| `llr_top` slew | 320 ps | 82 pins over at SS, worst 488 ps at `u_port0/core_rx_credit_valid` (missed) | `top-route-7` |
+| `llr_top` global route | no overflow | none | `top-route-7` |
+| `llr_top` routing, DRC, LVS, crossings | clean | no router marker; DRC, LVS and crossings clean in `top-route-7`; sign-off's routing check clean on `top-route-6` and not ended on `top-route-7` | `top-route-7`, `top-route-6` |
 | `llr_top` static IR drop | at most 2% | 1.35% on VDD, 1.34% on VSS, on feed points written again from the grid (`--only ir`) | `top-route-6` |
 | `llr_top` clock-pin slew at TT | 60 ps | 154.8 ps on 23 of 14,793 pins, on the hclk tree (missed, `top-route-6`); after the ECO's split of the two hclk leaves, flat `make flat` reads hclk 52.2 ps and clk_core 80.0 ps at TT (not measured by sign-off, `top-eco-3`); port registers against the mean met | `top-route-6`, `top-eco-3` |
-| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 178.0 and 600.4 ps (`top-route-6`), 194.5 and 616.5 ps after the ECO (`top-eco-3`); partitions' registers about 70 ps ahead of the top's (missed) | `top-route-6`, `top-eco-3` |
-| flat timing across both levels | no violation | after the ECO: setup -97.0 ps at SS on 783 endpoints (credit inputs and the TX beat fields into the partition), hold -14.1 ps at FF on 39, shift hold -31.9 ps at FF on 8, -9.8 ps on the `rst_core_n` bound (missed); `top-route-6` had setup -131.5 ps, hold -17.6 ps | `top-eco-3` |
-| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known, on the routed top before and after its ECO, with the partition after its ECO | `top-route-6`, `top-eco-3` (`make sim-reset`) |
+| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 123.4 and 623.4 ps, port-path registers 62.2 ps from the mean (missed); the partitions' registers now within 26 ps of the top's mean (77 ps ahead in `top-eco-3`) | `top-route-7` |
+| flat timing across both levels | no violation | setup -213.9 ps at SS on 3,226 endpoints (credit inputs through the partition's hold buffer), hold -13.5 ps at FF on 1,039, shift hold -34.2 ps at FF on 9, -39.7 ps on the `rst_core_n` bound (missed); after the ECO on `top-route-6` it was -97.0 ps setup and -14.1 ps hold | `top-route-7` |
+| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top, with the partition after its ECO | `top-route-7` (`make sim-reset`) |
 | coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-6`), `llr_top` 99.7% / 99.3% (`top-route-6`) | |
 | mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-6`), `llr_top` 29 / 15 (`top-route-6`) | |
 | live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (`port-route-6`) and of the top (24 of 24 items, `top-route-6`) | `port-route-6`, `top-route-6` |
@@ -110,6 +114,24 @@ The figures of each run are in `runs/runs.rst`, and each run that decided
 something has a record beside it.
 
 ### Closed in this pass
+
+- The registers of the routed top now equal the RTL's in sign-off's `rtl`
+  check (`runs/top-route-7.rst`). Synthesis had folded the staging entries'
+  four kept bank-select copies into the entry array's read ports and merged
+  them, so one copy drove the whole write bus. The top now synthesizes with
+  `-nordff`. The 16 undecided registers held the constant port index in each
+  staging row, and the rows now hold only the row within the port's region.
+- The top has ten `clk_core` scan chains of 1,467 to 1,468 flops and one
+  `hclk` chain, and `make top-final-check` passes. The partitions' chains
+  moved to `8p+11` to `8p+18`.
+- The top's tree now clocks the mean of the partition's registers, from which
+  its budgets count, at the top registers' mean. It had aimed the partition's
+  latest register there, which left the partitions 77 ps early. The mean
+  insertion (233.4 ps) is written beside the partition's timing view. Flat,
+  the partitions now sit within 26 ps of the top's mean, and the flat skew
+  fell from 194.5 to 123.4 ps.
+
+Earlier in this pass:
 
 - The top's ECO stage runs to GDS from make (`runs/top-eco-3.rst`). It places
   the credit feedthroughs' buffers again from the pin to the partition, puts a
@@ -181,33 +203,28 @@ something has a record beside it.
   8-cycle replay latency, counted from the frame-table read, does not allow
   while the PCS may hold the FIFO full. This is the one check that keeps the
   partition from SIGNOFF PASS.
-- The routed top misses setup by 69.4 ps at SS (113 endpoints), on the
-  switch-core credit inputs that run straight into the partitions'
-  `core_rx_credit` pins and on the write bus to the far banks. Hold misses by
-  7.4 ps at FF on 32 endpoints, and 83 pins miss slew (`runs/top-route-6.rst`).
-  The ECO (`top-eco-3`) does not mend it: its repair is made on the start's
-  parasitics and the full route that follows gives every net new wires
-  (-76.2 ps setup, -14.1 ps hold, 146 pins over the slew limit in its own
-  session). The repair has to follow the route, which the ECO does not do yet.
-- The credit inputs cannot meet the 440 ps switch-core budget by buffering:
-  the chain from the pin to the partition now takes 182 ps against 200, and
-  the slack stays at -69.7 ps in the ECO's own timing (-89.4 ps in its
-  sign-off), because the budget counts from the top
-  registers' mean arrival (529.4 ps) while the partition's `clk_core` pin is
-  clocked at 186.4 ps. The partitions must be clocked later by the top's tree,
-  which is also the flat skew miss below.
-- The top's scan chains hold 2,103 to 2,104 flops each against the
-  specification's 1,600. Its 14,727 `clk_core` flops need ten chains, and the
-  top has 40 scan ports, 32 of them for the partitions.
-- Flat timing on the ECO's netlists misses by 97.0 ps on the same credit
-  inputs, since the partition delays `core_rx_credit` for hold from a 0 ps
-  minimum, and by 14.1 ps of hold at FF (131.5 and 17.6 ps on `top-route-6`).
-  Flat, `clk_core` spans 194.5 ps with 616.5 ps of insertion after the ECO
-  (178.0 and 600.4 ps before it), and the partitions' registers are about
-  70 ps ahead of the top's.
-- The `rtl` check reports 1,024 registers whose next states differ from the
-  RTL, the banks' `stage_data` behind the kept owner copies, while the
-  equivalence of the whole netlist passes. The cause was not traced.
+- The routed top misses setup by 77.1 ps at SS (197 endpoints), on the write
+  bus from a staging entry's select copy to a far bank, whose cost is the wire
+  across the bank channels, and on the switch-core credit inputs into the
+  partitions' `core_rx_credit` pins (-58.1 ps, 11 ps better with the
+  partitions clocked at their mean). One BUFx12f drives each credit input's
+  245 um run, with 488 ps of slew at the partition pin. Hold misses by
+  16.8 ps at TT, worst on a scan path that the functional constraints time,
+  and removal in shift by 6.2 ps on `rst_ahb_n` (`runs/top-route-7.rst`).
+- The ECO (`top-eco-3`, on `top-route-6`) does not mend timing: its repair is
+  made on the start's parasitics and the full route that follows gives every
+  net new wires (-76.2 ps setup, -14.1 ps hold, 146 pins over the slew limit
+  in its own session). The repair has to follow the route, which the ECO does
+  not do yet, and the credit repeaters that it places are not yet part of the
+  stages.
+- Flat timing on `top-route-7` misses setup by 213.9 ps on the credit inputs,
+  where the partition's hold buffer on `core_rx_credit` takes 412 ps behind
+  the 53 fF wire, and hold by 13.5 ps at FF on 1,039 switch-core beat inputs.
+  Flat, `clk_core` spans 123.4 ps with 623.4 ps of insertion, and the top's
+  own tree alone spans 117.2 ps.
+- The sign-off of `top-route-7` had not ended its clocks, routing and IR
+  checks when the figures were taken, so no verdict and no recorded figures
+  come from it.
 - Review row 42: on the placed top of `top-route-4`, 624 of 1,148 beat pins
   reach the partition more than 500 ps after its mean. The route-estimate
   repair of `top-gr-5` started at `u_port2/core_tx_data[253]`.
@@ -219,6 +236,8 @@ something has a record beside it.
   `core_credit_ret`) need up to 55.3 ps of hold past it against 0. Timed from
   the hand-off views, shift hold misses by 153.5 ps at FF, far more than flat
   timing shows (31.9 ps); the cause is not traced (`runs/handoff-2.rst`).
+  The views are those of `top-eco-3` and were not written again for
+  `top-route-7`.
 - `make signoff` has not been run from a clean checkout, so there is no
   release 1.0.
 
