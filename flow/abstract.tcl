@@ -24,8 +24,33 @@ if {[regexp {^sdc_(.*)$} $view -> mode]} {
   read_macro_libraries ss $mode
   read_spef $build_dir/6_final.spef
   set ::clock_tree_built 1
-  read_sdc $sdc_dir/${level}_$mode.sdc
+  set source_sdc $sdc_dir/${level}_$mode.sdc
+  read_sdc $source_sdc
   write_sdc -digits 3 $views/${level}_$mode.sdc
+  # write_sdc writes the constraints but not the timer variables that the
+  # mode's SDC sets (in scan_shift, sta_cond_default_arcs_enabled 0, which
+  # keeps the scan flops' unconditioned D checks out of the shift timing).
+  # They are copied from the mode's SDC, as it sets them, to the end of the
+  # hand-off SDC; a value that is not a plain word stops the session.
+  set stream [open $source_sdc]
+  set source_text [read $stream]
+  close $stream
+  set copied {}
+  foreach {line name value} [regexp -all -inline -line {^\s*set\s+::(sta_\w+)\s+(.*?)\s*$} $source_text] {
+    if {![regexp {^[A-Za-z0-9_.]+$} $value]} {
+      error "timer variable $name in $source_sdc has a value that is not a plain word: $value"
+    }
+    lappend copied "set ::$name $value"
+  }
+  if {[llength $copied]} {
+    set stream [open $views/${level}_$mode.sdc a]
+    puts $stream "# Timer variables, as the mode's own SDC sets them (not written by write_sdc)."
+    foreach line $copied {
+      puts $stream $line
+    }
+    close $stream
+  }
+  puts "timer variables copied to the hand-off SDC: [llength $copied]"
   exit
 }
 
