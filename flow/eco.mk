@@ -27,7 +27,8 @@ port-eco: $(PORT_ECO)/6_final.odb $(PORT_ECO)/6_final.gds
 # timed by the same partition views as the top, which come from the
 # partition's ECO database, and its GDS holds that partition.
 # The repair writes the legalized database with the changed nets' wires
-# removed, and the route stage routes those nets and keeps the others' wires.
+# removed, and the route stage takes every wire off and routes every net again
+# (an ECO route that kept the other wires did not converge, run top-eco-4).
 $(TOP_ECO)/stamps/eco.md5: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_VIEW_LIBS) FORCE
 	$(call stamp,flow/top_eco.tcl flow/top_eco_ports.tcl flow/regions.tcl $(COMMON) $(TOP_SDC) $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_VIEW_LIBS))
 
@@ -51,9 +52,22 @@ $(TOP_ECO)/stamps/eco_reroute.md5: $(TOP_ECO)/6_eco_routed.odb FORCE
 	$(call stamp,flow/top_eco_reroute.tcl flow/top_eco_drt.tcl $(COMMON) $(TOP_SDC) $(TOP_ECO)/6_eco_routed.odb \
 	  $(TOP_ECO)/reports/6_eco_route_drc.rpt $(TOP_VIEW_LIBS))
 
-$(TOP_ECO)/6_final.odb: $(TOP_ECO)/stamps/eco_reroute.md5
+$(TOP_ECO)/6_eco_filled.odb: $(TOP_ECO)/stamps/eco_reroute.md5
 	$(call stage,eco reroute,$@,LEVEL=llr_top BUILD_DIR=$(TOP_ECO) \
 	  $(OPENROAD) -log $(TOP_ECO)/logs/6_eco_reroute.log flow/top_eco_reroute.tcl >$(TOP_ECO)/logs/6_eco_reroute.out)
+
+$(TOP_ECO)/6_eco_filled.spef: $(TOP_ECO)/6_eco_filled.odb ;
+
+# Vt swaps on the routed and extracted ECO, with every wire kept, for the
+# setup misses that the new wires of the route leave.
+$(TOP_ECO)/stamps/eco_swap.md5: $(TOP_ECO)/6_eco_filled.odb $(TOP_ECO)/6_eco_filled.spef FORCE
+	$(call stamp,flow/top_eco_swap.tcl flow/top_eco_swap_apply.tcl $(COMMON) $(TOP_SDC) $(TOP_ECO)/6_eco_filled.odb $(TOP_ECO)/6_eco_filled.spef $(TOP_VIEW_LIBS))
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/stamps/eco_swap.md5
+	$(call stage,eco swap,$@,rm -f $(TOP_ECO)/6_eco_swaps.txt; LEVEL=llr_top BUILD_DIR=$(TOP_ECO) \
+	  $(OPENROAD) -log $(TOP_ECO)/logs/6_eco_swap.log flow/top_eco_swap.tcl >$(TOP_ECO)/logs/6_eco_swap.out; \
+	  LEVEL=llr_top BUILD_DIR=$(TOP_ECO) \
+	  $(OPENROAD) -log $(TOP_ECO)/logs/6_eco_swap_apply.log flow/top_eco_swap_apply.tcl >$(TOP_ECO)/logs/6_eco_swap_apply.out)
 
 $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef: $(TOP_ECO)/6_final.odb
 

@@ -57,20 +57,19 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# FINAL VIEWS
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+# FILLED VIEWS
+# The database is written ahead of extraction, which drops the router's
+# patches. The Vt swaps of flow/top_eco_swap.tcl follow on this database and
+# its extraction, and write the ECO's final views.
+write_db $build_dir/6_eco_filled.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+write_spef $build_dir/6_eco_filled.spef
 
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/6_final.spef
+  read_spef -corner $corner $build_dir/6_eco_filled.spef
 }
-set path $report_dir/6_eco_final.rpt
+set path $report_dir/6_eco_filled.rpt
 report_worst_slack -max -digits 1 > $path
 report_worst_slack -min -digits 1 >> $path
 report_tns -digits 1 >> $path
@@ -78,6 +77,6 @@ foreach corner $corners {
   report_checks -path_delay max -scenes $corner -digits 1 >> $path
   report_checks -path_delay min -scenes $corner -digits 1 >> $path
 }
-report_checks -path_delay max -scenes ss -group_path_count 60 -format end -digits 1 > $report_dir/6_eco_final_ends.rpt
-report_checks -path_delay min -scenes ff -group_path_count 60 -format end -digits 1 >> $report_dir/6_eco_final_ends.rpt
-report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_final_electrical.rpt
+report_checks -path_delay max -scenes ss -group_path_count 60 -format end -digits 1 > $report_dir/6_eco_filled_ends.rpt
+report_checks -path_delay min -scenes ff -group_path_count 60 -format end -digits 1 >> $report_dir/6_eco_filled_ends.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_filled_electrical.rpt
