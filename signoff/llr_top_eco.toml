@@ -27,12 +27,12 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram7_256x32"
 
-# The ECO repairs slew, capacitance, setup and hold on the routed top. Cells are
-# resized and buffers added, the port buffers and the switch-core credit
-# feedthroughs' repeaters are placed again by their pins, and resized cells may
-# move in legalization, so placement is not held. The clock tree changes at the
-# two hclk leaves of the register file, which get a buffer for each group of
-# registers, so it is not held either. Pins and outline are.
+# The ECO repairs setup and hold on the routed top: Vt swaps, before and after
+# its route, and hold buffers. The switch-core credit feedthroughs' repeaters
+# are placed again along their runs and new cells are legalized, so placement
+# is not held. The clock tree changes at the two hclk leaves of the register
+# file, which get a buffer for each group of registers, so it is not held
+# either. Pins and outline are.
 [frozen]
 start = "build/llr_top/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
