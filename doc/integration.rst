@@ -11,10 +11,11 @@ clock tree, power grid and test need from it.
 
 The block is not signed off. The top is routed to GDS as run top-route-7,
 rebuilt from synthesis with the partition of run port-route-6 after its ECO,
-and its sign-off, run to its end, reads ``SIGNOFF FAIL`` (24 checks pass). The
-hand-off views come from run top-route-7 (run handoff-3). The top's ECO has
-not yet routed on top-route-7, and its last routed run, top-eco-3 on
-top-route-6, times worse than its start and is signed off only in part. Every
+and its sign-off, run to its end, reads ``SIGNOFF FAIL`` (24 checks pass).
+The top's ECO on top-route-7 (run top-eco-6) is its best database: its
+sign-off, run to its end, reads ``SIGNOFF FAIL`` with setup -29.0 ps at SS and
+hold -9.8 ps at FF, and 133 pins over the slew limit. The hand-off views come
+from run top-eco-6 (run handoff-4). Every
 figure names the run that made it, and figures that no later run has
 measured keep the name of their older run.
 
@@ -483,22 +484,21 @@ Views and the hand-off check
   Rate, reset and scan pins are left out, because they are asynchronous or
   static in the functional modes.
 
-In run handoff-3 the views were written from the partition after its ECO
-(port-route-6) and from the routed top (top-route-7), since no ECO has yet
-routed on top-route-7. The abstracts, the 18 Liberty views, both netlists and
-the pin orders agree. The budget comparison fails, as the row
-``llr_handoff_budgets`` below gives: 3,363 beat pins arrive up to 765.0 ps
-after the partition's mean against 500 ps, and 3 pins need up to 11.6 ps of
-hold past it against 0. Timed from the views, the top reads -77.1 ps of setup
-at SS and -16.8 ps of hold at TT in both functional modes, as its sign-off
-does, and -170.8 ps of shift hold at FF, which flat timing does not confirm
-(-34.2 ps). The cause is the hand-off SDC of ``scan_shift``: the top's shift
-SDC sets the OpenSTA variable ``sta_cond_default_arcs_enabled`` to 0, so that
-the scan flops' unconditional default D checks are not timed while
-``scan_en`` is held at 1, and ``write_sdc`` does not carry that variable. An
-integrator timing shift with OpenSTA must set it ahead of the hand-off SDC;
-with it set the views read shift hold met at FF (+25.6 ps). Run handoff-2 had written the views from
-the ECO of top-route-6 (top-eco-3).
+In run handoff-4 the views were written from the partition after its ECO
+(port-route-6) and from the top after its ECO (top-eco-6). The abstracts, the
+18 Liberty views, both netlists and the pin orders agree. The budget
+comparison fails, as the row ``llr_handoff_budgets`` below gives: 3,351 beat
+pins arrive up to 714.4 ps after the partition's mean against 500 ps, and 61
+pins change less than 25 ps after it at FF, or need up to 11.6 ps of hold
+past it against 0. Timed from the views, the top reads -29.0 ps of setup at
+SS in both functional modes, as its sign-off does, -17.3 ps of hold at FF
+(sign-off: -9.8 ps) and -6.9 ps of shift hold at FF. The hand-off SDC of
+each mode ends with the OpenSTA variables that the mode's own SDC sets,
+which ``write_sdc`` does not carry: in ``scan_shift``,
+``set ::sta_cond_default_arcs_enabled 0``, which keeps the scan flops'
+unconditional default D checks untimed while ``scan_en`` is held at 1. An
+integrator timing shift with another tool must give it the same meaning.
+Without it the views of run handoff-3 read -170.8 ps of shift hold.
 
 Open items
 ----------
@@ -506,8 +506,7 @@ Open items
 Integration inherits these misses, each listed in ``signoff/pending`` under
 the row given here with its figure and cause. The ``llr_top`` rows come from
 the sign-off of run top-route-7, run to its end, and the ``llr_top_eco`` rows
-from the sign-off of slack and electrical checks on the ECO of top-route-6
-(top-eco-3), since no ECO has yet routed on top-route-7.
+from the sign-off of the ECO on top-route-7 (top-eco-6), run to its end.
 
 .. list-table::
    :header-rows: 1
@@ -559,17 +558,14 @@ from the sign-off of slack and electrical checks on the ECO of top-route-6
      - 199 against 200 Gb/s, the same lost beats. This is the one sign-off check that the partition fails
      - bench-2, replay-start-1, port-route-6
    * - ``llr_top_eco:slack:setup/*``
-     - -89.4 ps at SS in ``func_full`` and ``func_half``, 133 endpoints, TNS -3,788 ps, on the credit inputs and the write bus to the far banks, on wires that the ECO's full route made after its repair
-     - top-eco-3
+     - -29.0 ps at SS in ``func_full`` and ``func_half``, 8 endpoints, TNS -96.7 ps: the credit inputs into the partitions' ``core_rx_credit`` pins, and the write bus into ``g_bank[2]``'s ``stage_row`` registers, which the ECO's route clocked 72 ps before the staging register that launches into them
+     - top-eco-6
    * - ``llr_top_eco:slack:hold/*``
-     - -14.1 ps at FF on 27 endpoints, staging entries into the bank beside them
-     - top-eco-3
+     - -9.8 ps at FF on 11 endpoints, staging entries into the access stage of the bank beside them
+     - top-eco-6
    * - ``llr_top_eco:electrical:slew/*``
-     - 138 pins over 320 ps at SS, worst 510 ps in bank 2
-     - top-eco-3
-   * - ``llr_top_eco:rtl:registers``
-     - 1,024 ``stage_data`` registers differ from the RTL, because the ECO's database keeps the netlist of top-route-6, synthesized before the top took ``-nordff``
-     - top-eco-3
+     - 133 pins over 320 ps at SS, worst 430.4 ps in bank 1; the ECO makes no electrical repair, and its full route made the bank nets longer (82 in top-route-7)
+     - top-eco-6
 
 Sign-off takes one view of a hardened block per corner. The partition writes,
 for each corner, one view that holds the arcs of both port clocks through the
@@ -585,11 +581,11 @@ Final runs
 ----------
 
 The final runs of both levels, with their ECOs, fill this table. The
-partition's column holds run port-route-6 after its ECO. No ECO has yet routed
-on top-route-7 (top-eco-4 did not converge, top-eco-5 did not finish), so the
-top's column holds run top-route-7 before its ECO, with its sign-off run to
-its end. The hand-off check ran on the views of port-route-6 and top-route-7
-(handoff-3).
+partition's column holds run port-route-6 after its ECO, and the top's
+column run top-eco-6, the ECO on top-route-7, with its sign-off run to its
+end; figures that the ECO's sign-off does not give stay those of
+top-route-7, as each cell names. The hand-off check ran on the views of
+port-route-6 and top-eco-6 (handoff-4).
 
 .. list-table::
    :header-rows: 1
@@ -601,15 +597,15 @@ its end. The hand-off check ran on the views of port-route-6 and top-route-7
      - hand-off check
    * - run
      - port-route-6 (ECO)
-     - top-route-7 (before its ECO)
-     - handoff-3
+     - top-eco-6 (ECO on top-route-7)
+     - handoff-4
    * - setup and hold, worst mode and corner (ps)
      - +4.9 (SS) and +2.7 (FF)
-     - -77.1 (SS) and -16.8 (TT)
-     - -77.1 (SS) and -16.8 (TT), from the views
+     - -29.0 (SS) and -9.8 (FF); top-route-7: -77.1 (SS) and -16.8 (TT)
+     - -29.0 (SS) and -17.3 (FF), from the views
    * - ``clk_core`` insertion and skew, flat, SS (ps)
      - not flat: mean 239.9 ps after the partition's pin, port registers within 42.0 ps of it
-     - 623.4 and 123.4
+     - 623.4 and 123.4 (top-route-7; not measured flat on top-eco-6)
      -
    * - port clock insertion and skew, flat, SS (ps)
      - not flat: ``clk_pf`` mean 322.6 ps after the pin, port registers within 48.5 ps of it
@@ -621,7 +617,7 @@ its end. The hand-off check ran on the views of port-route-6 and top-route-7
      -
    * - static drop on ``VDD`` and ``VSS``
      - 0.28% and 0.27%
-     - 1.22% and 1.28%
+     - within 2%: ``ir`` passes (top-eco-6); 1.22% and 1.28% in top-route-7
      -
    * - sign-off verdict
      - ``SIGNOFF OPEN``, not signed off: 27 checks pass (run again on the present sources at ``4760e00``), the throughput goal is open (199 against 200 Gb/s)

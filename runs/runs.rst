@@ -564,6 +564,28 @@ and the worst at any corner for routed runs.
      - 
      - 
      - ``top-eco-5.rst``
+   * - top-eco-6
+     - llr_top
+     - ECO of top-eco-5 routed again in full, rip-up passes, Vt swaps on its own extraction, GDS and sign-off
+     - -29.0 (sign-off, SS)
+     - -97
+     - -9.8 (sign-off, FF)
+     - 0
+     - see ``top-eco-6.rst``
+     - 
+     - 149,899
+     - ``top-eco-6.rst``
+   * - handoff-4
+     - both
+     - hand-off views of port-route-6 and top-eco-6, and their check
+     - -29.0 (from the views)
+     - 
+     - -17.3 (from the views, FF)
+     - 
+     - 
+     - 
+     - 
+     - ``handoff-4.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

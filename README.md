@@ -33,11 +33,14 @@ unit (79.92 x 170.91 um, 59.5% utilization, no router marker).
 
 ## Status
 
-Neither level is **signed off**. The top's sign-off on `top-route-7`, run to
-its end with `--record`, reads `SIGNOFF FAIL`: 24 checks pass, `clocks` fails
-(port registers against the mean, and clock-pin slew), `record` failed only on
-a stale pending row that is now removed, and slack, electrical, levels and
-goals are open under their pending rows (`runs/top-route-7_signoff.txt`).
+Neither level is **signed off**. The top's best database is now its ECO on
+`top-route-7` (`top-eco-6`): the ECO's sign-off, run to its end with
+`--record`, reads `SIGNOFF FAIL` (`runs/top-eco-6_signoff.txt`). Setup misses
+by 29.0 ps at SS on 8 endpoints and hold by 9.8 ps at FF on 11, against
+-77.1 ps on 197 and -16.8 ps before the ECO; removal in shift now passes; but
+133 pins miss slew at SS, against 82 before it. The top's own sign-off on
+`top-route-7` reads `SIGNOFF FAIL` with 24 checks passing
+(`runs/top-route-7_signoff.txt`).
 
 - `llr_port` passes every sign-off check but one in all three modes
   (`port-route-6`, ECO configuration `llr_port_eco`: `SIGNOFF OPEN`, 27 checks
@@ -45,24 +48,17 @@ goals are open under their pending rows (`runs/top-route-7_signoff.txt`).
   and hold at every corner, clocks, electrical, DRC, LVS, IR drop, bench,
   gate-level bench, coverage, mutants and equivalence).
   The one open check is the throughput goal, 199 against 200 Gb/s, which both
-  levels share.
-- `llr_top` is routed to GDS on the current RTL and scripts (`top-route-7`):
-  the global route has no overflow, the detailed route converged with no
-  marker, and DRC, LVS, routing, IR drop, equivalence, the registers against
-  the RTL, port buffers, crossings, the scan chain lengths, the scan flush and
-  the four-state reset are clean. Setup misses by 77.1 ps at SS on 197
-  endpoints, hold by 16.8 ps at TT on 4, removal in shift by 6.2 ps on 2, 82
-  pins miss slew, 36 port registers sit up to 61.2 ps from their clock mean
-  against 44.4 ps, and 45 `hclk` clock pins miss slew at TT.
-- The top's ECO on `top-route-7` has not yet given a routed database. Routing
-  only the changed nets and keeping the others' wires does not converge in
-  OpenROAD, which has no ECO router: `top-eco-4` held 2,517 router markers
-  from its 14th to its 64th iteration, and its repair's buffers, made with no
-  estimate of their wires, took setup to -180.9 ps. The ECO now repairs setup
-  with Vt swaps alone, adds hold buffers and the credit repeaters, and routes
-  every net again (`top-eco-5`). Its repair reached -26.0 ps and +5.1 ps in
-  its own view, and its route was stopped unfinished at the end of the
-  session. The last routed ECO is `top-eco-3`, on `top-route-6`.
+  levels share. Three variants of the replay start were tried and none
+  closes it (`replay-start-1`), so it stays open with its cause.
+- `llr_top` is routed to GDS on the current RTL and scripts (`top-route-7`),
+  and its ECO (`top-eco-6`) routes every net again after the repair, clears
+  what it can of the router's markers, and then swaps cells to faster Vt
+  twins on its own extraction with every wire kept. That last stage took
+  the ECO's setup from -112.6 ps after its route to -27.5 ps in its own
+  timing. Equivalence, the registers against the RTL, frozen pins and
+  outline, LVS, IR drop and crossings pass on the ECO (crossings after the
+  shared crossing table below). The misses that remain are listed in the
+  table.
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
 has not been made, because neither level signs off and `make signoff` has not
@@ -73,9 +69,9 @@ commit. The partition's figures come from `port-route-6` (commit `7336d67`,
 sign-off on `a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-route-7`
 (scripts and RTL of commit `04e4268`, sign-off to its end on `7a2dc53`), and
 otherwise from `top-route-6` (commit `3674e91`), as each row names. The top's
-last routed ECO is `top-eco-3` (scripts of commit `885337b`, on
-`top-route-6`), and the hand-off views of `top-route-7` and their check are
-`handoff-3`.
+ECO figures come from `top-eco-6` (ECO scripts of commit `908da38`, on
+`top-route-7`, sign-off to its end on `5435d25`), and the hand-off views of
+`top-eco-6` and their check are `handoff-4` (commit `5435d25`).
 The RTL was frozen at `ed8d8b2`, and every later RTL change gives its reason
 in its commit.
 
@@ -102,7 +98,7 @@ in its commit.
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
 | `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -77.1 ps on 197 endpoints, TNS -3,120 ps (missed) / met / met; scan_shift met (`top-route-6`: -69.4 ps on 113) | `top-route-7` |
 | `llr_top` hold | no violation | -16.8 ps at TT on 4 endpoints, -16.2 ps at SS on 3, -10.2 ps at FF on 22 (missed); removal in scan_shift -6.2 ps on 2 (missed) (`top-route-6`: -7.4 ps at FF on 32) | `top-route-7` |
-| `llr_top` after its ECO, sign-off of slack, electrical, DRC, LVS, equivalence and frozen | no violation | on `top-route-6`: setup -89.4 ps at SS on 133 endpoints, hold -14.1 ps at FF on 27, 138 pins over the slew limit at SS (missed); DRC clean; equivalence and frozen pass; LVS clean. On `top-route-7` no ECO has routed yet (`top-eco-4` did not converge, `top-eco-5` unfinished) | `top-eco-3`, `top-eco-4`, `top-eco-5` |
+| `llr_top` after its ECO, sign-off run to its end | no violation | setup -29.0 ps at SS on 8 endpoints, TNS -96.7 ps; hold -9.8 ps at FF on 11; removal met; 133 pins over the slew limit at SS (missed); equivalence, registers against the RTL, frozen, LVS and IR drop pass | `top-eco-6` |
 | `llr_top` output budgets, port buffers | no violation | met | `top-route-6` |
 | `llr_top` slew | 320 ps | 82 pins over at SS, worst 488 ps at `u_port0/core_rx_credit_valid` (missed) | `top-route-7` |
 | `llr_top` global route | no overflow | none | `top-route-7` |
@@ -122,6 +118,23 @@ something has a record beside it.
 
 ### Closed in this pass
 
+- The top's ECO on `top-route-7` has a routed database, a GDS and a
+  sign-off run to its end (`runs/top-eco-6.rst`). A new last stage swaps
+  cells to faster Vt twins on the routed ECO's own extraction and keeps every
+  wire; it took setup from -112.6 ps after the route to -27.5 ps in the ECO's
+  own timing, and sign-off reads -29.0 ps. A trial of the same stage on
+  `top-route-7` alone read -35.2 ps (from -77.1).
+- The hand-off SDC of each mode now carries the timer variables that the
+  mode's own SDC sets, which `write_sdc` leaves out. Shift hold timed from
+  the views went from -170.8 ps (`handoff-3`) to -6.9 ps at FF
+  (`runs/handoff-4.rst`, views of `top-eco-6`).
+- The top's two sign-off configurations read their clock-domain crossings
+  from one shared file (`signoff/llr_top.crossings.toml`). The ECO's copy had
+  fallen behind the top's and failed its crossings check in `top-eco-6`; with
+  the shared file, `--only crossings` passes 13 of 13 items on both.
+
+Earlier in this pass:
+
 - The top's sign-off on `top-route-7` ran to its end with `--record`
   (`runs/top-route-7_signoff.txt`), so `runs/signoff.csv` now holds the top's
   figures of `top-route-7` rather than those of `top-route-1`. Its routing,
@@ -133,9 +146,6 @@ something has a record beside it.
   the route session routes it, and a rip-up stage takes the wires off every
   net that a router marker names and routes again before the fill and
   extraction (`runs/top-eco-4.rst`, `runs/top-eco-5.rst`).
-
-Earlier in this pass:
-
 - The registers of the routed top now equal the RTL's in sign-off's `rtl`
   check (`runs/top-route-7.rst`). Synthesis had folded the staging entries'
   four kept bank-select copies into the entry array's read ports and merged
@@ -224,24 +234,21 @@ Before that:
   8-cycle replay latency, counted from the frame-table read, does not allow
   while the PCS may hold the FIFO full. This is the one check that keeps the
   partition from SIGNOFF PASS.
-- The routed top misses setup by 77.1 ps at SS (197 endpoints), on the write
-  bus from a staging entry's select copy to a far bank, whose cost is the wire
-  across the bank channels, and on the switch-core credit inputs into the
-  partitions' `core_rx_credit` pins (-58.1 ps, 11 ps better with the
-  partitions clocked at their mean). One BUFx12f drives each credit input's
-  245 um run, with 488 ps of slew at the partition pin. Hold misses by
-  16.8 ps at TT, worst on a scan path that the functional constraints time,
-  and removal in shift by 6.2 ps on `rst_ahb_n` (`runs/top-route-7.rst`).
-- No ECO has yet routed on `top-route-7`. `top-eco-4` kept the unchanged
-  nets' wires and routed the changed ones: the global router counts no
-  tracks for kept wires, and the detailed router does not move them, so 2,517
-  markers stayed (`runs/top-eco-4.rst`). `top-eco-5` routes every net again
-  after a repair of Vt swaps, hold buffers and credit repeaters, and its
-  detailed route, run with 4 threads beside the sign-off for memory, was
-  stopped in its second iteration (`runs/top-eco-5.rst`). With every net
-  routed again the repair's gains are measured only after the extraction, as
-  `top-eco-3` showed. The credit repeaters are still not part of the stages
-  that build the database.
+- The top after its ECO (`top-eco-6`) misses setup by 29.0 ps at SS on 8
+  endpoints: the switch-core credit inputs straight into the partitions'
+  `core_rx_credit` pins, and the write bus into `g_bank[2]`'s `stage_row`
+  registers, which the ECO's route clocked 72 ps before the staging register
+  that launches into them. Hold misses by 9.8 ps at FF on 11 staging-to-bank
+  paths. 133 pins miss slew at SS (worst 430.4 ps in `g_bank[1]`): the ECO
+  makes no electrical repair and its full route made the bank nets longer.
+  The routed top without the ECO (`top-route-7`) misses setup by 77.1 ps on
+  197 endpoints, hold by 16.8 ps at TT and removal in shift by 6.2 ps.
+- The ECO routes every net again, because OpenROAD has no ECO router: an ECO
+  route that kept the unchanged nets' wires held 2,517 markers
+  (`runs/top-eco-4.rst`). The rip-up passes of `top-eco-6` left 3 router
+  markers on one net at the west edge of `g_bank[0].u_bank.u_macro1`, which
+  sign-off's DRC does not flag, and took 87 minutes. The credit repeaters
+  are still not part of the stages that build the database.
 - Clock: 36 `clk_core` port registers (the admission's registered class-ready
   outputs) sit up to 61.2 ps from their mean at SS against 44.4 ps, and 45
   `hclk` clock pins reach 116.1 ps of slew at TT against 60 ps
@@ -257,16 +264,16 @@ Before that:
 - Review rows 31 (second half), 32, 33, 35, 36 and 39 are open, and a stale
   ANSWER after a core reset can still carry tag 0 (row 18).
 - `make handoff-check` fails on the top's timing at the partition pins
-  against the partition's own budgets: 3,363 beat pins arrive up to 765.0 ps
-  after the partition's mean against 500 ps, and 3 pins (`core_link_init`,
-  `core_link_up`) need up to 11.6 ps of hold past it against 0. Timed from the
-  hand-off views, shift hold misses by 170.8 ps at FF, because `write_sdc`
-  leaves out the OpenSTA variable that the shift SDC sets to turn off the scan
-  flops' default D checks; with it set, the views read shift hold met at FF
-  (+25.6 ps). The view script does not yet write it (`runs/handoff-3.rst`, on
-  `top-route-7`).
+  against the partition's own budgets (`runs/handoff-4.rst`, views of
+  `top-eco-6`): 3,351 beat pins arrive up to 714.4 ps after the partition's
+  mean against 500 ps, and 61 pins change less than the 25 ps after it that
+  their hold budget asks at FF, or need up to 11.6 ps of hold against 0
+  (`core_link_init`). Shift hold from the views is -6.9 ps at FF, not traced.
 - `make signoff` has not been run from a clean checkout, so there is no
-  release 1.0.
+  release 1.0. From the stage times of the runs so far it needs about 14
+  hours on this machine (both levels to GDS with their ECOs, about 9 hours,
+  and four sign-off runs, about 5), longer than one session; a clean run
+  would have to span sessions in one build folder.
 
 ## Tools
 
