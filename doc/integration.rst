@@ -13,8 +13,9 @@ The block is not signed off. The top is routed to GDS as run top-route-7,
 rebuilt from synthesis with the partition of run port-route-6 after its ECO,
 and its sign-off, run to its end, reads ``SIGNOFF FAIL`` (24 checks pass).
 The top's ECO on top-route-7 (run top-eco-6) is its best database: its
-sign-off, run to its end, reads ``SIGNOFF FAIL`` with setup -29.0 ps at SS and
-hold -9.8 ps at FF, and 133 pins over the slew limit. The hand-off views come
+sign-off, run to its end, reads ``SIGNOFF FAIL`` (22 checks pass) with setup
+-29.0 ps at SS and hold -9.8 ps at FF, 133 pins over the slew limit, port
+registers and clock-pin slew over their limits, and one router marker. The hand-off views come
 from run top-eco-6 (run handoff-4). Every
 figure names the run that made it, and figures that no later run has
 measured keep the name of their older run.
@@ -621,5 +622,5 @@ port-route-6 and top-eco-6 (handoff-4).
      -
    * - sign-off verdict
      - ``SIGNOFF OPEN``, not signed off: 27 checks pass (run again on the present sources at ``4760e00``), the throughput goal is open (199 against 200 Gb/s)
-     - ``SIGNOFF FAIL``, 24 checks pass; ``clocks`` fails, and slack, electrical, levels and goals are open
-     - fails on the budgets at the partition pins (4 checks), the views agree (9 checks)
+     - ``SIGNOFF FAIL``, 22 checks pass; clocks, routing (one router marker) and goals fail, slack, electrical and levels are open; rtl and crossings failed on a stale pending row and an old crossing table, since mended (top-route-7: 24 checks pass)
+     - fails on the budgets at the partition pins (4 checks), the views agree (9 checks), handoff-4

@@ -172,4 +172,4 @@ The repair has to follow the route: extraction, a repair on the extracted
 parasitics, and an incremental route of the few nets it changes, as the
 top's global-route stage does on its own route. That is not built yet.
 
-The placement after the ECO, coloured by unit, is ``runs/llr_top_eco.png``.
+The placement after the ECO, coloured by unit, is ``runs/llr_top_eco_top-eco-3.png``.

@@ -97,3 +97,52 @@ swaps, none undone for hold, and a fresh session on the swapped database read
 SS setup -35.2 ps (TNS -215.1 ps) against -77.1 ps, hold unchanged at
 -16.8 ps at TT. The choosing session's own incremental timing read -45.2 ps.
 That database was not signed off and was not kept.
+
+The ECO's final placement, coloured by unit, is ``runs/llr_top_eco.png``
+(``scripts/layout_image.py`` on ``build/llr_top_eco/6_final.def``); the
+picture of top-eco-3 is ``runs/llr_top_eco_top-eco-3.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/llr_top_eco.toml -j 12 --record --out
+build/signoff/llr_top_eco`` on commit ``5435d25``, 8,646 s, beside ``make
+handoff``, a CI trial and two ``--only crossings`` runs: ``SIGNOFF FAIL``, 22 checks pass (check lines
+in ``top-eco-6_signoff.txt``, figures in ``signoff.csv``).
+
+- Pass: lock, size, design, structure, bench, equiv, coverage, frozen,
+  gatesim, mutants, LVS, grid, DRC, placement, power, macros, parasitics,
+  corners, IR drop, exceptions, SDC, constrained.
+- slack (open): setup -29.0 ps at SS on 8 endpoints (TNS -96.7 ps), the
+  credit inputs first; hold -9.8 ps at FF on 11 endpoints (TNS -40.7 ps);
+  setup at TT and FF, hold at SS and TT, scan_shift and removal pass.
+- electrical (open): 133 pins over the slew limit at SS, 62 at TT, 76 at FF,
+  21 in scan_shift.
+- clocks (fail): 18 ``clk_core`` port registers up to 47.0 ps from their
+  mean at SS against 44.4 ps, worst ``g_port[2].u_tx_skid.write_index``,
+  now a late register (570.1 against 523.1 ps); clock-pin slew 89.3 ps at TT
+  on 38 ``clk_core`` pins, worst ``g_port[2].u_admission.returned[45]``. The
+  ``hclk`` pins that missed in top-route-7 meet the limit after the leaf
+  split.
+- routing (fail): the router's one remaining marker, M2 spacing between
+  ``net43399`` and the west edge of ``g_bank[0].u_bank.u_macro1``. The DRC of
+  the GDS passes.
+- rtl (fail): only the stale pending row ``llr_top_eco:rtl:registers``; the
+  registers now equal the RTL's, and the row is removed.
+- crossings (fail): the ECO's configuration held an older copy of the top's
+  last crossing entry, which named partition outputs that no crossing
+  reaches. Both configurations now include one table,
+  ``signoff/llr_top.crossings.toml``, and ``--only crossings`` then passes
+  13 of 13 items on the ECO and on the top (same databases, separate output
+  folders).
+- levels (open) and goals (fail): the partition's run is ``SIGNOFF OPEN``
+  on the throughput goal, and the top's bench reads 199 against 200 Gb/s.
+
+The rows for clocks, routing, levels and goals of ``llr_top_eco`` are new in
+the pending file.
+
+Not run
+-------
+
+Flat timing, the scan flush, the four-state reset and ``make
+top-eco-final-check`` were not run on the ECO's netlists.

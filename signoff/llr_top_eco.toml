@@ -1,4 +1,4 @@
-include = ["signoff/llr_top.limits.toml", "signoff/llr_top.sources.toml"]
+include = ["signoff/llr_top.limits.toml", "signoff/llr_top.sources.toml", "signoff/llr_top.crossings.toml"]
 name = "llr_top_eco"
 design = "designs/llr_top.json"
 
@@ -74,60 +74,7 @@ input_ns = [0.0, 2.0]
 output_ns = [1.0, 2.0]
 
 # CLOCK-DOMAIN CROSSINGS
-# The top's own crossings between hclk and clk_core. Crossings into and out of
-# a partition pin are checked inside the partition by its own run, which sees
-# the synchronizers behind the pin.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.acknowledge_toggle", "u_regs.request_toggle"]
-reason = "request and acknowledge toggles of the register access handshake into two-flop synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ahb_n"]
-modes = ["scan_shift"]
-reason = "in scan shift scan_mode bypasses the reset synchronizers, and the tester holds every reset inactive"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["u_port*.rst_core_n"]
-reason = "the core reset of each partition, released through its own reset synchronizer, which the partition's sign-off run checks (run port-route-1)"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_ahb_n"]
-modes = ["func_full", "func_half"]
-reason = "resets assert asynchronously and are released through reset synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_hold", "u_regs.held_write", "u_regs.held_wdata", "u_regs.held_address"]
-reason = "held register access data, taken on the edge of a synchronized toggle"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core_reset.u_second"]
-reason = "the core reset asserts hreadyout low at once, as its own assertion does; its release is taken through u_regs.u_core_ready_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_port*_n"]
-to = ["g_port[*].u_tx_skid_reset.*"]
-modes = ["func_full", "func_half"]
-reason = "each port reset also enters a clk_core reset synchronizer beside its transmit boundary buffer, asserted asynchronously and released synchronously"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_port*_n"]
-to = ["g_port[*].u_tx_skid_reset.*"]
-modes = ["scan_shift"]
-reason = "in scan shift scan_mode bypasses the reset synchronizers, and the tester holds every reset inactive"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_port*_n", "pcs*_rate_req", "pcs*_rate_half", "g_port[*].u_rescale.rate_ack", "g_port[*].u_rescale.clk_half", "scan_in*", "pcs*_tx_ready", "pcs*_rx_valid", "pcs*_rx_sop", "pcs*_rx_len", "pcs*_rx_eop", "pcs*_rx_data", "u_port*.scan_out*", "u_port*.pcs_tx_valid", "u_port*.pcs_tx_sop", "u_port*.pcs_tx_len", "u_port*.pcs_tx_eop", "u_port*.pcs_tx_data", "u_port*.pcs_rx_ready", "u_port*.pcs_rate_ack"]
-reason = "pins of a partition, whose own sign-off run checks the synchronizers and port-clock registers behind them (run port-route-1); its view times these pins against both port clocks"
+# In signoff/llr_top.crossings.toml, which both of the top's configurations include.
 
 # AHB-LITE BITS
 # No register holds a writable field above bit 15, so the upper write data is

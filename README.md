@@ -35,7 +35,11 @@ unit (79.92 x 170.91 um, 59.5% utilization, no router marker).
 
 Neither level is **signed off**. The top's best database is now its ECO on
 `top-route-7` (`top-eco-6`): the ECO's sign-off, run to its end with
-`--record`, reads `SIGNOFF FAIL` (`runs/top-eco-6_signoff.txt`). Setup misses
+`--record`, reads `SIGNOFF FAIL` with 22 checks passing
+(`runs/top-eco-6_signoff.txt`): clocks, routing (one router marker at a
+macro edge, which the DRC of the GDS does not flag) and the throughput goal
+fail, and rtl and crossings failed only on a stale pending row and an old
+copy of the crossing table, both since mended. Setup misses
 by 29.0 ps at SS on 8 endpoints and hold by 9.8 ps at FF on 11, against
 -77.1 ps on 197 and -16.8 ps before the ECO; removal in shift now passes; but
 133 pins miss slew at SS, against 82 before it. The top's own sign-off on
@@ -56,9 +60,9 @@ by 29.0 ps at SS on 8 endpoints and hold by 9.8 ps at FF on 11, against
   twins on its own extraction with every wire kept. That last stage took
   the ECO's setup from -112.6 ps after its route to -27.5 ps in its own
   timing. Equivalence, the registers against the RTL, frozen pins and
-  outline, LVS, IR drop and crossings pass on the ECO (crossings after the
-  shared crossing table below). The misses that remain are listed in the
-  table.
+  outline, DRC, LVS, IR drop, SDC, constraints and exceptions pass on the
+  ECO, and crossings with the shared crossing table. The misses that remain
+  are listed in the table.
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
 has not been made, because neither level signs off and `make signoff` has not
@@ -98,7 +102,7 @@ in its commit.
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
 | `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -77.1 ps on 197 endpoints, TNS -3,120 ps (missed) / met / met; scan_shift met (`top-route-6`: -69.4 ps on 113) | `top-route-7` |
 | `llr_top` hold | no violation | -16.8 ps at TT on 4 endpoints, -16.2 ps at SS on 3, -10.2 ps at FF on 22 (missed); removal in scan_shift -6.2 ps on 2 (missed) (`top-route-6`: -7.4 ps at FF on 32) | `top-route-7` |
-| `llr_top` after its ECO, sign-off run to its end | no violation | setup -29.0 ps at SS on 8 endpoints, TNS -96.7 ps; hold -9.8 ps at FF on 11; removal met; 133 pins over the slew limit at SS (missed); equivalence, registers against the RTL, frozen, LVS and IR drop pass | `top-eco-6` |
+| `llr_top` after its ECO, sign-off run to its end | no violation | setup -29.0 ps at SS on 8 endpoints, TNS -96.7 ps; hold -9.8 ps at FF on 11; removal met; 133 pins over the slew limit at SS; port registers 47.0 ps from their mean on 18; clock-pin slew 89.3 ps at TT on 38 `clk_core` pins; one router marker (all missed); equivalence, registers against the RTL, frozen, DRC, LVS and IR drop pass | `top-eco-6` |
 | `llr_top` output budgets, port buffers | no violation | met | `top-route-6` |
 | `llr_top` slew | 320 ps | 82 pins over at SS, worst 488 ps at `u_port0/core_rx_credit_valid` (missed) | `top-route-7` |
 | `llr_top` global route | no overflow | none | `top-route-7` |
@@ -249,10 +253,12 @@ Before that:
   markers on one net at the west edge of `g_bank[0].u_bank.u_macro1`, which
   sign-off's DRC does not flag, and took 87 minutes. The credit repeaters
   are still not part of the stages that build the database.
-- Clock: 36 `clk_core` port registers (the admission's registered class-ready
-  outputs) sit up to 61.2 ps from their mean at SS against 44.4 ps, and 45
-  `hclk` clock pins reach 116.1 ps of slew at TT against 60 ps
-  (`top-route-7`).
+- Clock, after the ECO: 18 `clk_core` port registers sit up to 47.0 ps from
+  their mean at SS against 44.4 ps, now late ones (`g_port[2].u_tx_skid`),
+  and 38 `clk_core` pins reach 89.3 ps of slew at TT against 60 ps, on clock
+  nets that the ECO's route made again (`top-eco-6`). Before the ECO, 36 early
+  class-ready registers missed by up to 61.2 ps and 45 `hclk` pins reached
+  116.1 ps (`top-route-7`); the ECO's leaf split mends the `hclk` pins.
 - Flat timing on `top-route-7` misses setup by 213.9 ps on the credit inputs,
   where the partition's hold buffer on `core_rx_credit` takes 412 ps behind
   the 53 fF wire, and hold by 13.5 ps at FF on 1,039 switch-core beat inputs.
