@@ -141,8 +141,20 @@ in ``top-eco-6_signoff.txt``, figures in ``signoff.csv``).
 The rows for clocks, routing, levels and goals of ``llr_top_eco`` are new in
 the pending file.
 
+Project checks on the ECO
+-------------------------
+
+Run after the sign-off on the ECO's netlists and database, with the
+partition after its ECO (commit ``2da5f52``):
+
+- ``make top-eco-final-check``: 7 of 7 pass (keep-out, channels of
+  8.21 um, pin sides, macro orientation, scan chains of 1,467 to 1,468 flops
+  and one of 54, 2.6% SLVT, routing layers).
+- ``make sim-reset``: 98 of 98 watched signals never unknown after reset.
+- ``make sim-scan-top``: 43 of 43 chains flushed in 1,524 shift cycles.
+
 Not run
 -------
 
-Flat timing, the scan flush, the four-state reset and ``make
-top-eco-final-check`` were not run on the ECO's netlists.
+Flat timing across both levels (``make flat``) was not run on the ECO's
+netlists.

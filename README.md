@@ -96,7 +96,7 @@ in its commit.
 | SLVT share, `llr_port` | at most 25% | 8.0% | `port-route-6` |
 | rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS and TT against 4 ps of distortion | `port-route-6` (`make sim-mux-sdf`) |
 | rate-mux pulses with a select that returns early, no delay | none under 640 ps | 640 ps | `port-route-2` (`make sim-mux-pulse-stress`) |
-| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 43 of 43 on the routed netlists | `port-route-6`, `top-route-7` |
+| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 43 of 43 on the routed netlists, and 43 of 43 after the top's ECO | `port-route-6`, `top-route-7`, `top-eco-6` |
 | scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 1,468 (2,104 in `top-route-6`) | `port-route-6`, `top-route-7` (`make top-final-check`) |
 | `llr_top` synthesized size | 61,000 cells planned | 60,730 | `top-route-7` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
@@ -112,7 +112,7 @@ in its commit.
 | `llr_top` port registers against the clock mean | 44.4 ps | `clk_core` 61.2 ps at SS on 36 of 4,489 registers, the admission's registered class-ready outputs (missed; met in `top-route-6`) | `top-route-7` |
 | clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 123.4 and 623.4 ps, port-path registers 62.2 ps from the mean (missed); the partitions' registers now within 26 ps of the top's mean (77 ps ahead in `top-eco-3`) | `top-route-7` |
 | flat timing across both levels | no violation | setup -213.9 ps at SS on 3,226 endpoints (credit inputs through the partition's hold buffer), hold -13.5 ps at FF on 1,039, shift hold -34.2 ps at FF on 9, -39.7 ps on the `rst_core_n` bound (missed); after the ECO on `top-route-6` it was -97.0 ps setup and -14.1 ps hold | `top-route-7` |
-| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top, with the partition after its ECO | `top-route-7` (`make sim-reset`) |
+| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top and after its ECO, with the partition after its ECO | `top-route-7`, `top-eco-6` (`make sim-reset`) |
 | coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-6`), `llr_top` 99.7% / 99.3% (`top-route-6`) | |
 | mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-6`), `llr_top` 29 / 15 (`top-route-6`) | |
 | live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (`port-route-6`) and of the top (24 of 24 items, `top-route-6`) | `port-route-6`, `top-route-6` |
