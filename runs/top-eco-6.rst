@@ -119,8 +119,11 @@ in ``top-eco-6_signoff.txt``, figures in ``signoff.csv``).
 - electrical (open): 133 pins over the slew limit at SS, 62 at TT, 76 at FF,
   21 in scan_shift.
 - clocks (fail): 18 ``clk_core`` port registers up to 47.0 ps from their
-  mean at SS against 44.4 ps, worst ``g_port[2].u_tx_skid.write_index``,
-  now a late register (570.1 against 523.1 ps); clock-pin slew 89.3 ps at TT
+  mean at SS against 44.4 ps, on both sides: worst
+  ``g_port[2].u_tx_skid.write_index``, late (570.1 against 523.1 ps), and
+  port 0's class-ready registers still early
+  (``g_port[0].u_admission.tc_ready[3]`` at 476.4 ps, from sign-off's
+  ``timing/func_full/SS/sta.tsv``); clock-pin slew 89.3 ps at TT
   on 38 ``clk_core`` pins, worst ``g_port[2].u_admission.returned[45]``. The
   ``hclk`` pins that missed in top-route-7 meet the limit after the leaf
   split.

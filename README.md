@@ -254,7 +254,9 @@ Before that:
   sign-off's DRC does not flag, and took 87 minutes. The credit repeaters
   are still not part of the stages that build the database.
 - Clock, after the ECO: 18 `clk_core` port registers sit up to 47.0 ps from
-  their mean at SS against 44.4 ps, now late ones (`g_port[2].u_tx_skid`),
+  their mean at SS against 44.4 ps, on both sides: `g_port[2].u_tx_skid`
+  late, and port 0's class-ready registers still early (476.4 ps against a
+  mean of 523.1),
   and 38 `clk_core` pins reach 89.3 ps of slew at TT against 60 ps, on clock
   nets that the ECO's route made again (`top-eco-6`). Before the ECO, 36 early
   class-ready registers missed by up to 61.2 ps and 45 `hclk` pins reached
