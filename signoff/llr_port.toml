@@ -128,7 +128,7 @@ scheme = "other"
 from = ["rst_core_n"]
 to = ["u_clock_reset.u_rate_mux.u_select_held"]
 modes = ["func_full", "func_half"]
-reason = "the core reset sets the mux's held select at once, so the mux returns to clk_pf; at the release its input equals the set value, because the select from the rescale controller is held at full rate through the core reset and has settled in the select synchronizer"
+reason = "the core reset sets the mux's held select at once, so the mux returns to clk_pf; at the release its input equals the set value whatever the select from the rescale controller, because the held select keeps its own value until u_release_second, a reset synchronizer on clk_pf, rises two edges after the release"
 
 [[crossing]]
 scheme = "other"

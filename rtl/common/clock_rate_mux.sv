@@ -8,6 +8,8 @@ module clock_rate_mux (
   output logic is_half
 );
 
+  logic release_first_n;
+  logic running;            // out of reset for two edges of clk_full
   logic select_seen;        // sel_half on clk_full
   logic half_seen;          // half_enable on clk_full
   logic switch_done;
@@ -40,6 +42,28 @@ module clock_rate_mux (
   // edges, no partial phase appears, but the two sides can overlap briefly at
   // reset assertion, when every register behind the mux is being reset.
 
+  // The reset ends asynchronously to clk_full, and the select may already ask
+  // for clk_half then. The held select therefore takes no new value until two
+  // edges after the release, so its input equals its set value when SETN
+  // rises, and the switch to clk_half runs as an ordinary switch afterwards.
+
+  // RELEASE
+  DFFASRHQNx1_ASAP7_75t_R u_release_first (
+    .QN     (release_first_n),
+    .D      (1'b1),
+    .RESETN (rst_n),
+    .SETN   (1'b1),
+    .CLK    (clk_full)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_release_second (
+    .QN     (running),
+    .D      (release_first_n),
+    .RESETN (1'b1),
+    .SETN   (rst_n),
+    .CLK    (clk_full)
+  );
+
   // SELECT
   sync_cell u_select_sync (
     .clk (clk_full),
@@ -54,7 +78,7 @@ module clock_rate_mux (
   );
 
   assign switch_done = select_held ? half_seen : full_enable;
-  assign select_next = switch_done ? select_seen : select_held;
+  assign select_next = (switch_done & running) ? select_seen : select_held;
 
   DFFASRHQNx1_ASAP7_75t_R u_select_held (
     .QN     (select_held),
