@@ -28,8 +28,10 @@ module clock_reset (
   );
 
   // PORT CLOCK ROOT
-  // Only rst_core_n resets the rate mux, so a link reset keeps the selected
-  // rate and the port clock keeps running for the synchronous resets behind it.
+  // Only rst_core_n resets the rate mux, so the port clock keeps running
+  // through a link reset for the synchronous resets behind it. The rescale
+  // controller sets the select from pcs_rate_half in either reset, and the mux
+  // switches to it as in a rate change.
   clock_rate_mux u_rate_mux (
     .clk_full (clk_pf),
     .clk_half (clk_ph),

@@ -766,6 +766,7 @@ module llr_top (
     rescale_ctrl u_rescale (
       .clk            (core_clock),
       .rst_n          (core_rst_n),
+      .rst_port_n     (tx_skid_port_rst_n),
       .rate_req       (rate_req[p]),
       .rate_half      (rate_half[p]),
       .tx_idle        (tx_idle[p]),

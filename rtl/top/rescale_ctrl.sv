@@ -2,6 +2,7 @@
 module rescale_ctrl (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_port_n,          // the port's link reset, synchronized
   input  logic rate_req,
   input  logic rate_half,
   input  logic tx_idle,
@@ -49,16 +50,21 @@ module rescale_ctrl (
   end
 
   // SEQUENCE
-  // Rows and clock take the PHY's rate level in reset, so a port that comes
-  // up at 100G needs no rate request.
+  // Either reset ends a rate change in progress and takes the clock from the
+  // PHY's rate level. The controller leaves the reset through SWITCH, so a
+  // request held through it is acknowledged once the mux shows that rate,
+  // with no wait for an idle path. A link reset keeps the rows until its
+  // restart has emptied the window.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state          <= IDLE;
-      stop_admission <= 1'b0;
+    if (!rst_n || !rst_port_n) begin
+      state          <= SWITCH;
+      stop_admission <= 1'b1;
       clk_half       <= rate_half;
       rate_ack       <= 1'b0;
-      rows_half      <= rate_half;
       resize         <= 1'b0;
+      if (!rst_n) begin
+        rows_half <= rate_half;
+      end
     end else begin
       resize <= 1'b0;
 
