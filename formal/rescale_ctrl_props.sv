@@ -222,6 +222,7 @@ module rescale_ctrl_props (
       end
       if (rate_ack && !past_rate_ack) begin
         assert (past_rate_req);
+        assert (clk_half == past_rate_half);
       end
       if (past_rate_ack && !past_rate_req) begin
         assert (!rate_ack);

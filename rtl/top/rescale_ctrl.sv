@@ -79,8 +79,10 @@ module rescale_ctrl (
           end
         end
 
+        // A request that first arrives while SWITCH waits after a reset may
+        // ask for the other rate. It goes on through DRAIN to STOP.
         SWITCH: begin
-          if (clk_is_half == clk_half && rate_req) begin
+          if (clk_is_half == clk_half && rate_req && rate_half == clk_half) begin
             state    <= ACK;
             rate_ack <= 1'b1;
           end else if (clk_is_half == clk_half) begin
