@@ -31,6 +31,13 @@ module rx_fifo #(
   localparam int INDEX = $clog2(DEPTH);
   localparam int WIDTH = 272;
 
+  // DEPTH CHECK
+  // Only depth 8 holds both flow-control loops, and the Gray pointers wrap
+  // in one bit only at a power of two.
+  if (DEPTH != 8) begin : g_depth_check
+    $error("FIFO depth %0d is not supported, only 8", DEPTH);
+  end
+
   function automatic logic [INDEX:0] gray_to_binary(logic [INDEX:0] gray);
     logic [INDEX:0] binary;
     for (int i = 0; i <= INDEX; i++) begin
