@@ -170,15 +170,11 @@ set rate_controls [get_pins {u_port*/core_clk_half u_port*/core_rate_ack}]
 set_max_delay 888.889 -ignore_clock_latency -to $rate_controls
 set_false_path -hold -to $rate_controls
 
-# Every path between hclk and clk_core lies in ahb_regs and ends in a request or
-# acknowledge synchronizer or in data that the synchronized toggle qualifies. Each
-# is bounded to clk_core's period and has no hold check.
+# Every path between hclk and clk_core ends in ahb_regs, in the synchronizer of a
+# request or acknowledge toggle or of the other side's reset, or in data that the
+# synchronized toggle qualifies. Each is bounded to clk_core's period and has no
+# hold check.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
-
-# The core reset synchronizer also gates ahb_hreadyout, so that no transfer is
-# taken while the register file is in reset. Only the assertion matters on that
-# path, which is bounded to one core period beyond the AHB output budget.
-set_max_delay [expr {888.889 + 1800}] -ignore_clock_latency -from [get_clocks clk_core] -to [get_ports ahb_hreadyout]

@@ -33,9 +33,9 @@ from = ["u_regs.read_hold", "u_regs.held_write", "u_regs.held_wdata", "u_regs.he
 reason = "held register access data, taken on the edge of a synchronized toggle"
 
 [[crossing]]
-scheme = "other"
-from = ["u_core_reset.u_second"]
-reason = "the core reset asserts hreadyout low at once, as its own assertion does; its release is taken through u_regs.u_core_ready_sync"
+scheme = "synchroniser"
+from = ["u_core_reset.u_second", "u_ahb_reset.u_second"]
+reason = "each side's synchronized reset enters a two-flop synchronizer on the other side's clock (u_regs.u_core_ready_sync on hclk, u_regs.u_bus_ready_sync on clk_core) and reaches nothing else there: the bus side sends no request while the core is in reset, and the core carries out no access while the bus side is in reset"
 
 [[crossing]]
 scheme = "reset"

@@ -51,8 +51,8 @@ module ahb_regs (
 
   // CORE DOMAIN
   logic        request_sync;
-  logic        request_seen;
-  logic        request_new;
+  logic        request_pending;
+  logic        bus_ready_sync;
   logic        acknowledge_toggle;
   logic        access_valid;
   logic [9:0]  access_address;
@@ -95,16 +95,18 @@ module ahb_regs (
     .q   (core_ready_sync)
   );
 
+  sync_cell #(.WIDTH(1)) u_bus_ready_sync (
+    .clk (clk),
+    .d   (hrst_n),
+    .q   (bus_ready_sync)
+  );
+
   // BUS SIDE
-  // hreadyout is also gated by both synchronized resets, which assert at once
-  // and release two edges after their pins, so that no transfer is taken
-  // while either side is in reset and an address phase in those edges is held
-  // by the master instead of being lost. The core reset reaches this output
-  // without a synchronizer on purpose: only its assertion needs to be fast,
-  // and its release is seen again through core_ready_sync.
+  // hreadyout comes from hclk registers alone. A core reset only holds an
+  // access in its data phase, because the request waits for core_ready_sync.
   logic hreadyout_q;
 
-  assign ahb_hreadyout = hreadyout_q && hrst_n && rst_n;
+  assign ahb_hreadyout = hreadyout_q && hrst_n;
   assign bus_start     = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign ahb_hresp = 1'b0;
 
@@ -174,24 +176,22 @@ module ahb_regs (
   end
 
   // REQUEST DETECT
-  // In reset the core takes the current toggle as seen and answers it, so
-  // an access in flight at a core reset completes with no effect.
-  assign request_new = (request_sync != request_seen);
-
-  always_ff @(posedge clk) begin
-    request_seen <= request_sync;
-  end
+  // A request stays pending until the core answers it out of reset, so an
+  // access that meets a core reset is carried out once the reset ends. Only
+  // the bus reset aligns the acknowledge with the request, which clears both
+  // halves of the handshake without an answer.
+  assign request_pending = (request_sync != acknowledge_toggle);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
     end else begin
-      access_valid <= request_new;
+      access_valid <= request_pending && !access_valid && bus_ready_sync;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_new) begin
+    if (request_pending && !access_valid) begin
       access_address <= held_address;
       access_write   <= held_write;
       access_wdata   <= held_wdata;
@@ -234,13 +234,18 @@ module ahb_regs (
   end
 
   // ACCESS AND ANSWER
+  // Neither the answer nor the read data is touched by the core reset, which
+  // would otherwise complete a pending access or one whose answer is still
+  // crossing with wrong data.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bus_ready_sync || (rst_n && access_valid)) begin
       acknowledge_toggle <= request_sync;
-      read_hold          <= '0;
-    end else if (access_valid) begin
-      acknowledge_toggle <= request_seen;
-      read_hold          <= read_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && access_valid) begin
+      read_hold <= read_value;
     end
   end
 
