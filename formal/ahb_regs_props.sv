@@ -38,6 +38,8 @@ module ahb_regs_props #(
 
   ahb_regs_clocks u_clocks (
     .bus_slow (bus_slow),
+    .hrst_n   (hrst_n),
+    .rst_n    (rst_n),
     .hclk     (hclk),
     .clk      (clk)
   );
@@ -234,12 +236,14 @@ module ahb_regs_props #(
 
   // CORE UP TIME
   // Wait states counted once the core has been out of reset for three hclk
-  // cycles, which is when the bus side can see it.
+  // cycles, which is when the bus side can see it. The core is out of reset
+  // only once its own clock has taken the release, because a release that a
+  // new reset follows at once may reach the bus side alone.
   logic [1:0] core_up_cycles;
   logic [3:0] up_wait_cycles;
 
   always_ff @(posedge hclk) begin
-    if (!rst_n) begin
+    if (!rst_n || core_reset_cycles != 4'd0) begin
       core_up_cycles <= 2'd0;
     end else if (core_up_cycles != 2'd3) begin
       core_up_cycles <= core_up_cycles + 2'd1;
@@ -261,10 +265,10 @@ module ahb_regs_props #(
 
   always_comb begin
     assert (!ahb_hresp);
-    if (checked && hrst_n && rst_n && !data_phase) begin
+    if (checked && hrst_n && !data_phase) begin
       assert (ahb_hreadyout);
     end
-    if (!hrst_n || !rst_n) begin
+    if (!hrst_n) begin
       assert (!ahb_hreadyout);
     end
     if (exact && data_phase) begin

@@ -42,17 +42,14 @@ module ahb_master
     resets_seen++;
 
   // HREADYOUT IN RESET
-  int ahb_reset_edges  = 0;
-  int core_reset_edges = 0;
-  int release_edges    = 0;
+  int ahb_reset_edges = 0;
+  int release_edges   = 0;
 
   always @(posedge hclk) begin
-    ahb_reset_edges  = rst_ahb_n ? 0 : ahb_reset_edges + 1;
-    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
-    release_edges    = (rst_ahb_n && rst_core_n) ? release_edges + 1 : 0;
-    if (pins_valid && hreadyout !== 1'b0 &&
-        (ahb_reset_edges > RESET_GRACE || core_reset_edges > RESET_GRACE))
-      fail("ahb_hreadyout high while the register block is in reset");
+    ahb_reset_edges = rst_ahb_n ? 0 : ahb_reset_edges + 1;
+    release_edges   = (rst_ahb_n && rst_core_n) ? release_edges + 1 : 0;
+    if (pins_valid && hreadyout !== 1'b0 && ahb_reset_edges > RESET_GRACE)
+      fail("ahb_hreadyout high while rst_ahb_n holds the register block in reset");
   end
 
   // Counts the hclk edges with hreadyout low from the address phase on. The

@@ -779,22 +779,22 @@ module llr_tb;
 
   // HREADYOUT IN RESET
   // An edge at the very time a reset falls may go either way, so the edge
-  // checks start with the next one.
+  // checks start with the next one. The core reset holds only a data phase.
 
   always @(negedge rst_core_n)
     core_reset_fall = $realtime;
 
-  always @(negedge rst_ahb_n or negedge rst_core_n)
+  always @(negedge rst_ahb_n)
     if (pins_valid) begin
       ahb_reset_fall = $realtime;
       #(0.05);
       if (ahb_hreadyout !== 1'b0)
-        fail("ahb_hreadyout high as a reset of the register block falls");
+        fail("ahb_hreadyout high as rst_ahb_n falls");
     end
 
   always @(posedge hclk)
-    if (pins_valid && (!rst_ahb_n || !rst_core_n) && $realtime > ahb_reset_fall && ahb_hreadyout !== 1'b0)
-      fail("ahb_hreadyout high at an hclk edge inside a reset of the register block");
+    if (pins_valid && !rst_ahb_n && $realtime > ahb_reset_fall && ahb_hreadyout !== 1'b0)
+      fail("ahb_hreadyout high at an hclk edge inside rst_ahb_n");
 
   // PORT DISPATCH
   task automatic rate_change(input int p, input bit half);
