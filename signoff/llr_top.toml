@@ -70,12 +70,13 @@ output_ns = [1.0, 2.0]
 # htrans[1], which NONSEQ and SEQ share.
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata[*]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "register fields end at bit 15, accesses are word-aligned, and a transfer is told by htrans[1] alone (Interface, Registers)"
 
-# Read-data bits above every register's fields read 0, and the block never
-# gives an ERROR response.
+# Every register field lies in bits 15:0, and above them only the ID value
+# 0x4C4C5201 sets bits (18, 19, 22, 26, 27 and 30). The remaining read-data
+# bits are 0 at every address, and the block never gives an ERROR response.
 [[allow]]
 what = "constant_output"
-names = ["ahb_hrdata[*]", "ahb_hresp"]
-reason = "bits above every register's fields read 0, and an undefined address reads 0 and ignores writes instead of an ERROR response (Interface, Registers)"
+names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]", "ahb_hresp"]
+reason = "no register field and no ID bit lies on these bits, which read 0 at every address, and an undefined address reads 0 and ignores writes instead of an ERROR response (Interface, Registers)"
