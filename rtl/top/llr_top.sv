@@ -728,6 +728,7 @@ module llr_top (
       .nack_seq          (nack_seq[p]),
       .link_init         (link_init[p]),
       .link_up           (link_up[p]),
+      .port_rst_n        (tx_skid_port_rst_n),
       .tx_free           (tx_free[p]),
       .tx_write          (tx_valid[p]),
       .replay_timeout    (replay_timeout),

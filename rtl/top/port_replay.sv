@@ -12,6 +12,7 @@ module port_replay #(
   input  logic [11:0]   nack_seq,
   input  logic          link_init,
   input  logic          link_up,
+  input  logic          port_rst_n,       // rst_portN_n synchronized, for the latency check
   input  logic [3:0]    tx_free,
   input  logic          tx_write,
 
@@ -465,15 +466,23 @@ module port_replay #(
 
   // REPLAY LATENCY
   // From the frame-table read that starts a replay to the first TX FIFO write,
-  // at most 8 core cycles, unless an ACK or a restart ends the replay first.
+  // at most 8 core cycles, unless an ACK ends the replay first. A port reset
+  // or a link restart between the read and the check exempts it, because the
+  // TX FIFO can go into reset before the restart reaches here.
   logic served;
+  logic link_reset;
 
-  assign served = tx_write | !active;
+  assign served     = tx_write | !active;
+  assign link_reset = link_init | !port_rst_n;
 
   property replay_latency;
     @(posedge clk) disable iff (!rst_n)
-      $past(start_read, 8) |-> (served | $past(served, 1) | $past(served, 2) | $past(served, 3) |
-                                $past(served, 4) | $past(served, 5) | $past(served, 6) | $past(served, 7));
+      $past(start_read, 8) &
+      !(link_reset | $past(link_reset, 1) | $past(link_reset, 2) | $past(link_reset, 3) |
+        $past(link_reset, 4) | $past(link_reset, 5) | $past(link_reset, 6) | $past(link_reset, 7) |
+        $past(link_reset, 8))
+      |-> (served | $past(served, 1) | $past(served, 2) | $past(served, 3) |
+           $past(served, 4) | $past(served, 5) | $past(served, 6) | $past(served, 7));
   endproperty
 
   assert property (replay_latency);
