@@ -82,12 +82,15 @@ module port_replay #(
   logic [11:0]  ack_behind;
   logic         ack_ok;
   logic         all_acked;
-  logic         ack_covers;             // the ACK reaches the next sequence number
+  logic [11:0]  ack_end;                // end_seq when the ACK was registered
+  logic         ack_covers;             // the ACK retires every frame complete when it came
+  logic [11:0]  oldest_next;
 
   // REPLAY STATE
   logic         active;
   logic         request_pending;
   logic [11:0]  request_seq;
+  logic         started;                // this replay has read the frame table
   logic         cutting;
   logic         restart_pending;
   logic         link_wait;
@@ -108,6 +111,21 @@ module port_replay #(
   logic         timer_fire;
   logic         take_request;
   logic [11:0]  take_seq;
+  logic         take_retired;
+  logic         replay_end;             // a covering ACK ends a replay that has read nothing
+
+  // ACK AGAINST THE REPLAY
+  logic [11:0]  nack_gap;
+  logic [11:0]  request_gap;
+  logic [11:0]  read_gap;
+  logic         nack_retired;
+  logic         request_retired;
+  logic         request_passed;         // the frame after the request is retired too
+  logic         read_passed;
+  logic         read_next_passed;
+  logic         read_ahead;             // the ACK retires the next frame to read
+  logic         read_retired;           // the next frame to read was retired last cycle
+  logic         read_restart;
 
   // FRAME TABLE PORT
   logic         start_read;
@@ -185,10 +203,12 @@ module port_replay #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_q      <= 12'd0;
+      ack_end    <= 12'd0;
       nack_q     <= 1'b0;
       nack_seq_q <= 12'd0;
     end else begin
       ack_q      <= ack_seq;
+      ack_end    <= end_seq;
       nack_q     <= nack_valid;
       nack_seq_q <= nack_seq;
     end
@@ -206,12 +226,14 @@ module port_replay #(
     end
   end
 
+  assign oldest_next  = ack_ok ? ack_q : oldest_seq;
   assign all_acked    = (oldest_seq == end_seq);
   assign window_empty = (oldest_seq == accepted_seq);
 
   // A replay stops on the registered ACK itself, a cycle before the oldest
-  // frame moves, and only while no frame is in admission.
-  assign ack_covers = (ack_q == accepted_seq) & (end_seq == accepted_seq);
+  // frame moves. The ACK is judged against the frames that were complete when
+  // it came, so an eop accepted in the meantime does not keep the replay going.
+  assign ack_covers = ack_ok & (ack_q == ack_end);
 
   // OLDEST FRAME START
   // Read lazily from the frame table. A stale start belongs to an older frame,
@@ -255,6 +277,38 @@ module port_replay #(
   assign take_request = nack_take | (timer_fire & !active & !all_acked & link_open);
   assign take_seq     = nack_take ? nack_seq_q : oldest_seq;
 
+  // RETIRED START AND NEXT FRAME
+  // The frame a replay starts from, and the next frame it reads, follow the
+  // ACK of the same cycle, so the frame table is never read for a frame that
+  // the oldest one has passed. Every frame named here lies in the window, so
+  // the ACK has retired it when their difference is 1 to 2,047.
+  // A replay whose next frame is retired starts again from the oldest frame
+  // left, because the staging entries must drain before a read that does not
+  // follow on in the region.
+  assign nack_gap    = ack_q - nack_seq_q;
+  assign request_gap = ack_q - request_seq;
+  assign read_gap    = ack_q - next_read_seq;
+
+  assign nack_retired     = !nack_gap[11] & (nack_gap != 12'd0);
+  assign request_retired  = ack_ok & !request_gap[11] & (request_gap != 12'd0);
+  assign request_passed   = ack_ok & !request_gap[11] & (request_gap[10:1] != 10'd0);
+  assign read_passed      = ack_ok & !read_gap[11] & (read_gap != 12'd0);
+  assign read_next_passed = ack_ok & !read_gap[11] & (read_gap[10:1] != 10'd0);
+
+  assign take_retired = ack_ok & (!nack_take | nack_retired);
+  assign read_ahead   = start_read ? request_passed :
+                        prefetch_read ? read_next_passed : read_passed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_retired <= 1'b0;
+    end else begin
+      read_retired <= read_ahead;
+    end
+  end
+
+  assign read_restart = read_retired & active & !request_pending & !cutting;
+
   // LINK RESTART
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,16 +350,32 @@ module port_replay #(
       end else if (cutting && flushed) begin
         active  <= 1'b0;
         cutting <= 1'b0;
+      end else if (replay_end) begin
+        active          <= 1'b0;
+        request_pending <= 1'b0;
       end else if (take_request) begin
         active          <= 1'b1;
         request_pending <= 1'b1;
-        request_seq     <= take_seq;
+        request_seq     <= take_retired ? ack_q : take_seq;
+      end else if (read_restart) begin
+        request_pending <= 1'b1;
+        request_seq     <= oldest_next;
       end else if (start_read) begin
         request_pending <= 1'b0;
+      end else if (request_pending && request_retired) begin
+        request_seq <= ack_q;
       end else if (active && !cutting && !request_pending && !cur_valid && !nxt_valid &&
                    !replay_landing && next_read_seq == end_seq && staging_empty) begin
         active <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      started <= 1'b0;
+    end else if (start_read) begin
+      started <= 1'b1;
     end
   end
 
@@ -316,6 +386,11 @@ module port_replay #(
   // new request belongs to an older one and is not taken as its answer. The
   // ACK compares are registered first, which stops a replay one cycle later
   // and keeps them off the path across the macro row.
+  // Only a replay that has read the frame table is cut. Admission was stopped
+  // at a frame boundary for that read and stays stopped until the replay
+  // ends, so the flush never meets a new frame. A replay still waiting may
+  // have a new frame in admission, including a sop taken in the cycle after
+  // the request, and it ends without a cut.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       covered <= 1'b0;
@@ -324,7 +399,8 @@ module port_replay #(
     end
   end
 
-  assign cut_request = active & covered & !cutting;
+  assign cut_request = active & covered & !cutting & started;
+  assign replay_end  = active & covered & !cutting & !started;
   assign cut_any     = link_init | cut_request;
   assign flushed     = flush_done & !cut_any;
 
@@ -337,12 +413,12 @@ module port_replay #(
   // FIFO entry, which bounds the path from this read to the FIFO write. The
   // free count is taken from the previous cycle, when no beat was written in
   // it, because the count can then only have grown.
-  assign start_read = active & request_pending & !cutting & !nack_q & admission_stopped &
+  assign start_read = active & request_pending & !cutting & !covered & !nack_q & admission_stopped &
                       staging_empty & !cut_busy & fifo_room & !fifo_written & !table_write &
                       !cur_valid & !replay_landing;
 
   assign prefetch_read = active & !request_pending & !cutting & !nxt_valid & !replay_landing &
-                         cur_valid & (next_read_seq != end_seq) & !table_write;
+                         cur_valid & (next_read_seq != end_seq) & !table_write & !read_retired;
 
   assign retire_read = !window_empty & (start_seq != oldest_seq) & !table_write &
                        !start_read & !prefetch_read & !retire_landing;
@@ -486,5 +562,25 @@ module port_replay #(
   endproperty
 
   assert property (replay_latency);
+
+  // TABLE READS AND CUTS
+  // The frame table is read only for outstanding frames, and a flush other
+  // than a link restart never meets a frame in admission.
+  logic [11:0] read_from_oldest;
+
+  assign read_from_oldest = (start_read ? request_seq : next_read_seq) - oldest_seq;
+
+  property read_outstanding;
+    @(posedge clk) disable iff (!rst_n)
+      (start_read | prefetch_read) |-> (read_from_oldest < 12'(end_seq - oldest_seq));
+  endproperty
+
+  property flush_outside_frame;
+    @(posedge clk) disable iff (!rst_n)
+      (flushing_north & !restart_pending) |-> (accepted_seq == end_seq);
+  endproperty
+
+  assert property (read_outstanding);
+  assert property (flush_outside_frame);
 
 endmodule
