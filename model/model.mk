@@ -31,8 +31,14 @@ model-faults:
 	    's/    node\[e\].held_good <= LIMIT_FULL/    node[e].held_good + node[e].held_bad <= LIMIT_FULL/' \
 	    'switch core buffer within the credit limit'
 	$(RUN_MODEL) model/pipeline.m $(MODEL_BUILD) no_drain_wait \
-	    's/      if !admitting & staging_empty() then/      if !admitting then/' \
+	    's/      if !admitting \& !adm_open \& staging_empty() then/      if !admitting then/' \
 	    'bank asked twice in one cycle'
+	$(RUN_MODEL) model/pipeline.m $(MODEL_BUILD) start_beside_sop \
+	    's/      if !admitting \& !adm_open \& staging_empty() then/      if !admitting \& staging_empty() then/' \
+	    'frame starts without its first beat'
+	$(RUN_MODEL) model/pipeline.m $(MODEL_BUILD) cut_new_frame \
+	    's/  if !rp_started then/  if !rp_started \& !chk_open then/' \
+	    'frame starts without its first beat'
 	$(RUN_MODEL) model/pipeline.m $(MODEL_BUILD) keep_cut_reads \
 	    's/      read\[k\].discard := true;/      read[k].discard := false;/' \
 	    'frame out of sequence order'

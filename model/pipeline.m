@@ -69,6 +69,7 @@ var
   -- admission
   admitting   : boolean;
   adm_index   : index_t;
+  adm_open    : boolean;                 -- ready, which follows the engine a cycle late
 
   -- staging and select
   entry       : array [bank_t] of entry_t;
@@ -203,10 +204,19 @@ begin
     chk_restart[oldest()] := chk_restart[oldest()] + 1;
   endif;
 
-  -- A replay that waits for a retired frame moves on to the oldest one.
+  -- A replay that waits for a retired frame moves on to the oldest one. A
+  -- replay whose next frame is retired starts again from the oldest one, after
+  -- the staging entries drain.
   if outstanding > 0 then
-    if (rp_state = RP_STOP | rp_state = RP_TABLE) & !is_outstanding(rp_seq) then
+    if (rp_state = RP_STOP | (rp_state = RP_TABLE & rp_first)) & !is_outstanding(rp_seq) then
       rp_seq := oldest();
+    endif;
+    if rp_state = RP_TABLE & !rp_first & !is_outstanding(rp_seq) then
+      rp_state := RP_STOP;
+      rp_seq := oldest();
+      if chk_restart[oldest()] < 2 then
+        chk_restart[oldest()] := chk_restart[oldest()] + 1;
+      endif;
     endif;
     if !isundefined(rp_restart) then
       if !is_outstanding(rp_restart) then
@@ -429,6 +439,7 @@ begin
   undefine bank_data;
   admitting := false;
   undefine adm_index;
+  adm_open := true;
   for k : bank_t do
     clear_entry(k);
     clear_read(k);
@@ -467,7 +478,9 @@ ruleset offer : offer_t; ev : event_t do
       landing : array [bank_t] of boolean;
       accepted : boolean;
       b : beat_t;
+      engine_idle : boolean;
   begin
+    engine_idle := rp_state = RP_IDLE;
     for j : bank_t do
       bank_use[j] := 0;
       landing[j] := false;
@@ -536,7 +549,7 @@ ruleset offer : offer_t; ev : event_t do
     -- replay engine
     switch rp_state
     case RP_STOP:
-      if !admitting & staging_empty() then
+      if !admitting & !adm_open & staging_empty() then
         rp_state := RP_TABLE;
         rp_first := true;
       endif;
@@ -605,7 +618,7 @@ ruleset offer : offer_t; ev : event_t do
     k := head % BANKS;
     accepted := false;
     if offer > 0 & entry[k].kind = EMPTY then
-      if !admitting & rp_state = RP_IDLE & outstanding < WINDOW & fill + offer <= REGION then
+      if !admitting & adm_open & outstanding < WINDOW & fill + offer <= REGION then
         admitting := true;
         adm_index := 0;
         table[next_seq].start := head;
@@ -637,6 +650,9 @@ ruleset offer : offer_t; ev : event_t do
 
     -- partner requests, seen by the engine from the next cycle
     take_event(ev);
+
+    -- admission's ready for the next cycle, from the engine at the start of this one
+    adm_open := engine_idle;
 
     -- PCS side of the TX FIFO, one beat every second cycle
     if pcs_turn & fifo_count > 0 then
