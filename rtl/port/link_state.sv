@@ -7,6 +7,7 @@ module link_state (
   input  logic [11:0] ctrl_tag,      // restart tag field of INIT and ANSWER
   input  logic [11:0] own_tag,
   input  logic        data_good,
+  input  logic        init_sent,     // an INIT of ours leaves at this edge
   input  logic        credit_settled,
   output logic [1:0]  state,
   output logic        restart,
@@ -31,12 +32,15 @@ module link_state (
   logic got_run;
   logic run_seen;
   logic link_ready;
+  logic own_init_sent;
 
   // An ANSWER that reaches us in INIT may answer an INIT sent before our last
-  // link reset, so only one that returns our own tag counts there.
+  // link reset, so it counts there only once an INIT of ours has left since
+  // the reset, and only with our own tag.
   assign got_init   = ctrl_valid && (ctrl_op == OP_INIT);
   assign got_answer = ctrl_valid && (ctrl_op == OP_ANSWER) &&
-                      ((state == STATE_ANSWER) || ((state == STATE_INIT) && (ctrl_tag == own_tag)));
+                      ((state == STATE_ANSWER) ||
+                       ((state == STATE_INIT) && own_init_sent && (ctrl_tag == own_tag)));
   assign got_run    = ctrl_valid && (ctrl_op == OP_RUN) && (state != STATE_INIT);
 
   // The first cycle out of reset is a restart.
@@ -68,6 +72,16 @@ module link_state (
       answer_owed <= 1'b0;
     end else if (got_init) begin
       answer_owed <= 1'b1;
+    end
+  end
+
+  // OWN INIT SENT
+  // Kept through a restart on the partner's INIT, which leaves our tag as it is.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_init_sent <= 1'b0;
+    end else if (init_sent) begin
+      own_init_sent <= 1'b1;
     end
   end
 

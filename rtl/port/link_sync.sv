@@ -28,6 +28,7 @@ module link_sync (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        rst_link_n,
+  input  logic        rst_port_raw_n,       // port reset pin, unsynchronized
   input  logic        tx_fifo_empty,
   input  logic        rx_idle,
   input  logic        rx_valid,
@@ -317,9 +318,9 @@ module link_sync (
   );
 
   // RESTART TAG
-  // The tag steps only in the first core cycles of a link reset, while the
-  // port domain is held in reset for at least 8 port cycles, so every bit has
-  // settled through the synchronizer before the port sends its first INIT.
+  // The tag changes only within 3 core cycles of a reset pin falling, while
+  // the port domain is held in reset for at least 8 port cycles, so every bit
+  // has settled through the synchronizer before the port sends its first INIT.
   sync_cell #(.WIDTH(12)) u_tag_sync (
     .clk (clk_port),
     .d   (tag_core),
@@ -346,12 +347,21 @@ module link_sync (
   // ---------------------------------------------------------------------------
 
   // RESTART TAG
-  // Cleared only by rst_core_n and stepped once per link reset, so an ANSWER
-  // to an INIT from before the reset returns a different tag.
+  // The tag has no reset of its own. It is cleared only while rst_core_n and
+  // rst_port_n are asserted together, as at power-up, and stepped once at the
+  // start of every other reset of the link, a core reset alone included. An
+  // ANSWER to an INIT from before the reset then returns a different tag.
+  logic port_reset_core_n;
   logic tag_stepped;
 
+  sync_cell u_port_reset_sync (
+    .clk (clk_core),
+    .d   (rst_port_raw_n),
+    .q   (port_reset_core_n)
+  );
+
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_core_n && !port_reset_core_n) begin
       tag_core    <= '0;
       tag_stepped <= 1'b1;
     end else if (!rst_link_n) begin

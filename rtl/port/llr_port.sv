@@ -186,6 +186,7 @@ module llr_port #(
   logic [11:0] restart_tag;
   logic [11:0] answer_tag;
   logic        answer_owed;
+  logic        init_sent;
 
   tx_link u_tx_link (
     .clk             (clk_port),
@@ -212,6 +213,7 @@ module llr_port #(
     .answer_owed     (answer_owed),
     .run_ctrl_sent   (run_ctrl_sent),
     .run_nack_sent   (run_nack_sent),
+    .init_sent       (init_sent),
     .busy            (tx_busy),
     .pcs_tx_valid    (tx_valid_registered),
     .pcs_tx_ready    (pcs_tx_ready),
@@ -312,6 +314,7 @@ module llr_port #(
     .ctrl_tag       (ctrl_nack_seq),
     .own_tag        (restart_tag),
     .data_good      (data_good),
+    .init_sent      (init_sent),
     .credit_settled (credit_settled),
     .state          (link_state_value),
     .restart        (restart),
@@ -351,6 +354,7 @@ module llr_port #(
     .clk_core             (clk_core_root),
     .rst_core_n           (rst_core_sync_n),
     .rst_link_n           (rst_link_core_n),
+    .rst_port_raw_n       (rst_port_n),
     .tx_fifo_empty        (tx_fifo_empty),
     .rx_idle              (rx_idle),
     .rx_valid             (core_rx_valid),

@@ -28,6 +28,7 @@ module tx_link (
   input  logic         answer_owed,
   output logic         run_ctrl_sent,
   output logic         run_nack_sent,
+  output logic         init_sent,       // an INIT beat leaves at this edge
   output logic         busy,
 
   // PCS
@@ -97,6 +98,7 @@ module tx_link (
   logic [255:0] with_fcs;
   logic         data_in_flight;
   logic         out_data_frame;
+  logic         out_init;
 
   assign advance   = !pcs_tx_valid || pcs_tx_ready;
   assign run_state = (link_state == STATE_RUN);
@@ -355,6 +357,17 @@ module tx_link (
       out_data_frame <= stage_valid[4] && stage_data_frame[4];
     end
   end
+
+  // INIT LEAVING
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_init <= 1'b0;
+    end else if (advance) begin
+      out_init <= stage_valid[4] && !stage_data_frame[4] && (stage_data[4][5:4] == OP_INIT);
+    end
+  end
+
+  assign init_sent = pcs_tx_valid && pcs_tx_ready && out_init;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
