@@ -85,17 +85,32 @@ as a free choice, and steps that end's tag. At most two resets come between
 two idle points, the tag counts modulo 3, and the checker shifts each end's
 tags so that its own tag is always 0.
 
+A core reset alone steps the tag in the same way, so the link reset stands
+for it as far as the link states go. It adds only that B's switch core drops
+the beats it holds and that B's returned-credit counts restart at 0. That
+rule (``CORE_RESET``) takes the run past five minutes and is left out of it.
+With it set, the run covered 5,119,228 states with 49,090,590 rules fired in
+378 s, with no error and liveness proved. Only B receives data, so a core
+reset of A would be the same as its link reset.
+
+An end in INIT takes an ANSWER of its own tag only once it has sent an INIT
+since its last reset. In the main run no such ANSWER can arrive earlier,
+because no tag comes back within the reset budget, so the model keeps this
+flag only in the run with overlapping resets below.
+
 The model leaves out traffic classes, frame lengths above one beat, the RX
 FIFO drop (it acts like a lost frame), the cut of a replayed frame by an ACK
-(it acts like a corrupted frame), ``rst_core_n``, and the timing of every
-interval. Intervals are taken as free choices, so a repeat interval shorter or
-longer than the round trip is covered. An end in INIT may send INIT or ANSWER
-in any order, which covers the alternation of the RTL.
+(it acts like a corrupted frame), and the timing of every interval.
+Intervals are taken as free choices, so a repeat interval shorter or longer
+than the round trip is covered. An end in INIT may send INIT or ANSWER in any
+order, which covers the alternation of the RTL.
 
-``rst_core_n`` is left out because it sets the tag back to 0, and the stale
-ANSWER of finding 1 then comes back whenever the end's last INIT before the
-core reset also carried tag 0. The block keeps no state through a core reset
-that could tell the two epochs apart, so this case is open.
+Core and link resets of one end that overlap are left out of the main run.
+They clear the tag to 0, as power-up does, so the stale ANSWER of finding 1
+comes back when the end's previous epoch also had tag 0 (finding 5). The run
+``make model-overlap`` sets ``OVERLAP_RESET``, which adds that reset for
+either end outside a rate change and tracks which tag value is 0 at each end.
+It must stop on the check "ACK beyond the last frame sent".
 
 Pipeline model
 --------------
@@ -167,7 +182,7 @@ Findings
      - test case
    * - 1
      - An ANSWER repeated before a reset is taken as the answer to the new INIT. B sends INIT and A answers twice. B runs on the first ANSWER and A admits frame 0 behind the second. B is reset, takes the second ANSWER in INIT and goes to RUN, then delivers frame 0 of the old epoch. A restarts on B's new INIT and then gets ack 1 with its next sequence number at 0, so its next new frame would be dropped as a duplicate and acknowledged.
-     - INIT carries a restart tag that the end steps at every link reset, and ANSWER returns the tag of the INIT it answers. An end in INIT goes to RUN only on an ANSWER with its own tag. The 12-bit tag sits in bits 31:20, which hold ``nack_seq`` in RUN (Interface, "Restart tag").
+     - INIT carries a restart tag that the end steps at every reset, and ANSWER returns the tag of the INIT it answers. An end in INIT goes to RUN only on an ANSWER with its own tag, once it has sent an INIT since its reset. The 12-bit tag sits in bits 31:20, which hold ``nack_seq`` in RUN (Interface, "Restart tag").
      - ``model_link_stale_answer.txt``
    * - 2
      - A repeated INIT reaches an end that has just been reset. B sends INIT twice and A answers the first, so B runs. A is reset, takes B's second INIT in INIT, goes to ANSWER, and then to RUN on B's RUN frame, although B never restarted for A's reset. Frames admitted by A are then numbered from 0 while B expects the old count. In the trace B is reset as well, delivers A's frame 0 and sends ack 1 after A restarted again.
@@ -181,11 +196,15 @@ Findings
      - The switch core holds the beats of a frame ended with ``err`` on top of the credit limit. A admits a 2-beat frame against a limit of 3 and the timer resends it. The first copy is corrupted and delivered with ``err``, and the good copy follows, so the switch core holds 4 beats. At full size the excess is one err frame of up to 128 beats.
      - The switch core must free the beats of an err frame at its ``eop``, or hold a maximum frame of headroom for each class. The model checks the credited beats and lets the switch core hold one err frame at a time.
      - ``model_link_err_beats.txt``
+   * - 5
+     - Overlapping core and link resets bring the stale ANSWER of finding 1 back. Both ends power up with tag 0, each takes the other's INIT and answers it from INIT, and A answers twice. Both run, and A admits frame 0 behind its second ANSWER. B's two resets overlap, which clears its tag to 0 again, and B sends INIT. A restarts on it (frame 0 discarded) and goes to ANSWER. B then takes A's second ANSWER, which carries tag 0, runs, delivers the old frame 0 and sends ack 1, which A receives with its next sequence number at 0.
+     - Open. Power-up asserts both resets and the tag must then be known, so a reset with both asserted clears it, and nothing in the block tells such a reset from power-up. The case needs a stale ANSWER of tag 0 that reaches the end after its first INIT of the new epoch, while its previous epoch also had tag 0.
+     - ``make model-overlap``
 
-With these decisions the link model found no further fault. The pipeline
-model found faults only in its own first versions (the select pointer, and a
-stopped replay that had not yet moved the select), and none in the plan's
-rules.
+With these decisions the link model found no further fault outside finding 5.
+The pipeline model found faults only in its own first versions (the select
+pointer, and a stopped replay that had not yet moved the select), and none in
+the plan's rules.
 
 Decisions
 ---------
@@ -228,11 +247,15 @@ Runs
 that reaches the time-out fails, and ``MODEL_LIMIT`` shortens it (the
 pipeline model was seen to fail with a limit of 10 s). Every seeded fault of
 ``make model-faults`` stops on its check within 20 seconds.
-The link figures below are from ``make model-link`` on the model of commit
-``53696d7``, which matches the RTL with the restart tag (commit ``b376275``). The run before it, with
-the same rules but bad data in ANSWER dropped, covered 4,823,924 states in
-239 s to 272 s on this machine. The time varies by about 10% with load, which
-is about the margin left to the time-out.
+The link figures below are from ``make model-link`` on the model that
+matches the RTL of commit ``27a932e``, in which a core reset alone steps the
+tag. Its main run has the same states as that of commit ``53696d7``, because
+the rules added since are switched off in it. The run before that, with the
+same rules but bad data in ANSWER dropped, covered 4,823,924 states in 239 s
+to 272 s on this machine. The time varies by about 10% with load, which is
+about the margin left to the time-out. On a machine shared with other runs
+(load average 5 to 10) the same run took 291 s and 301 s, and reached the
+time-out once.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +268,18 @@ is about the margin left to the time-out.
    * - link
      - 4,841,060
      - 44,336,307
-     - 269 s
+     - 269 s (291 s under load)
      - no error, liveness proved
+   * - link, ``CORE_RESET`` set
+     - 5,119,228
+     - 49,090,590
+     - 378 s under load
+     - no error, liveness proved
+   * - link, ``OVERLAP_RESET`` set
+     - 235,497
+     - 1,488,984
+     - 5 s
+     - stops on "ACK beyond the last frame sent" (finding 5)
    * - pipeline, first version
      - 2,650,000 (742,247 still queued)
      - 68,679,077

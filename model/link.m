@@ -14,6 +14,16 @@ const
   TAG_MOD       : 3;
   HELD_MAX      : 7;
 
+  -- A core reset alone steps the tag as a link reset does, and adds only
+  -- the loss of the beats that the switch core holds. It is left out of the
+  -- main run, which it takes past the time limit.
+  CORE_RESET    : false;
+
+  -- The core and link resets of one end can overlap, which clears the tag
+  -- instead of stepping it. That case is open, and a run with this set to
+  -- true stops on it.
+  OVERLAP_RESET : false;
+
 type
   end_t    : enum { A, B };
   seq_t    : 0..SEQ_MOD-1;
@@ -54,6 +64,8 @@ type
     link_up     : boolean;
     tag         : tag_t;                      -- stepped at every reset
     answer_tag  : tag_t;                      -- tag of the INIT that restarted us
+    init_sent   : boolean;                    -- INIT sent since our last reset, INIT only, with OVERLAP_RESET only
+    zero_tag    : tag_t;                      -- our tag value 0, with OVERLAP_RESET only
 
     next_seq    : seq_t;
     outstanding : window_t;
@@ -299,6 +311,9 @@ begin
     if !isundefined(node[p].answer_tag) then
       node[p].answer_tag := (node[p].answer_tag - offset + TAG_MOD) % TAG_MOD;
     endif;
+    if !isundefined(node[e].zero_tag) then
+      node[e].zero_tag := (node[e].zero_tag - offset + TAG_MOD) % TAG_MOD;
+    endif;
   endif;
 end;
 
@@ -339,10 +354,22 @@ begin
   node[e].nack_state  := NACK_IDLE;
 end;
 
+-- Without overlapping resets no ANSWER of our own tag can reach us before
+-- our first INIT after a reset, so the flag is kept only in the run with
+-- them, which saves states.
+function own_init_sent(e : end_t) : boolean;
+begin
+  if OVERLAP_RESET then
+    return node[e].init_sent;
+  endif;
+  return true;
+end;
+
 procedure enter_run(e : end_t);
 begin
   node[e].state := RUN;
   undefine node[e].answer_tag;
+  undefine node[e].init_sent;
 end;
 
 procedure take_control(e : end_t; m : frame_t);
@@ -428,8 +455,8 @@ end;
 -- Data and RUN frames reach an end in INIT only from the partner's previous
 -- epoch, so they are dropped. An end in INIT that takes the partner's INIT
 -- restarts and answers it but stays in INIT, and it runs only on an ANSWER
--- that carries its own tag. Either ANSWER or INIT alone can be a repeat sent
--- before our last reset.
+-- that carries its own tag, once it has sent an INIT since its last reset.
+-- Either ANSWER or INIT alone can be a repeat sent before our last reset.
 procedure accept(e : end_t; p : end_t; m : frame_t);
 begin
   if m.bad then
@@ -450,8 +477,10 @@ begin
     switch node[e].state
     case INIT:
       if m.tag = node[e].tag then
-        enter_run(e);
-        node[e].credit_ref := m.credit;
+        if own_init_sent(e) then
+          enter_run(e);
+          node[e].credit_ref := m.credit;
+        endif;
       endif;
     case ANSWER:
       assert m.credit = node[e].credit_ref "epoch base changed within one epoch";
@@ -494,6 +523,10 @@ begin
     node[e].state       := INIT;
     node[e].link_up     := false;
     node[e].tag         := 0;
+    if OVERLAP_RESET then
+      node[e].init_sent := false;
+      node[e].zero_tag  := 0;
+    endif;
     node[e].next_seq    := 0;
     node[e].outstanding := 0;
     node[e].replaying   := false;
@@ -585,6 +618,9 @@ ruleset e : end_t do
     case INIT:
       f := control_frame(CTRL_INIT, base(e));
       f.tag := node[e].tag;
+      if OVERLAP_RESET then
+        node[e].init_sent := true;
+      endif;
     case ANSWER:
       f := control_frame(CTRL_ANSWER, base(e));
       f.tag := node[e].answer_tag;
@@ -706,15 +742,54 @@ end;
 
 -- RESETS
 
+procedure reset_link(e : end_t);
+begin
+  budget := budget - 1;
+  restart(e);
+  node[e].state := INIT;
+  if OVERLAP_RESET then
+    node[e].init_sent := false;
+  endif;
+end;
+
+-- The core reset also resets our switch core, which drops the beats it
+-- holds, and our returned-credit counts restart at 0. Only B's switch core
+-- receives data, so a core reset of A is the same as its link reset and is
+-- not repeated. Overlapping resets during a rate change are left out.
+procedure reset_core(e : end_t);
+begin
+  reset_link(e);
+  node[e].held_good := 0;
+  node[e].held_bad  := 0;
+  node[e].deficit   := 0;
+  node[e].returned  := 0;
+end;
+
 ruleset e : end_t do
   rule "link reset"
     budget > 0
   ==>
   begin
-    budget := budget - 1;
-    restart(e);
-    node[e].state := INIT;
+    reset_link(e);
     node[e].tag := (node[e].tag + 1) % TAG_MOD;
+    canonical();
+  end;
+
+  rule "core reset"
+    CORE_RESET & e = B & budget > 0
+  ==>
+  begin
+    reset_core(e);
+    node[e].tag := (node[e].tag + 1) % TAG_MOD;
+    canonical();
+  end;
+
+  rule "core and link reset together"
+    OVERLAP_RESET & budget > 0 & !node[e].draining
+  ==>
+  begin
+    reset_core(e);
+    node[e].tag := node[e].zero_tag;
     canonical();
   end;
 end;

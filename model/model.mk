@@ -3,7 +3,7 @@
 MODEL_BUILD := build/model
 RUN_MODEL := scripts/run_model.sh
 
-.PHONY: model model-link model-pipeline model-faults
+.PHONY: model model-link model-pipeline model-faults model-overlap
 
 model: model-link model-pipeline
 
@@ -36,3 +36,12 @@ model-faults:
 	$(RUN_MODEL) model/pipeline.m $(MODEL_BUILD) keep_cut_reads \
 	    's/      read\[k\].discard := true;/      read[k].discard := false;/' \
 	    'frame out of sequence order'
+
+# OPEN CASE
+# Overlapping core and link resets clear the restart tag as power-up does,
+# and the run must stop on the stale ANSWER that this lets through.
+
+model-overlap:
+	$(RUN_MODEL) model/link.m $(MODEL_BUILD) overlap \
+	    's/  OVERLAP_RESET : false;/  OVERLAP_RESET : true;/' \
+	    'ACK beyond the last frame sent'
