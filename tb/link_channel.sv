@@ -36,6 +36,7 @@ module link_channel
   localparam int HOLD = 5;
 
   bit check_stream = !TOWARD_DUT;
+  bit keep_unready = 0;     // a beat not taken stays on the pins
 
   // STATE
   beat_t   line[$];
@@ -188,12 +189,20 @@ module link_channel
   // OUTPUT
   always @(posedge clk_out) begin
     bit    present;
+    bit    waiting;
     beat_t beat;
+    waiting = keep_unready && out_valid && !out_ready;
     // A receiver in reset loses the rest of the frame
-    if (out_valid && !out_ready)
+    if (out_valid && !out_ready && !waiting)
       out_discarding = !out_eop;
-    present = 0;
-    while (line.size() > 0 && line[0].due <= $realtime) begin
+    present = waiting;
+    if (waiting) begin
+      beat.data = out_data;
+      beat.sop  = out_sop;
+      beat.eop  = out_eop;
+      beat.len  = out_len;
+    end
+    while (!waiting && line.size() > 0 && line[0].due <= $realtime) begin
       if (out_discarding && !line[0].sop) begin
         out_discarding = !line[0].eop;
         void'(line.pop_front());

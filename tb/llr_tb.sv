@@ -1701,6 +1701,147 @@ module llr_tb;
     core_free_hold[p][0][class_held] = 0;
   endtask
 
+  // RATE AT A PORT RESET
+  task automatic far_reset_rate_level(input int p, input bit half);
+    case (p)
+      0: g_port[0].u_far.reset_rate_level(half);
+      1: g_port[1].u_far.reset_rate_level(half);
+      2: g_port[2].u_far.reset_rate_level(half);
+      default: g_port[3].u_far.reset_rate_level(half);
+    endcase
+  endtask
+
+  task automatic far_rate_request(input int p, input bit half);
+    case (p)
+      0: g_port[0].u_far.rate_request_open(half);
+      1: g_port[1].u_far.rate_request_open(half);
+      2: g_port[2].u_far.rate_request_open(half);
+      default: g_port[3].u_far.rate_request_open(half);
+    endcase
+  endtask
+
+  task automatic far_rate_close(input int p, input real timeout_ns, output bit acked, output bit ended);
+    case (p)
+      0: g_port[0].u_far.rate_request_close(timeout_ns, acked, ended);
+      1: g_port[1].u_far.rate_request_close(timeout_ns, acked, ended);
+      2: g_port[2].u_far.rate_request_close(timeout_ns, acked, ended);
+      default: g_port[3].u_far.rate_request_close(timeout_ns, acked, ended);
+    endcase
+  endtask
+
+  // rst_portN_n for 8 cycles of clk_ph, the minimum at either rate. The PHY
+  // sets its new level in the first port cycle of the reset, and the
+  // partner is reset with the block.
+  task automatic rate_port_reset(input int p, input bit half);
+    fork
+      pulse_reset(2 + p, 16.0 * pf_period + 0.02);
+      begin
+        #(0.3);
+        far_reset_rate_level(p, half);
+        partner_link_reset[p] = 1;
+      end
+    join
+    partner_link_reset[p] = 0;
+  endtask
+
+  // The link must return at the PHY's level with no rate change pending,
+  // and carry frames both ways with no bad frame on either side.
+  task automatic rate_link_check(input int p, input bit half, input int restarts, input string what);
+    realtime     released;
+    logic [31:0] status;
+    int          partner_crc;
+    int          block_crc;
+    int          block_crc_after;
+    longint      tx_beats;
+    longint      rx_beats;
+    int          to_partner;
+    int          from_partner;
+    int          least_beats;
+    released = $realtime;
+    wait_port_up(p, restarts, 6000.0);
+    forever begin
+      reg_read(REG_STATUS + 12'(32 * p), status);
+      if ((status[0] && !status[2]) || $realtime > released + 8000.0)
+        break;
+      #(50.0);
+    end
+    $display("RATE RESET port %0d %s: STATUS 0x%0h %0.0f ns after the release", p, what, status[3:0],
+             $realtime - released);
+    if (status[2:0] != {1'b0, half, 1'b1})
+      fail($sformatf("STATUS[%0d] = 0x%0h after %s, expected the link up at %s with no rate change pending",
+                     p, status, what, half ? "100G" : "200G"));
+
+    // Traffic at the new rate
+    partner_crc  = probe_partner_crc[p];
+    counter(p, REG_CRC_ERRORS, block_crc);
+    tx_beats     = probe_tx_beats[p];
+    rx_beats     = probe_rx_beats[p];
+    to_partner   = delivered_frames[2 * p];
+    from_partner = delivered_frames[2 * p + 1];
+    #(800.0);
+    counter(p, REG_CRC_ERRORS, block_crc_after);
+    least_beats = int'(800.0 / port_period(p) / 4.0);
+    $display("RATE RESET port %0d %s: %0d beats out and %0d in, %0d and %0d frames delivered in 800 ns", p, what,
+             probe_tx_beats[p] - tx_beats, probe_rx_beats[p] - rx_beats,
+             delivered_frames[2 * p] - to_partner, delivered_frames[2 * p + 1] - from_partner);
+    if (probe_tx_beats[p] - tx_beats < least_beats || probe_rx_beats[p] - rx_beats < least_beats)
+      fail($sformatf("port %0d: %0d beats out and %0d in within 800 ns after %s, expected at least %0d each",
+                     p, probe_tx_beats[p] - tx_beats, probe_rx_beats[p] - rx_beats, what, least_beats));
+    if (delivered_frames[2 * p] == to_partner || delivered_frames[2 * p + 1] == from_partner)
+      fail($sformatf("port %0d: no frame delivered in one direction within 800 ns after %s", p, what));
+    if (probe_partner_crc[p] != partner_crc || block_crc_after != block_crc)
+      fail($sformatf("port %0d: %0d bad frames at the partner and %0d at the block within 800 ns after %s", p,
+                     probe_partner_crc[p] - partner_crc, block_crc_after - block_crc, what));
+  endtask
+
+  // The PHY drops to 100G and returns to 200G by link resets alone, with
+  // pcsN_rate_req low.
+  task automatic rate_level_resets(input int p);
+    for (int step = 0; step < 2; step++) begin
+      bit    half;
+      int    restarts;
+      string what;
+      half     = (step == 0);
+      what     = half ? "a reset to 100G" : "a reset to 200G";
+      restarts = probe_partner_restarts[p];
+      rate_port_reset(p, half);
+      rate_link_check(p, half, restarts, what);
+    end
+  endtask
+
+  // A rate request is still waiting for pcsN_rate_ack when the link reset
+  // comes. The request stays high through the reset, so the block must
+  // acknowledge it afterwards, and the PHY then ends the handshake.
+  task automatic rate_request_resets(input int p);
+    for (int step = 0; step < 2; step++) begin
+      bit    half;
+      bit    acked;
+      bit    ended;
+      int    lead;
+      int    restarts;
+      string what;
+      half = (step == 0);
+      what = half ? "a reset during a drop" : "a reset during a return";
+      far_rate_request(p, half);
+      lead = $urandom_range(20, 48);
+      cycles(lead);
+      #(0.2);
+      if (pcs_rate_ack[p] !== 1'b0)
+        fail($sformatf("port %0d: pcs%0d_rate_ack already high %0d core cycles after the request, before the reset",
+                       p, p, lead));
+      $display("RATE RESET port %0d: rst_port%0d_n %0d core cycles after pcs%0d_rate_req rose", p, p, lead, p);
+      restarts = probe_partner_restarts[p];
+      rate_port_reset(p, half);
+      far_rate_close(p, 4000.0, acked, ended);
+      if (!acked)
+        fail($sformatf("port %0d: no pcs%0d_rate_ack within 4000 ns after %s, with the request still high",
+                       p, p, what));
+      else if (!ended)
+        fail($sformatf("port %0d: pcs%0d_rate_ack still high after the request fell, after %s", p, p, what));
+      rate_link_check(p, half, restarts, what);
+    end
+  endtask
+
   task automatic reset_phase_port(input int p, input int phase);
     int restarts;
     restarts = probe_partner_restarts[p];
@@ -1725,8 +1866,14 @@ module llr_tb;
     traffic(1);
     #(2500.0);
     fork
-      port_reset_sequence(0);
-      port_reset_sequence(1);
+      begin
+        port_reset_sequence(0);
+        rate_level_resets(0);
+      end
+      begin
+        port_reset_sequence(1);
+        rate_request_resets(1);
+      end
       port_reset_sequence(2);
       port_reset_sequence(3);
     join
@@ -2509,6 +2656,98 @@ module llr_tb;
     wait_port_up(p, restarts, 8000.0);
   endtask
 
+  task automatic far_rx_hold(input int p, input bit pause, input bit wait_ready);
+    case (p)
+      0: g_port[0].u_far.rx_hold(pause, wait_ready);
+      1: g_port[1].u_far.rx_hold(pause, wait_ready);
+      2: g_port[2].u_far.rx_hold(pause, wait_ready);
+      default: g_port[3].u_far.rx_hold(pause, wait_ready);
+    endcase
+  endtask
+
+  // Block as B, with rst_core_n in place of the link resets, so its tag is
+  // 0 in both epochs. The partner answers the block's INIT twice, and the
+  // second ANSWER and the partner's first data frame wait at pcs_rx through
+  // the second core reset. The partner then sends 8 new frames. No other
+  // traffic runs, so the core resets cut no frame on any port.
+  task automatic case_stale_answer_core(input int p);
+    realtime limit_time;
+    int      answers;
+    int      data;
+    int      restarts;
+    int      delivered;
+    int      lost;
+    int      stale;
+    int      first_type;
+    int      first_op;
+    plan_t   entry;
+    answers = partner_answers_sent(p);
+    @(posedge hclk);
+    #(0.2);
+    pulse_reset(0, 8.0 * pf_period + 0.02);
+    wait_partner_count("answer", p, answers + 1, 4000.0);
+    data = partner_data_sent(p);
+    entry.tc         = 2;
+    entry.len        = 200;
+    entry.skip_ready = 0;
+    core_plan[p][1].push_back(entry);
+    wait_partner_count("answer", p, answers + 2, 4000.0);
+    far_rx_hold(p, 1, 0);
+    wait_partner_count("data", p, data + 1, 2000.0);
+    #(channel_delay[p][1] + 200.0);
+
+    // The held frames reach pcs_rx in the first port cycle of the reset
+    restarts = probe_partner_restarts[p];
+    @(posedge hclk);
+    #(0.2);
+    fork
+      pulse_reset(0, 8.0 * pf_period + 0.02);
+      begin
+        #(0.3);
+        far_rx_hold(p, 0, 1);
+      end
+    join
+    $display("LINK stale_answer_core port %0d: core reset with the second ANSWER and a data frame waiting at pcs%0d_rx",
+             p, p);
+
+    // The first frame out of the block must be its INIT
+    first_type = -1;
+    first_op   = -1;
+    limit_time = $realtime + 2000.0;
+    while (first_type < 0 && $realtime < limit_time) begin
+      stream_edge(STREAM_PCS_RX, p);
+      #(0.3);
+      if (pcs_tx_valid[p] === 1'b1 && pcs_tx_ready[p] && pcs_tx_sop[p] === 1'b1) begin
+        first_type = int'(pcs_tx_data[p][3:0]);
+        first_op   = int'(pcs_tx_data[p][5:4]);
+      end
+    end
+    if (first_type != TYPE_CONTROL || first_op != OP_INIT)
+      fail($sformatf("port %0d: first frame after rst_core_n has type %0d op %0d, expected INIT", p, first_type, first_op));
+    wait_port_up(p, restarts, 8000.0);
+    far_rx_hold(p, 0, 0);
+
+    // Eight new frames, each delivered once and in order
+    delivered = delivered_frames[2 * p + 1];
+    lost      = lost_frames[2 * p + 1];
+    stale     = sent_q[2 * p + 1].size();
+    for (int k = 0; k < 8; k++) begin
+      entry.tc  = k;
+      entry.len = 64 + 160 * k;
+      core_plan[p][1].push_back(entry);
+    end
+    limit_time = $realtime + 3000.0;
+    while (delivered_frames[2 * p + 1] < delivered + 8 && $realtime < limit_time)
+      @(posedge clk_core);
+    #(100.0);
+    if (delivered_frames[2 * p + 1] - delivered != 8 || lost_frames[2 * p + 1] - lost != stale ||
+        sent_q[2 * p + 1].size() != 0)
+      fail($sformatf("port %0d: %0d of 8 new frames delivered, %0d lost with %0d sent before the reset, %0d waiting",
+                     p, delivered_frames[2 * p + 1] - delivered, lost_frames[2 * p + 1] - lost, stale,
+                     sent_q[2 * p + 1].size()));
+    wait_links_up(4000.0);
+  endtask
+
   // Block as A. The partner's reset sends INIT twice, the block answers the
   // first and is reset before the second arrives, behind which the partner's
   // RUN frames follow. The partner is then reset once the block sends data.
@@ -2606,6 +2845,7 @@ module llr_tb;
     bring_up(0);
     for (int p = 0; p < 4; p++)
       exact_bad_frames[p] = 1;
+    case_stale_answer_core(0);
     traffic(1);
     #(2000.0);
     fork

@@ -662,6 +662,49 @@ module port_far_end
     near_half         = half;
   endtask
 
+  // RATE ACROSS A LINK RESET
+  // The PHY takes its new level while the block's link is held in reset,
+  // and the partner restarts at the same level. A frame that the reset cut
+  // at pcs_tx is no longer in transmit.
+  task automatic reset_rate_level(input bit half);
+    set_rate_level(half);
+    window_limit = half ? 128 : 256;
+    region_limit = half ? 384 : 512;
+    tx_in_frame  = 0;
+  endtask
+
+  task automatic rate_request_open(input bit half);
+    @(posedge clk_near);
+    #(DRIVE_DELAY);
+    pcs_rate_half = half;
+    pcs_rate_req  = 1;
+  endtask
+
+  // The request stays high until the block acknowledges it, and is then
+  // lowered as in a plain rate change. It is lowered at the time limit too.
+  task automatic rate_request_close(input real timeout_ns, output bit acked, output bit ended);
+    realtime limit_time;
+    limit_time = $realtime + timeout_ns;
+    while (!pcs_rate_ack && $realtime < limit_time)
+      @(posedge clk_near);
+    acked = pcs_rate_ack;
+    @(posedge clk_near);
+    #(DRIVE_DELAY);
+    pcs_rate_req = 0;
+    while (pcs_rate_ack && $realtime < limit_time)
+      @(posedge clk_near);
+    ended = !pcs_rate_ack;
+    if (acked && ended)
+      rate_ack_fall = $realtime;
+  endtask
+
+  // Frames toward the block held at the far end, or left waiting at pcs_rx
+  // while the block's ready is low
+  task automatic rx_hold(input bit pause, input bit wait_ready);
+    rx_pause              = pause;
+    u_to_dut.keep_unready = wait_ready;
+  endtask
+
   initial begin
     near_half         = 0;
     pcs_rate_req      = 0;
