@@ -617,9 +617,11 @@ module llr_partner
   bit        client_discard = 0;
   bit        admit_open = 0;
 
+  // admit_open follows a restart only at the next client edge, so link_up
+  // closes admission at once.
   assign c_tx_ready = rst_client_n && !in_reset &&
                       (client_in_frame ||
-                       (admit_open && outstanding_beats() + beats_of(int'(c_tx_len)) <= buffer_beats));
+                       (admit_open && link_up && outstanding_beats() + beats_of(int'(c_tx_len)) <= buffer_beats));
 
   always @(posedge clk_client) begin
     logic [7:0] ready_next;
