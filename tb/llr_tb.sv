@@ -1729,12 +1729,14 @@ module llr_tb;
     endcase
   endtask
 
-  // rst_portN_n for 8 cycles of clk_ph, the minimum at either rate. The PHY
-  // sets its new level in the first port cycle of the reset, and the
-  // partner is reset with the block.
+  // rst_portN_n for 8 cycles of the old rate's port clock, which runs as
+  // the reset asserts. The PHY sets its new level in the first port cycle
+  // of the reset, and the partner is reset with the block.
   task automatic rate_port_reset(input int p, input bit half);
+    real length;
+    length = 8.0 * (half ? pf_period : 2.0 * pf_period) + 0.02;
     fork
-      pulse_reset(2 + p, 16.0 * pf_period + 0.02);
+      pulse_reset(2 + p, length);
       begin
         #(0.3);
         far_reset_rate_level(p, half);
