@@ -2667,11 +2667,11 @@ module llr_tb;
     endcase
   endtask
 
-  // Block as B, with rst_core_n in place of the link resets, so its tag is
-  // 0 in both epochs. The partner answers the block's INIT twice, and the
-  // second ANSWER and the partner's first data frame wait at pcs_rx through
-  // the second core reset. The partner then sends 8 new frames. No other
-  // traffic runs, so the core resets cut no frame on any port.
+  // Block as B, with rst_core_n in place of both link resets and no port
+  // reset since power-up. The partner answers the block's INIT twice, and
+  // the second ANSWER and the partner's first data frame wait at pcs_rx
+  // through the second core reset. The partner then sends 8 new frames. No
+  // other traffic runs, so the core resets cut no frame on any port.
   task automatic case_stale_answer_core(input int p);
     realtime limit_time;
     int      answers;
