@@ -127,7 +127,8 @@ set_input_delay {*}$core_clock 0 $core_async
 set_output_delay {*}$port_tree_clock 0 [get_ports pcs_rate_ack]
 
 # The resets assert asynchronously and are released through reset synchronizers, and
-# pcs_rate_req, pcs_rate_half and core_clk_half enter two-flop synchronizers. Each
+# pcs_rate_req, pcs_rate_half and core_clk_half enter two-flop synchronizers, as
+# rst_port_n also does on clk_core for the restart tag. Each
 # path is bounded to one core period, so that the bits of a request reach their
 # synchronizers together, and has no hold check.
 set_max_delay 888.889 -ignore_clock_latency -from [concat $phy_async $core_async]

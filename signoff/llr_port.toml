@@ -115,7 +115,14 @@ reason = "asynchronous core-side pins into two-flop synchronizers"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_sync.tag_core"]
-reason = "restart tag into a two-flop synchronizer per bit; it steps only in the first core cycles of a link reset, while the port side is held in reset for at least 8 port cycles, so every bit has settled before the port reads it"
+reason = "restart tag into a two-flop synchronizer per bit; it changes only within 3 core cycles of a reset pin falling, while the port side is held in reset for at least 8 port cycles, so every bit has settled before the port reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_port_n"]
+to = ["u_link_sync.u_port_reset_sync.*"]
+modes = ["func_full", "func_half"]
+reason = "the port reset pin into a two-flop synchronizer on clk_core, read only by the restart tag, which steps at the start of a link reset and is settled before the port side leaves reset"
 
 [[crossing]]
 scheme = "synchroniser"
