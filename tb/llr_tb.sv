@@ -2468,6 +2468,258 @@ module llr_tb;
         fail($sformatf("port %0d: REPLAYS is %0d after %s", p, value,
                        p == 3 ? "a NACK during a replay and a timer replay" : "a timer replay"));
     end
+
+    // Covering ACK while a new frame is in admission, port 0 alone
+    cover_sweep();
+
+    // Port reset in the first cycles of a replay
+    reg_write(REG_REPLAY_TIMEOUT, 32'h200);
+    restart_at_replay(-1);
+    for (int k = 0; k < SWEEP_RESTART; k++)
+      restart_at_replay(restart_lead[k]);
+    offer_frames(0, 4, 64, 4096);
+    wait_port_quiet(0, 4000.0);
+    drain(4000.0);
+  endtask
+
+  localparam int SWEEP_COVER   = 4;
+  localparam int SWEEP_RESTART = 4;
+
+  int cover_beats[SWEEP_COVER]     = '{8, 0, 30, 16};
+  int cover_timeout[SWEEP_COVER]   = '{12, 1, 4, 7};
+  int restart_lead[SWEEP_RESTART]  = '{16, 15, 14, 13};
+
+  // Frames to the partner sent since the port's last restart and not yet delivered
+  function automatic int undelivered(input int p);
+    int count;
+    count = 0;
+    foreach (sent_q[2 * p][i])
+      if (sent_q[2 * p][i].restarts == port_restarts[p])
+        count++;
+    return count;
+  endfunction
+
+  // The block takes frames once a RUN frame of the partner has reached it
+  task automatic wait_port_ready(input int p, input real timeout_ns);
+    realtime limit_time;
+    limit_time = $realtime + timeout_ns;
+    while (sw_tx_tc_ready[p] == 8'h00 && $realtime < limit_time)
+      @(posedge clk_core);
+    if (sw_tx_tc_ready[p] == 8'h00)
+      fail($sformatf("sw%0d_tx_tc_ready still low %0.0f ns after the link came up", p, timeout_ns));
+  endtask
+
+  task automatic wait_port_quiet(input int p, input real timeout_ns);
+    realtime limit_time;
+    limit_time = $realtime + timeout_ns;
+    while (!(probe_quiet[p] && undelivered(p) == 0) && $realtime < limit_time)
+      @(posedge clk_core);
+    if (!probe_quiet[p] || undelivered(p) != 0)
+      fail($sformatf("port %0d: %0d frames still undelivered after %0.0f ns", p, undelivered(p), timeout_ns));
+  endtask
+
+  // A failed case can leave port 0 without transmit, so the port is then
+  // restarted and the sweep goes on from a new epoch. The timer is set long
+  // first, so that the reset meets no replay.
+  task automatic cover_sweep();
+    bit stuck;
+    int restarts;
+    for (int k = 0; k < SWEEP_COVER; k++) begin
+      cover_in_admission(cover_beats[k], cover_timeout[k], stuck);
+      if (stuck) begin
+        reg_write(REG_REPLAY_TIMEOUT, 32'h800);
+        #(200.0);
+        restarts = probe_partner_restarts[0];
+        pulse_reset(2, 30.0);
+        wait_port_up(0, restarts, 4000.0);
+        wait_port_ready(0, 1000.0);
+      end
+    end
+  endtask
+
+  task automatic offer_frames(input int p, input int count, input int shortest, input int longest);
+    plan_t entry;
+    entry.skip_ready = 0;
+    for (int k = 0; k < count; k++) begin
+      entry.tc  = $urandom_range(7);
+      entry.len = shortest + $urandom_range(longest - shortest);
+      core_plan[p][0].push_back(entry);
+    end
+  endtask
+
+  // One core cycle of a covering-ACK case. Frames whose eop has moved at
+  // sw0_tx are the only ones that can be outstanding.
+  task automatic cover_step();
+    @(posedge clk_core);
+    if (sw_tx_valid[0] && sw_tx_ready[0] && sw_tx_eop[0])
+      g_port[0].u_far.admitted_end = (g_port[0].u_far.admitted_end + 1) & 4095;
+  endtask
+
+  // COVERING ACK AGAINST ADMISSION
+  // Port 0 alone, with a REPLAY_TIMEOUT of a few core cycles. The far end's
+  // ACKs are held while four frames go out, so timer replays of them follow
+  // one another. Two longer frames are then offered, and admission takes the
+  // first between two replays, while the next replay waits for its eop. The
+  // held ACK covers the four and is released when that frame has the given
+  // number of beats left at sw0_tx, so that it is taken while the frame is
+  // in admission or just after.
+  task automatic cover_in_admission(input int beats_left, input int timeout, output bit stuck);
+    int      base;
+    int      replays;
+    int      first_len;
+    int      beat;
+    int      ack;
+    plan_t   entry;
+    realtime release_time;
+    realtime eop_time;
+    realtime ack_time;
+    realtime limit_time;
+    stuck = 0;
+    wait_port_quiet(0, 3000.0);
+    wait_port_ready(0, 1000.0);
+    reg_write(REG_REPLAY_TIMEOUT, 32'(timeout));
+    base = probe_dut_next_seq[0];
+    g_port[0].u_far.admitted_end  = base;
+    g_port[0].u_far.retire_valid  = 0;
+    g_port[0].u_far.partial_valid = 0;
+    g_port[0].u_far.retire_latest = -1;
+    g_port[0].u_far.retire_watch  = 1;
+    g_port[0].u_far.new_cut_watch = 1;
+    channel_hold_control[0][1]    = 1;
+
+    // Held frames and their replays
+    replays = probe_replayed[0];
+    offer_frames(0, 4, 64, 1500);
+    limit_time = $realtime + 3000.0;
+    while ((seq_distance(probe_dut_next_seq[0], base) < 4 || probe_replayed[0] - replays < 3) &&
+           $realtime < limit_time)
+      cover_step();
+    if (probe_replayed[0] - replays < 3)
+      fail($sformatf("port 0: %0d replays while the ACK was held, REPLAY_TIMEOUT %0d", probe_replayed[0] - replays, timeout));
+
+    // New frames, the ACK released inside the first
+    first_len = 32 * (beats_left + 4);
+    if (first_len < 300)
+      first_len = 300;
+    first_len = first_len + $urandom_range(3000 - first_len);
+    entry.skip_ready = 0;
+    entry.tc         = 4;
+    entry.len        = first_len;
+    core_plan[0][0].push_back(entry);
+    entry.tc         = 5;
+    entry.len        = 300 + $urandom_range(2700);
+    core_plan[0][0].push_back(entry);
+    beat = -1;
+    release_time = 0;
+    eop_time     = 0;
+    ack_time     = 0;
+    ack          = -1;
+    limit_time   = $realtime + 4000.0;
+    while (eop_time == 0 && $realtime < limit_time) begin
+      cover_step();
+      if (sw_tx_valid[0] && sw_tx_ready[0]) begin
+        if (sw_tx_sop[0])
+          beat = 0;
+        else if (beat >= 0)
+          beat++;
+        if (beat == beats_of(first_len) - 1 - beats_left) begin
+          channel_hold_control[0][1] = 0;
+          release_time = $realtime;
+        end
+        if (beat >= 0 && sw_tx_eop[0])
+          eop_time = $realtime;
+      end
+    end
+    channel_hold_control[0][1] = 0;
+
+    // Every frame delivered once and in order, then admission goes on
+    limit_time = $realtime + 1500.0;
+    while (!(probe_quiet[0] && undelivered(0) == 0 && seq_distance(probe_dut_next_seq[0], base) == 6) &&
+           $realtime < limit_time) begin
+      cover_step();
+      if (ack < 0 && probe_last_ack_time[0] > release_time) begin
+        ack      = probe_last_ack_in[0];
+        ack_time = probe_last_ack_time[0];
+      end
+    end
+    $display("REPLAY cover port 0: REPLAY_TIMEOUT %0d, ACK %0d released %0d beats before an eop at sw0_tx, arrived %0.1f ns %s it, latest covered replay %0d port cycles after",
+             timeout, ack, beats_left, ack_time > eop_time ? ack_time - eop_time : eop_time - ack_time,
+             ack_time > eop_time ? "after" : "before", g_port[0].u_far.retire_latest);
+    if (seq_distance(probe_dut_next_seq[0], base) != 6 || undelivered(0) != 0) begin
+      fail($sformatf("port 0: %0d of 6 frames left pcs0_tx and %0d are undelivered after the covering ACK",
+                     seq_distance(probe_dut_next_seq[0], base), undelivered(0)));
+      channel_hold_control[0][1]    = 0;
+      g_port[0].u_far.retire_watch  = 0;
+      g_port[0].u_far.new_cut_watch = 0;
+      stuck = 1;
+      return;
+    end
+    offer_frames(0, 1, 64, 1500);
+    limit_time = $realtime + 1500.0;
+    while (!(probe_quiet[0] && undelivered(0) == 0 && seq_distance(probe_dut_next_seq[0], base) == 7) &&
+           $realtime < limit_time)
+      cover_step();
+    if (seq_distance(probe_dut_next_seq[0], base) != 7 || undelivered(0) != 0) begin
+      fail($sformatf("port 0: the frame offered after the covering ACK %s",
+                     seq_distance(probe_dut_next_seq[0], base) != 7 ? "never left pcs0_tx" : "was not delivered"));
+      stuck = 1;
+    end
+    g_port[0].u_far.retire_watch  = 0;
+    g_port[0].u_far.retire_valid  = 0;
+    g_port[0].u_far.partial_valid = 0;
+    g_port[0].u_far.new_cut_watch = 0;
+  endtask
+
+  // PORT RESET AT A REPLAY START
+  // Frame s is dropped on its way to the far end, and the NACK that s+1
+  // draws starts a replay on an idle port 0. A first trial without a reset
+  // measures from the NACK at pcs0_rx to the replayed sop at pcs0_tx. Later
+  // trials assert rst_port0_n for its minimum length the given number of
+  // core cycles before that sop, which is among the first cycles after the
+  // replay's frame-table read.
+  realtime restart_replay_delay = 0;
+
+  task automatic restart_at_replay(input int lead);
+    int      seq;
+    int      nacks;
+    int      replays;
+    int      restarts;
+    int      wait_cycles;
+    realtime nack_time;
+    realtime limit_time;
+    wait_port_quiet(0, 3000.0);
+    seq = probe_dut_next_seq[0];
+    add_fault_seq(0, seq, 0);
+    nacks   = g_port[0].u_far.nacks_in;
+    replays = probe_replayed[0];
+    offer_frames(0, 2, 64, 64);
+    limit_time = $realtime + 2000.0;
+    while (g_port[0].u_far.nacks_in == nacks && $realtime < limit_time)
+      @(posedge clk_core);
+    if (g_port[0].u_far.nacks_in == nacks) begin
+      fail($sformatf("port 0: no NACK after frame %0d was lost", seq));
+      return;
+    end
+    nack_time = g_port[0].u_far.nack_in_time;
+    if (lead < 0) begin
+      while (probe_replayed[0] == replays && $realtime < limit_time)
+        @(posedge clk_core);
+      if (probe_replayed[0] == replays) begin
+        fail($sformatf("port 0: no replay after NACK(%0d)", seq));
+        return;
+      end
+      restart_replay_delay = g_port[0].u_far.replay_sop_time - nack_time;
+      $display("REPLAY restart port 0: NACK(%0d) at %0.1f ns, replayed sop %0.1f ns later", seq, nack_time, restart_replay_delay);
+      return;
+    end
+    wait_cycles = int'((nack_time + restart_replay_delay - $realtime) / core_period) - lead;
+    cycles(wait_cycles > 0 ? wait_cycles : 0);
+    #(0.2);
+    restarts = probe_partner_restarts[0];
+    $display("REPLAY restart port 0: rst_port0_n at %0.1f ns, %0.1f ns after NACK(%0d), %0d core cycles ahead of the replayed sop",
+             $realtime, $realtime - nack_time, seq, lead);
+    pulse_reset(2, 8.0 * pf_period + 0.02);
+    wait_port_up(0, restarts, 4000.0);
   endtask
 
   // LINK MODEL CASES

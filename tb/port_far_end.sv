@@ -302,6 +302,31 @@ module port_far_end
   int      cuts_made = 0;
   int      latest_replay_start = -1;   // port cycles after the covering ACK
 
+  // RETIRED FRAMES
+  // Set by the testbench while it counts the frames whose eop has moved at
+  // swN_tx (admitted_end). No other frame can be outstanding, so an ACK that
+  // reaches admitted_end covers every outstanding frame when it arrives, and
+  // no frame before it may start a replay more than 32 + J port cycles later.
+  // After any other ACK the frame table may already have been read for one
+  // retired frame beyond the one being sent, so one late start is allowed.
+  bit      retire_watch = 0;
+  int      admitted_end = 0;
+  bit      retire_valid = 0;
+  int      retire_ack = 0;
+  int      retire_cycle = 0;
+  int      retire_bound = 0;
+  int      retire_latest = -1;          // port cycles after the covering ACK
+  bit      partial_valid = 0;
+  int      partial_ack = 0;
+  int      partial_cycle = 0;
+  int      partial_bound = 0;
+  int      partial_late = 0;
+  bit      new_cut_watch = 0;           // a new data frame must leave whole
+  bit      tx_frame_new = 0;
+  int      nacks_in = 0;
+  realtime nack_in_time = 0;
+  realtime replay_sop_time = 0;
+
   // NACK TO REPLAY
   // A NACK for an outstanding frame must start its replay long before the
   // replay timer could, unless an ACK passes the frame, the link restarts
@@ -332,6 +357,8 @@ module port_far_end
   endfunction
 
   function automatic void restart_watch();
+    retire_valid      = 0;
+    partial_valid     = 0;
     dut_next_seq      = 0;
     last_ack_in       = 0;
     ack_settled       = 0;
@@ -360,6 +387,7 @@ module port_far_end
         tx_frame_len      = int'(pcs_tx_len);
         tx_frame_replay   = 0;
         tx_frame_must_cut = 0;
+        tx_frame_new      = 0;
         if (pcs_tx_data[3:0] == 4'(TYPE_CONTROL) && pcs_tx_data[5:4] == 2'(OP_INIT))
           init_frames++;
 
@@ -376,6 +404,9 @@ module port_far_end
         tx_in_frame = 0;
         if (tx_frame_beats < beats_of(tx_frame_len)) begin
           cut_frames++;
+          if (tx_frame_new && new_cut_watch)
+            fail($sformatf("pcs%0d_tx: new frame %0d cut after %0d of its %0d beats",
+                           PORT, tx_frame_seq, tx_frame_beats, beats_of(tx_frame_len)));
           if (tx_frame_must_cut)
             cuts_made++;
         end else if (tx_frame_must_cut) begin
@@ -394,6 +425,7 @@ module port_far_end
       tx_frame_seq = seq;
       if (seq_distance(seq, dut_next_seq) < 2048) begin
         dut_next_seq     = (seq + 1) & 4095;
+        tx_frame_new     = 1;
         frame_beats[seq] = beats_of(int'(pcs_tx_len));
         first_sent[seq]  = $realtime;
         last_data_replay = 0;
@@ -403,6 +435,22 @@ module port_far_end
         tx_frame_replay  = 1;
         last_data_replay = 1;
         replayed_frames++;
+        replay_sop_time = $realtime;
+        if (retire_valid && seq_distance(retire_ack, seq) > 0 && seq_distance(retire_ack, seq) < 2048) begin
+          if (send_cycle - retire_cycle > retire_latest)
+            retire_latest = send_cycle - retire_cycle;
+          if (send_cycle - retire_cycle > retire_bound)
+            fail($sformatf("pcs%0d_tx: replay of frame %0d started %0d port cycles after ACK %0d covered every outstanding frame, over %0d",
+                           PORT, seq, send_cycle - retire_cycle, retire_ack, retire_bound));
+        end
+        if (partial_valid && seq_distance(partial_ack, seq) > 0 && seq_distance(partial_ack, seq) < 2048 &&
+            send_cycle - partial_cycle > partial_bound &&
+            !(retire_valid && seq_distance(retire_ack, seq) > 0 && seq_distance(retire_ack, seq) < 2048)) begin
+          partial_late++;
+          if (partial_late > 1)
+            fail($sformatf("pcs%0d_tx: replay of frame %0d started %0d port cycles after ACK %0d retired it, the second over %0d",
+                           PORT, seq, send_cycle - partial_cycle, partial_ack, partial_bound));
+        end
         if (nack_wait && seq == nack_target) begin
           nack_wait = 0;
         end else if (nack_wait) begin
@@ -451,6 +499,23 @@ module port_far_end
         stop_watches++;
         if (tx_in_frame && tx_frame_replay && covered_by_stop(tx_frame_seq))
           require_cut(beats_of(tx_frame_len) - tx_frame_beats);
+      end
+      if (retire_watch && seq_distance(ack, last_ack_in) > 0 && seq_distance(ack, last_ack_in) < 2048) begin
+        partial_valid = 1;
+        partial_ack   = ack;
+        partial_cycle = send_cycle;
+        partial_bound = 32 + jump;
+        partial_late  = 0;
+        if (seq_distance(ack, admitted_end) < 2048) begin
+          retire_valid = 1;
+          retire_ack   = ack;
+          retire_cycle = send_cycle;
+          retire_bound = 32 + jump;
+        end
+      end
+      if (pcs_rx_data[6]) begin
+        nacks_in++;
+        nack_in_time = $realtime;
       end
       if (nack_wait && seq_distance(ack, nack_target) > 0 && seq_distance(ack, nack_target) < 2048)
         nack_wait = 0;
