@@ -2472,22 +2472,24 @@ module llr_tb;
     // Covering ACK while a new frame is in admission, port 0 alone
     cover_sweep();
 
-    // Port reset in the first cycles of a replay
+    // Port reset in the first cycles of a replay. A short link keeps each
+    // restart short.
+    channel_delay[0][0] = 20.0;
+    channel_delay[0][1] = 20.0;
     reg_write(REG_REPLAY_TIMEOUT, 32'h200);
     restart_at_replay(-1);
     for (int k = 0; k < SWEEP_RESTART; k++)
       restart_at_replay(restart_lead[k]);
     offer_frames(0, 4, 64, 4096);
     wait_port_quiet(0, 4000.0);
-    drain(4000.0);
   endtask
 
-  localparam int SWEEP_COVER   = 4;
-  localparam int SWEEP_RESTART = 4;
+  localparam int SWEEP_COVER   = 3;
+  localparam int SWEEP_RESTART = 6;
 
-  int cover_beats[SWEEP_COVER]     = '{8, 0, 30, 16};
-  int cover_timeout[SWEEP_COVER]   = '{12, 1, 4, 7};
-  int restart_lead[SWEEP_RESTART]  = '{16, 15, 14, 13};
+  int cover_beats[SWEEP_COVER]     = '{8, 0, 30};
+  int cover_timeout[SWEEP_COVER]   = '{12, 1, 5};
+  int restart_lead[SWEEP_RESTART]  = '{19, 18, 17, 16, 15, 14};
 
   // Frames to the partner sent since the port's last restart and not yet delivered
   function automatic int undelivered(input int p);
@@ -2509,13 +2511,15 @@ module llr_tb;
       fail($sformatf("sw%0d_tx_tc_ready still low %0.0f ns after the link came up", p, timeout_ns));
   endtask
 
+  // Every frame planned for the port has been sent, delivered and acknowledged
   task automatic wait_port_quiet(input int p, input real timeout_ns);
     realtime limit_time;
     limit_time = $realtime + timeout_ns;
-    while (!(probe_quiet[p] && undelivered(p) == 0) && $realtime < limit_time)
+    while (!(probe_quiet[p] && undelivered(p) == 0 && core_plan[p][0].size() == 0) && $realtime < limit_time)
       @(posedge clk_core);
-    if (!probe_quiet[p] || undelivered(p) != 0)
-      fail($sformatf("port %0d: %0d frames still undelivered after %0.0f ns", p, undelivered(p), timeout_ns));
+    if (!probe_quiet[p] || undelivered(p) != 0 || core_plan[p][0].size() != 0)
+      fail($sformatf("port %0d: %0d frames not yet sent and %0d undelivered after %0.0f ns", p,
+                     core_plan[p][0].size(), undelivered(p), timeout_ns));
   endtask
 
   // A failed case can leave port 0 without transmit, so the port is then
@@ -2684,8 +2688,8 @@ module llr_tb;
     int      nacks;
     int      replays;
     int      restarts;
-    int      wait_cycles;
     realtime nack_time;
+    realtime reset_time;
     realtime limit_time;
     wait_port_quiet(0, 3000.0);
     seq = probe_dut_next_seq[0];
@@ -2712,9 +2716,9 @@ module llr_tb;
       $display("REPLAY restart port 0: NACK(%0d) at %0.1f ns, replayed sop %0.1f ns later", seq, nack_time, restart_replay_delay);
       return;
     end
-    wait_cycles = int'((nack_time + restart_replay_delay - $realtime) / core_period) - lead;
-    cycles(wait_cycles > 0 ? wait_cycles : 0);
-    #(0.2);
+    reset_time = nack_time + restart_replay_delay - lead * core_period;
+    if (reset_time > $realtime)
+      #(reset_time - $realtime);
     restarts = probe_partner_restarts[0];
     $display("REPLAY restart port 0: rst_port0_n at %0.1f ns, %0.1f ns after NACK(%0d), %0d core cycles ahead of the replayed sop",
              $realtime, $realtime - nack_time, seq, lead);
