@@ -2648,7 +2648,7 @@ module llr_tb;
     end
     $display("REPLAY cover port 0: REPLAY_TIMEOUT %0d, ACK %0d released %0d beats before an eop at sw0_tx, arrived %0.1f ns %s it, latest covered replay %0d port cycles after",
              timeout, ack, beats_left, ack_time > eop_time ? ack_time - eop_time : eop_time - ack_time,
-             ack_time > eop_time ? "after" : "before", g_port[0].u_far.retire_latest);
+             ack_time > eop_time ? string'("after") : string'("before"), g_port[0].u_far.retire_latest);
     if (seq_distance(probe_dut_next_seq[0], base) != 6 || undelivered(0) != 0) begin
       fail($sformatf("port 0: %0d of 6 frames left pcs0_tx and %0d are undelivered after the covering ACK",
                      seq_distance(probe_dut_next_seq[0], base), undelivered(0)));
