@@ -235,7 +235,7 @@ ci-port-early: $(PORT)/5_place.odb
 	signoff run signoff/llr_port.toml --early $(PORT)/5_place.odb -j $(CI_PORT_JOBS) --out build/signoff/ci_port_early
 
 ci-model-tests:
-	$(PYTHON) -m pytest -q model/test_llr_model.py
+	$(PYTHON) -m pytest -q model/test_llr_model.py tb/test_fifo_depth.py
 
 clean-port:
 	rm -rf $(PORT)
