@@ -22,7 +22,8 @@ module ahb_master
   localparam int         MIN_WAIT      = 4;
   localparam int         MAX_WAIT      = 8;
   localparam int         RESET_WAIT    = 12;
-  localparam int         RESET_GRACE   = 2;     // hclk edges for a reset to reach hreadyout
+  localparam int         RESET_GRACE   = 2;     // hclk edges for rst_ahb_n to reach hreadyout
+  localparam int         CORE_GRACE    = 3;     // the same for rst_core_n, through its synchronizer
 
   int  accesses = 0;
   int  aborted = 0;
@@ -34,6 +35,11 @@ module ahb_master
   bit  check_wait = 1;
   int  resets_seen = 0;
   int  resets_served = 0;
+
+  // Edges of the last access
+  realtime data_phase_time = 0;
+  realtime completion_time = 0;
+  event    data_phase_begins;
 
   always @(negedge rst_ahb_n)
     resets_seen++;
@@ -51,7 +57,7 @@ module ahb_master
     core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
     release_edges    = (rst_ahb_n && rst_core_n) ? release_edges + 1 : 0;
     if (pins_valid && hreadyout !== 1'b0 &&
-        (ahb_reset_edges > RESET_GRACE || core_reset_edges > RESET_GRACE))
+        (ahb_reset_edges > RESET_GRACE || core_reset_edges > CORE_GRACE))
       fail("ahb_hreadyout high while the register block is in reset");
   end
 
@@ -101,8 +107,11 @@ module ahb_master
         met_reset = 1;
         waits     = 0;
       end
-      if (hreadyout)
+      if (hreadyout) begin
+        data_phase_time = $realtime;
+        -> data_phase_begins;
         break;
+      end
       held = 1;
       if (rst_core_n)
         waits++;
@@ -133,8 +142,10 @@ module ahb_master
         met_reset = 1;
         waits     = 0;
       end
-      if (hreadyout)
+      if (hreadyout) begin
+        completion_time = $realtime;
         break;
+      end
       if (rst_core_n)
         waits++;
       if (waits > 64) begin
@@ -177,6 +188,24 @@ module ahb_master
     hsel   = 0;
     htrans = HTRANS_IDLE;
     hwrite = 0;
+  endtask
+
+  // Parks the bus on this slave with IDLE transfers until unpark
+  task automatic park(input logic [11:0] address);
+    while (busy)
+      @(posedge hclk);
+    busy = 1;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel   = 1;
+    htrans = HTRANS_IDLE;
+    haddr  = address;
+    hwrite = 0;
+  endtask
+
+  task automatic unpark();
+    idle();
+    busy = 0;
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] data);

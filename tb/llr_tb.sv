@@ -779,22 +779,48 @@ module llr_tb;
 
   // HREADYOUT IN RESET
   // An edge at the very time a reset falls may go either way, so the edge
-  // checks start with the next one.
+  // checks start with the next one. The core reset reaches ahb_hreadyout
+  // through a two-stage synchronizer and the output register, so the output
+  // must be low from the third hclk edge after rst_core_n falls.
+  localparam int CORE_RESET_HCLK_EDGES = 3;
+
+  int core_reset_hclk_edges = 0;
 
   always @(negedge rst_core_n)
     core_reset_fall = $realtime;
 
-  always @(negedge rst_ahb_n or negedge rst_core_n)
+  always @(negedge rst_ahb_n)
     if (pins_valid) begin
       ahb_reset_fall = $realtime;
       #(0.05);
       if (ahb_hreadyout !== 1'b0)
-        fail("ahb_hreadyout high as a reset of the register block falls");
+        fail("ahb_hreadyout high as rst_ahb_n falls");
     end
 
+  always @(posedge hclk) begin
+    core_reset_hclk_edges = rst_core_n ? 0 : core_reset_hclk_edges + 1;
+    if (pins_valid && !rst_ahb_n && $realtime > ahb_reset_fall && ahb_hreadyout !== 1'b0)
+      fail("ahb_hreadyout high at an hclk edge inside rst_ahb_n");
+    if (pins_valid && core_reset_hclk_edges > CORE_RESET_HCLK_EDGES && ahb_hreadyout !== 1'b0)
+      fail($sformatf("ahb_hreadyout high at hclk edge %0d inside rst_core_n", core_reset_hclk_edges));
+  end
+
+  // HREADYOUT TIMING
+  // The cells of the bench have no delay, so a change of ahb_hreadyout is
+  // allowed only in the time step of a rising hclk edge. It may also fall as
+  // rst_ahb_n asserts, because AHB-Lite lets the bus reset assert
+  // asynchronously. Scan mode bypasses the reset synchronizers and is not
+  // checked.
+  realtime hclk_rise_time = -1.0;
+
   always @(posedge hclk)
-    if (pins_valid && (!rst_ahb_n || !rst_core_n) && $realtime > ahb_reset_fall && ahb_hreadyout !== 1'b0)
-      fail("ahb_hreadyout high at an hclk edge inside a reset of the register block");
+    hclk_rise_time = $realtime;
+
+  always @(ahb_hreadyout)
+    if (pins_valid && !scan_mode && $realtime != hclk_rise_time &&
+        !(ahb_hreadyout === 1'b0 && rst_ahb_n === 1'b0))
+      fail($sformatf("ahb_hreadyout changed to %b between hclk edges, %0.3f ns after the last one",
+                     ahb_hreadyout, $realtime - hclk_rise_time));
 
   // PORT DISPATCH
   task automatic rate_change(input int p, input bit half);
@@ -2036,6 +2062,100 @@ module llr_tb;
     reg_write(REG_LIMIT_HALF + 12'd4, 32'h200);
   endtask
 
+  function automatic real core_reset_min();
+    real slowest;
+    slowest = core_period;
+    for (int p = 0; p < 4; p++)
+      if (port_period(p) > slowest)
+        slowest = port_period(p);
+    return 8.0 * slowest + 0.02;
+  endfunction
+
+  // An access whose data phase meets rst_core_n must hold ahb_hreadyout low
+  // until the core domain is out of reset, two clk_core edges after the pin
+  // rises, and then complete. The bus side sees the reset only through its
+  // synchronizer, so an access already answered may still complete at one of
+  // the first three hclk edges of the reset. A read returns the register's
+  // value in either case. A write may leave the reset value only if it could
+  // have reached the core before the reset, which it cannot before the first
+  // hclk edge of its data phase.
+  task automatic ahb_core_reset_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                       input real offset, input int extra);
+    logic [31:0] data;
+    bit          done;
+    realtime     reset_time;
+    realtime     core_ready_time;
+    bit          early;
+    string       kind;
+    kind = write ? "write" : "read";
+    fork
+      u_ahb.access(write, address, value, data, done);
+      begin
+        @(u_ahb.data_phase_begins);
+        #(offset);
+        reset_time = $realtime;
+        $display("RESET rst_core_n at %0.1f ns: %0.1f ns into the data phase of a %s of 0x%03h, %0d core cycles over the minimum",
+                 reset_time, offset, kind, address, extra);
+        pulse_reset(0, core_reset_min() + extra * core_period);
+        cycles(2);
+        core_ready_time = $realtime;
+      end
+    join
+    early = reset_time < u_ahb.data_phase_time + hclk_period;
+    if (!done)
+      fail($sformatf("AHB %s of 0x%03h did not complete after rst_core_n in its data phase", kind, address));
+    else if (u_ahb.completion_time <= reset_time)
+      fail($sformatf("AHB %s of 0x%03h completed at %0.1f ns, before rst_core_n fell", kind, address,
+                     u_ahb.completion_time));
+    else if (u_ahb.completion_time <= core_ready_time &&
+             u_ahb.completion_time > reset_time + CORE_RESET_HCLK_EDGES * hclk_period)
+      fail($sformatf("AHB %s of 0x%03h completed at %0.1f ns, inside rst_core_n from %0.1f ns, before the core domain left reset at %0.1f ns",
+                     kind, address, u_ahb.completion_time, reset_time, core_ready_time));
+    if (done && !write && data != value)
+      fail($sformatf("AHB read of 0x%03h met rst_core_n %0.1f ns into its data phase and returned 0x%08h, expected 0x%08h",
+                     address, offset, data, value));
+    wait_links_up(4000.0);
+    if (write) begin
+      reg_read(address, data);
+      if (data != value && (early || data != 32'h800))
+        fail($sformatf("REPLAY_TIMEOUT reads 0x%0h after a write of 0x%0h met rst_core_n %0.1f ns into its data phase",
+                       data, value, offset));
+      $display("AHB write of 0x%0h that met rst_core_n %0.1f ns into its data phase %s", value, offset,
+               data == value ? "took effect" : "was cleared");
+      reg_write(REG_REPLAY_TIMEOUT, 32'h800);
+    end
+  endtask
+
+  // With the bus parked on the block, rst_core_n asserts and releases alone
+  // between hclk edges, while no access is in flight.
+  task automatic ahb_core_reset_parked(input real phase, input int extra);
+    real length;
+    length = core_reset_min() + extra * core_period;
+    u_ahb.park(REG_ID);
+    repeat (2) @(posedge hclk);
+    #(phase);
+    $display("RESET rst_core_n at %0.1f ns: bus parked, %0.2f ns after an hclk edge, released %0.2f ns after one",
+             $realtime, phase, phase + length - hclk_period * $floor((phase + length) / hclk_period));
+    pulse_reset(0, length);
+    repeat (12) @(posedge hclk);
+    u_ahb.unpark();
+    wait_links_up(4000.0);
+    reg_expect(REG_ID, ID_VALUE, "ID after rst_core_n with the bus parked");
+  endtask
+
+  task automatic ahb_core_reset_sequence();
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h800, "REPLAY_TIMEOUT before the core resets");
+    ahb_core_reset_access(0, REG_ID, ID_VALUE, 0.4, 0);
+    ahb_core_reset_access(0, REG_ID, ID_VALUE, 2.0, 3);
+    ahb_core_reset_access(0, REG_ID, ID_VALUE, 5.0, 7);
+    ahb_core_reset_access(0, REG_ID, ID_VALUE, 9.0, 5);
+    ahb_core_reset_access(0, REG_REPLAY_TIMEOUT, 32'h800, 3.3, 2);
+    ahb_core_reset_access(1, REG_REPLAY_TIMEOUT, 32'h1357, 0.4, 1);
+    ahb_core_reset_access(1, REG_REPLAY_TIMEOUT, 32'h2468, 9.0, 6);
+    ahb_core_reset_parked(1.3, 3);
+    ahb_core_reset_parked(3.1, 0);
+  endtask
+
   task automatic test_ahb();
     logic [31:0] data;
     logic [11:0] undefined[8];
@@ -2090,6 +2210,7 @@ module llr_tb;
     reg_write(REG_REPLAY_TIMEOUT, 32'h800);
 
     ahb_reset_sequence();
+    ahb_core_reset_sequence();
 
     // Writes during a rate change take effect at the resize for their rate
     traffic(1);
