@@ -102,12 +102,11 @@ module ahb_regs (
   );
 
   // BUS SIDE
-  // hreadyout comes from hclk registers alone, so it changes only with hclk at
-  // either edge of either reset. A core reset only holds an access in its data
-  // phase, because the request waits for core_ready_sync.
+  // hreadyout comes from hclk registers alone. A core reset only holds an
+  // access in its data phase, because the request waits for core_ready_sync.
   logic hreadyout_q;
 
-  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hreadyout = hreadyout_q && hrst_n;
   assign bus_start     = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign ahb_hresp = 1'b0;
 
@@ -117,7 +116,7 @@ module ahb_regs (
     if (!hrst_n) begin
       bus_state      <= BUS_IDLE;
       request_toggle <= 1'b0;
-      hreadyout_q    <= 1'b0;
+      hreadyout_q    <= 1'b1;
       ahb_hrdata     <= '0;
     end else begin
       case (bus_state)
@@ -130,7 +129,7 @@ module ahb_regs (
 
         BUS_WAIT: begin
           if (acknowledge_sync == request_toggle) begin
-            bus_state   <= BUS_IDLE;
+            bus_state     <= BUS_IDLE;
             hreadyout_q <= 1'b1;
             ahb_hrdata    <= read_hold;
           end
@@ -138,10 +137,8 @@ module ahb_regs (
 
         default: begin
           if (bus_start) begin
-            bus_state   <= BUS_DATA;
+            bus_state     <= BUS_DATA;
             hreadyout_q <= 1'b0;
-          end else begin
-            hreadyout_q <= 1'b1;
           end
         end
       endcase
