@@ -66,7 +66,7 @@ def yosys_elaborate(depth, liberty_files):
     reads = " ".join(f"read_liberty -lib -ignore_miss_dir -setattr blackbox {lib};" for lib in liberty_files)
     script = (f"{reads} read_slang -D SYNTHESIS -G FIFO_DEPTH={depth} --top llr_port {' '.join(PORT_FILES)}; "
               "hierarchy -check -top llr_port")
-    return run([tool("yosys"), "-q", "-p", script])
+    return run([tool("yosys"), "-p", script])
 
 
 def judge(name, depth, status, log):
@@ -74,7 +74,8 @@ def judge(name, depth, status, log):
         assert status == 0, f"{name} rejects FIFO_DEPTH = {depth}:\n{log}"
     else:
         assert status > 0, f"{name} elaborates llr_port with FIFO_DEPTH = {depth} (exit {status})"
-        assert "rror" in log, f"{name} stopped on FIFO_DEPTH = {depth} without an error message:\n{log}"
+        assert f"FIFO depth {depth} is not supported" in log, \
+            f"{name} stopped on FIFO_DEPTH = {depth} without the depth check's message:\n{log[-3000:]}"
 
 
 @pytest.mark.parametrize("depth", DEPTHS)
