@@ -779,7 +779,10 @@ module llr_tb;
 
   // HREADYOUT IN RESET
   // An edge at the very time a reset falls may go either way, so the edge
-  // checks start with the next one. The core reset holds only a data phase.
+  // checks start with the next one. The core reset holds only a data phase,
+  // and reaches the bus side through a two-stage synchronizer, so an access
+  // may still complete up to three hclk edges after rst_core_n falls.
+  localparam int CORE_RESET_HCLK_EDGES = 3;
 
   always @(negedge rst_core_n)
     core_reset_fall = $realtime;
