@@ -61,8 +61,8 @@ reviewer with no part in it.
    * - 8
      - At depth 6 the FIFO pointer wraps from 11 to 0 (Gray 1110 to 0000) in three bits. A sample of 0110 reads as 4, and four stale beats leave with a valid CRC.
      - high
-     - ``FIFO_DEPTH`` = 8. Any depth other than 4 or 8 would need a code that changes one bit through the wrap.
-     - ``formal/gray_pointer.sby``, a property that consecutive pointer codes differ in exactly one bit, wrap included
+     - ``FIFO_DEPTH`` = 8, and every other value is rejected at elaboration (depth 4 holds neither loop, and any depth other than 4 or 8 would need a code that changes one bit through the wrap).
+     - ``formal/gray_pointer.sby``, a property that consecutive pointer codes differ in exactly one bit, wrap included, and ``tb/test_fifo_depth.py`` (depths 4 to 7 stop at elaboration in Verilator and Yosys, 8 passes)
    * - 9
      - The first plan held 13,584 flops at the top. With muxes and about 11,500 hold buffers for the SRAMs' 50 ps hold on about 2,300 inputs, that is about 35,000 cells against 19,000.
      - medium
@@ -112,8 +112,8 @@ reviewer with no part in it.
    * - 18
      - An ANSWER sent before a second reset of one end is taken in INIT as the answer to its new INIT. The partner then receives an ACK beyond its next sequence number, and its next new frame is dropped as a duplicate and acknowledged, so it is lost (found by ``model/link.m``).
      - high
-     - A restart tag in INIT that ANSWER echoes, stepped at every link reset and kept through it, with an end in INIT running only on an ANSWER of its own tag (Interface, "Restart tag"). A stale ANSWER after a core reset can still carry tag 0 and is not told apart, since nothing in the block survives ``rst_core_n``. That case stays open.
-     - ``model/link.m`` (fault ``stale_answer``), ``test=link_restart`` (partition bench, the model's trace replayed)
+     - A restart tag in INIT that ANSWER echoes, with an end in INIT running only on an ANSWER of its own tag that follows its own first INIT of the epoch (Interface, "Restart tag"). The tag is kept through a core reset alone and stepped by it, as by a port reset alone. Only a reset with ``rst_core_n`` and ``rst_portN_n`` asserted together clears it, as power-up needs, so a stale ANSWER of tag 0 after such a reset stays open (Protocol models, "Findings", finding 5).
+     - ``model/link.m`` (fault ``stale_answer``), ``make model-overlap`` (stops on finding 5), ``test=link_restart`` (partition bench: the model's trace replayed, and a stale ANSWER held at ``pcs_rx`` through a core reset)
    * - 19
      - With a round trip longer than the INIT interval, an end that takes the partner's INIT while in INIT goes to ANSWER and can run without the partner having restarted for its own reset, so new frames are lost (found by ``model/link.m``).
      - high

@@ -295,7 +295,7 @@ whole of its minimum length (Interface, "Clocks and resets").
      - clears
      - minimum length
    * - ``rst_core_n``
-     - the top and every partition's core side, and with the replay buffer lost, every port's link
+     - the top and every partition's core side except the restart tag, and with the replay buffer lost, every port's link
      - 8 ``clk_core`` cycles and 8 cycles of every running port clock
    * - ``rst_portN_n``
      - port N's link state (PHY link down). The core side flushes that port's FIFOs, frame table and region
@@ -305,10 +305,15 @@ whole of its minimum length (Interface, "Clocks and resets").
      - 8 ``hclk`` cycles and 8 ``clk_core`` cycles
 
 While any logic behind a port is in reset, that port's ready outputs are low.
+The AHB-Lite slave's bus side is cleared by ``rst_ahb_n`` alone, so during
+``rst_core_n`` it takes an address phase and holds the data phase with
+``ahb_hreadyout`` low until the core domain is out of reset.
 ``scan_mode`` must be held at 0 in functional operation, because it bypasses
-every reset synchronizer. ``pcsN_rate_half`` must be valid and stable before
-``rst_portN_n`` or ``rst_core_n`` rises, because the rate after reset follows
-its level.
+every reset synchronizer. ``pcsN_rate_half`` must be valid and stable at least
+10 ns before ``rst_portN_n`` or ``rst_core_n`` rises, because the rate after
+reset follows its level. At power-up ``rst_core_n`` and every ``rst_portN_n``
+must be asserted together for at least their minimum lengths, because the
+restart tag is cleared only then.
 
 Rate change with the PHY
 ------------------------

@@ -68,7 +68,9 @@ clock. Every ``sw*`` pin and every ``core_*`` pin is on ``clk_core``, and every
 Minimum reset lengths: ``rst_core_n`` low for 8 core cycles and 8 cycles of
 every port clock that is running; ``rst_portN_n`` low for 8 cycles of the port
 clock and 8 core cycles; ``rst_ahb_n`` low for 8 ``hclk`` cycles and 8 core
-cycles. Any of them may start and end at any time, alone or together.
+cycles. Any of them may start and end at any time, alone or together. At
+power-up ``rst_core_n`` and every ``rst_portN_n`` must be asserted together,
+because only then is the restart tag cleared.
 
 ``swN_tx_ready``, ``swN_tx_tc_ready`` and ``swN_rx_valid`` are each a register
 ANDed with the core domain's synchronized reset, which is set asynchronously by
@@ -192,7 +194,9 @@ own, and the transmit buffer may then already hold the sop of the next frame.
 While admission is stopped, the pins therefore take at most the first two
 beats of one frame, after which ``swN_tx_ready`` stays low. That frame is the
 first that admission takes when it resumes, and ``swN_tx_ready`` rises again on
-the edge at which admission takes it.
+the edge at which admission takes it. A rate request reaches admission at most
+one port cycle and four core cycles after ``pcsN_rate_req`` rises, and no sop
+is taken after that until the rate change is done.
 
 ``swN_tx_ready`` is also low while ``core_link_up`` of the port is low or
 ``rst_portN_n`` is asserted, so the transmit buffer takes no beat while the
@@ -275,7 +279,7 @@ prefix ``pcs_`` in place of ``pcsN_``, and these core-side pins, all on
    * - ``core_nack_valid``, ``core_nack_seq``
      - out
      - 1, 12
-     - one-cycle pulse: the partner asks for a replay from ``core_nack_seq``
+     - one-cycle pulse: the partner asks for a replay from ``core_nack_seq``. A NACK that arrives while another is crossing waits, and a later one replaces the waiting one, so the next pulse carries the latest ``core_nack_seq``
    * - ``core_credit_ret``
      - out
      - 96
@@ -287,7 +291,7 @@ prefix ``pcs_`` in place of ``pcsN_``, and these core-side pins, all on
    * - ``core_link_up``
      - out
      - 1
-     - the INIT exchange is complete and the partner's credits are known
+     - the INIT exchange is complete and the partner's credits are known. It rises once ``core_credit_ret`` has stepped to the credit of the partner's first RUN control frame of the epoch, at most 2,055 port cycles and 2 core cycles after that frame arrives
    * - ``core_rate_req``, ``core_rate_half``
      - out
      - 1, 1
@@ -392,7 +396,7 @@ changes the state, and a good data frame only in ANSWER.
    * - INIT
      - INIT, and ANSWER once an INIT has been taken, no data
      - restart, keep its tag as the answer tag, stay in INIT
-     - own tag: take the epoch base and go to RUN. Other tag: dropped
+     - own tag, once an INIT of ours has left since the reset: take the epoch base and go to RUN. Otherwise dropped
      - dropped
    * - ANSWER
      - ANSWER, no data
@@ -409,6 +413,11 @@ After any reset of a port's link state the port restarts and enters INIT.
 To restart means: discard every outstanding frame of the port (each counted in
 ``DISCARDS``), set the next sequence number and the expected sequence number to
 0, take a new credit epoch (below), and stop admission until ``core_link_up``.
+After a restart on a reset nothing from before it leaves the port. After a
+restart on the partner's INIT, the data frame that transmit has already
+started runs to its end (with a wrong FCS if it was cut), other beats in the
+TX FIFO are dropped, and the first INIT or ANSWER waits for that frame. No
+data frame starts after the edge at which the INIT is taken.
 ANSWER is entered only from RUN.
 
 In INIT and ANSWER a control frame is sent as soon as the epoch base is ready
@@ -424,10 +433,11 @@ the partner has been received in this epoch.
 Restart tag
 ~~~~~~~~~~~
 
-Every port keeps a 12-bit restart tag. ``rst_core_n`` sets it to 0, and each
-assertion of ``rst_portN_n`` steps it by one (modulo 4,096) while the reset
-holds. A port reset that overlaps a core reset leaves it at 0, and a restart on
-a partner's INIT leaves it unchanged. The answer tag is the tag field of the
+Every port keeps a 12-bit restart tag. A reset in which ``rst_core_n`` and
+``rst_portN_n`` are asserted together sets it to 0, as at power-up. Every other
+reset of the port's link state, by ``rst_core_n`` alone or ``rst_portN_n``
+alone, steps it by one (modulo 4,096) at its start. A restart on a partner's
+INIT leaves it unchanged. The answer tag is the tag field of the
 last INIT that restarted the end.
 
 The tag tells an end in INIT whether an ANSWER belongs to its present epoch.
@@ -435,7 +445,8 @@ The partner may have answered an INIT of ours several times before we were
 reset again, and those ANSWERs can reach us after our new INIT has gone out.
 They carry our tag from before the reset, so an end in INIT drops every ANSWER
 whose tag is not its own, and takes neither the state change nor the epoch base
-from it. An end in ANSWER has sent no INIT in this epoch and takes any good
+from it. An end in INIT also drops every ANSWER that arrives before its own
+first INIT of the epoch has left ``pcsN_tx``. An end in ANSWER has sent no INIT in this epoch and takes any good
 ANSWER. An end in RUN drops every ANSWER.
 
 A repeated INIT (one of the copies that the partner sends every 512 port
@@ -451,11 +462,11 @@ Data and RUN frames that reach an end in INIT belong to the partner's previous
 epoch and are dropped without effect. Every other INIT that reaches an end in
 RUN is a new reset of the partner, because the link keeps frame order.
 
-After ``rst_core_n`` the tag is 0 again. An ANSWER that the partner sent for
-an INIT of ours with tag 0 from before the core reset is therefore not
-recognised as stale. This can happen only when no ``rst_portN_n`` came between
-the previous core reset and this one, and the case is open (Protocol models,
-"Link model").
+After a reset with both pins asserted the tag is 0 again. An ANSWER of tag 0
+from an earlier epoch that reaches the port after its first INIT of the new
+epoch is then taken as current. This needs an earlier epoch of tag 0 (after
+power-up or another reset with both pins asserted) whose ANSWERs are still on
+the link, and the case is open (Protocol models, "Findings").
 
 Receive rules (RUN)
 -------------------
@@ -467,14 +478,16 @@ Receive rules (RUN)
      - outcome
    * - good data, expected
      - delivered to ``swN_rx``; expected advances by one; an ACK is due
-   * - bad data, seq field equal to expected at ``sop``
-     - delivered with ``swN_rx_err`` on ``eop``; expected stays; a NACK is due; counted in ``CRC_ERRORS``
+   * - bad data (CRC, or ``eop`` not on the beat that ``len`` gives), seq field equal to expected at ``sop``
+     - delivered whole with ``swN_rx_err`` on ``eop``; expected stays; a NACK is due; counted in ``CRC_ERRORS``
+   * - bad data, seq field not the expected one
+     - dropped; no NACK is due; counted in ``CRC_ERRORS``
    * - data, behind
      - dropped; an ACK is due
    * - data, ahead
      - dropped; a NACK is due
    * - data that finds the RX FIFO full
-     - the rest is dropped and the frame ends with ``swN_rx_err``; a NACK is due; counted in ``RX_DROPS``
+     - the rest is dropped, and the frame ends with an added beat that carries ``eop`` and ``swN_rx_err`` and no data of the frame; a frame whose first beat finds the FIFO full, or meets the added beat of the frame before, is not passed on at all; a NACK is due; counted in ``RX_DROPS``
    * - good control frame
      - ``ack``, ``nack`` and ``credit`` are taken
    * - bad control frame or bad frame of unknown type
@@ -501,21 +514,34 @@ frame always carries the current ``ack`` and ``credit``.
 Replay is go-back-N. ``NACK(s)`` replays every outstanding frame from ``s``
 onwards, in order; a NACK for a frame that is not outstanding is ignored. The
 replay timer starts a replay of every outstanding frame when the oldest one has
-gone unacknowledged for ``REPLAY_TIMEOUT`` core cycles. A replayed frame is
+gone unacknowledged for ``REPLAY_TIMEOUT`` core cycles. The timer counts core
+cycles while the link is up, a complete frame is outstanding and no replay
+runs, and is set back to 0 when an ACK retires a frame. A replayed frame is
 never charged again.
 
 When an ACK covers every outstanding frame during a replay, the replay stops
-as soon as ``core_ack_seq`` shows it: no further replayed frame is started, the
-frame then being written to the TX FIFO is cut short with ``core_tx_abort`` and
-a wrong FCS, which the partner drops as a bad duplicate, and admission resumes.
-Beats already in the TX FIFO and in transmit go out as they are. Seen at the
+as soon as ``core_ack_seq`` shows it, with the frames outstanding judged at that
+point: no further replayed frame is started. If the replay has read the frame
+table, the replayed frame then being written to the TX FIFO is cut short with
+``core_tx_abort`` and a wrong FCS, which the partner drops as a bad duplicate.
+A replay that has not yet read the frame table ends with no cut. A new frame is
+never cut, and admission resumes. Beats already in the TX FIFO and in transmit
+go out as they are. Seen at the
 pins, ``core_ack_seq`` shows an ACK at most 16 + J port cycles after its control
-frame has arrived at ``pcsN_rx``, where J is the ACK's advance in frames
-(the ACK crosses one step per port cycle), and at most 16 beats are then in the
+frame has arrived at ``pcsN_rx``, where J is the ACK's advance over the value
+that ``core_ack_seq`` shows when the control frame arrives (the ACK crosses one
+step per port cycle), and at most 16 beats are then in the
 TX FIFO and transmit. A replayed frame with more than 32 + J beats left to send
-when that control frame arrives is therefore always cut, and no replayed frame
-starts more than 32 + J port cycles after it. A shorter remainder may go out
-whole.
+when that control frame arrives is therefore always cut, and no frame that the
+ACK covers starts a replay more than 32 + J port cycles after it. A shorter
+remainder may go out whole. A frame whose ``eop`` is accepted between the
+control frame's arrival and ``core_ack_seq`` showing it is not covered, and the
+replay goes on from it.
+
+An ACK that retires the frame that a waiting replay would start from, or the
+next frame that a running replay would read, moves the replay to the oldest
+frame left, and no retired frame is read after its ACK. A frame whose reads
+were issued before its ACK is still sent.
 
 Credits
 -------
@@ -535,6 +561,10 @@ only when it sampled ``swN_tx_tc_ready[c]`` high in the previous cycle, so a
 frame that has started never waits for credit, and a blocked class never holds
 the port. A class whose limit is below 131 is never flagged ready.
 
+The flags follow a RUN control frame of the partner at most 9 + K port cycles
+after it arrives at ``pcsN_rx`` at 200G, and 7 + K at 100G, where K is the
+largest change of one class's returned count.
+
 The flag is low from the rising edge at which a sop of class c moves at the
 pins. It stays low while that sop waits in the transmit boundary buffer and for
 one cycle after the edge at which admission takes the sop and charges the
@@ -551,8 +581,9 @@ frames ended good (added at ``eop``), and beats of the frame now being
 delivered. The returned count that goes out in RUN control frames is the
 largest value so far of ``freed - err_beats - in_progress`` (modulo 4,096, so
 it never falls). Credit freed while a frame is being delivered is therefore held
-back until its ``eop``, released if it is good and absorbed if it ends with
-``err``.
+back until its ``eop`` leaves the partition's RX FIFO (``core_rx``), one
+boundary-buffer stage before ``swN_rx``, and is released if the frame is good
+and absorbed if it ends with ``err``.
 
 The switch core frees every beat of a frame that ends with ``swN_rx_err`` by
 that frame's ``eop``, because those beats are never returned and its replay
@@ -578,12 +609,24 @@ Rate change
    ``pcsN_rate_req``; the block then lowers ``pcsN_rate_ack``.
 5. ACKs, NACKs and replays of outstanding frames go on at the new rate, in the
    old rows. When the window is empty, the block sets the port's rows and
-   credit limits for the new rate and resumes admission within 64 core cycles.
+   credit limits for the new rate. Admission resumes only after
+   ``pcsN_rate_req`` has fallen, because the PHY presents the new rate only
+   then, and within 64 core cycles of the later of that fall and the window
+   draining. ``pcsN_rate_ack`` may still be high then.
 
 A new ``pcsN_rate_req`` during step 5 (the link returned before the window
 drained) is accepted: the block switches the clock again by steps 2 to 4,
 keeps the old rows, and resizes for the latest rate once the window is empty.
 A new request before ``pcsN_rate_ack`` of the last one has fallen waits for it.
+
+``rst_portN_n`` ends a rate change in progress on port N. ``pcsN_rate_ack``
+falls if it was high, and the rate mux follows ``pcsN_rate_half`` through the
+reset. If ``pcsN_rate_req`` is still high after the release, the block raises
+``pcsN_rate_ack`` once ``core_clk_is_half`` shows that rate, without waiting
+for admission or the transmit path, and the handshake ends by step 4. A request
+withdrawn during the reset gets no acknowledge. The rows and credit limits for
+the rate are set once the restart has emptied the window, before the link comes
+up. ``rst_core_n`` does the same, with the mux on ``clk_pf`` first.
 
 Port N owns rows ``[128N, 128N+128)`` of each bank at 200G and
 ``[128N, 128N+96)`` at 100G. At 100G at most 128 frames are outstanding.
@@ -592,14 +635,24 @@ Registers
 ---------
 
 32-bit registers on the AHB-Lite slave, byte addresses. Reads of an undefined
-address return 0 and writes to it are ignored. Configuration is held in the
+address return 0 and writes to it are ignored. Bits outside a register's field
+read 0 and ignore writes. Configuration is held in the
 core domain and survives ``rst_ahb_n``. A register access takes 4 to 8
-``hclk`` cycles with ``ahb_hreadyout`` low. While ``rst_ahb_n`` or
-``rst_core_n`` holds either side of the register block in reset,
-``ahb_hreadyout`` is low, so an access whose address phase comes in the first
-cycles after a reset ends is held until the block is ready and may take up to
-12 ``hclk`` cycles. An access whose data phase meets ``rst_core_n`` waits with
-``ahb_hreadyout`` low until the core domain is out of reset.
+``hclk`` cycles with ``ahb_hreadyout`` low. ``ahb_hreadyout`` comes from an
+``hclk`` register, so it changes only at rising ``hclk`` edges, except that it
+falls as ``rst_ahb_n`` asserts. ``rst_core_n`` reaches it only by holding an
+access in its data phase. It is low while ``rst_ahb_n`` holds the bus side in
+reset, so an access whose address phase comes in the first cycles after that reset ends
+is held until the block is ready and may take up to 12 ``hclk`` cycles.
+
+An access that meets ``rst_core_n`` waits with ``ahb_hreadyout`` low until the
+core domain is out of reset, and then completes. A read then returns the value
+after the reset (``ID`` 0x4C4C5201, configuration at its reset values), and a
+write is applied over the reset values. The core domain takes an access no
+sooner than 3 core cycles after the first ``hclk`` edge of its data phase. An
+access that it had already carried out when ``rst_core_n`` fell completes as an
+access before the reset: a read returns the old value, and the reset clears the
+write.
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +686,7 @@ cycles after a reset ends is held until the block is ready and may take up to
      - ``STATUS[N]``
      - RO
      - 0
-     - bit 0 link up, bit 1 rate is 100G, bit 2 rate change in progress, bit 3 replay active
+     - bit 0 link up, bit 1 the port runs on ``clk_phN`` (it follows the rate mux, so it changes at the clock switch and not at the resize), bit 2 rate change in progress (also from a reset of the port's link until the resize after it), bit 3 replay active
    * - 0x104 + 0x20N
      - ``REPLAYS[N]``
      - RO
@@ -669,10 +722,12 @@ Where requests meet
      - if it names a frame at or before the one now being replayed, the replay restarts from it at the next frame boundary; otherwise it is ignored
    * - ACK and admission on one frame table in one cycle
      - both take effect: the ACK retires entries, admission writes the next entry; they never name the same entry because the window is at most 256 frames
+   * - ACK covering every outstanding frame while a new frame is being admitted
+     - the new frame is never cut. A replay that has not read the frame table ends, and admission goes on with the new frame
    * - NACK for a frame still being admitted
      - the frame is not outstanding until its ``eop`` is accepted, so the NACK is ignored, and the partner's timer or a later NACK recovers it
-   * - AHB write during a rate change
-     - the register takes the value at once; a limit is applied at the resize if it belongs to the new rate, otherwise the next time that rate is set
+   * - AHB write of a limit
+     - outside a rate change, a limit of the rate in use applies at once. During a rate change the register takes the value at once, and the limit is applied at the resize if it belongs to the new rate, otherwise the next time that rate is set
    * - reset during a crossing transfer
      - a transfer in flight is lost; the domain that stays out of reset restarts the link (INIT) or flushes the port, and no partial beat or stale pointer is used
    * - both ends reset close together

@@ -118,7 +118,8 @@ Pipeline model
 The model follows one port (port 0) of the top, one core cycle per rule. It
 contains the frame table, the port's region, the four staging entries, the
 bank slot rotation (bank ``t mod 4`` at cycle ``t``), admission into write lane
-``addr mod 4``, the in-order select into the TX FIFO, the replay engine and ACK
+``addr mod 4`` with its ready one cycle behind the engine (so a sop can start
+while a replay waits), the in-order select into the TX FIFO, the replay engine and ACK
 retirement. The engine waits for the staging entries to drain, reads the frame
 table, registers the beat address and issues each read in its bank's slot.
 A read is sampled by the macro one cycle later and lands in its staging entry
@@ -227,11 +228,15 @@ so that the models could run, and the RTL should follow them:
 - A partial ACK that retires the frame a waiting replay would start from moves
   the replay to the oldest frame left. A frame whose reads were issued before
   its ACK is still sent. The partner drops it as a duplicate.
+- A replay whose next frame is retired before its frame-table read restarts
+  from the oldest frame left once the staging entries have drained, because
+  the frames left are no longer next to each other in the buffer.
 - An ACK of every outstanding frame during a replay drops the staged returns,
   marks reads in flight so that they are dropped when they land, cuts a
   replayed frame that is part-way into the TX FIFO with one abort beat, and
-  then resumes admission. A replay that has not yet moved the select simply
-  ends.
+  then resumes admission. A replay that has not yet read the frame table
+  simply ends, so a new frame that admission took while the replay waited is
+  never cut.
 - The frame-table entry is written at ``sop``, and the frame is outstanding
   from its ``eop``. A NACK for a frame still being admitted is ignored.
 - ``rst_core_n`` is taken to reset the switch core as well, because our
@@ -286,9 +291,9 @@ time-out once.
      - 300 s, timed out
      - no error in the states explored, not complete
    * - pipeline, cut as above
-     - 736,668
-     - 11,050,020
-     - 169 s
+     - 899,845
+     - 13,497,675
+     - 193 s (282 s under load)
      - no error, liveness proved
 
 With every cut above except two NACK events and a TX FIFO of two entries, the

@@ -419,7 +419,9 @@ FIFO crossings
 Both FIFOs use Gray-coded pointers with two-flop synchronizers. The flags leave
 the partition straight from the synchronizers, and no register is added on
 either flow-control loop at either level. ``FIFO_DEPTH`` is the partition's main
-sizing parameter, allowed from 4 to 8. We derive it from the two loops, with
+sizing parameter. It is 8, and every other value is rejected at elaboration,
+because no other depth meets both loops and the pointer code (below). We
+derive it from the two loops, with
 ``Tc`` = 888.9 ps and ``Tp`` = 1,280 ps at full rate. At the worst phase a change
 waits up to one full period of the receiving clock before the first
 synchronizer stage takes it.
@@ -606,7 +608,8 @@ phase of ``clk_pf`` at 50% duty. This holds by construction:
 Both points assume that the select holds still while a switch runs. The mux
 therefore takes ``core_clk_half`` through its own synchronizer on ``clk_pf``
 and hands it to the two sides only when the last switch has finished, that is,
-when the enable of the side it turned on is seen on ``clk_pf``. A select that
+when the enable of the side it turned on is seen on ``clk_pf``, and not before
+two ``clk_pf`` edges after ``rst_core_n`` is released. A select that
 changes again earlier waits for that. Without this hold, a select that returned
 within about one ``clk_ph`` cycle found the half-rate side's synchronizers
 still holding the old request while the full-rate side came back on, and with
@@ -630,10 +633,12 @@ duty, because the AND2 and OR2 cells rise and fall at different speeds (3 to
 the first switch and widens the 640 ps limit by exactly that much, so a switch
 may add no pulse shorter than the steady clock gives.
 
-Reset returns the mux to ``clk_pf`` at once, and the select then follows
-``pcsN_rate_half``. At reset assertion the two gated clocks can overlap briefly.
-This is allowed because every register behind the mux is then being reset, and
-it is not a rate switch.
+``rst_core_n`` returns the mux to ``clk_pf`` at once. At its assertion the two
+gated clocks can overlap briefly, which is allowed because every register
+behind the mux is then being reset, and it is not a rate switch. After the
+release the select follows ``pcsN_rate_half`` by an ordinary switch.
+``rst_portN_n`` does not reset the mux: the select follows ``pcsN_rate_half``
+during the reset, and the mux switches as in a rate change.
 
 Modes
 ~~~~~
@@ -673,11 +678,14 @@ Every crossing between a port clock and ``clk_core`` is inside ``llr_port``:
 - NACK, INIT and the epoch base, by toggle handshake with held data
 - the rate request and status, by two-flop synchronizers
 - the restart tag, by a two-flop synchronizer on each bit. The tag changes only
-  in the first core cycle of a link reset, while the port domain is held in
+  within 3 core cycles of a reset pin falling, while the port domain is held in
   reset for at least 8 port cycles, so the port reads a settled value
+- ``rst_port_n`` into ``clk_core``, by a two-flop synchronizer that only the
+  restart tag reads
 
 The top's only crossing is ``hclk`` to ``clk_core`` in ``ahb_regs``, with request
-and acknowledge toggles and held data.
+and acknowledge toggles, held data, and each side's synchronized reset into a
+two-flop synchronizer on the other side.
 
 Resets
 ------
@@ -691,7 +699,7 @@ reset synchronizers.
 What each reset alone does:
 
 - ``rst_core_n`` clears the top (configuration and counters included) and the
-  core side of every partition. The replay buffer is lost with it, so it also
+  core side of every partition, except the restart tag (below). The replay buffer is lost with it, so it also
   holds every port's link state in reset. The port-domain reset of a partition
   is ``rst_port_n`` and ``rst_core_n`` combined. Every port then restarts its
   link with INIT.
@@ -707,12 +715,13 @@ What each reset alone does:
 After any reset of a port's link state the port sends INIT and sends no data
 until the partner has answered it (Interface, "Link states"), so both ends
 restart together even when only one was reset. The answer must return the
-port's restart tag. The tag is held in the partition's core domain, cleared
-only by ``rst_core_n`` and stepped at the start of each ``rst_port_n``, so it
-survives the link reset that it counts. After ``rst_core_n`` the tag is 0
-again. If the port's last INIT before the core reset also carried tag 0, an
-ANSWER to it can be taken as current (Interface, "Restart tag"). This case is
-open.
+port's restart tag and must follow the port's first INIT of the epoch. The tag
+is held in the partition's core domain with no reset of its own. It is cleared
+only while ``rst_core_n`` and ``rst_port_n`` are asserted together, and stepped
+at the start of every other reset of the link, a core reset alone included, so
+power-up must assert both. After a reset with both asserted the tag is 0 again,
+and a stale ANSWER of tag 0 can still be taken as current (Interface, "Restart
+tag"). This case is open.
 
 No port accepts a transfer while the logic behind it is in reset. While port N's
 link logic is in reset ``pcsN_rx_ready`` is low. ``swN_tx_ready``,
