@@ -663,6 +663,17 @@ and the worst at any corner for routed runs.
      - 
      - 
      - ``flat-4.rst``
+   * - port-route-7
+     - llr_port
+     - GDS on the repaired RTL (ECO wrote it unchanged), sign-off in three modes: hold at TT and FF, removal in shift, port skew, clock-pin slew and mutants miss
+     - +1.6
+     - 0
+     - -21.3 (shift removal, FF; functional hold -14.3 at FF)
+     - 0
+     - 0
+     - 45,375
+     - 7,728
+     - ``port-route-7.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

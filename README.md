@@ -28,82 +28,78 @@ registers are in `doc/interface.rst`, the review table is
 
 <img src="runs/llr_port_route.png" alt="routed llr_port, coloured by unit" height="320">
 
-The routed partition of run `port-route-6` after its ECO, cells coloured by
-unit (79.92 x 170.91 um, 59.5% utilization, no router marker).
+The routed partition of run `port-route-7` on the present RTL, cells coloured
+by unit (79.92 x 170.91 um, 59.4% utilization, no router marker).
 
 ## Status
 
-Neither level is **signed off**. The top's best database is now its ECO
-`top-eco-8`: the routed ECO of `top-eco-6` with a post-route fix stage that
-reads its misses from the extraction (clock leaves split, port registers
-moved towards the clock mean, slew mended at the driver, setup by sizing,
-hold repair, only the changed nets routed again) and Vt swaps on its own
-extraction. Its sign-off, run to its end with `--record`, reads
-`SIGNOFF FAIL` with 24 checks passing (`runs/top-eco-8_signoff.txt`): the
-routing check failed only because its pending row had nothing left under it,
-since the router marker at the macro edge is gone; the row is removed and
-the routing check, run again alone on the same database, passes 6 of 6 items. Slack, electrical, clocks, levels
-and the throughput goal stay open under their pending rows. It is not
-signed off. Against `top-eco-7`: setup -26.3 ps at SS on 4 endpoints, all
-credit inputs (from -24.4 ps on 4, with the bank paths now met, TNS -40.2
-from -68.4 ps), hold -5.2 ps at FF on 2 (from -7.4 on 6), 16 pins over the
-slew limit at SS and none at TT or FF (from 94, 52 and 64), clock-pin slew
-67.7 ps at TT on 3 pins (from 70.2 on 4), and port registers 47.0 ps from
-their mean on 13 (from 46.3). The top's own sign-off on `top-route-7` reads
-`SIGNOFF FAIL` with 24 checks passing (`runs/top-route-7_signoff.txt`).
+Neither level is **signed off**. The RTL was repaired for eight functional
+defects (`runs/repairs-1.rst`): a covering ACK during a replay no longer cuts
+a new frame, a replay never reads a frame that an ACK has retired, the rate
+after `rst_portN_n` follows `pcsN_rate_half`, an AHB access that meets
+`rst_core_n` completes with the right data and `ahb_hreadyout` no longer
+follows the core reset, `FIFO_DEPTH` other than 8 stops at elaboration, the
+replay-latency assertion allows a port reset, and the restart tag is kept
+through a core reset alone. The bench has a case for each that fails on the
+old RTL and passes on the new, and both levels pass `lock`, `design` and
+`bench` on `18e4822` (top mutants and coverage pass too).
 
-- `llr_port` passes every sign-off check but one in all three modes
-  (`port-route-6`, ECO configuration `llr_port_eco`: `SIGNOFF OPEN`, 27 checks
-  pass in its run again on the present sources at `4760e00`, among them setup
-  and hold at every corner, clocks, electrical, DRC, LVS, IR drop, bench,
-  gate-level bench, coverage, mutants and equivalence).
-  The one open check is the throughput goal, 199 against 200 Gb/s, which both
-  levels share. Three variants of the replay start were tried and none
-  closes it (`replay-start-1`), so it stays open with its cause.
-- `llr_top` is routed to GDS on the current RTL and scripts (`top-route-7`).
-  Its ECO routes every net again after the repair (`top-eco-6`), clears what
-  it can of the router's markers, then makes post-route fixes and routes only
-  the nets that they change (`top-eco-7`, `top-eco-8`), and last swaps cells to faster Vt
-  twins on its own extraction with every wire kept. Equivalence, the
-  registers against the RTL, frozen pins and outline, DRC, LVS, IR drop,
-  SDC, constraints, exceptions and crossings pass on the ECO. The misses
-  that remain are listed in the table.
+The layout pass on this RTL has begun and is not finished:
+
+- `llr_port` is routed to GDS on the repaired RTL (`port-route-7`, flow of
+  commit `25aab86`, sign-off on `18e4822`). Its sign-off reads `SIGNOFF FAIL`
+  with 23 checks passing (`runs/port-route-7_signoff.txt`). Setup meets at
+  every corner with no ECO edit, and crossings, equivalence, DRC, LVS,
+  routing, IR drop, the gate-level bench and coverage pass. Hold misses by
+  14.3 ps at FF on the credit inputs, shift hold by 12.7 ps and shift removal
+  by 21.3 ps, the `clk_core` port registers sit 48.0 ps from their mean
+  against 44.4, 8 clock pins reach 68.3 ps of slew at TT, and mutants catch
+  25 of 30 against 26. Each is a pending row, and the slack check reads OPEN
+  under them. `port-route-6` on the old RTL had met all of these.
+- `llr_top` has not been laid out on the repaired RTL. Its figures in the
+  table below are of the RTL before the repairs (`top-route-7` and its ECO
+  `top-eco-8`) and no longer describe the present design. The top's ECO
+  scripts (`flow/top_eco*.tcl`, `make top-eco`) last ran at commit `e6edbe5`
+  on `top-route-7`; whether the new top still needs them is settled when it is
+  routed.
+- The throughput goal, 199 against 200 Gb/s, is unchanged at both levels
+  (`replay-start-1`).
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
 has not been made, because neither level signs off and `make signoff` has not
 run from a clean checkout.
 
 Each figure below names the run that made it, and each run's record names its
-commit. The partition's figures come from `port-route-6` (commit `7336d67`,
-sign-off on `a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-route-7`
-(scripts and RTL of commit `04e4268`, sign-off to its end on `7a2dc53`), and
-otherwise from `top-route-6` (commit `3674e91`), as each row names. The top's
-ECO figures come from `top-eco-8` (ECO scripts and sign-off to its end on
-commit `e6edbe5`, on `top-route-7` and the route of `top-eco-6`), and the
-hand-off views of `top-eco-8` and their check are `handoff-6` (commit
-`e6edbe5`). Flat timing on the ECO is `flat-4` (commit `e6edbe5`).
-The RTL was frozen at `ed8d8b2`, and every later RTL change gives its reason
-in its commit.
+commit. `port-route-7` is the partition on the present RTL. The older rows
+come from `port-route-6` (commit `7336d67`, sign-off on `a6e05ab`, `3e5c574`
+and `929c39f`), the top's from `top-route-7` (scripts and RTL of commit
+`04e4268`, sign-off to its end on `7a2dc53`), and otherwise from `top-route-6`
+(commit `3674e91`), as each row names. The top's ECO figures come from
+`top-eco-8` (ECO scripts and sign-off to its end on commit `e6edbe5`), the
+hand-off views of `top-eco-8` are `handoff-6`, and flat timing on the ECO is
+`flat-4` (both commit `e6edbe5`). All of these top runs are of the RTL before
+the repairs. The RTL was frozen at `ed8d8b2`, and every later RTL change
+gives its reason in its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput at the PCS, lowest port and direction, 200G | 200 Gb/s | 199 Gb/s (missed: 1 to 2 beats are lost at each replay start) | `bench-2`, `replay-start-1`, `port-route-6` |
-| throughput at 100G | 100 Gb/s (goal) | 100 Gb/s | `half-1`, `port-route-6` |
+| sustained throughput at the PCS, lowest port and direction, 200G | 200 Gb/s | 199 Gb/s (missed: 1 to 2 beats are lost at each replay start) | `bench-2`, `replay-start-1`, `port-route-7` |
+| throughput at 100G | 100 Gb/s (goal) | 100 Gb/s | `half-1`, `port-route-7` |
 | rescale, window drained to first frame at the new rate | at most 64 core cycles | 17 to 26 over every live change | bench `test=rate_change`, `test=rate_cross` |
 | replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 (8 when the first beat waits three cycles for its bank slot) | `replay-start-1` |
-| `llr_port` die area | at most 14,000 um2 (goal) | 13,659 um2, 79.92 x 170.91 um | `port-route-6` |
-| partition utilization, final layout | 58% | 59.5% (check band 55 to 61%) | `port-route-6` |
-| `llr_port` setup, SS / TT / FF, every mode | no violation | +4.9 / +56.2 / +79.3 ps after the ECO's one Vt swap (-0.45 ps at SS before it) | `port-route-6` |
-| `llr_port` hold, SS / TT / FF, every mode | no violation | +25.2 / +15.1 / +2.7 ps (shift +8.7 ps at FF) | `port-route-6` |
-| `llr_port` PCS inputs from the pin, `core_tx_free`, `core_rx_ready` | no violation | met | `port-route-6` |
-| `llr_port` DRC, LVS, routing, crossings | clean | clean (the kit has no antenna rules) | `port-route-6` |
-| `llr_port` static IR drop | at most 1% | 0.28% | `port-route-6` |
-| port registers against the mean, clock-pin slew | sign-off's limits | met; `clk_core` port registers 42.0 ps from the mean at SS against 44.4 | `port-route-6` |
-| SLVT share, `llr_port` | at most 25% | 8.0% | `port-route-6` |
-| rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS and TT against 4 ps of distortion | `port-route-6` (`make sim-mux-sdf`) |
+| `llr_port` die area | at most 14,000 um2 (goal) | 13,659 um2, 79.92 x 170.91 um | `port-route-7` |
+| partition utilization, final layout | 58% | 59.4% (check band 55 to 61%) | `port-route-7` |
+| `llr_port` setup, SS / TT / FF, every mode | no violation | +1.6 / +60.8 / +84.0 ps with no ECO edit (`port-route-6`: +4.9 / +56.2 / +79.3 ps after one Vt swap) | `port-route-7` |
+| `llr_port` hold, SS / TT / FF, every mode | no violation | +2.5 / -7.6 / -14.3 ps, the credit inputs (missed); shift -3.0 / -7.4 / -12.7 ps on `scan_en`, and shift removal -21.3 ps at FF on `rst_core_n` (missed) (`port-route-6`: +25.2 / +15.1 / +2.7 ps, shift +8.7 ps) | `port-route-7` |
+| `llr_port` PCS inputs from the pin, `core_tx_free`, `core_rx_ready` | no violation | met | `port-route-7` |
+| `llr_port` DRC, LVS, routing, crossings | clean | clean (the kit has no antenna rules) | `port-route-7` |
+| `llr_port` static IR drop | at most 1% | 0.30% on VDD, 0.34% on VSS | `port-route-7` |
+| port registers against the mean, clock-pin slew | sign-off's limits | `clk_core` port registers 48.0 ps from the mean at SS on 148 of 2,734 against 44.4, clock-pin slew 68.3 ps at TT on 8 pins against 60 (missed; met in `port-route-6`) | `port-route-7` |
+| SLVT share, `llr_port` | at most 25% | 8.7% | `port-route-7` |
+| rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS against 6 ps of distortion, 637 ps at TT against 3, 639 ps at FF against 2 | `port-route-7` (`make sim-mux-sdf`) |
 | rate-mux pulses with a select that returns early, no delay | none under 640 ps | 640 ps | `port-route-2` (`make sim-mux-pulse-stress`) |
-| scan flush through every chain | every chain | `llr_port` 8 of 8, `llr_top` 43 of 43 on the routed netlists, and 43 of 43 after the top's ECO | `port-route-6`, `top-route-7`, `top-eco-7`, `top-eco-8` |
-| scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 1,468 (2,104 in `top-route-6`) | `port-route-6`, `top-route-7` (`make top-final-check`) |
+| scan flush through every chain | every chain | `llr_port` 8 of 8 (`port-route-7`); `llr_top` 43 of 43 on the routed netlists, and 43 of 43 after the top's ECO, before the repairs | `port-route-7`, `top-route-7`, `top-eco-7`, `top-eco-8` |
+| scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 1,468 (2,104 in `top-route-6`) | `port-route-7`, `top-route-7` (`make top-final-check`) |
 | `llr_top` synthesized size | 61,000 cells planned | 60,730 | `top-route-7` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
 | `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -77.1 ps on 197 endpoints, TNS -3,120 ps (missed) / met / met; scan_shift met (`top-route-6`: -69.4 ps on 113) | `top-route-7` |
@@ -118,15 +114,34 @@ in its commit.
 | `llr_top` port registers against the clock mean | 44.4 ps | `clk_core` 61.2 ps at SS on 36 of 4,489 registers, the admission's registered class-ready outputs (missed; met in `top-route-6`) | `top-route-7` |
 | clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 127.6 and 637.2 ps on the ECO, port-path registers 51.7 ps from the mean (missed); 123.4 and 623.4 ps on `top-route-7` | `flat-4`, `top-route-7` |
 | flat timing across both levels | no violation | on the ECO: setup -65.0 ps at SS on 399 endpoints (credit inputs into the partition), hold -7.8 ps at FF on 2, shift hold -23.8 ps at FF on 9, -46.1 ps on the `rst_core_n` bound (missed); on `top-route-7` before the ECO: -213.9 ps setup on 3,226 | `flat-4`, `top-route-7` |
-| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top and after its ECO, with the partition after its ECO | `top-route-7`, `top-eco-7`, `top-eco-8` (`make sim-reset`) |
-| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-6`), `llr_top` 99.7% / 99.3% (`top-route-6`) | |
-| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-6`), `llr_top` 29 / 15 (`top-route-6`) | |
-| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (`port-route-6`) and of the top (24 of 24 items, `top-route-6`) | `port-route-6`, `top-route-6` |
+| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top and after its ECO, with the partition after its ECO, before the repairs; not run on the present RTL, whose top is not routed | `top-route-7`, `top-eco-7`, `top-eco-8` (`make sim-reset`) |
+| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-7`), `llr_top` 99.9% / 99.5% (`repairs-1`) | |
+| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 25 / 16 on the new draw (missed, `port-route-7`), `llr_top` 28 / 15 (`repairs-1`) | |
+| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (24 of 24 items, `port-route-7`) and of the top before the repairs (24 of 24 items, `top-route-6`) | `port-route-7`, `top-route-6` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
 something has a record beside it.
 
 ### Closed in this pass
+
+- Eight functional defects are mended, each with a bench case that fails on
+  the old RTL (`runs/repairs-1.rst`): the covering-ACK cut, replays of
+  retired frames, the rate after `rst_portN_n` and a handshake pending at
+  it, AHB accesses across `rst_core_n` and `ahb_hreadyout`'s timing, the
+  FIFO depth, the replay-latency assertion at a port reset, and the stale
+  ANSWER after a core reset alone. The top's AHB-Lite allowances name only
+  the bits that their reasons cover, and the rate mux's held select keeps
+  its set value until two `clk_pf` edges after the core reset, so the
+  partition's crossing waiver on it now states what the RTL does.
+- The Interface, Specification, integration notes and protocol models follow
+  the repairs and state the behaviour that a reader had to guess before
+  (Interface: receive rows, replay timer, credit release, class-flag and
+  `core_link_up` bounds, NACK merging, STATUS bits, the rate handshake at a
+  port reset, AHB accesses across the core reset).
+- The partition is routed to GDS on the repaired RTL and signed off
+  (`runs/port-route-7.rst`), with the misses in the status above.
+
+Earlier:
 
 - The top's fix stage reads its misses from the extraction
   (`flow/top_eco_fix.tcl`, `runs/top-eco-8.rst`): it sizes up the drivers
@@ -285,7 +300,7 @@ Before that:
   8-cycle replay latency, counted from the frame-table read, does not allow
   while the PCS may hold the FIFO full. This is the one check that keeps the
   partition from SIGNOFF PASS.
-- The top after its ECO (`top-eco-8`) misses setup by 26.3 ps at SS on 4
+- On the RTL before the repairs, the top after its ECO (`top-eco-8`) misses setup by 26.3 ps at SS on 4
   endpoints, all switch-core credit inputs straight into the
   `core_rx_credit` pins: their 440 ps budget counts from the partitions'
   register mean, and four `BUFx12f` carry them from the north pins down the
@@ -314,7 +329,16 @@ Before that:
   reach the partition more than 500 ps after its mean. The route-estimate
   repair of `top-gr-5` started at `u_port2/core_tx_data[253]`.
 - Review rows 31 (second half), 32, 33, 35, 36 and 39 are open, and a stale
-  ANSWER after a core reset can still carry tag 0 (row 18).
+  ANSWER of tag 0 can still be taken after a reset in which `rst_core_n` and
+  `rst_portN_n` are asserted together (row 18, Protocol models finding 5).
+- The layout pass on the repaired RTL: the partition (`port-route-7`) misses
+  hold at TT and FF on the credit inputs (-14.3 ps), shift hold (-12.7 ps)
+  and shift removal (-21.3 ps), port-register skew (48.0 ps against 44.4),
+  clock-pin slew at TT (68.3 ps on 8 pins) and its mutants bar (25 of 30
+  against 26 on the new draw). The flow repairs hold only at SS, and the
+  partition's ECO loads only SS. The top is not yet laid out on this RTL, so
+  its layout, ECO, flat timing, hand-off views, four-state reset and the
+  top's sign-off all wait for it.
 - `make handoff-check` fails on the top's timing at the partition pins
   against the partition's own budgets (`runs/handoff-6.rst`, views of
   `top-eco-8`): 3,344 beat pins arrive up to 712.3 ps after the partition's
