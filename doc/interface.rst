@@ -651,8 +651,8 @@ after the reset (``ID`` 0x4C4C5201, configuration at its reset values), and a
 write is applied over the reset values. The core domain takes an access no
 sooner than 3 core cycles after the first ``hclk`` edge of its data phase. An
 access that it had already carried out when ``rst_core_n`` fell completes as an
-access before the reset: a read returns the old value, and the reset clears the
-write.
+access before the reset, within three ``hclk`` edges after the fall: a read
+returns the old value, and the reset clears the write.
 
 .. list-table::
    :header-rows: 1

@@ -110,5 +110,13 @@ Open
   ACK, so a frame completed between the control frame's arrival and then is
   replayed (Interface, "Transmit rules").
 - The link model takes 291 s of its 300 s limit on a loaded machine.
+- ``ahb_hreadyout`` is low during ``rst_ahb_n``, and a data phase that meets
+  ``rst_core_n`` holds it low, which stalls the whole bus segment; AHB-Lite
+  slaves usually hold HREADYOUT high in reset. The Interface states the
+  present behaviour.
+- The FIFO depth check stops Verilator's lint and Yosys; the bench's own
+  Verilator build uses ``-Wno-fatal``, under which the check only warns.
+- ``test=reset_min`` sweeps a core reset over ``ID`` reads without checking
+  the value read; ``test=ahb`` checks it.
 - ``make sim-reset`` (four-state reset on the final netlists) has not run on
   this RTL, since the top is not yet routed.
