@@ -33,7 +33,7 @@ module link_channel
   } beat_t;
 
   localparam int SIDE = TOWARD_DUT ? 1 : 0;
-  localparam int HOLD = 5;
+  localparam int HOLD = -2;    // not a fault kind
 
   bit check_stream = !TOWARD_DUT;
   bit keep_unready = 0;     // a beat not taken stays on the pins
@@ -52,6 +52,7 @@ module link_channel
   int      faults_applied = 0;
   int      frames_corrupted = 0;
   int      frames_truncated = 0;
+  int      stray_beats = 0;
   bit      out_discarding = 0;
   beat_t   held_control;
   bit      control_held = 0;
@@ -171,6 +172,17 @@ module link_channel
                 frames_truncated++;
               end
               push_beat(beat);
+            end
+          end
+          FAULT_STRAY: begin
+            push_beat(beat);
+            if (in_eop) begin
+              beat.sop = 0;
+              beat.eop = 0;
+              line.push_back(beat);
+              beat.eop = 1;
+              line.push_back(beat);
+              stray_beats += 2;
             end
           end
           default: push_beat(beat);

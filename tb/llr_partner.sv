@@ -117,6 +117,7 @@ module llr_partner
   int          bad_duplicates = 0;
   int          good_duplicates = 0;
   int          nacks_sent = 0;
+  int          nacks_taken = 0;      // NACKs received from the block
   bit          nack_seen = 0;
   int          last_nack_in = 0;
   int          last_nack_ack = 0;
@@ -354,6 +355,7 @@ module llr_partner
     state = ST_RUN;
     take_ack(int'(beat[19:8]));
     if (beat[6]) begin
+      nacks_taken++;
       if (nack_seen && int'(beat[31:20]) == last_nack_in && nack_restarts == restarts)
         fail($sformatf("port %0d: the block sent NACK(%0d) twice", PORT, last_nack_in));
       if (nack_seen && int'(beat[19:8]) == last_nack_ack && nack_restarts == restarts)

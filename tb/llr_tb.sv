@@ -352,6 +352,8 @@ module llr_tb;
   int      probe_faults_to_partner[4] = '{default: 0};
   int      probe_partner_owed[4][8] = '{default: '{default: 0}};
   int      probe_bad_to_partner[4] = '{default: 0};
+  int      probe_partner_nacks[4] = '{default: 0};
+  int      probe_stray_beats[4] = '{default: 0};
   bit      resume_seen[4] = '{default: 0};
   bit      resume_drained[4] = '{default: 0};
   realtime resume_time[4] = '{default: 0};
@@ -490,6 +492,8 @@ module llr_tb;
       probe_faults_to_dut[p]     = u_far.u_to_dut.faults_applied;
       probe_faults_to_partner[p] = u_far.u_to_partner.faults_applied;
       probe_bad_to_partner[p]    = u_far.u_to_partner.frames_corrupted + u_far.u_to_partner.frames_truncated;
+      probe_partner_nacks[p]     = u_far.u_partner.nacks_taken;
+      probe_stray_beats[p]       = u_far.u_to_dut.stray_beats;
       for (int c = 0; c < 8; c++) begin
         probe_class_delivered[p][c] = u_far.u_far_core.class_received[c];
         probe_partner_owed[p][c]    = credit_outstanding(u_far.u_partner.charged[c],
@@ -3206,6 +3210,50 @@ module llr_tb;
     core_enable[p][1] = 1;
   endtask
 
+  // Block as B, port quiet. Two beats without sop follow an expected data
+  // frame at pcs_rx. They belong to no frame, so nothing is delivered from
+  // them and no NACK is due, since no seq field was seen at a sop.
+  task automatic case_stray_beats(input int p);
+    realtime limit_time;
+    plan_t   entry;
+    int      errors;
+    int      delivered;
+    int      nacks;
+    core_enable[p][0] = 0;
+    core_enable[p][1] = 0;
+    limit_time = $realtime + 4000.0;
+    do
+      #(50.0);
+    while (!probe_quiet[p] && $realtime < limit_time);
+    #(200.0);
+    errors    = probe_near_err[p];
+    delivered = delivered_frames[2 * p + 1];
+    nacks     = probe_partner_nacks[p];
+    add_fault(p, 1, FAULT_STRAY, MATCH_DATA, 0);
+    entry.tc         = 2;
+    entry.len        = 200;
+    entry.skip_ready = 0;
+    core_plan[p][1].push_back(entry);
+    limit_time = $realtime + 3000.0;
+    while (delivered_frames[2 * p + 1] == delivered && $realtime < limit_time)
+      @(posedge clk_core);
+
+    // Long enough for a due NACK and the next credit refresh to leave
+    #(channel_delay[p][0] + 500.0);
+    $display("LINK stray_beats port %0d: %0d beats without sop after frame, %0d delivered, %0d NACKs", p,
+             probe_stray_beats[p], delivered_frames[2 * p + 1] - delivered, probe_partner_nacks[p] - nacks);
+    if (probe_stray_beats[p] != 2)
+      fail($sformatf("port %0d: %0d beats without sop sent to pcs%0d_rx, expected 2", p, probe_stray_beats[p], p));
+    if (delivered_frames[2 * p + 1] - delivered != 1 || probe_near_err[p] != errors)
+      fail($sformatf("port %0d: %0d frames delivered and %0d ended with err around beats without sop, expected 1 and 0",
+                     p, delivered_frames[2 * p + 1] - delivered, probe_near_err[p] - errors));
+    if (probe_partner_nacks[p] != nacks)
+      fail($sformatf("port %0d: the block sent %0d NACKs after beats without sop at pcs%0d_rx", p,
+                     probe_partner_nacks[p] - nacks, p));
+    core_enable[p][0] = 1;
+    core_enable[p][1] = 1;
+  endtask
+
   task automatic test_link_restart();
     channel_delay[0][0] = 400.0;
     channel_delay[0][1] = 400.0;
@@ -3225,7 +3273,10 @@ module llr_tb;
       case_stale_answer(0);
       case_repeated_init(1);
       case_old_data_in_init(2);
-      case_err_beats(3);
+      begin
+        case_err_beats(3);
+        case_stray_beats(3);
+      end
     join
     #(1500.0);
     drain(12000.0);

@@ -48,6 +48,7 @@ package llr_tb_pkg;
   localparam int FAULT_DUPLICATE = 2;
   localparam int FAULT_REORDER   = 3;
   localparam int FAULT_TRUNCATE  = 4;
+  localparam int FAULT_STRAY     = 5;   // two beats without sop follow the frame
 
   localparam int MATCH_DATA    = 0;
   localparam int MATCH_CONTROL = 1;
