@@ -488,6 +488,8 @@ Receive rules (RUN)
      - dropped; a NACK is due
    * - data that finds the RX FIFO full
      - the rest is dropped, and the frame ends with an added beat that carries ``eop`` and ``swN_rx_err`` and no data of the frame; a frame whose first beat finds the FIFO full, or meets the added beat of the frame before, is not passed on at all; a NACK is due; counted in ``RX_DROPS``
+   * - beat without ``sop`` outside a frame
+     - belongs to no frame: dropped, no state changes, no NACK is due, not counted in ``CRC_ERRORS``
    * - good control frame
      - ``ack``, ``nack`` and ``credit`` are taken
    * - bad control frame or bad frame of unknown type

@@ -78,7 +78,7 @@ then read the slack check OPEN.
      - 68.3 on 8 pins (limit 60)
    * - mutants, all
      - 26 of 30
-     - 25 of 30 (limit 26)
+     - 25 of 30 (limit 26); 26 of 30 with the bench of ``9929919``
    * - cell area (um2), SLVT
      - 7,744, 8.0%
      - 7,728, 8.7%
@@ -98,8 +98,15 @@ Cause and next step
   against a mean of 252.2 ps). The tree script balances the port registers
   against 40 ps and missed here, which ``port-route-6`` met with the same
   script. Not traced.
-- Mutants: the draw moved with the RTL. Survivors are listed in
-  ``signoff/pending`` and need better bench checks.
+- Mutants: the draw moved with the RTL and five mutants survived. A new case
+  in ``test=link_restart`` (beats without sop after an expected frame must
+  deliver nothing and raise no NACK) catches the receive shape register stuck
+  inside a frame, and ``--only mutants`` on the partition then read 26 of 30
+  and 16 of 20 (``9929919``). The four left are a clock inversion at the rate
+  mux's select flop and at one event synchronizer, the core-side link reset
+  synchronizer shortened to one stage, and a lost reset on a staged flag that
+  is read only with its valid; none changes behaviour that the documents
+  bound at the pins.
 
 ``make sim-mux-pulse`` and ``make sim-mux-pulse-stress`` pass on the routed
 netlist (31 cells of the mux with the new release synchronizer, shortest pulse

@@ -88,8 +88,9 @@ On ``18e4822``, ``signoff run --only lock,design,bench`` passes on both
 configurations (top 25 of 25 items, partition 18 of 18), with 21.2 s and
 22.2 s of Verilator time over the twelve runs of each. ``--only
 mutants,coverage`` on the top passes: mutants 28 of 30 and 15 of 20 in
-control logic, lines 99.9% and branches 99.5%. The partition's mutants miss
-on the new draw (25 of 30 against 26, ``port-route-7``). ``bench_gbps_min`` stays 199 and the rescale figure 26 cycles.
+control logic, lines 99.9% and branches 99.5%. The partition's mutants first missed
+on the new draw (25 of 30 against 26, ``port-route-7``); a case for beats
+without sop in ``test=link_restart`` (``9929919``) brought them to 26 of 30. ``bench_gbps_min`` stays 199 and the rescale figure 26 cycles.
 The proofs ``formal/rescale_ctrl.sby`` and ``formal/ahb_regs.sby`` pass on the
 branch RTL; ``make model-link`` passes (4,841,060 states, 291 s under load),
 ``make model-pipeline`` passes (899,845 states), ``make model-faults`` stops on

@@ -53,8 +53,7 @@ The layout pass on this RTL has begun and is not finished:
   routing, IR drop, the gate-level bench and coverage pass. Hold misses by
   14.3 ps at FF on the credit inputs, shift hold by 12.7 ps and shift removal
   by 21.3 ps, the `clk_core` port registers sit 48.0 ps from their mean
-  against 44.4, 8 clock pins reach 68.3 ps of slew at TT, and mutants catch
-  25 of 30 against 26. Each is a pending row, and the slack check reads OPEN
+  against 44.4, and 8 clock pins reach 68.3 ps of slew at TT. Each is a pending row, and the slack check reads OPEN
   under them. `port-route-6` on the old RTL had met all of these.
 - `llr_top` has not been laid out on the repaired RTL. Its figures in the
   table below are of the RTL before the repairs (`top-route-7` and its ECO
@@ -116,7 +115,7 @@ gives its reason in its commit.
 | flat timing across both levels | no violation | on the ECO: setup -65.0 ps at SS on 399 endpoints (credit inputs into the partition), hold -7.8 ps at FF on 2, shift hold -23.8 ps at FF on 9, -46.1 ps on the `rst_core_n` bound (missed); on `top-route-7` before the ECO: -213.9 ps setup on 3,226 | `flat-4`, `top-route-7` |
 | four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top and after its ECO, with the partition after its ECO, before the repairs; not run on the present RTL, whose top is not routed | `top-route-7`, `top-eco-7`, `top-eco-8` (`make sim-reset`) |
 | coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-7`), `llr_top` 99.9% / 99.5% (`repairs-1`) | |
-| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 25 / 16 on the new draw (missed, `port-route-7`), `llr_top` 28 / 15 (`repairs-1`) | |
+| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 on the new draw (`port-route-7` with the bench of `9929919`), `llr_top` 28 / 15 (`repairs-1`) | |
 | live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (24 of 24 items, `port-route-7`) and of the top before the repairs (24 of 24 items, `top-route-6`) | `port-route-7`, `top-route-6` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
@@ -334,8 +333,7 @@ Before that:
 - The layout pass on the repaired RTL: the partition (`port-route-7`) misses
   hold at TT and FF on the credit inputs (-14.3 ps), shift hold (-12.7 ps)
   and shift removal (-21.3 ps), port-register skew (48.0 ps against 44.4),
-  clock-pin slew at TT (68.3 ps on 8 pins) and its mutants bar (25 of 30
-  against 26 on the new draw). The flow repairs hold only at SS, and the
+  clock-pin slew at TT (68.3 ps on 8 pins). The flow repairs hold only at SS, and the
   partition's ECO loads only SS. The top is not yet laid out on this RTL, so
   its layout, ECO, flat timing, hand-off views, four-state reset and the
   top's sign-off all wait for it.
