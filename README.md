@@ -53,8 +53,10 @@ The layout pass on this RTL has begun and is not finished:
   routing, IR drop, the gate-level bench and coverage pass. Hold misses by
   14.3 ps at FF on the credit inputs, shift hold by 12.7 ps and shift removal
   by 21.3 ps, the `clk_core` port registers sit 48.0 ps from their mean
-  against 44.4, and 8 clock pins reach 68.3 ps of slew at TT. Each is a pending row, and the slack check reads OPEN
-  under them. `port-route-6` on the old RTL had met all of these.
+  against 44.4, and 8 clock pins reach 68.3 ps of slew at TT. Each is a
+  pending row, and the slack check reads OPEN under them. `port-route-6` on
+  the old RTL had met all of these. Mutants caught 25 of 30 on the new draw
+  in that run, and 26 of 30 (the bar) with a new bench case at `9929919`.
 - `llr_top` has not been laid out on the repaired RTL. Its figures in the
   table below are of the RTL before the repairs (`top-route-7` and its ECO
   `top-eco-8`) and no longer describe the present design. The top's ECO
