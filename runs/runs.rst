@@ -674,6 +674,17 @@ and the worst at any corner for routed runs.
      - 45,375
      - 7,728
      - ``port-route-7.rst``
+   * - top-gr-9
+     - llr_top
+     - global route on the repaired RTL (detailed route not finished)
+     - 0.0
+     - 0
+     - -3.0 (SS)
+     - 0
+     - not run
+     - 61,745 (synthesis)
+     - 
+     - ``top-gr-9.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

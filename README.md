@@ -57,7 +57,9 @@ The layout pass on this RTL has begun and is not finished:
   pending row, and the slack check reads OPEN under them. `port-route-6` on
   the old RTL had met all of these. Mutants caught 25 of 30 on the new draw
   in that run, and 26 of 30 (the bar) with a new bench case at `9929919`.
-- `llr_top` has not been laid out on the repaired RTL. Its figures in the
+- `llr_top` on the repaired RTL has reached global route (`top-gr-9`, no
+  overflow, setup met and hold -3.0 ps at SS on the global route's
+  parasitics); it is not yet routed or signed off. Its figures in the
   table below are of the RTL before the repairs (`top-route-7` and its ECO
   `top-eco-8`) and no longer describe the present design. The top's ECO
   scripts (`flow/top_eco*.tcl`, `make top-eco`) last ran at commit `e6edbe5`
@@ -336,9 +338,9 @@ Before that:
   hold at TT and FF on the credit inputs (-14.3 ps), shift hold (-12.7 ps)
   and shift removal (-21.3 ps), port-register skew (48.0 ps against 44.4),
   clock-pin slew at TT (68.3 ps on 8 pins). The flow repairs hold only at SS, and the
-  partition's ECO loads only SS. The top is not yet laid out on this RTL, so
-  its layout, ECO, flat timing, hand-off views, four-state reset and the
-  top's sign-off all wait for it.
+  partition's ECO loads only SS. The top on this RTL has reached global
+  route only (`top-gr-9`), so its detailed route, ECO, flat timing, hand-off
+  views, four-state reset and sign-off all wait.
 - `make handoff-check` fails on the top's timing at the partition pins
   against the partition's own budgets (`runs/handoff-6.rst`, views of
   `top-eco-8`): 3,344 beat pins arrive up to 712.3 ps after the partition's
