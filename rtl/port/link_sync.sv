@@ -28,7 +28,6 @@ module link_sync (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        rst_link_n,
-  input  logic        rst_port_raw_n,       // port reset pin, unsynchronized
   input  logic        tx_fifo_empty,
   input  logic        rx_idle,
   input  logic        rx_valid,
@@ -347,24 +346,13 @@ module link_sync (
   // ---------------------------------------------------------------------------
 
   // RESTART TAG
-  // The tag has no reset of its own. It is cleared only while rst_core_n and
-  // rst_port_n are asserted together, as at power-up, and stepped once at the
-  // start of every other reset of the link, a core reset alone included. An
-  // ANSWER to an INIT from before the reset then returns a different tag.
-  logic port_reset_core_n;
+  // The tag has no reset, so its power-up value is arbitrary. It steps once at
+  // the start of every reset of the link, whichever reset pins are asserted,
+  // and an ANSWER to an INIT of an earlier epoch then carries another tag.
   logic tag_stepped;
 
-  sync_cell u_port_reset_sync (
-    .clk (clk_core),
-    .d   (rst_port_raw_n),
-    .q   (port_reset_core_n)
-  );
-
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n && !port_reset_core_n) begin
-      tag_core    <= '0;
-      tag_stepped <= 1'b1;
-    end else if (!rst_link_n) begin
+    if (!rst_link_n) begin
       tag_stepped <= 1'b1;
       if (!tag_stepped) begin
         tag_core <= tag_core + 1'b1;

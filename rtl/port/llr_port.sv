@@ -354,7 +354,6 @@ module llr_port #(
     .clk_core             (clk_core_root),
     .rst_core_n           (rst_core_sync_n),
     .rst_link_n           (rst_link_core_n),
-    .rst_port_raw_n       (rst_port_n),
     .tx_fifo_empty        (tx_fifo_empty),
     .rx_idle              (rx_idle),
     .rx_valid             (core_rx_valid),

@@ -542,13 +542,14 @@ module port_replay #(
 
   // REPLAY LATENCY
   // From the frame-table read that starts a replay to the first TX FIFO write,
-  // at most 8 core cycles, unless an ACK ends the replay first. A port reset
-  // or a link restart between the read and the check exempts it, because the
-  // TX FIFO can go into reset before the restart reaches here.
+  // at most 8 core cycles, unless an ACK ends the replay first, with or without
+  // a cut. A port reset or a link restart between the read and the check
+  // exempts it, because the TX FIFO can go into reset before the restart
+  // reaches here.
   logic served;
   logic link_reset;
 
-  assign served     = tx_write | !active;
+  assign served     = tx_write | !active | cut_request;
   assign link_reset = link_init | !port_rst_n;
 
   property replay_latency;
