@@ -112,8 +112,8 @@ reviewer with no part in it.
    * - 18
      - An ANSWER sent before a second reset of one end is taken in INIT as the answer to its new INIT. The partner then receives an ACK beyond its next sequence number, and its next new frame is dropped as a duplicate and acknowledged, so it is lost (found by ``model/link.m``).
      - high
-     - A restart tag in INIT that ANSWER echoes, with an end in INIT running only on an ANSWER of its own tag that follows its own first INIT of the epoch (Interface, "Restart tag"). The tag is kept through a core reset alone and stepped by it, as by a port reset alone. Only a reset with ``rst_core_n`` and ``rst_portN_n`` asserted together clears it, as power-up needs, so a stale ANSWER of tag 0 after such a reset stays open (Protocol models, "Findings", finding 5).
-     - ``model/link.m`` (fault ``stale_answer``), ``make model-overlap`` (stops on finding 5), ``test=link_restart`` (partition bench: the model's trace replayed, and a stale ANSWER held at ``pcs_rx`` through a core reset)
+     - A restart tag in INIT that ANSWER echoes, with an end in INIT running only on an ANSWER of its own tag that follows its own first INIT since its last reset (Interface, "Restart tag"). The tag has no reset and is stepped at the start of every reset of the link, with ``rst_core_n``, ``rst_portN_n`` or both asserted, so its power-up value is arbitrary (Protocol models, "Findings", finding 5).
+     - ``model/link.m`` (fault ``stale_answer``), ``make model-overlap`` (overlapping resets, and the seeded fault that clears the tag), ``test=link_restart`` (partition bench: the model's trace replayed, a stale ANSWER held at ``pcs_rx`` through a core reset, and a stale ANSWER behind the first INIT after both resets asserted together)
    * - 19
      - With a round trip longer than the INIT interval, an end that takes the partner's INIT while in INIT goes to ANSWER and can run without the partner having restarted for its own reset, so new frames are lost (found by ``model/link.m``).
      - high

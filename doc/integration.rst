@@ -312,8 +312,7 @@ The AHB-Lite slave's bus side is cleared by ``rst_ahb_n`` alone, so during
 every reset synchronizer. ``pcsN_rate_half`` must be valid and stable at least
 10 ns before ``rst_portN_n`` or ``rst_core_n`` rises, because the rate after
 reset follows its level. At power-up ``rst_core_n`` and every ``rst_portN_n``
-must be asserted together for at least their minimum lengths, because the
-restart tag is cleared only then.
+must be asserted for at least their minimum lengths.
 
 Rate change with the PHY
 ------------------------

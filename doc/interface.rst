@@ -68,9 +68,7 @@ clock. Every ``sw*`` pin and every ``core_*`` pin is on ``clk_core``, and every
 Minimum reset lengths: ``rst_core_n`` low for 8 core cycles and 8 cycles of
 every port clock that is running; ``rst_portN_n`` low for 8 cycles of the port
 clock and 8 core cycles; ``rst_ahb_n`` low for 8 ``hclk`` cycles and 8 core
-cycles. Any of them may start and end at any time, alone or together. At
-power-up ``rst_core_n`` and every ``rst_portN_n`` must be asserted together,
-because only then is the restart tag cleared.
+cycles. Any of them may start and end at any time, alone or together.
 
 ``swN_tx_ready``, ``swN_tx_tc_ready`` and ``swN_rx_valid`` are each a register
 ANDed with the core domain's synchronized reset, which is set asynchronously by
@@ -433,12 +431,12 @@ the partner has been received in this epoch.
 Restart tag
 ~~~~~~~~~~~
 
-Every port keeps a 12-bit restart tag. A reset in which ``rst_core_n`` and
-``rst_portN_n`` are asserted together sets it to 0, as at power-up. Every other
-reset of the port's link state, by ``rst_core_n`` alone or ``rst_portN_n``
-alone, steps it by one (modulo 4,096) at its start. A restart on a partner's
-INIT leaves it unchanged. The answer tag is the tag field of the
-last INIT that restarted the end.
+Every port keeps a 12-bit restart tag. It has no reset, so its value after
+power-up is arbitrary. Every reset of the port's link state, by ``rst_core_n``,
+by ``rst_portN_n`` or by both together, steps it by one (modulo 4,096) at its
+start. A reset that begins within five core cycles of the end of the previous
+one may leave it unchanged. A restart on a partner's INIT leaves it unchanged.
+The answer tag is the tag field of the last INIT that restarted the end.
 
 The tag tells an end in INIT whether an ANSWER belongs to its present epoch.
 The partner may have answered an INIT of ours several times before we were
@@ -446,7 +444,7 @@ reset again, and those ANSWERs can reach us after our new INIT has gone out.
 They carry our tag from before the reset, so an end in INIT drops every ANSWER
 whose tag is not its own, and takes neither the state change nor the epoch base
 from it. An end in INIT also drops every ANSWER that arrives before its own
-first INIT of the epoch has left ``pcsN_tx``. An end in ANSWER has sent no INIT in this epoch and takes any good
+first INIT since its last reset has left ``pcsN_tx``. An end in ANSWER has sent no INIT in this epoch and takes any good
 ANSWER. An end in RUN drops every ANSWER.
 
 A repeated INIT (one of the copies that the partner sends every 512 port
@@ -461,12 +459,6 @@ cycles until it is answered) is harmless in every state:
 Data and RUN frames that reach an end in INIT belong to the partner's previous
 epoch and are dropped without effect. Every other INIT that reaches an end in
 RUN is a new reset of the partner, because the link keeps frame order.
-
-After a reset with both pins asserted the tag is 0 again. An ANSWER of tag 0
-from an earlier epoch that reaches the port after its first INIT of the new
-epoch is then taken as current. This needs an earlier epoch of tag 0 (after
-power-up or another reset with both pins asserted) whose ANSWERs are still on
-the link, and the case is open (Protocol models, "Findings").
 
 Receive rules (RUN)
 -------------------
@@ -565,7 +557,8 @@ the port. A class whose limit is below 131 is never flagged ready.
 
 The flags follow a RUN control frame of the partner at most 9 + K port cycles
 after it arrives at ``pcsN_rx`` at 200G, and 7 + K at 100G, where K is the
-largest change of one class's returned count.
+largest difference, in one class, between the frame's returned count and the
+value that ``core_credit_ret`` shows when the frame arrives.
 
 The flag is low from the rising edge at which a sop of class c moves at the
 pins. It stays low while that sop waits in the transmit boundary buffer and for
@@ -653,7 +646,7 @@ after the reset (``ID`` 0x4C4C5201, configuration at its reset values), and a
 write is applied over the reset values. The core domain takes an access no
 sooner than 3 core cycles after the first ``hclk`` edge of its data phase. An
 access that it had already carried out when ``rst_core_n`` fell completes as an
-access before the reset, within three ``hclk`` edges after the fall: a read
+access before the reset, within four ``hclk`` edges after the fall: a read
 returns the old value, and the reset clears the write.
 
 .. list-table::

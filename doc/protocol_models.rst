@@ -105,12 +105,12 @@ Intervals are taken as free choices, so a repeat interval shorter or longer
 than the round trip is covered. An end in INIT may send INIT or ANSWER in any
 order, which covers the alternation of the RTL.
 
-Core and link resets of one end that overlap are left out of the main run.
-They clear the tag to 0, as power-up does, so the stale ANSWER of finding 1
-comes back when the end's previous epoch also had tag 0 (finding 5). The run
-``make model-overlap`` sets ``OVERLAP_RESET``, which adds that reset for
-either end outside a rate change and tracks which tag value is 0 at each end.
-It must stop on the check "ACK beyond the last frame sent".
+Core and link resets of one end that overlap step the tag as a core reset
+does, so the ``CORE_RESET`` rule stands for them. The run ``make
+model-overlap`` sets ``OVERLAP_RESET``, which adds that reset for either end
+outside a rate change, and seeds the fault that clears the tag to its
+power-up value instead, as the RTL first did. It must stop on the check "ACK
+beyond the last frame sent" (finding 5).
 
 Pipeline model
 --------------
@@ -199,10 +199,10 @@ Findings
      - ``model_link_err_beats.txt``
    * - 5
      - Overlapping core and link resets bring the stale ANSWER of finding 1 back. Both ends power up with tag 0, each takes the other's INIT and answers it from INIT, and A answers twice. Both run, and A admits frame 0 behind its second ANSWER. B's two resets overlap, which clears its tag to 0 again, and B sends INIT. A restarts on it (frame 0 discarded) and goes to ANSWER. B then takes A's second ANSWER, which carries tag 0, runs, delivers the old frame 0 and sends ack 1, which A receives with its next sequence number at 0.
-     - Open. Power-up asserts both resets and the tag must then be known, so a reset with both asserted clears it, and nothing in the block tells such a reset from power-up. The case needs a stale ANSWER of tag 0 that reaches the end after its first INIT of the new epoch, while its previous epoch also had tag 0.
+     - Nothing in the block tells a reset with both pins asserted from power-up, so no reset may clear the tag. It has no reset and is stepped at every reset of the link, and its power-up value is arbitrary.
      - ``make model-overlap``
 
-With these decisions the link model found no further fault outside finding 5.
+With these decisions the link model found no further fault.
 The pipeline model found faults only in its own first versions (the select
 pointer, and a stopped replay that had not yet moved the select), and none in
 the plan's rules.
@@ -280,9 +280,9 @@ time-out once.
      - 49,090,590
      - 378 s under load
      - no error, liveness proved
-   * - link, ``OVERLAP_RESET`` set
-     - 235,497
-     - 1,488,984
+   * - link, ``OVERLAP_RESET`` set, tag cleared (seeded fault)
+     - 233,138
+     - 1,434,719
      - 5 s
      - stops on "ACK beyond the last frame sent" (finding 5)
    * - pipeline, first version

@@ -715,13 +715,14 @@ What each reset alone does:
 After any reset of a port's link state the port sends INIT and sends no data
 until the partner has answered it (Interface, "Link states"), so both ends
 restart together even when only one was reset. The answer must return the
-port's restart tag and must follow the port's first INIT of the epoch. The tag
-is held in the partition's core domain with no reset of its own. It is cleared
-only while ``rst_core_n`` and ``rst_port_n`` are asserted together, and stepped
-at the start of every other reset of the link, a core reset alone included, so
-power-up must assert both. After a reset with both asserted the tag is 0 again,
-and a stale ANSWER of tag 0 can still be taken as current (Interface, "Restart
-tag"). This case is open.
+port's restart tag and must follow the port's first INIT since its last
+reset. The tag is held in the partition's core domain in flops with no reset,
+and stepped at the start of every reset of the link, whichever reset pins are
+asserted. Clearing it at any reset would let an ANSWER to an INIT of an earlier
+epoch with the same value be taken as current, since nothing in the block tells
+such a reset from power-up. Its power-up value is therefore arbitrary, and in a
+four-state simulation the tag field and FCS of every INIT that the port sends
+are unknown.
 
 No port accepts a transfer while the logic behind it is in reset. While port N's
 link logic is in reset ``pcsN_rx_ready`` is low. ``swN_tx_ready``,

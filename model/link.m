@@ -65,7 +65,7 @@ type
     tag         : tag_t;                      -- stepped at every reset
     answer_tag  : tag_t;                      -- tag of the INIT that restarted us
     init_sent   : boolean;                    -- INIT sent since our last reset, INIT only, with OVERLAP_RESET only
-    zero_tag    : tag_t;                      -- our tag value 0, with OVERLAP_RESET only
+    zero_tag    : tag_t;                      -- our power-up tag, for the seeded fault that clears it
 
     next_seq    : seq_t;
     outstanding : window_t;
@@ -789,7 +789,7 @@ ruleset e : end_t do
   ==>
   begin
     reset_core(e);
-    node[e].tag := node[e].zero_tag;
+    node[e].tag := (node[e].tag + 1) % TAG_MOD;  -- both pins step it too
     canonical();
   end;
 end;

@@ -43,11 +43,13 @@ model-faults:
 	    's/      read\[k\].discard := true;/      read[k].discard := false;/' \
 	    'frame out of sequence order'
 
-# OPEN CASE
-# Overlapping core and link resets clear the restart tag as power-up does,
-# and the run must stop on the stale ANSWER that this lets through.
+# OVERLAPPING RESETS
+# Core and link resets of one end asserted together step the restart tag as a
+# core reset does, which the CORE_RESET run covers. The seeded fault clears it
+# instead, as power-up would, and must stop on the stale ANSWER that this lets
+# through.
 
 model-overlap:
-	$(RUN_MODEL) model/link.m $(MODEL_BUILD) overlap \
-	    's/  OVERLAP_RESET : false;/  OVERLAP_RESET : true;/' \
+	$(RUN_MODEL) model/link.m $(MODEL_BUILD) overlap_clears_tag \
+	    's/  OVERLAP_RESET : false;/  OVERLAP_RESET : true;/; s/node\[e\].tag := (node\[e\].tag + 1) % TAG_MOD;  -- both pins step it too/node[e].tag := node[e].zero_tag;/' \
 	    'ACK beyond the last frame sent'
