@@ -198,6 +198,30 @@ module link_channel
                               $urandom_range(99) >= channel_pause_percent[PORT]);
   end
 
+  // FRAMES FROM AN EARLIER EPOCH
+  // Copies that were still on the line are placed ahead of the next frame.
+  // The first is due at once, so that the output takes it from its next
+  // edge, and each later one the given spacing after the one before.
+  function automatic void insert_frames(beat_queue_t beats, int lengths[$], realtime spacing);
+    int position;
+    int index;
+    position = 0;
+    while (position < line.size() && !line[position].sop)
+      position++;
+    index = 0;
+    foreach (lengths[f])
+      for (int k = 0; k < beats_of(lengths[f]); k++) begin
+        beat_t beat;
+        beat.due  = $realtime + f * spacing;
+        beat.data = beats[index];
+        beat.sop  = (k == 0);
+        beat.eop  = (k == beats_of(lengths[f]) - 1);
+        beat.len  = 13'(lengths[f]);
+        line.insert(position + index, beat);
+        index++;
+      end
+  endfunction
+
   // OUTPUT
   always @(posedge clk_out) begin
     bit    present;

@@ -67,7 +67,7 @@ module llr_partner
   bit          link_up = 0;
   bit          in_reset = 1;
   int          restarts = 0;
-  int          own_tag = 0;                 // cleared by the client reset, stepped by each link reset
+  int          own_tag = 0;                 // no reset, stepped by every reset of either pin
   int          answer_tag = 0;              // tag of the last INIT taken
   bit          answer_owed = 0;
   bit          answer_turn = 0;
@@ -409,8 +409,9 @@ module llr_partner
     bit in_reset_now;
     in_reset_now = !(rst_link_n && rst_client_n);
     if (in_reset_now) begin
-      if (!rst_client_n)
-        own_tag = 0;
+      // The tag has no reset, so the power-up value is taken from the seed
+      if (restarts == 0)
+        own_tag = partner_tag_start[PORT];
       else if (!in_reset)
         own_tag = (own_tag + 1) & 4095;
       answer_owed = 0;

@@ -743,6 +743,44 @@ module llr_tb;
         fail($sformatf("sw%0d_rx: frame delivered %0.1f ns after a link reset, before the partner could restart",
                        p, $realtime - epoch_reset_at));
 
+    // RESTART TAG
+    // The tag of the block's INIT steps by one at the start of every reset of
+    // the port's link state and is kept through a restart on the partner's
+    // INIT. A reset that starts within a few core cycles of the end of the one
+    // before may leave it unchanged, so each such reset may add 0 or 1. The
+    // tag's power-up value is arbitrary, so only steps are checked.
+    localparam int TAG_MERGE_CYCLES = 6;
+
+    wire     link_pins_n = rst_core_n && rst_port_n[p];
+    int      tag_last = -1;
+    int      tag_resets = 0;       // resets started since the last INIT
+    int      tag_merged = 0;       // of those, started soon after a release
+    realtime link_release_at = 0;
+
+    always @(negedge link_pins_n) begin
+      tag_resets++;
+      if ($realtime - link_release_at < TAG_MERGE_CYCLES * core_period)
+        tag_merged++;
+    end
+
+    always @(posedge link_pins_n)
+      link_release_at = $realtime;
+
+    always @(posedge u_far.clk_near)
+      if (pins_valid && pcs_tx_valid[p] && pcs_tx_ready[p] && pcs_tx_sop[p] &&
+          pcs_tx_data[p][3:0] == 4'(TYPE_CONTROL) && pcs_tx_data[p][5:4] == 2'(OP_INIT)) begin
+        int tag;
+        int step;
+        tag  = int'(pcs_tx_data[p][31:20]);
+        step = seq_distance(tag, tag_last);
+        if (tag_last >= 0 && (step > tag_resets || step < tag_resets - tag_merged))
+          fail($sformatf("pcs%0d_tx: INIT with tag %0d after %0d resets of the link since the INIT with tag %0d",
+                         p, tag, tag_resets, tag_last));
+        tag_last   = tag;
+        tag_resets = 0;
+        tag_merged = 0;
+      end
+
     // UNKNOWN OUTPUTS
     always @(posedge clk_core)
       if (xcheck_on && rst_core_n) begin
@@ -1024,8 +1062,8 @@ module llr_tb;
 
   task automatic bring_up(input bit half);
     for (int p = 0; p < 4; p++)
-      $display("RUN port %0d: link delay %0.0f ns to the partner, %0.0f ns back", p,
-               channel_delay[p][0], channel_delay[p][1]);
+      $display("RUN port %0d: link delay %0.0f ns to the partner, %0.0f ns back, partner tag %0d at power-up", p,
+               channel_delay[p][0], channel_delay[p][1], partner_tag_start[p]);
     set_rate_level(half);
     clocks_on = 1;
     #(60.0 + $urandom_range(20) * 0.1);
@@ -3042,11 +3080,11 @@ module llr_tb;
     endcase
   endtask
 
-  // Block as B, with rst_core_n in place of both link resets and no port
-  // reset since power-up. The partner answers the block's INIT twice, and
-  // the second ANSWER and the partner's first data frame wait at pcs_rx
-  // through the second core reset. The partner then sends 8 new frames. No
-  // other traffic runs, so the core resets cut no frame on any port.
+  // Block as B, with rst_core_n alone in place of both link resets. The
+  // partner answers the block's INIT twice, and the second ANSWER and the
+  // partner's first data frame wait at pcs_rx through the second core reset.
+  // The partner then sends 8 new frames. No other traffic runs, so the core
+  // resets cut no frame on any port.
   task automatic case_stale_answer_core(input int p);
     realtime limit_time;
     int      answers;
@@ -3121,6 +3159,194 @@ module llr_tb;
         sent_q[2 * p + 1].size() != 0)
       fail($sformatf("port %0d: %0d of 8 new frames delivered, %0d lost with %0d sent before the reset, %0d waiting",
                      p, delivered_frames[2 * p + 1] - delivered, lost_frames[2 * p + 1] - lost, stale,
+                     sent_q[2 * p + 1].size()));
+    wait_links_up(4000.0);
+  endtask
+
+  function automatic logic [255:0] partner_answer_last(input int p);
+    case (p)
+      0: return g_port[0].u_far.partner_answer_last;
+      1: return g_port[1].u_far.partner_answer_last;
+      2: return g_port[2].u_far.partner_answer_last;
+      default: return g_port[3].u_far.partner_answer_last;
+    endcase
+  endfunction
+
+  function automatic int block_init_tag(input int p);
+    case (p)
+      0: return g_port[0].tag_last;
+      1: return g_port[1].tag_last;
+      2: return g_port[2].tag_last;
+      default: return g_port[3].tag_last;
+    endcase
+  endfunction
+
+  function automatic void insert_toward_block(input int p, input beat_queue_t beats, input int lengths[$],
+                                              input realtime spacing);
+    case (p)
+      0: g_port[0].u_far.u_to_dut.insert_frames(beats, lengths, spacing);
+      1: g_port[1].u_far.u_to_dut.insert_frames(beats, lengths, spacing);
+      2: g_port[2].u_far.u_to_dut.insert_frames(beats, lengths, spacing);
+      default: g_port[3].u_far.u_to_dut.insert_frames(beats, lengths, spacing);
+    endcase
+  endfunction
+
+  // Block as B, with rst_port_n and then rst_core_n asserted together after a
+  // power-up that asserted both, and no reset between. Copies of the
+  // partner's ANSWER to the block's last INIT and of a data frame with seq 0,
+  // both sent before the reset, reach pcs_rx two port cycles after the
+  // block's new INIT has left. The partner takes that INIT, restarts and
+  // sends 8 new frames. The copies belong to the earlier epoch, so the block
+  // must drop both and deliver the 8 new frames once and in order.
+  // At least one idle port cycle separates the two copies, because a data
+  // frame directly behind an ANSWER can reach receive before the state
+  // changes, and would then be dropped even by a block that took the ANSWER.
+  task automatic case_stale_answer_both(input int p);
+    realtime      limit_time;
+    int           wait_cycles;
+    int           core_lag;
+    int           extra;
+    int           spacing;
+    int           old_tag;
+    int           new_tag;
+    int           restarts;
+    int           delivered;
+    int           lost;
+    int           arrivals;
+    int           stale_seen;
+    int           stale_len;
+    int           stale_tc;
+    int           stale_id;
+    int           answer_cycles;
+    bit           watching;
+    bit           init_found;
+    logic [255:0] answer;
+    beat_queue_t  copies;
+    beat_queue_t  frame;
+    int           lengths[$];
+    plan_t        entry;
+
+    // Copies of the earlier epoch
+    if (partner_answers_sent(p) == 0 || block_init_tag(p) < 0)
+      fail($sformatf("port %0d: no ANSWER of the partner or INIT of the block seen at bring-up", p));
+    answer  = partner_answer_last(p);
+    old_tag = block_init_tag(p);
+    if (int'(answer[31:20]) != old_tag)
+      fail($sformatf("port %0d: the partner's last ANSWER carries tag %0d, the block's last INIT %0d",
+                     p, answer[31:20], old_tag));
+    stale_len = 64 + $urandom_range(236);
+    stale_tc  = $urandom_range(7);
+    stale_id  = next_frame_id[2 * p + 1]++;
+    for (int k = 0; k < beats_of(stale_len); k++)
+      frame.push_back(payload_beat(2 * p + 1, stale_id, stale_len, k));
+    frame[0][63:0] = data_header(stale_tc, 0);
+    frame = with_fcs(frame, stale_len);
+    copies.push_back(answer);
+    foreach (frame[k])
+      copies.push_back(frame[k]);
+    lengths.push_back(BEAT_BYTES);
+    lengths.push_back(stale_len);
+
+    // Both resets together, rst_port_n first
+    wait_cycles = 50 + $urandom_range(350);
+    core_lag    = $urandom_range(2);
+    extra       = $urandom_range(3);
+    spacing     = 2 + $urandom_range(14);
+    restarts    = probe_partner_restarts[p];
+    repeat (wait_cycles)
+      stream_edge(STREAM_PCS_RX, p);
+    #(0.2);
+    rst_port_n[p] = 0;
+    port_restarts[p]++;
+    if (core_lag > 0) begin
+      cycles(core_lag);
+      #(0.2);
+    end
+    rst_core_n = 0;
+    for (int q = 0; q < 4; q++)
+      port_restarts[q]++;
+    #(8.0 * pf_period + 0.02 + extra * core_period);
+    rst_core_n    = 1;
+    rst_port_n[p] = 1;
+    $display("LINK stale_answer_both port %0d: rst_port%0d_n %0d port cycles after bring-up, rst_core_n %0d core cycles later and %0d over its minimum",
+             p, p, wait_cycles, core_lag, extra);
+
+    // The copies follow the first INIT, which moves at the next edge
+    init_found = 0;
+    limit_time = $realtime + 2000.0;
+    while (!init_found && $realtime < limit_time) begin
+      stream_edge(STREAM_PCS_RX, p);
+      #(0.3);
+      if (pcs_tx_valid[p] === 1'b1 && pcs_tx_ready[p] && pcs_tx_sop[p] === 1'b1) begin
+        if (pcs_tx_data[p][3:0] != 4'(TYPE_CONTROL) || pcs_tx_data[p][5:4] != 2'(OP_INIT)) begin
+          fail($sformatf("port %0d: first frame after both resets has type %0d op %0d, expected INIT",
+                         p, pcs_tx_data[p][3:0], pcs_tx_data[p][5:4]));
+          return;
+        end
+        new_tag    = int'(pcs_tx_data[p][31:20]);
+        init_found = 1;
+      end
+    end
+    if (!init_found) begin
+      fail($sformatf("port %0d: no INIT within 2000 ns of both resets", p));
+      return;
+    end
+    stream_edge(STREAM_PCS_RX, p);
+    #(0.3);
+    insert_toward_block(p, copies, lengths, spacing * port_period(p));
+
+    watching      = 1;
+    arrivals      = 0;
+    stale_seen    = 0;
+    answer_cycles = -1;
+    delivered     = delivered_frames[2 * p + 1];
+    lost          = lost_frames[2 * p + 1];
+    fork
+      // The ANSWER copy at pcs_rx, counted from the INIT's edge
+      for (int k = 2; k < 12 && answer_cycles < 0; k++) begin
+        stream_edge(STREAM_PCS_RX, p);
+        #(0.3);
+        if (pcs_rx_valid[p] === 1'b1 && pcs_rx_ready[p] === 1'b1 && pcs_rx_sop[p] === 1'b1 && pcs_rx_data[p] == answer)
+          answer_cycles = k;
+      end
+
+      // Every frame that starts at sw_rx
+      while (watching) begin
+        @(posedge clk_core);
+        if (sw_rx_valid[p] === 1'b1 && sw_rx_ready[p] && sw_rx_sop[p] === 1'b1) begin
+          arrivals++;
+          if (int'(sw_rx_len[p]) == stale_len && sw_rx_data[p][255:64] == frame[0][255:64])
+            stale_seen++;
+        end
+      end
+
+      // The partner restarts on the INIT and sends 8 new frames
+      begin
+        wait_port_up(p, restarts, 8000.0);
+        for (int k = 0; k < 8; k++) begin
+          entry.tc         = k;
+          entry.len        = 64 + $urandom_range(960);
+          entry.skip_ready = 0;
+          core_plan[p][1].push_back(entry);
+        end
+        limit_time = $realtime + 4000.0;
+        while (delivered_frames[2 * p + 1] < delivered + 8 && $realtime < limit_time)
+          @(posedge clk_core);
+        #(200.0);
+        watching = 0;
+      end
+    join
+    $display("LINK stale_answer_both port %0d: INIT tag %0d, %0d before the reset, ANSWER copy of tag %0d at pcs%0d_rx %0d port cycles after the INIT and the data copy %0d port cycles later",
+             p, new_tag, old_tag, answer[31:20], p, answer_cycles, spacing);
+    if (answer_cycles != 2)
+      fail($sformatf("port %0d: the ANSWER copy moved at pcs%0d_rx %0d port cycles after the INIT, expected 2 (-1: never)",
+                     p, p, answer_cycles));
+    if (stale_seen != 0)
+      fail($sformatf("sw%0d_rx: the frame with seq 0 sent before the reset was delivered in the new epoch", p));
+    if (delivered_frames[2 * p + 1] - delivered != 8 || lost_frames[2 * p + 1] != lost ||
+        sent_q[2 * p + 1].size() != 0 || arrivals != 8)
+      fail($sformatf("port %0d: %0d of 8 new frames delivered, %0d frames at sw%0d_rx, %0d lost, %0d waiting",
+                     p, delivered_frames[2 * p + 1] - delivered, arrivals, p, lost_frames[2 * p + 1] - lost,
                      sent_q[2 * p + 1].size()));
     wait_links_up(4000.0);
   endtask
@@ -3266,6 +3492,7 @@ module llr_tb;
     bring_up(0);
     for (int p = 0; p < 4; p++)
       exact_bad_frames[p] = 1;
+    case_stale_answer_both(0);
     case_stale_answer_core(0);
     traffic(1);
     #(2000.0);
@@ -3315,6 +3542,9 @@ module llr_tb;
         for (int c = 0; c < 8; c++)
           core_credit_bound[p][side][c] = 1024;
       end
+
+      // Spread from the seed without a draw, so that every other draw stays as it was
+      partner_tag_start[p] = (seed * 40503 + p * 1031) & 4095;
     end
     $display("RUN test=%s seed=%0d core period %0.6f ns, port offsets %0.2f %0.2f %0.2f %0.2f ns",
              test_name, seed, core_period, port_offset[0], port_offset[1], port_offset[2], port_offset[3]);

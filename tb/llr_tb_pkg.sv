@@ -90,6 +90,7 @@ package llr_tb_pkg;
   bit          refresh_watch[4] = '{default: 0};
   bit          replay_watch[4] = '{default: 0};
   bit          partner_link_reset[4] = '{default: 0};
+  int          partner_tag_start[4] = '{default: 0};   // restart tag of each partner at power-up
   string       first_failure;
   int          verbose = 0;
 

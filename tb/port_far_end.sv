@@ -213,6 +213,7 @@ module port_far_end
   int partner_answers_sent = 0;
   int partner_data_sent = 0;
   int dut_data_sent = 0;
+  logic [255:0] partner_answer_last = '0;
 
   always @(posedge clk_far)
     if (far_tx_valid && far_tx_ready && far_tx_sop) begin
@@ -220,8 +221,10 @@ module port_far_end
         partner_data_sent++;
       else if (far_tx_data[3:0] == 4'(TYPE_CONTROL) && far_tx_data[5:4] == 2'(OP_INIT))
         partner_inits_sent++;
-      else if (far_tx_data[3:0] == 4'(TYPE_CONTROL) && far_tx_data[5:4] == 2'(OP_ANSWER))
+      else if (far_tx_data[3:0] == 4'(TYPE_CONTROL) && far_tx_data[5:4] == 2'(OP_ANSWER)) begin
         partner_answers_sent++;
+        partner_answer_last = far_tx_data;
+      end
     end
 
   always @(posedge clk_near)
