@@ -680,8 +680,6 @@ Every crossing between a port clock and ``clk_core`` is inside ``llr_port``:
 - the restart tag, by a two-flop synchronizer on each bit. The tag changes only
   within 3 core cycles of a reset pin falling, while the port domain is held in
   reset for at least 8 port cycles, so the port reads a settled value
-- ``rst_port_n`` into ``clk_core``, by a two-flop synchronizer that only the
-  restart tag reads
 
 The top's only crossing is ``hclk`` to ``clk_core`` in ``ahb_regs``, with request
 and acknowledge toggles, held data, and each side's synchronized reset into a

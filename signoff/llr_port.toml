@@ -119,13 +119,6 @@ reason = "restart tag into a two-flop synchronizer per bit; it changes only with
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_port_n"]
-to = ["u_link_sync.u_port_reset_sync.*"]
-modes = ["func_full", "func_half"]
-reason = "the port reset pin into a two-flop synchronizer on clk_core, read only by the restart tag, which steps at the start of a link reset and is settled before the port side leaves reset"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_clock_reset.u_rate_mux.u_select_held"]
 modes = ["func_half"]
 reason = "the rate mux's held select on clk_pf into the clk_ph side's two-flop synchronizer"
