@@ -27,7 +27,7 @@ module llr_tb;
   real     hclk_period = 4.0;
   real     scan_period = 10.0;
   real     port_offset[4] = '{default: 0};
-  real     watchdog_ns = 25000.0;
+  real     watchdog_ns = 50000.0;
   bit      clocks_on = 0;
   bit      xcheck_on = 0;
   bit      skip_credit_end[4][8] = '{default: '{default: 0}};
@@ -2748,6 +2748,10 @@ module llr_tb;
     restart_at_replay(-1);
     for (int k = 0; k < SWEEP_RESTART; k++)
       restart_at_replay(restart_lead[k]);
+
+    // Covering ACK between a replay's table read and its first FIFO write
+    read_cover_sweep();
+    reg_write(REG_REPLAY_TIMEOUT, 32'h200);
     offer_frames(0, 4, 64, 4096);
     wait_port_quiet(0, 4000.0);
   endtask
@@ -2940,6 +2944,123 @@ module llr_tb;
     g_port[0].u_far.retire_valid  = 0;
     g_port[0].u_far.partial_valid = 0;
     g_port[0].u_far.new_cut_watch = 0;
+  endtask
+
+  // COVERING ACK AT A REPLAY READ
+  // Port 0 sends one 128-byte frame with its ACK held at the far end, so timer
+  // replays of it follow one another at a fixed period. The frame is offered
+  // in a fixed phase of the four-cycle bank rotation, and its four beats keep
+  // the region's start bank, so the replays fall on the same core cycles after
+  // its eop in every round. The held ACK, which covers the frame, is released
+  // the given number of core cycles after that eop.
+  int read_cover_rounds = 0;
+  int read_cover_cuts   = 0;
+  int read_cover_latest = -1;
+
+  task automatic cover_at_read(input int delay);
+    int      base;
+    int      replays;
+    int      cuts;
+    int      ack;
+    longint  eop_cycle;
+    longint  release_cycle;
+    realtime limit_time;
+    plan_t   entry;
+    wait_port_quiet(0, 3000.0);
+    wait_port_ready(0, 1000.0);
+    base = probe_dut_next_seq[0];
+    ack  = (base + 1) & 4095;
+    g_port[0].u_far.admitted_end  = base;
+    g_port[0].u_far.retire_valid  = 0;
+    g_port[0].u_far.partial_valid = 0;
+    g_port[0].u_far.retire_latest = -1;
+    g_port[0].u_far.retire_watch  = 1;
+    g_port[0].u_far.new_cut_watch = 1;
+    channel_hold_control[0][1]    = 1;
+    replays = probe_replayed[0];
+    cuts    = probe_cut_frames[0];
+
+    // Frame offered in a fixed bank phase
+    do
+      @(posedge clk_core);
+    while (core_cycles % 4 != 0);
+    #(DRIVE_DELAY);
+    entry.skip_ready = 0;
+    entry.tc         = 2;
+    entry.len        = 128;
+    core_plan[0][0].push_back(entry);
+    eop_cycle  = -1;
+    limit_time = $realtime + 1000.0;
+    while (eop_cycle < 0 && $realtime < limit_time) begin
+      cover_step();
+      if (sw_tx_valid[0] && sw_tx_ready[0] && sw_tx_eop[0])
+        eop_cycle = core_cycles;
+    end
+    if (eop_cycle < 0) begin
+      fail("port 0: the frame for a covering ACK at a replay read was not taken");
+      channel_hold_control[0][1] = 0;
+      g_port[0].u_far.retire_watch  = 0;
+      g_port[0].u_far.new_cut_watch = 0;
+      return;
+    end
+
+    // Release of the held ACK
+    release_cycle = eop_cycle + delay;
+    while (core_cycles < release_cycle)
+      cover_step();
+    if (!g_port[0].u_far.u_to_dut.control_held || int'(g_port[0].u_far.u_to_dut.held_control.data[19:8]) != ack)
+      fail($sformatf("port 0: ACK %0d not yet held at the far end %0d core cycles after the eop", ack, delay));
+    if (probe_replayed[0] - replays < 3)
+      fail($sformatf("port 0: %0d timer replays of frame %0d while its ACK was held", probe_replayed[0] - replays, base));
+    channel_hold_control[0][1] = 0;
+
+    // Delivered once, no replay after the ACK, admission goes on
+    limit_time = $realtime + 1000.0;
+    while (!(probe_quiet[0] && undelivered(0) == 0) && $realtime < limit_time)
+      cover_step();
+    if (!probe_quiet[0] || undelivered(0) != 0)
+      fail($sformatf("port 0: frame %0d not delivered and acknowledged after ACK %0d", base, ack));
+    if (!g_port[0].u_far.retire_valid)
+      fail($sformatf("port 0: ACK %0d did not reach pcs0_rx as covering every frame", ack));
+    while (g_port[0].u_far.retire_valid &&
+           g_port[0].u_far.send_cycle - g_port[0].u_far.retire_cycle <= g_port[0].u_far.retire_bound)
+      cover_step();
+    status_expect(0, 32'h8, 32'h0, $sformatf("replay still active after ACK %0d covered frame %0d", ack, base));
+    read_cover_rounds++;
+    read_cover_cuts += probe_cut_frames[0] - cuts;
+    if (g_port[0].u_far.retire_latest > read_cover_latest)
+      read_cover_latest = g_port[0].u_far.retire_latest;
+    g_port[0].u_far.retire_watch  = 0;
+    g_port[0].u_far.retire_valid  = 0;
+    g_port[0].u_far.partial_valid = 0;
+    g_port[0].u_far.new_cut_watch = 0;
+  endtask
+
+  // At these timeouts a replay of the frame takes 20 core cycles from one
+  // table read to the next, so 22 delays one core cycle apart cover a period.
+  // Four timeouts in a row give the replay's first beat each of its four
+  // bank slot waits (Specification, "Replay"). At the longest wait there are
+  // two core cycles in which the ACK cuts the replay after its table read and
+  // before its first TX FIFO write, so late that the flush still runs 8 core
+  // cycles after the read. A step of the delay moves the ACK's arrival
+  // at core_ack_seq by zero to two core cycles, because the release takes
+  // effect at a port clock edge, so the sweep cannot pass over both.
+  localparam int READ_COVER_DELAY = 96;
+  localparam int READ_COVER_STEPS = 22;
+
+  task automatic read_cover_sweep();
+    channel_delay[0][0] = 10.0;
+    channel_delay[0][1] = 10.0;
+    for (int timeout = 4; timeout <= 7; timeout++) begin
+      reg_write(REG_REPLAY_TIMEOUT, 32'(timeout));
+      for (int k = 0; k < READ_COVER_STEPS; k++)
+        cover_at_read(READ_COVER_DELAY + k);
+    end
+    $display("REPLAY read cover port 0: %0d rounds at REPLAY_TIMEOUT 4 to 7, ACK released %0d to %0d core cycles after the eop, %0d replayed frames cut, latest covered replay %0d port cycles after the ACK",
+             read_cover_rounds, READ_COVER_DELAY, READ_COVER_DELAY + READ_COVER_STEPS - 1, read_cover_cuts,
+             read_cover_latest);
+    if (read_cover_cuts == 0)
+      fail("port 0: no covering ACK met a replayed frame in its TX FIFO writes, so the sweep ended too early");
   endtask
 
   // PORT RESET AT A REPLAY START
