@@ -120,11 +120,9 @@ module port_replay #(
   logic [11:0]  read_gap;
   logic         nack_retired;
   logic         request_retired;
-  logic         request_passed;         // the frame after the request is retired too
   logic         read_passed;
-  logic         read_next_passed;
-  logic         read_ahead;             // the ACK retires the next frame to read
-  logic         read_retired;           // the next frame to read was retired last cycle
+  logic         read_ahead;             // the ACK retires the frame read now, or the next one
+  logic         read_retired;           // set a cycle later, with the landing dropped
   logic         read_restart;
 
   // FRAME TABLE PORT
@@ -282,22 +280,21 @@ module port_replay #(
   // ACK of the same cycle, so the frame table is never read for a frame that
   // the oldest one has passed. Every frame named here lies in the window, so
   // the ACK has retired it when their difference is 1 to 2,047.
-  // A replay whose next frame is retired starts again from the oldest frame
-  // left, because the staging entries must drain before a read that does not
-  // follow on in the region.
+  // A table read of a frame that the ACK of the same cycle retires is dropped
+  // when it lands, since core_ack_seq showed that ACK a cycle earlier. The
+  // replay then starts again from the oldest frame left, as it does when its
+  // next frame is retired, because the staging entries must drain before a
+  // read that does not follow on in the region.
   assign nack_gap    = ack_q - nack_seq_q;
   assign request_gap = ack_q - request_seq;
   assign read_gap    = ack_q - next_read_seq;
 
   assign nack_retired     = !nack_gap[11] & (nack_gap != 12'd0);
   assign request_retired  = ack_ok & !request_gap[11] & (request_gap != 12'd0);
-  assign request_passed   = ack_ok & !request_gap[11] & (request_gap[10:1] != 10'd0);
   assign read_passed      = ack_ok & !read_gap[11] & (read_gap != 12'd0);
-  assign read_next_passed = ack_ok & !read_gap[11] & (read_gap[10:1] != 10'd0);
 
   assign take_retired = ack_ok & (!nack_take | nack_retired);
-  assign read_ahead   = start_read ? request_passed :
-                        prefetch_read ? read_next_passed : read_passed;
+  assign read_ahead   = start_read ? request_retired : read_passed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -476,7 +473,7 @@ module port_replay #(
 
   assign cur_last      = read_issue & (cur_remain == 8'd1);
   assign cur_free      = !cur_valid | cur_last;
-  assign landing_keep  = replay_landing & !request_pending & !cutting & !flushing_north;
+  assign landing_keep  = replay_landing & !request_pending & !cutting & !flushing_north & !read_retired;
   assign landing_beats = table_word[23:16] + {7'd0, (table_word[15:11] != 5'd0)};
 
   // DESCRIPTORS
@@ -543,13 +540,13 @@ module port_replay #(
   // REPLAY LATENCY
   // From the frame-table read that starts a replay to the first TX FIFO write,
   // at most 8 core cycles, unless an ACK ends the replay first, with or without
-  // a cut. A port reset or a link restart between the read and the check
-  // exempts it, because the TX FIFO can go into reset before the restart
-  // reaches here.
+  // a cut, or drops the frame read and starts the replay again. A port reset or
+  // a link restart between the read and the check exempts it, because the TX
+  // FIFO can go into reset before the restart reaches here.
   logic served;
   logic link_reset;
 
-  assign served     = tx_write | !active | cut_request;
+  assign served     = tx_write | !active | cut_request | read_restart;
   assign link_reset = link_init | !port_rst_n;
 
   property replay_latency;
