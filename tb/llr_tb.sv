@@ -27,7 +27,7 @@ module llr_tb;
   real     hclk_period = 4.0;
   real     scan_period = 10.0;
   real     port_offset[4] = '{default: 0};
-  real     watchdog_ns = 50000.0;
+  real     watchdog_ns = 90000.0;
   bit      clocks_on = 0;
   bit      xcheck_on = 0;
   bit      skip_credit_end[4][8] = '{default: '{default: 0}};
@@ -2778,6 +2778,9 @@ module llr_tb;
     // Covering ACK while a new frame is in admission, port 0 alone
     cover_sweep();
 
+    // Covering ACK at the table reads of a replay that waited for admission
+    admission_read_sweep();
+
     // Port reset in the first cycles of a replay. A short link keeps each
     // restart short.
     channel_delay[0][0] = 20.0;
@@ -2982,6 +2985,159 @@ module llr_tb;
     g_port[0].u_far.retire_valid  = 0;
     g_port[0].u_far.partial_valid = 0;
     g_port[0].u_far.new_cut_watch = 0;
+  endtask
+
+  // COVERING ACK AT A READ AFTER ADMISSION
+  // Port 0 alone, with the far end's ACK held over four 1,024-byte frames while
+  // timer replays of them follow one another. A 1,536-byte frame is then taken
+  // as one replay ends, and the next replay waits for its eop. The held ACK
+  // covers the four and is released the given number of core cycles after
+  // admission has taken the new frame's sop (its third beat moves at sw0_tx),
+  // so that it reaches pcs0_rx before the eop and its four steps reach the
+  // core while the waiting replay reads the frame table.
+  localparam real ADMISSION_READ_HOLD = 150.0;
+
+  int admission_read_rounds  = 0;
+  int admission_read_covered = 0;     // rounds whose ACK reached pcs0_rx before the eop
+  int admission_read_latest  = -1;
+
+  task automatic cover_at_admission_read(input int delay);
+    int      base;
+    int      ack;
+    int      replays;
+    int      beat;
+    longint  start_cycle;
+    realtime release_time;
+    realtime eop_time;
+    realtime ack_time;
+    realtime limit_time;
+    plan_t   entry;
+    wait_port_quiet(0, 3000.0);
+    wait_port_ready(0, 1000.0);
+    base = probe_dut_next_seq[0];
+    ack  = (base + 4) & 4095;
+    g_port[0].u_far.admitted_end  = base;
+    g_port[0].u_far.retire_valid  = 0;
+    g_port[0].u_far.partial_valid = 0;
+    g_port[0].u_far.retire_latest = -1;
+    g_port[0].u_far.retire_watch  = 1;
+    g_port[0].u_far.new_cut_watch = 1;
+    channel_hold_control[0][1]    = 1;
+
+    // Held frames, then a full replay of all four behind the held ACK
+    entry.skip_ready = 0;
+    entry.tc         = 3;
+    entry.len        = 1024;
+    repeat (4)
+      core_plan[0][0].push_back(entry);
+    limit_time = $realtime + 3000.0;
+    while (seq_distance(probe_dut_next_seq[0], base) < 4 && $realtime < limit_time)
+      cover_step();
+    replays = probe_replayed[0];
+    while (!(probe_replayed[0] - replays >= 4 && g_port[0].u_far.u_to_dut.control_held &&
+             int'(g_port[0].u_far.u_to_dut.held_control.data[19:8]) == ack) && $realtime < limit_time)
+      cover_step();
+    if (probe_replayed[0] - replays < 4 || !g_port[0].u_far.u_to_dut.control_held)
+      fail($sformatf("port 0: %0d frames replayed while ACK %0d was held", probe_replayed[0] - replays, ack));
+
+    // New frame, with the ACK released inside it
+    entry.tc  = 4;
+    entry.len = 1536;
+    core_plan[0][0].push_back(entry);
+    beat         = -1;
+    start_cycle  = -1;
+    release_time = 0;
+    eop_time     = 0;
+    limit_time   = $realtime + 3000.0;
+    while (eop_time == 0 && $realtime < limit_time) begin
+      cover_step();
+      if (sw_tx_valid[0] && sw_tx_ready[0]) begin
+        if (sw_tx_sop[0])
+          beat = 0;
+        else if (beat >= 0)
+          beat++;
+        if (beat == 2)
+          start_cycle = core_cycles;
+        if (beat >= 0 && sw_tx_eop[0])
+          eop_time = $realtime;
+      end
+      if (start_cycle >= 0 && core_cycles == start_cycle + delay) begin
+        channel_hold_control[0][1] = 0;
+        release_time = $realtime;
+      end
+    end
+    channel_hold_control[0][1] = 0;
+    if (eop_time == 0)
+      fail("port 0: the new frame for a covering ACK at a replay read was not taken");
+
+    // The far end's next ACK, which covers the new frame too, is held for a
+    // while after this one arrives. It would otherwise stop the replay before a
+    // late frame could leave.
+    ack_time   = 0;
+    limit_time = $realtime + 2000.0;
+    while (ack_time == 0 && $realtime < limit_time) begin
+      if (probe_last_ack_time[0] > release_time && probe_last_ack_in[0] == ack) begin
+        ack_time = probe_last_ack_time[0];
+        channel_hold_control[0][1] = 1;
+      end
+      cover_step();
+    end
+    if (ack_time == 0)
+      fail($sformatf("port 0: ACK %0d did not reach pcs0_rx after its release", ack));
+    while ($realtime < ack_time + ADMISSION_READ_HOLD)
+      cover_step();
+    channel_hold_control[0][1] = 0;
+
+    // Every frame delivered once and in order, no covered replay late
+    while (!(probe_quiet[0] && undelivered(0) == 0 && seq_distance(probe_dut_next_seq[0], base) == 5) &&
+           $realtime < limit_time)
+      cover_step();
+    if (seq_distance(probe_dut_next_seq[0], base) != 5 || undelivered(0) != 0)
+      fail($sformatf("port 0: %0d of 5 frames left pcs0_tx and %0d are undelivered after ACK %0d",
+                     seq_distance(probe_dut_next_seq[0], base), undelivered(0), ack));
+    while (g_port[0].u_far.retire_valid &&
+           g_port[0].u_far.send_cycle - g_port[0].u_far.retire_cycle <= g_port[0].u_far.retire_bound)
+      cover_step();
+    status_expect(0, 32'h8, 32'h0, $sformatf("replay still active after ACK %0d", ack));
+    $display("REPLAY admission read port 0: ACK %0d released %0d core cycles into the frame, at pcs0_rx %0.1f ns %s its eop at sw0_tx, latest covered replay %0d port cycles after",
+             ack, delay, ack_time > eop_time ? ack_time - eop_time : eop_time - ack_time,
+             ack_time > eop_time ? string'("after") : string'("before"), g_port[0].u_far.retire_latest);
+    admission_read_rounds++;
+    if (ack_time > 0 && ack_time < eop_time)
+      admission_read_covered++;
+    if (g_port[0].u_far.retire_latest > admission_read_latest)
+      admission_read_latest = g_port[0].u_far.retire_latest;
+    g_port[0].u_far.retire_watch  = 0;
+    g_port[0].u_far.retire_valid  = 0;
+    g_port[0].u_far.partial_valid = 0;
+    g_port[0].u_far.new_cut_watch = 0;
+  endtask
+
+  // The replay waiting for the eop reads the frame table a few core cycles
+  // after it, and the ACK's steps reach the replay engine 1 or 2 core cycles
+  // apart. Over these delays the steps pass across that read, so that in some
+  // rounds a step falls in the cycle of the start read and in others in the
+  // cycle of the next frame's read, two cycles later. Each step of the delay
+  // moves the ACK by zero to two core cycles, because the release takes effect
+  // at a port clock edge. A read that the ACK of its own cycle retires must be
+  // dropped. The next frame read otherwise goes out behind a 32-beat frame and
+  // starts later than 32 + J port cycles after the ACK.
+  localparam int ADMISSION_READ_DELAY = 40;
+  localparam int ADMISSION_READ_STEPS = 20;
+
+  task automatic admission_read_sweep();
+    channel_delay[0][0] = 10.0;
+    channel_delay[0][1] = 10.0;
+    reg_write(REG_REPLAY_TIMEOUT, 32'd8);
+    for (int k = 0; k < ADMISSION_READ_STEPS; k++)
+      cover_at_admission_read(ADMISSION_READ_DELAY + k);
+    $display("REPLAY admission read port 0: %0d rounds, ACK released %0d to %0d core cycles into the frame, %0d at pcs0_rx before its eop, latest covered replay %0d port cycles after the ACK",
+             admission_read_rounds, ADMISSION_READ_DELAY, ADMISSION_READ_DELAY + ADMISSION_READ_STEPS - 1,
+             admission_read_covered, admission_read_latest);
+    if (admission_read_covered == 0)
+      fail("port 0: no covering ACK reached pcs0_rx before the new frame's eop, so the sweep started too late");
+    if (admission_read_latest < 0)
+      fail("port 0: no covered frame was replayed after the ACK, so the ACK never met the replay's table reads");
   endtask
 
   // COVERING ACK AT A REPLAY READ
