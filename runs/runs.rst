@@ -685,6 +685,28 @@ and the worst at any corner for routed runs.
      - 61,745 (synthesis)
      - 
      - ``top-gr-9.rst``
+   * - port-route-8
+     - llr_port
+     - GDS on the RTL of repairs-2, ECO of 4 Vt swaps, sign-off in three modes: hold at FF, port skew and clock-pin slew miss
+     - +0.2
+     - 0
+     - -7.8 (FF; shift -0.6)
+     - 0
+     - 0
+     - 37,615 (synthesis)
+     - 7,759
+     - ``port-route-8.rst``
+   * - top-gr-10
+     - llr_top
+     - global route on the RTL of repairs-2 (detailed route stopped)
+     - -10.9
+     - -10.9
+     - +5.9 (SS)
+     - 0
+     - not run
+     - 61,723 (synthesis)
+     - 
+     - ``top-gr-10.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

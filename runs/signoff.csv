@@ -3,36 +3,36 @@ llr_port,bench_cycles,5350
 llr_port,bench_gbps_half_min,100
 llr_port,bench_gbps_min,199
 llr_port,bench_rescale_cycles,26
-llr_port,cell_area_um2,7727.92
+llr_port,cell_area_um2,7759.3
 llr_port,core_area_um2,13122
 llr_port,die_area_um2,13659.1
-llr_port,excepted_endpoints,4412
+llr_port,excepted_endpoints,4404
 llr_port,exceptions,17
-llr_port,hold_slack_ns,-0.021261
+llr_port,hold_slack_ns,-0.007751
 llr_port,max_delays_ns,0.888889
 llr_port,period_ns,0.888889
-llr_port,power_mw,16.1937
-llr_port,setup_slack_ns,0.001575
-llr_port,synth_cells,37700
-llr_port,timed_endpoints,65854
-llr_port,wire_length_um,299055
+llr_port,power_mw,16.204
+llr_port,setup_slack_ns,-0.003815
+llr_port,synth_cells,37615
+llr_port,timed_endpoints,65846
+llr_port,wire_length_um,298549
 llr_port_eco,bench_cycles,5350
 llr_port_eco,bench_gbps_half_min,100
 llr_port_eco,bench_gbps_min,199
 llr_port_eco,bench_rescale_cycles,26
-llr_port_eco,cell_area_um2,7743.74
+llr_port_eco,cell_area_um2,7759.3
 llr_port_eco,core_area_um2,13122
 llr_port_eco,die_area_um2,13659.1
-llr_port_eco,excepted_endpoints,4388
+llr_port_eco,excepted_endpoints,4404
 llr_port_eco,exceptions,17
-llr_port_eco,hold_slack_ns,0.002705
+llr_port_eco,hold_slack_ns,-0.007751
 llr_port_eco,max_delays_ns,0.888889
 llr_port_eco,period_ns,0.888889
-llr_port_eco,power_mw,16.0671
-llr_port_eco,setup_slack_ns,0.004888
-llr_port_eco,synth_cells,37629
-llr_port_eco,timed_endpoints,65824
-llr_port_eco,wire_length_um,300396
+llr_port_eco,power_mw,16.2048
+llr_port_eco,setup_slack_ns,0.00022
+llr_port_eco,synth_cells,37615
+llr_port_eco,timed_endpoints,65846
+llr_port_eco,wire_length_um,298549
 llr_top,bench_cycles,5350
 llr_top,bench_gbps_half_min,100
 llr_top,bench_gbps_min,199

@@ -28,81 +28,85 @@ registers are in `doc/interface.rst`, the review table is
 
 <img src="runs/llr_port_route.png" alt="routed llr_port, coloured by unit" height="320">
 
-The routed partition of run `port-route-7` on the present RTL, cells coloured
-by unit (79.92 x 170.91 um, 59.4% utilization, no router marker).
+The routed partition of run `port-route-8` on the present RTL, after its ECO,
+cells coloured by unit (79.92 x 170.91 um, 59.6% utilization, no router
+marker).
 
 ## Status
 
 Neither level is **signed off**. The RTL was repaired for eight functional
-defects (`runs/repairs-1.rst`): a covering ACK during a replay no longer cuts
-a new frame, a replay never reads a frame that an ACK has retired, the rate
-after `rst_portN_n` follows `pcsN_rate_half`, an AHB access that meets
-`rst_core_n` completes with the right data and `ahb_hreadyout` no longer
-follows the core reset, `FIFO_DEPTH` other than 8 stops at elaboration, the
-replay-latency assertion allows a port reset, and the restart tag is kept
-through a core reset alone. The bench has a case for each that fails on the
-old RTL and passes on the new, and both levels pass `lock`, `design` and
-`bench` on `18e4822` (top mutants and coverage pass too).
+defects in `runs/repairs-1.rst` and for three more in `runs/repairs-2.rst`:
+the restart tag now has no reset and steps at every reset of the link, so a
+stale ANSWER after `rst_core_n` and `rst_portN_n` asserted together is no
+longer taken (Protocol models, finding 5), a replay drops a frame-table read
+whose frame the ACK of the same cycle retires, and the replay-latency
+assertion allows a replay that a covering ACK cuts. The bench has a case for
+each that fails on the old RTL and passes on the new. On `14f4b3c` both levels
+pass `lock`, `design` and `bench`, and mutants and coverage pass at both
+levels.
 
 The layout pass on this RTL has begun and is not finished:
 
-- `llr_port` is routed to GDS on the repaired RTL (`port-route-7`, flow of
-  commit `25aab86`, sign-off on `18e4822`). Its sign-off reads `SIGNOFF FAIL`
-  with 23 checks passing (`runs/port-route-7_signoff.txt`). Setup meets at
-  every corner with no ECO edit, and crossings, equivalence, DRC, LVS,
-  routing, IR drop, the gate-level bench and coverage pass. Hold misses by
-  14.3 ps at FF on the credit inputs, shift hold by 12.7 ps and shift removal
-  by 21.3 ps, the `clk_core` port registers sit 48.0 ps from their mean
-  against 44.4, and 8 clock pins reach 68.3 ps of slew at TT. Each is a
-  pending row, and the slack check reads OPEN under them. `port-route-6` on
-  the old RTL had met all of these. Mutants caught 25 of 30 on the new draw
-  in that run, and 26 of 30 (the bar) with a new bench case at `9929919`.
-- `llr_top` on the repaired RTL has reached global route (`top-gr-9`, no
-  overflow, setup met and hold -3.0 ps at SS on the global route's
-  parasitics); it is not yet routed or signed off. Its figures in the
-  table below are of the RTL before the repairs (`top-route-7` and its ECO
-  `top-eco-8`) and no longer describe the present design. The top's ECO
-  scripts (`flow/top_eco*.tcl`, `make top-eco`) last ran at commit `e6edbe5`
-  on `top-route-7`; whether the new top still needs them is settled when it is
-  routed.
+- `llr_port` is routed to GDS on this RTL (`port-route-8`, flow of commit
+  `723133f`, sign-off on `14f4b3c`), with an ECO of 4 Vt swaps that meets
+  setup at SS (+0.2 ps). Its sign-off (`signoff/llr_port_eco.toml`) reads
+  `SIGNOFF FAIL` with 25 checks passing, because its slack and clocks misses
+  had no pending rows when it ran; with the rows that were then added,
+  `--only slack,clocks` reads both OPEN. Equivalence, registers against the
+  RTL, crossings, DRC, LVS, routing, IR drop, the gate-level bench, coverage
+  and mutants pass. Hold misses by 7.8 ps at FF on one credit input and by
+  0.6 ps in shift, 3 `clk_core` port registers sit 51.3 ps from their mean
+  against 44.4, and 7 clock pins reach 61.5 ps of slew at TT. The sign-off of
+  the partition before its ECO (`signoff/llr_port.toml`) also failed DRC and
+  LVS, because `build/llr_port/6_final.gds` had not been written (`make
+  port-eco` does not write it); they were not run again.
+- `llr_top` on this RTL has reached global route (`top-gr-10`, no overflow,
+  setup -10.9 ps on one scan hop and hold +5.9 ps at SS on the global
+  route's parasitics); it is not yet routed or signed off. Its figures in the
+  table below are of the RTL before both sets of repairs (`top-route-7` and
+  its ECO `top-eco-8`) and no longer describe the present design. The top's
+  ECO scripts (`flow/top_eco*.tcl`, `make top-eco`) last ran at commit
+  `e6edbe5` on `top-route-7`; whether the new top still needs them is settled
+  when it is routed.
 - The throughput goal, 199 against 200 Gb/s, is unchanged at both levels
   (`replay-start-1`).
 
-Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
+Every miss stands in `signoff/pending` with its figure and cause. The top's
+rows there are of `top-route-7` and `top-eco-8`, on the old RTL. Release 1.0
 has not been made, because neither level signs off and `make signoff` has not
 run from a clean checkout.
 
 Each figure below names the run that made it, and each run's record names its
-commit. `port-route-7` is the partition on the present RTL. The older rows
-come from `port-route-6` (commit `7336d67`, sign-off on `a6e05ab`, `3e5c574`
-and `929c39f`), the top's from `top-route-7` (scripts and RTL of commit
-`04e4268`, sign-off to its end on `7a2dc53`), and otherwise from `top-route-6`
-(commit `3674e91`), as each row names. The top's ECO figures come from
-`top-eco-8` (ECO scripts and sign-off to its end on commit `e6edbe5`), the
-hand-off views of `top-eco-8` are `handoff-6`, and flat timing on the ECO is
-`flat-4` (both commit `e6edbe5`). All of these top runs are of the RTL before
-the repairs. The RTL was frozen at `ed8d8b2`, and every later RTL change
-gives its reason in its commit.
+commit. `port-route-8` is the partition on the present RTL. The older rows
+come from `port-route-7` (flow of `25aab86`) and `port-route-6` (commit `7336d67`, sign-off on
+`a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-route-7` (scripts and
+RTL of commit `04e4268`, sign-off to its end on `7a2dc53`), and otherwise from
+`top-route-6` (commit `3674e91`), as each row names. The top's ECO figures
+come from `top-eco-8` (ECO scripts and sign-off to its end on commit
+`e6edbe5`), the hand-off views of `top-eco-8` are `handoff-6`, and flat timing
+on the ECO is `flat-4` (both commit `e6edbe5`). All of these top runs are of
+the RTL before the repairs. The RTL was frozen at `ed8d8b2`, and every later
+RTL change gives its reason in its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput at the PCS, lowest port and direction, 200G | 200 Gb/s | 199 Gb/s (missed: 1 to 2 beats are lost at each replay start) | `bench-2`, `replay-start-1`, `port-route-7` |
-| throughput at 100G | 100 Gb/s (goal) | 100 Gb/s | `half-1`, `port-route-7` |
+| sustained throughput at the PCS, lowest port and direction, 200G | 200 Gb/s | 199 Gb/s (missed: 1 to 2 beats are lost at each replay start) | `bench-2`, `replay-start-1`, `port-route-8` |
+| throughput at 100G | 100 Gb/s (goal) | 100 Gb/s | `half-1`, `port-route-8` |
 | rescale, window drained to first frame at the new rate | at most 64 core cycles | 17 to 26 over every live change | bench `test=rate_change`, `test=rate_cross` |
 | replay latency, frame-table read to TX FIFO write | at most 8 core cycles | 5 to 8 (8 when the first beat waits three cycles for its bank slot) | `replay-start-1` |
-| `llr_port` die area | at most 14,000 um2 (goal) | 13,659 um2, 79.92 x 170.91 um | `port-route-7` |
-| partition utilization, final layout | 58% | 59.4% (check band 55 to 61%) | `port-route-7` |
-| `llr_port` setup, SS / TT / FF, every mode | no violation | +1.6 / +60.8 / +84.0 ps with no ECO edit (`port-route-6`: +4.9 / +56.2 / +79.3 ps after one Vt swap) | `port-route-7` |
-| `llr_port` hold, SS / TT / FF, every mode | no violation | +2.5 / -7.6 / -14.3 ps, the credit inputs (missed); shift -3.0 / -7.4 / -12.7 ps on `scan_en`, and shift removal -21.3 ps at FF on `rst_core_n` (missed) (`port-route-6`: +25.2 / +15.1 / +2.7 ps, shift +8.7 ps) | `port-route-7` |
-| `llr_port` PCS inputs from the pin, `core_tx_free`, `core_rx_ready` | no violation | met | `port-route-7` |
-| `llr_port` DRC, LVS, routing, crossings | clean | clean (the kit has no antenna rules) | `port-route-7` |
-| `llr_port` static IR drop | at most 1% | 0.30% on VDD, 0.34% on VSS | `port-route-7` |
-| port registers against the mean, clock-pin slew | sign-off's limits | `clk_core` port registers 48.0 ps from the mean at SS on 148 of 2,734 against 44.4, clock-pin slew 68.3 ps at TT on 8 pins against 60 (missed; met in `port-route-6`) | `port-route-7` |
-| SLVT share, `llr_port` | at most 25% | 8.7% | `port-route-7` |
+| `llr_port` die area | at most 14,000 um2 (goal) | 13,659 um2, 79.92 x 170.91 um | `port-route-8` |
+| partition utilization, final layout | 58% | 59.6% (check band 55 to 61%) | `port-route-8` |
+| `llr_port` setup, SS / TT / FF, every mode | no violation | +0.2 ps at SS after 4 Vt swaps (-3.8 ps on 4 outputs before them); TT and FF met (`port-route-7`: +1.6 / +60.8 / +84.0 ps) | `port-route-8` |
+| `llr_port` hold, SS / TT / FF, every mode | no violation | -7.8 ps at FF on 1 endpoint, a credit input (missed); shift -0.6 ps at FF on `scan_en` (missed); removal met (`port-route-7`: -14.3 ps, shift -12.7 ps, shift removal -21.3 ps) | `port-route-8` |
+| `llr_port` PCS inputs from the pin, `core_tx_free`, `core_rx_ready` | no violation | met | `port-route-8` |
+| `llr_port` DRC, LVS, routing, crossings | clean | clean on the ECO (the kit has no antenna rules) | `port-route-8` |
+| `llr_port` static IR drop | at most 1% | 0.33% on VDD, 0.36% on VSS | `port-route-8` |
+| port registers against the mean, clock-pin slew | sign-off's limits | `clk_core` port registers 51.3 ps from the mean at SS on 3 of 2,734 against 44.4 (a TX FIFO entry early), clock-pin slew 61.5 ps at TT on 7 pins against 60 (missed; met in `port-route-6`) | `port-route-8` |
+| SLVT share, `llr_port` | at most 25% | 8.3% | `port-route-8` |
 | rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS against 6 ps of distortion, 637 ps at TT against 3, 639 ps at FF against 2 | `port-route-7` (`make sim-mux-sdf`) |
 | rate-mux pulses with a select that returns early, no delay | none under 640 ps | 640 ps | `port-route-2` (`make sim-mux-pulse-stress`) |
 | scan flush through every chain | every chain | `llr_port` 8 of 8 (`port-route-7`); `llr_top` 43 of 43 on the routed netlists, and 43 of 43 after the top's ECO, before the repairs | `port-route-7`, `top-route-7`, `top-eco-7`, `top-eco-8` |
-| scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 1,468 (2,104 in `top-route-6`) | `port-route-7`, `top-route-7` (`make top-final-check`) |
+| scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 1,468 (2,104 in `top-route-6`) | `port-route-8`, `top-route-7` (`make top-final-check`) |
 | `llr_top` synthesized size | 61,000 cells planned | 60,730 | `top-route-7` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
 | `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -77.1 ps on 197 endpoints, TNS -3,120 ps (missed) / met / met; scan_shift met (`top-route-6`: -69.4 ps on 113) | `top-route-7` |
@@ -117,15 +121,34 @@ gives its reason in its commit.
 | `llr_top` port registers against the clock mean | 44.4 ps | `clk_core` 61.2 ps at SS on 36 of 4,489 registers, the admission's registered class-ready outputs (missed; met in `top-route-6`) | `top-route-7` |
 | clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 127.6 and 637.2 ps on the ECO, port-path registers 51.7 ps from the mean (missed); 123.4 and 623.4 ps on `top-route-7` | `flat-4`, `top-route-7` |
 | flat timing across both levels | no violation | on the ECO: setup -65.0 ps at SS on 399 endpoints (credit inputs into the partition), hold -7.8 ps at FF on 2, shift hold -23.8 ps at FF on 9, -46.1 ps on the `rst_core_n` bound (missed); on `top-route-7` before the ECO: -213.9 ps setup on 3,226 | `flat-4`, `top-route-7` |
-| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top and after its ECO, with the partition after its ECO, before the repairs; not run on the present RTL, whose top is not routed | `top-route-7`, `top-eco-7`, `top-eco-8` (`make sim-reset`) |
-| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-7`), `llr_top` 99.9% / 99.5% (`repairs-1`) | |
-| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 on the new draw (`port-route-7` with the bench of `9929919`), `llr_top` 28 / 15 (`repairs-1`) | |
-| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (24 of 24 items, `port-route-7`) and of the top before the repairs (24 of 24 items, `top-route-6`) | `port-route-7`, `top-route-6` |
+| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top and after its ECO, with the partition after its ECO, before the repairs; not run on the present RTL, whose top is not routed. The check leaves out the tag field and FCS of an INIT, which the restart tag without reset leaves unknown | `top-route-7`, `top-eco-7`, `top-eco-8` (`make sim-reset`) |
+| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-8`), `llr_top` 99.85% / 99.68% (`repairs-2`) | |
+| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-8`), `llr_top` 28 / 15 (`repairs-2`) | |
+| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (24 of 24 items, `port-route-8`) and of the top before the repairs (24 of 24 items, `top-route-6`) | `port-route-8`, `top-route-6` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
 something has a record beside it.
 
 ### Closed in this pass
+
+- Three more defects are mended, each with a bench case that fails on the
+  old RTL (`runs/repairs-2.rst`): the stale ANSWER after `rst_core_n` and
+  `rst_portN_n` asserted together (the restart tag has no reset and steps at
+  every reset), a replay read at the cycle of the ACK that retires its frame,
+  and the replay-latency assertion at a cut. `make model-overlap` seeds the
+  old tag rule and stops on it. Every INIT of the bench's runs is checked for
+  a tag one step on per link reset.
+- Four statements of the Interface are made exact: an access that the core
+  had carried out completes within four `hclk` edges after `rst_core_n`
+  falls, a reset within five core cycles of the previous one may leave the
+  tag unchanged, the credit flags' K counts from `core_credit_ret` at the
+  frame's arrival, and an ANSWER counts after the first INIT since the last
+  reset.
+- The partition is routed to GDS on this RTL with its ECO and signed off
+  (`runs/port-route-8.rst`); hold, shift removal, port skew and clock slew
+  all came closer than in `port-route-7`, and removal now meets.
+
+Earlier in this pass:
 
 - Eight functional defects are mended, each with a bench case that fails on
   the old RTL (`runs/repairs-1.rst`): the covering-ACK cut, replays of
@@ -141,8 +164,8 @@ something has a record beside it.
   (Interface: receive rows, replay timer, credit release, class-flag and
   `core_link_up` bounds, NACK merging, STATUS bits, the rate handshake at a
   port reset, AHB accesses across the core reset).
-- The partition is routed to GDS on the repaired RTL and signed off
-  (`runs/port-route-7.rst`), with the misses in the status above.
+- The partition was routed to GDS on that RTL and signed off
+  (`runs/port-route-7.rst`).
 
 Earlier:
 
@@ -331,16 +354,25 @@ Before that:
 - Review row 42: on the placed top of `top-route-4`, 624 of 1,148 beat pins
   reach the partition more than 500 ps after its mean. The route-estimate
   repair of `top-gr-5` started at `u_port2/core_tx_data[253]`.
-- Review rows 31 (second half), 32, 33, 35, 36 and 39 are open, and a stale
-  ANSWER of tag 0 can still be taken after a reset in which `rst_core_n` and
-  `rst_portN_n` are asserted together (row 18, Protocol models finding 5).
-- The layout pass on the repaired RTL: the partition (`port-route-7`) misses
-  hold at TT and FF on the credit inputs (-14.3 ps), shift hold (-12.7 ps)
-  and shift removal (-21.3 ps), port-register skew (48.0 ps against 44.4),
-  clock-pin slew at TT (68.3 ps on 8 pins). The flow repairs hold only at SS, and the
-  partition's ECO loads only SS. The top on this RTL has reached global
-  route only (`top-gr-9`), so its detailed route, ECO, flat timing, hand-off
-  views, four-state reset and sign-off all wait.
+- Review rows 31 (second half), 32, 33, 35, 36 and 39 are open.
+- The restart tag's power-up value is arbitrary, so a four-state simulation
+  shows an INIT's tag and FCS as unknown, and the reset check leaves them out.
+- At the pins, a replay's start read that meets the ACK retiring its frame is
+  not told from a legal read a cycle earlier, so the bench catches the
+  repaired read only where a prefetch meets an ACK step too. A prefetch a
+  cycle before the ACK that retires its frame is still sent, and behind a
+  long replayed frame it might start later than 32 + J port cycles after the
+  ACK; no run has shown it (`runs/repairs-2.rst`).
+- The top's bench takes 35.8 s of its 40 s under load.
+- The layout pass on the present RTL: the partition (`port-route-8`) misses
+  hold at FF by 7.8 ps on one credit input and by 0.6 ps in shift, port
+  register skew (51.3 ps against 44.4, a TX FIFO entry early, which an RVT
+  swap of the SLVT entry gates did not close) and clock-pin slew at TT
+  (61.5 ps on 7 pins). The top on this RTL has reached global route only
+  (`top-gr-10`), so its detailed route, ECO, flat timing, hand-off views,
+  four-state reset, scan flush and sign-off all wait. The top's `structure`
+  check on the AHB-Lite allowances (named bit by bit) has therefore not run
+  on a routed top of this RTL either.
 - `make handoff-check` fails on the top's timing at the partition pins
   against the partition's own budgets (`runs/handoff-6.rst`, views of
   `top-eco-8`): 3,344 beat pins arrive up to 712.3 ps after the partition's
