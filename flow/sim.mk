@@ -184,6 +184,9 @@ sim-fail-checks: $(SIM)/cells/asap7_cells.v $(SIM)/cells/asap7_liberty_cells.v
 	@python3 scripts/netlist_fault.py $(SIM_PORT_NETLIST) -o $(BAD_SIM)/unknown_valid.v --unknown-d 'u_tx_link.pcs_tx_valid$$'
 	@$(call sim_expect_failure,transmit valid register without a known input,^pcs0_tx_valid ,\
 	  $(MAKE) --no-print-directory sim-reset SIM=$(BAD_SIM)/run SIM_PORT_NETLIST=$(BAD_SIM)/unknown_valid.v)
+	@python3 scripts/netlist_fault.py $(SIM_PORT_NETLIST) -o $(BAD_SIM)/unknown_data.v --unknown-d 'u_tx_link.pcs_tx_data[100]'
+	@$(call sim_expect_failure,transmit data register without a known input,^pcs0_tx_data under valid ,\
+	  $(MAKE) --no-print-directory sim-reset SIM=$(BAD_SIM)/run SIM_PORT_NETLIST=$(BAD_SIM)/unknown_data.v)
 	@$(ICARUS) -o $(BAD_SIM)/and_or.vvp -s rate_mux_pulse_tb tb/rate_mux_pulse_tb.sv tests/cases/rate_mux_and_or.v \
 	  $(SIM)/cells/asap7_cells.v > $(BAD_SIM)/compile.log 2>&1 || { cat $(BAD_SIM)/compile.log; exit 1; }
 	@$(call sim_expect_failure,rate mux without synchronization,MUX PULSE FAIL,\

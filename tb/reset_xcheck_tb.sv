@@ -1,5 +1,12 @@
 `timescale 1ns/1ps
 
+// A value is unknown when any of its bits is X or Z, which makes its reduction
+// XOR X. $isunknown is not used: in Icarus Verilog 13.0, $isunknown of a
+// variable-indexed element of a packed array (pcs_tx_len[p]) returned 1 for a
+// known value right after a call that returned 1 (pcs_tx_data[p] with an
+// unknown bit), which showed known beats and lengths as unknown.
+`define UNKNOWN(value) ((^(value)) === 1'bx)
+
 `define PORT_PINS(n) \
     .clk_pf``n             (clk_pf[n]), \
     .clk_ph``n             (clk_ph[n]), \
@@ -240,44 +247,46 @@ module reset_xcheck_tb;
 
   // The restart tag has no reset, so after power-up an INIT carries an unknown
   // tag (bits 31:20) and FCS here. Every other bit of the beat is judged.
+  // The two fields are masked to 0 and the rest judged.
+  localparam logic [255:0] INIT_KEPT_BITS = ~({32'hFFFF_FFFF, 224'd0} | (256'hFFF << 20));
+
   function automatic logic beat_unknown(logic [255:0] data);
-    if (data[5:0] === 6'h02) begin
-      return $isunknown({data[223:32], data[19:0]});
-    end
-    return $isunknown(data);
+    logic [255:0] kept;
+    kept = (data[5:0] === 6'h02) ? (data & INIT_KEPT_BITS) : data;
+    return `UNKNOWN(kept);
   endfunction
 
   task automatic check_port_pins(int p);
     int base;
     base = 24 * p;
-    judge(base + 0, $isunknown(pcs_tx_valid[p]));
-    judge(base + 1, $isunknown({pcs_tx_sop[p], pcs_tx_eop[p]}));
+    judge(base + 0, `UNKNOWN(pcs_tx_valid[p]));
+    judge(base + 1, `UNKNOWN({pcs_tx_sop[p], pcs_tx_eop[p]}));
     judge(base + 2, pcs_tx_valid[p] === 1'b1 && beat_unknown(pcs_tx_data[p]));
-    judge(base + 3, pcs_tx_valid[p] === 1'b1 && pcs_tx_sop[p] === 1'b1 && $isunknown(pcs_tx_len[p]));
-    judge(base + 4, $isunknown(pcs_rx_ready[p]));
-    judge(base + 5, $isunknown(pcs_rate_ack[p]));
-    judge(base + 6, $isunknown({sw_tx_ready[p], sw_tx_tc_ready[p]}));
-    judge(base + 7, $isunknown(sw_rx_valid[p]));
-    judge(base + 8, $isunknown({sw_rx_sop[p], sw_rx_eop[p]}));
-    judge(base + 9, sw_rx_valid[p] === 1'b1 && $isunknown(sw_rx_data[p]));
-    judge(base + 10, sw_rx_valid[p] === 1'b1 && sw_rx_sop[p] === 1'b1 && $isunknown({sw_rx_len[p], sw_rx_tc[p]}));
-    judge(base + 11, $isunknown(sw_rx_err[p]));
+    judge(base + 3, pcs_tx_valid[p] === 1'b1 && pcs_tx_sop[p] === 1'b1 && `UNKNOWN(pcs_tx_len[p]));
+    judge(base + 4, `UNKNOWN(pcs_rx_ready[p]));
+    judge(base + 5, `UNKNOWN(pcs_rate_ack[p]));
+    judge(base + 6, `UNKNOWN({sw_tx_ready[p], sw_tx_tc_ready[p]}));
+    judge(base + 7, `UNKNOWN(sw_rx_valid[p]));
+    judge(base + 8, `UNKNOWN({sw_rx_sop[p], sw_rx_eop[p]}));
+    judge(base + 9, sw_rx_valid[p] === 1'b1 && `UNKNOWN(sw_rx_data[p]));
+    judge(base + 10, sw_rx_valid[p] === 1'b1 && sw_rx_sop[p] === 1'b1 && `UNKNOWN({sw_rx_len[p], sw_rx_tc[p]}));
+    judge(base + 11, `UNKNOWN(sw_rx_err[p]));
   endtask
 
   // Partition pins inside the top, named as in the RTL and in both netlists.
   `define CHECK_PARTITION(n) \
-    judge(24 * n + 12, $isunknown(dut.u_port``n.core_tx_free)); \
-    judge(24 * n + 13, $isunknown(dut.u_port``n.core_tx_idle)); \
-    judge(24 * n + 14, $isunknown(dut.u_port``n.core_rx_valid)); \
-    judge(24 * n + 15, $isunknown(dut.u_port``n.core_ack_seq)); \
-    judge(24 * n + 16, $isunknown(dut.u_port``n.core_nack_valid)); \
-    judge(24 * n + 17, dut.u_port``n.core_nack_valid === 1'b1 && $isunknown(dut.u_port``n.core_nack_seq)); \
-    judge(24 * n + 18, $isunknown(dut.u_port``n.core_credit_ret)); \
-    judge(24 * n + 19, $isunknown({dut.u_port``n.core_link_init, dut.u_port``n.core_link_up})); \
-    judge(24 * n + 20, $isunknown({dut.u_port``n.core_rate_req, dut.u_port``n.core_rate_half})); \
-    judge(24 * n + 21, $isunknown(dut.u_port``n.core_clk_is_half)); \
-    judge(24 * n + 22, $isunknown({dut.u_port``n.core_evt_crc, dut.u_port``n.core_evt_drop})); \
-    judge(24 * n + 23, $isunknown({dut.u_port``n.core_rx_sop, dut.u_port``n.core_rx_eop, dut.u_port``n.core_rx_err}));
+    judge(24 * n + 12, `UNKNOWN(dut.u_port``n.core_tx_free)); \
+    judge(24 * n + 13, `UNKNOWN(dut.u_port``n.core_tx_idle)); \
+    judge(24 * n + 14, `UNKNOWN(dut.u_port``n.core_rx_valid)); \
+    judge(24 * n + 15, `UNKNOWN(dut.u_port``n.core_ack_seq)); \
+    judge(24 * n + 16, `UNKNOWN(dut.u_port``n.core_nack_valid)); \
+    judge(24 * n + 17, dut.u_port``n.core_nack_valid === 1'b1 && `UNKNOWN(dut.u_port``n.core_nack_seq)); \
+    judge(24 * n + 18, `UNKNOWN(dut.u_port``n.core_credit_ret)); \
+    judge(24 * n + 19, `UNKNOWN({dut.u_port``n.core_link_init, dut.u_port``n.core_link_up})); \
+    judge(24 * n + 20, `UNKNOWN({dut.u_port``n.core_rate_req, dut.u_port``n.core_rate_half})); \
+    judge(24 * n + 21, `UNKNOWN(dut.u_port``n.core_clk_is_half)); \
+    judge(24 * n + 22, `UNKNOWN({dut.u_port``n.core_evt_crc, dut.u_port``n.core_evt_drop})); \
+    judge(24 * n + 23, `UNKNOWN({dut.u_port``n.core_rx_sop, dut.u_port``n.core_rx_eop, dut.u_port``n.core_rx_err}));
 
   initial begin
     #(CORE_RESET - 0.01);
@@ -294,8 +303,8 @@ module reset_xcheck_tb;
       `CHECK_PARTITION(2)
       `CHECK_PARTITION(3)
       if ($realtime >= AHB_RESET) begin
-        judge(96, $isunknown(ahb_hreadyout));
-        judge(97, $isunknown(ahb_hresp));
+        judge(96, `UNKNOWN(ahb_hreadyout));
+        judge(97, `UNKNOWN(ahb_hresp));
       end
       samples++;
       #(SAMPLE_STEP);
@@ -354,7 +363,7 @@ module reset_xcheck_tb;
     #(RUN_AFTER_RESET);
     for (int p = 0; p < 4; p++) begin
       ahb_read(12'h100 + 12'(p * 32), status[p]);
-      if ($isunknown(status[p])) fault($sformatf("STATUS[%0d] reads %b", p, status[p]));
+      if (`UNKNOWN(status[p])) fault($sformatf("STATUS[%0d] reads %b", p, status[p]));
       if (status[p][1] !== RATE_HALF[p]) fault($sformatf("STATUS[%0d] rate bit %b after reset", p, status[p][1]));
       if (init_beats[p] == 0) fault($sformatf("port %0d sent nothing after reset", p));
     end
