@@ -85,8 +85,9 @@ no margin. The global-route stage had repaired it to +3.0 ps on its own
 parasitics, so the routed clock took 10.8 ps from it. The early entry registers
 sit behind the SLVT version of the entry's clock gate.
 
-Not run on this layout: the four-state reset and the scan flush (they need the
-routed top), ``make sim-mux-sdf``.
+Not run on this layout: ``make sim-mux-sdf``. The four-state reset and the
+scan flush, which need the routed top, ran later with ``top-route-8`` (see its
+record).
 
 Trials that are not in the flow
 -------------------------------
@@ -99,5 +100,17 @@ Trials that are not in the flow
   swapped, so the swap does not close the miss, and it was left out of the
   flow. Setup stayed at +0.2 ps and hold as above.
 - A global-route hold margin of 20 ps instead of 10, for the credit inputs,
-  was started from this layout's hold stage; its detailed route had not ended
-  when the session closed, so nothing is known of it and the flow keeps 10 ps.
+  was run from this layout's hold stage through detailed route (no marker),
+  final stage and ECO, in a separate build folder. ``signoff run
+  signoff/llr_port_eco.toml --only slack,clocks`` on it read FF hold -5.7 ps
+  on the same credit input (against -7.8 ps), setup +0.1 ps, and the port
+  registers 51.1 ps from their mean on 1 register: the margin does not close
+  the hold miss, and the flow keeps 10 ps.
+
+Added later: the partition before its ECO
+-----------------------------------------
+
+``make port-gds`` then wrote ``build/llr_port/6_final.gds``, and ``signoff run
+signoff/llr_port.toml --only drc,lvs -j 2`` at commit ``922d245`` passed both:
+LVS 7 of 7 items (89 s), DRC 3 of 3 (823 s, the deck on 36 of the die's 144
+windows). The whole run of ``signoff/llr_port.toml`` was not repeated.
