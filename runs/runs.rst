@@ -707,6 +707,17 @@ and the worst at any corner for routed runs.
      - 61,723 (synthesis)
      - 
      - ``top-gr-10.rst``
+   * - top-route-8
+     - llr_top
+     - GDS on the RTL of repairs-2 (detailed route of top-gr-10's global route), sign-off in three modes without the ECO
+     - -93.9
+     - -4,406
+     - -9.3 (FF)
+     - 0 (no router marker)
+     - clean
+     - 61,723 (synthesis)
+     - 149,899
+     - ``top-route-8.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

@@ -37,19 +37,19 @@ llr_top,bench_cycles,5350
 llr_top,bench_gbps_half_min,100
 llr_top,bench_gbps_min,199
 llr_top,bench_rescale_cycles,26
-llr_top,cell_area_um2,12294.7
+llr_top,cell_area_um2,12524.1
 llr_top,core_area_um2,143255
 llr_top,die_area_um2,149899
-llr_top,excepted_endpoints,370
-llr_top,exceptions,18
-llr_top,hold_slack_ns,-0.016842
-llr_top,max_delays_ns,3.57778
+llr_top,excepted_endpoints,368
+llr_top,exceptions,17
+llr_top,hold_slack_ns,-0.009319
+llr_top,max_delays_ns,0.888889
 llr_top,period_ns,0.888889
-llr_top,power_mw,215.748
-llr_top,setup_slack_ns,-0.077148
-llr_top,synth_cells,60714
-llr_top,timed_endpoints,73305
-llr_top,wire_length_um,1.94967e+06
+llr_top,power_mw,216.33
+llr_top,setup_slack_ns,-0.093939
+llr_top,synth_cells,61707
+llr_top,timed_endpoints,73537
+llr_top,wire_length_um,1.96879e+06
 llr_top_eco,bench_cycles,5350
 llr_top_eco,bench_gbps_half_min,100
 llr_top_eco,bench_gbps_min,199

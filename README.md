@@ -45,7 +45,7 @@ each that fails on the old RTL and passes on the new. On `14f4b3c` both levels
 pass `lock`, `design` and `bench`, and mutants and coverage pass at both
 levels.
 
-The layout pass on this RTL has begun and is not finished:
+Both levels are laid out on this RTL, the top without its ECO:
 
 - `llr_port` is routed to GDS on this RTL (`port-route-8`, flow of commit
   `723133f`, sign-off on `14f4b3c`), with an ECO of 4 Vt swaps that meets
@@ -56,35 +56,41 @@ The layout pass on this RTL has begun and is not finished:
   RTL, crossings, DRC, LVS, routing, IR drop, the gate-level bench, coverage
   and mutants pass. Hold misses by 7.8 ps at FF on one credit input and by
   0.6 ps in shift, 3 `clk_core` port registers sit 51.3 ps from their mean
-  against 44.4, and 7 clock pins reach 61.5 ps of slew at TT. The sign-off of
-  the partition before its ECO (`signoff/llr_port.toml`) also failed DRC and
-  LVS, because `build/llr_port/6_final.gds` had not been written (`make
-  port-eco` does not write it); they were not run again.
-- `llr_top` on this RTL has reached global route (`top-gr-10`, no overflow,
-  setup -10.9 ps on one scan hop and hold +5.9 ps at SS on the global
-  route's parasitics); it is not yet routed or signed off. Its figures in the
-  table below are of the RTL before both sets of repairs (`top-route-7` and
-  its ECO `top-eco-8`) and no longer describe the present design. The top's
-  ECO scripts (`flow/top_eco*.tcl`, `make top-eco`) last ran at commit
-  `e6edbe5` on `top-route-7`; whether the new top still needs them is settled
-  when it is routed.
+  against 44.4, and 7 clock pins reach 61.5 ps of slew at TT. The partition
+  before its ECO (`signoff/llr_port.toml`) passes DRC and LVS on its GDS
+  (`--only drc,lvs`, commit `922d245`, `top-route-8`'s record).
+- `llr_top` is routed to GDS on this RTL without its ECO (`top-route-8`,
+  commit `922d245`): no router marker, and `signoff/llr_top.toml` run to its
+  end with `--record` reads `SIGNOFF FAIL` with 24 checks passing. It failed
+  slack and clocks only on two pending rows of `top-route-7` whose misses
+  now meet (removal in shift, port registers against their mean), which
+  were then removed. Setup misses by 93.9 ps at SS on 197 endpoints, hold by
+  9.3 ps at FF on 8 scan hops, 41 pins miss slew at SS and 46 clock pins
+  reach 82.7 ps at TT. Routing, DRC, LVS, IR drop (1.19%), equivalence,
+  registers against the RTL, crossings, structure, the gate-level bench,
+  mutants and coverage pass.
+- The top's ECO (`make top-eco`) has not run to its end on `top-route-8`,
+  so `signoff/llr_top_eco.toml`, the hand-off views and the ECO's rows in
+  `signoff/pending` are still those of `top-eco-8`, on the RTL before the
+  repairs. The ECO scripts last ran to their end at commit `e6edbe5`.
 - The throughput goal, 199 against 200 Gb/s, is unchanged at both levels
   (`replay-start-1`).
 
-Every miss stands in `signoff/pending` with its figure and cause. The top's
-rows there are of `top-route-7` and `top-eco-8`, on the old RTL. Release 1.0
-has not been made, because neither level signs off and `make signoff` has not
-run from a clean checkout.
+Every miss stands in `signoff/pending` with its figure and cause: the top's
+rows are of `top-route-8`, and the rows of the top's ECO (`llr_top_eco`) of
+`top-eco-8`. Release 1.0 has not been made, because neither level signs off
+and `make signoff` has not run from a clean checkout.
 
 Each figure below names the run that made it, and each run's record names its
-commit. `port-route-8` is the partition on the present RTL. The older rows
-come from `port-route-7` (flow of `25aab86`) and `port-route-6` (commit `7336d67`, sign-off on
-`a6e05ab`, `3e5c574` and `929c39f`), the top's from `top-route-7` (scripts and
-RTL of commit `04e4268`, sign-off to its end on `7a2dc53`), and otherwise from
+commit. `port-route-8` and `top-route-8` are the two levels on the present
+RTL. The older rows come from `port-route-7` (flow of `25aab86`) and
+`port-route-6` (commit `7336d67`, sign-off on `a6e05ab`, `3e5c574` and
+`929c39f`), the top's from `top-route-7` (scripts and RTL of commit
+`04e4268`, sign-off to its end on `7a2dc53`), and otherwise from
 `top-route-6` (commit `3674e91`), as each row names. The top's ECO figures
 come from `top-eco-8` (ECO scripts and sign-off to its end on commit
 `e6edbe5`), the hand-off views of `top-eco-8` are `handoff-6`, and flat timing
-on the ECO is `flat-4` (both commit `e6edbe5`). All of these top runs are of
+on that ECO is `flat-4` (both commit `e6edbe5`). Those older top runs are of
 the RTL before the repairs. The RTL was frozen at `ed8d8b2`, and every later
 RTL change gives its reason in its commit.
 
@@ -105,31 +111,41 @@ RTL change gives its reason in its commit.
 | SLVT share, `llr_port` | at most 25% | 8.3% | `port-route-8` |
 | rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS against 6 ps of distortion, 637 ps at TT against 3, 639 ps at FF against 2 | `port-route-7` (`make sim-mux-sdf`) |
 | rate-mux pulses with a select that returns early, no delay | none under 640 ps | 640 ps | `port-route-2` (`make sim-mux-pulse-stress`) |
-| scan flush through every chain | every chain | `llr_port` 8 of 8 (`port-route-7`); `llr_top` 43 of 43 on the routed netlists, and 43 of 43 after the top's ECO, before the repairs | `port-route-7`, `top-route-7`, `top-eco-7`, `top-eco-8` |
-| scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 1,468 (2,104 in `top-route-6`) | `port-route-8`, `top-route-7` (`make top-final-check`) |
-| `llr_top` synthesized size | 61,000 cells planned | 60,730 | `top-route-7` |
+| scan flush through every chain | every chain | `llr_port` 8 of 8 (`port-route-7`); `llr_top` 43 of 43 in 1,530 shift cycles on the routed top of the present RTL with the partition's ECO netlist | `port-route-7`, `top-route-8` |
+| scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 1,474 (2,104 in `top-route-6`) | `port-route-8`, `top-route-8` (`make top-final-check`) |
+| `llr_top` synthesized size | 61,000 cells planned | 61,723 | `top-route-8` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
-| `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -77.1 ps on 197 endpoints, TNS -3,120 ps (missed) / met / met; scan_shift met (`top-route-6`: -69.4 ps on 113) | `top-route-7` |
-| `llr_top` hold | no violation | -16.8 ps at TT on 4 endpoints, -16.2 ps at SS on 3, -10.2 ps at FF on 22 (missed); removal in scan_shift -6.2 ps on 2 (missed) (`top-route-6`: -7.4 ps at FF on 32) | `top-route-7` |
+| `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -93.9 ps on 197 endpoints, TNS -4,406 ps (missed: a bank's owner register into its access stage, the switch-core credit inputs, the staging send index into the partitions' `core_tx` pins) / met / met; scan_shift met (`top-route-7`: -77.1 ps on 197) | `top-route-8` |
+| `llr_top` hold | no violation | -2.3 ps at SS and -2.6 ps at TT on 1 endpoint, -9.3 ps at FF on 8, all scan hops timed with `scan_en` low (missed); removal met (`top-route-7`: -16.8 ps at TT, removal in shift -6.2 ps) | `top-route-8` |
 | `llr_top` after its ECO, sign-off run to its end | no violation | setup -26.3 ps at SS on 4 endpoints, all credit inputs, TNS -40.2 ps; hold -5.2 ps at FF on 2; 16 pins over the slew limit at SS, none at TT or FF; port registers 47.0 ps from their mean on 13; clock-pin slew 67.7 ps at TT on 3 `clk_core` pins (all missed); no router marker; equivalence, registers against the RTL, frozen, DRC, LVS, IR drop, SDC, constraints and exceptions pass (`top-eco-7`: -24.4 ps, -7.4 ps, 94 pins, 46.3 ps, 70.2 ps, one router marker) | `top-eco-8` |
 | `llr_top` output budgets, port buffers | no violation | met | `top-route-6` |
-| `llr_top` slew | 320 ps | 82 pins over at SS, worst 488 ps at `u_port0/core_rx_credit_valid` (missed) | `top-route-7` |
-| `llr_top` global route | no overflow | none | `top-route-7` |
-| `llr_top` routing, DRC, LVS, crossings | clean | no router marker; sign-off's routing, DRC, LVS and crossings checks clean | `top-route-7` |
-| `llr_top` static IR drop | at most 2% | 1.22% on VDD, 1.28% on VSS | `top-route-7` |
-| `llr_top` clock-pin slew at TT | 60 ps | 116.1 ps on 45 of 14,745 pins, on the hclk tree, worst `u_ahb_reset.u_first` (missed; 154.8 ps on 23 in `top-route-6`); after the ECO's split of the two hclk leaves on `top-route-6`, flat `make flat` read hclk 52.2 ps at TT (not measured by sign-off, `top-eco-3`) | `top-route-7`, `top-eco-3` |
-| `llr_top` port registers against the clock mean | 44.4 ps | `clk_core` 61.2 ps at SS on 36 of 4,489 registers, the admission's registered class-ready outputs (missed; met in `top-route-6`) | `top-route-7` |
-| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 127.6 and 637.2 ps on the ECO, port-path registers 51.7 ps from the mean (missed); 123.4 and 623.4 ps on `top-route-7` | `flat-4`, `top-route-7` |
-| flat timing across both levels | no violation | on the ECO: setup -65.0 ps at SS on 399 endpoints (credit inputs into the partition), hold -7.8 ps at FF on 2, shift hold -23.8 ps at FF on 9, -46.1 ps on the `rst_core_n` bound (missed); on `top-route-7` before the ECO: -213.9 ps setup on 3,226 | `flat-4`, `top-route-7` |
-| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top and after its ECO, with the partition after its ECO, before the repairs; not run on the present RTL, whose top is not routed. The check leaves out the tag field and FCS of an INIT, which the restart tag without reset leaves unknown | `top-route-7`, `top-eco-7`, `top-eco-8` (`make sim-reset`) |
-| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-8`), `llr_top` 99.85% / 99.68% (`repairs-2`) | |
-| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-8`), `llr_top` 28 / 15 (`repairs-2`) | |
-| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (24 of 24 items, `port-route-8`) and of the top before the repairs (24 of 24 items, `top-route-6`) | `port-route-8`, `top-route-6` |
+| `llr_top` slew | 320 ps | 41 pins over at SS (9 at TT, 5 at FF), worst 424.1 ps at `u_port2/core_rx_credit_beats[2]` (missed; 82 in `top-route-7`) | `top-route-8` |
+| `llr_top` global route | no overflow | none | `top-route-8` (`top-gr-10`) |
+| `llr_top` routing, DRC, LVS, crossings | clean | no router marker; sign-off's routing, DRC, LVS and crossings checks clean | `top-route-8` |
+| `llr_top` static IR drop | at most 2% | 1.19% (8.3 mV) | `top-route-8` |
+| `llr_top` clock-pin slew at TT | 60 ps | 82.7 ps on 46 of 14,802 `clk_core` pins, worst `g_port[1].u_admission.returned[52]` (missed; `hclk` met; 116.1 ps on 45 `hclk` pins in `top-route-7`) | `top-route-8` |
+| `llr_top` port registers against the clock mean | 44.4 ps | met (61.2 ps on 36 in `top-route-7`) | `top-route-8` |
+| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 146.8 and 604.3 ps on the routed top of the present RTL, port-path registers 77.2 ps from the mean, the partitions' registers about 45 ps before the top's (missed); 127.6 and 637.2 ps on the ECO of the RTL before the repairs (`flat-4`) | `top-route-8` |
+| flat timing across both levels | no violation | on the routed top of the present RTL, before its ECO: setup -193.9 ps at SS on 4,927 endpoints, most of them paths into the partitions, hold -23.4 ps at SS on 1 and -21.6 ps at FF on 165, shift hold -37.0 ps at FF on 9 (missed); on the ECO of the RTL before the repairs: setup -65.0 ps on 399 (`flat-4`) | `top-route-8` |
+| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top of the present RTL with the partition after its ECO. The check leaves out the tag field and FCS of an INIT, which the restart tag without reset leaves unknown | `top-route-8` (`make sim-reset`) |
+| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-8`), `llr_top` 99.85% / 99.68% (`top-route-8`) | |
+| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-8`), `llr_top` 28 / 15 (`top-route-8`) | |
+| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (24 of 24 items, `port-route-8`) and of the top (24 of 24 items, `top-route-8`) | `port-route-8`, `top-route-8` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
 something has a record beside it.
 
 ### Closed in this pass
+
+- The top is routed to GDS on the present RTL and its sign-off run to its end
+  (`runs/top-route-8.rst`), with its scan flush (43 of 43 chains), four-state
+  reset check (98 of 98) and flat timing. The `structure` check passes on it
+  with the AHB-Lite allowances named bit by bit.
+- The four-state reset check judged known INIT beats as unknown under Icarus
+  Verilog 13.0; it now takes a value as unknown by its reduction XOR, and
+  `make sim-fail-checks` shows it failing on a transmit data register with an
+  unknown input.
+- The partition before its ECO passes DRC and LVS on its GDS.
 
 - Three more defects are mended, each with a bench case that fails on the
   old RTL (`runs/repairs-2.rst`): the stale ANSWER after `rst_core_n` and
@@ -365,14 +381,22 @@ Before that:
   ACK; no run has shown it (`runs/repairs-2.rst`).
 - The top's bench takes 35.8 s of its 40 s under load.
 - The layout pass on the present RTL: the partition (`port-route-8`) misses
-  hold at FF by 7.8 ps on one credit input and by 0.6 ps in shift, port
+  hold at FF by 7.8 ps on one credit input (a 20 ps hold margin at global
+  route left -5.7 ps, so the flow keeps 10 ps) and by 0.6 ps in shift, port
   register skew (51.3 ps against 44.4, a TX FIFO entry early, which an RVT
   swap of the SLVT entry gates did not close) and clock-pin slew at TT
-  (61.5 ps on 7 pins). The top on this RTL has reached global route only
-  (`top-gr-10`), so its detailed route, ECO, flat timing, hand-off views,
-  four-state reset, scan flush and sign-off all wait. The top's `structure`
-  check on the AHB-Lite allowances (named bit by bit) has therefore not run
-  on a routed top of this RTL either.
+  (61.5 ps on 7 pins). The top (`top-route-8`) is routed and signed off
+  without its ECO, and misses setup by 93.9 ps on 197 endpoints; its ECO,
+  the ECO's sign-off and the hand-off views have not run on it. Flat, the
+  partitions' registers are clocked about 45 ps before the top's: the top's
+  clock tree aims the partitions' mean insertion at the top's mean after the
+  tree, and the hold repair and routed wires then add delay to the top's own
+  tree only (`runs/top-route-8.rst`).
+- The benches other than the four-state reset check (`tb/llr_tb.sv`, the
+  rate-mux bench and the SRAM models) still use `$isunknown`, which Icarus
+  Verilog 13.0 was seen to get wrong on elements of packed arrays picked by
+  a variable index (a known value read as unknown); they were not changed or
+  tested for it.
 - `make handoff-check` fails on the top's timing at the partition pins
   against the partition's own budgets (`runs/handoff-6.rst`, views of
   `top-eco-8`): 3,344 beat pins arrive up to 712.3 ps after the partition's
