@@ -174,7 +174,10 @@ now takes a value as unknown when its reduction XOR is X (commit
 ``pcs_tx_data[100]`` register has an unknown input fails on
 ``pcs0_tx_data`` to ``pcs3_tx_data`` alone, and one whose ``pcs_tx_valid``
 register has an unknown input on ``pcs0_tx_valid`` to ``pcs3_tx_valid``
-alone (``make sim-fail-checks`` runs both).
+alone. ``make sim-fail-checks SIM_TOP_NETLIST=build/llr_top/6_final.v`` ran
+both cases so, then the two rate-mux cases, which failed as they should, and
+then stopped at its next step, which needs ``make sim-mux-sdf`` (not run on
+this machine), so its scan cases did not run.
 
 Not run
 -------
