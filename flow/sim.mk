@@ -9,7 +9,7 @@ SIM_SRAMS := tb/sram_model_256x256.sv tb/sram_model_256x32.sv
 ICARUS := iverilog -g2012
 VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
 
-.PHONY: sim sim-reset sim-mux-pulse sim-mux-pulse-stress sim-mux-sdf sim-scan-port sim-scan-top sim-fail-checks
+.PHONY: sim sim-reset sim-mux-pulse sim-mux-pulse-stress sim-mux-sdf sim-scan-port sim-scan-top sim-fail-checks isunknown-probe
 
 sim: sim-reset sim-mux-pulse sim-mux-pulse-stress sim-mux-sdf sim-scan-port sim-scan-top
 
@@ -165,6 +165,18 @@ sim-scan-port: $(SIM)/cells/asap7_liberty_cells.v $(SIM)/cells/asap7_empty_cells
 
 sim-scan-top: $(SIM)/cells/asap7_liberty_cells.v $(SIM)/cells/asap7_empty_cells.v
 	$(call scan_flush,top,43,$(SIM_TOP_NETLIST) $(SIM_PORT_NETLIST),-DSCAN_TOP)
+
+# ICARUS PROBE
+# Prints how Icarus Verilog judges $isunknown in the forms that the project's
+# Icarus benches use, and in a form that it was seen to get wrong
+# (tests/probes/icarus_isunknown.sv). It judges nothing.
+isunknown-probe:
+	@mkdir -p $(SIM)/probe
+	$(ICARUS) -s isunknown_probe -o $(SIM)/probe/isunknown.vvp tests/probes/icarus_isunknown.sv
+	$(ICARUS) -s isunknown_probe_fault -o $(SIM)/probe/isunknown_fault.vvp tests/probes/icarus_isunknown.sv
+	@iverilog -V 2>&1 | sed -n 1p
+	@vvp -n $(SIM)/probe/isunknown.vvp | grep -v '\$$finish'
+	@vvp -n $(SIM)/probe/isunknown_fault.vvp | grep -v '\$$finish'
 
 # CHECKS ON BAD INPUTS
 # Broken copies live under build/sim/bad, and the target passes when every

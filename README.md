@@ -392,11 +392,16 @@ Before that:
   clock tree aims the partitions' mean insertion at the top's mean after the
   tree, and the hold repair and routed wires then add delay to the top's own
   tree only (`runs/top-route-8.rst`).
-- The benches other than the four-state reset check (`tb/llr_tb.sv`, the
-  rate-mux bench and the SRAM models) still use `$isunknown`, which Icarus
-  Verilog 13.0 was seen to get wrong on elements of packed arrays picked by
-  a variable index (a known value read as unknown); they were not changed or
-  tested for it.
+- Icarus Verilog 13.0 gets `$isunknown` wrong in some forms, and
+  `make isunknown-probe` (`tests/probes/icarus_isunknown.sv`) shows it: a
+  concatenation of packed-array elements at a generate index, in an if
+  condition, is called unknown on every known sample in one module and judged
+  right in another. The forms that the Icarus benches use, the SRAM models'
+  whole address under `&&` and the rate-mux bench's one-bit clock output, are
+  judged right on known and unknown values in the probe; the probe does not
+  prove that they are right in every module. `tb/llr_tb.sv` uses the
+  concatenated form, but runs only in Verilator (sign-off's bench and
+  gate-level bench), which the probe does not cover.
 - `make handoff-check` fails on the top's timing at the partition pins
   against the partition's own budgets (`runs/handoff-6.rst`, views of
   `top-eco-8`): 3,344 beat pins arrive up to 712.3 ps after the partition's
@@ -449,6 +454,7 @@ and the top's take `SIGNOFF_JOBS` (8).
 | `make port-final-check`, `make top-final-check` | utilization, keep-out, channels, pin sides, macro orientation, scan chains, SLVT share and routing layers of the routed level |
 | `make flat` | flat timing across both levels and the clock trees' skew, insertion and slew, per mode and corner |
 | `make sim` | the four-state reset simulation, the rate-mux pulse widths with the kit's cell models (with no delay, and with the routed partition's delays from SDF at SS, TT and FF), and a scan flush through every chain of both routed netlists |
+| `make isunknown-probe` | prints how Icarus Verilog judges `$isunknown` in the forms that the Icarus benches use and in a form that it gets wrong; it judges nothing |
 | `make bench-figures` | the replay latency and rescale figures of the bench against their limits |
 | `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode and pin orders of both levels, from the ECO databases, in `build/handoff` |
 | `make handoff-check` | reads the hand-off views as integration would and checks the top's timing at the partition pins against the partition's own budgets, and the pin orders against the abstracts |
