@@ -114,3 +114,15 @@ Added later: the partition before its ECO
 signoff/llr_port.toml --only drc,lvs -j 2`` at commit ``922d245`` passed both:
 LVS 7 of 7 items (89 s), DRC 3 of 3 (823 s, the deck on 36 of the die's 144
 windows). The whole run of ``signoff/llr_port.toml`` was not repeated.
+
+Added later: the ECO's sign-off with its pending rows
+-----------------------------------------------------
+
+``signoff run signoff/llr_port_eco.toml -j 3 --record`` on commit ``a15283c``,
+beside the top ECO's route, on the same ECO database: ``SIGNOFF OPEN`` with 25
+checks passing, in 3,504 s. Slack, clocks and goals are open on their pending
+rows with the figures above (hold -7.8 ps at FF, shift hold -0.6 ps, port
+registers 51.3 ps from their mean, clock-pin slew 61.5 ps at TT, 199 against
+200 Gb/s); every other check passes as before, mutants 26 of 30. The record's
+figures equal those of the first run, so ``runs/signoff.csv`` is unchanged.
+The verdict lines are in ``runs/port-route-8_eco_signoff.txt``.

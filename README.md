@@ -49,10 +49,10 @@ Both levels are laid out on this RTL, the top without its ECO:
 
 - `llr_port` is routed to GDS on this RTL (`port-route-8`, flow of commit
   `723133f`, sign-off on `14f4b3c`), with an ECO of 4 Vt swaps that meets
-  setup at SS (+0.2 ps). Its sign-off (`signoff/llr_port_eco.toml`) reads
-  `SIGNOFF FAIL` with 25 checks passing, because its slack and clocks misses
-  had no pending rows when it ran; with the rows that were then added,
-  `--only slack,clocks` reads both OPEN. Equivalence, registers against the
+  setup at SS (+0.2 ps). Its sign-off (`signoff/llr_port_eco.toml`), run
+  to its end on `a15283c` with the pending rows of its misses, reads
+  `SIGNOFF OPEN` with 25 checks passing and slack, clocks and the
+  throughput goal open (`runs/port-route-8_eco_signoff.txt`). Equivalence, registers against the
   RTL, crossings, DRC, LVS, routing, IR drop, the gate-level bench, coverage
   and mutants pass. Hold misses by 7.8 ps at FF on one credit input and by
   0.6 ps in shift, 3 `clk_core` port registers sit 51.3 ps from their mean
