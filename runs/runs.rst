@@ -718,6 +718,17 @@ and the worst at any corner for routed runs.
      - 61,723 (synthesis)
      - 149,899
      - ``top-route-8.rst``
+   * - top-eco-9
+     - llr_top
+     - ECO on top-route-8, ended with its session in the fix stage's route (no database kept, not signed off)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top-eco-9.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

@@ -72,7 +72,11 @@ Both levels are laid out on this RTL, the top without its ECO:
 - The top's ECO (`make top-eco`) has not run to its end on `top-route-8`,
   so `signoff/llr_top_eco.toml`, the hand-off views and the ECO's rows in
   `signoff/pending` are still those of `top-eco-8`, on the RTL before the
-  repairs. The ECO scripts last ran to their end at commit `e6edbe5`.
+  repairs. The ECO scripts last ran to their end at commit `e6edbe5`. A run
+  on `top-route-8` (`top-eco-9`, `runs/top-eco-9.rst`) routed every net
+  again to no marker and ended with its session in the fix stage's route;
+  its database and log were lost when the machine was replaced, so nothing
+  of it was signed off.
 - The throughput goal, 199 against 200 Gb/s, is unchanged at both levels
   (`replay-start-1`).
 
@@ -413,7 +417,8 @@ Before that:
   release 1.0. From the stage times of the runs so far it needs about 14
   hours on this machine (both levels to GDS with their ECOs, about 9 hours,
   and four sign-off runs, about 5), longer than one session; a clean run
-  would have to span sessions in one build folder.
+  would have to span sessions in one build folder, and a build folder is
+  lost when the machine is replaced (as it was after `top-eco-9`).
 
 ## Tools
 
