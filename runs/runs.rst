@@ -718,6 +718,17 @@ and the worst at any corner for routed runs.
      - 61,723 (synthesis)
      - 149,899
      - ``top-route-8.rst``
+   * - port-route-9
+     - llr_port
+     - port-route-8 rebuilt from an empty build folder on a new machine: same ECO line, final check and utilization
+     - +0.2 (ECO's own timing)
+     - 0
+     - 
+     - 
+     - 0 (no router marker)
+     - 
+     - 
+     - ``port-route-9.rst``
    * - top-eco-9
      - llr_top
      - ECO on top-route-8, ended with its session in the fix stage's route (no database kept, not signed off)
