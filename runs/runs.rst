@@ -740,6 +740,17 @@ and the worst at any corner for routed runs.
      - 
      - 
      - ``top-eco-9.rst``
+   * - top-route-9
+     - llr_top
+     - rebuilt from an empty build folder with every stage at 12 threads (a new layout); global route, detailed route running
+     - -19.0 (global route)
+     - -50.4 (global route)
+     - +5.3 (global route, SS)
+     - 0
+     - running
+     - 61,723 (synthesis)
+     - 
+     - ``top-route-9.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

@@ -77,6 +77,14 @@ Both levels are laid out on this RTL, the top without its ECO:
   again to no marker and ended with its session in the fix stage's route;
   its database and log were lost when the machine was replaced, so nothing
   of it was signed off.
+- On the new machine the partition was rebuilt from an empty build folder
+  (`port-route-9`) and ends on the figures of `port-route-8`. The top was
+  rebuilt with every stage at 12 threads (`top-route-9`), where
+  `top-route-8` had its stages up to the global route at 8 threads; it is a
+  different layout (global route without overflow, setup -19.0 ps on its
+  own parasitics against -10.9 ps), its detailed route had not ended when
+  this was written (`runs/top-route-9.rst`), and nothing of it is signed
+  off. The top's ECO is queued behind it in the same build folder.
 - The throughput goal, 199 against 200 Gb/s, is unchanged at both levels
   (`replay-start-1`).
 
