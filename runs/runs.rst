@@ -742,12 +742,12 @@ and the worst at any corner for routed runs.
      - ``top-eco-9.rst``
    * - top-route-9
      - llr_top
-     - rebuilt from an empty build folder with every stage at 12 threads (a new layout); global route, detailed route running
+     - rebuilt from an empty build folder with every stage at 12 threads (a new layout); detailed route to iteration 64, not signed off
      - -19.0 (global route)
      - -50.4 (global route)
      - +5.3 (global route, SS)
      - 0
-     - running
+     - 2 router markers
      - 61,723 (synthesis)
      - 
      - ``top-route-9.rst``

@@ -73,7 +73,7 @@ top's groups at SS::
     boundary     4424   533.7   570.1   596.4    62.7
     north        3265   518.5   559.1   608.3    89.8
 
-The layout picture is ``runs/llr_top_route.png`` and the congestion map of
+The layout picture is ``runs/llr_top_route_top-route-7.png`` and the congestion map of
 the global route ``runs/top-route-7_congestion.png``.
 
 The global route's worst setup endpoint is a scan path in the functional

@@ -35,7 +35,7 @@ Markers by iteration of the detailed route::
 
     40184  10468  8642  2283  1307  884  455  333  283  204  78  78  16  8  1  1  0
 
-The layout picture is ``runs/llr_top_route.png`` (``scripts/layout_image.py``
+The layout picture is ``runs/llr_top_route_top-route-8.png`` (``scripts/layout_image.py``
 on ``build/llr_top/6_final.def``; the picture of ``top-route-7`` is
 ``runs/llr_top_route_top-route-7.png``) and the congestion map of the global
 route ``runs/top-route-8_congestion.png``.

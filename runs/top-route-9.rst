@@ -56,19 +56,35 @@ along the north edge.
 Detailed route
 --------------
 
-The detailed route was still running, in its iteration 25, when this record
-was written. Markers by iteration so far::
+The detailed route ran 6,764 s to the router's default end, iteration 64,
+and left 2 markers. It logged ``Skipping iteration`` (DRT-0200) for
+iterations 36, 47, 48, 54, 55, 56, 61, 62, 63, 64.
+Markers by iteration, as logged::
 
-    40124  10078  7735  2063  1064  864  584  458  419  348  196  81  57  56  56  42  42  42  35  35  35  3  3  3
+    40124 10078 7735 2063 1064 864 584 458 419 348 196 81 57 56 56 42 42
+    42 35 35 35 3 3 3 3 3 3 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2
+    2 2 2 2 2
 
-``top-route-8`` went from 40,184 markers to none in 17 iterations. This route
-has no iteration cap, so it runs to the router's default end (64 iterations) unless it
-reaches no marker first. The final stage, the GDS and then ``make top-eco
-THREADS=12`` are queued behind it in the same build folder.
+Both markers are M2 spacing to the west edge of
+``g_bank[0].u_bank.u_macro1`` at x = 57.011 to 57.024 um, on
+``bank_data[118]`` (y = 287.96 um) and ``net42296`` (y = 313.42 um): the edge
+where ``top-eco-6`` kept its marker. ``top-route-8`` went from 40,184 markers
+to none in 17 iterations. The route has 1,970,586 um of wire and 1,065,996
+vias. The top's ECO, which routes every net again and has rip-up passes and
+a routing obstruction for markers at that edge, started on this database
+after the GDS (``top-eco-10``).
+
+Final stage and project checks
+------------------------------
+
+The final stage (fill, supplies, extraction) took 456 s, and the GDS holds
+212 cells. ``make top-final-check`` passes 7 of 7: keep-out, channels of
+8.21 um, pin sides, macro orientation (16 macros), scan chains of 1,473 to
+1,474 flops and one of 54, 2.1% SLVT, routing layers. The layout picture is
+``runs/llr_top_route.png`` (``scripts/layout_image.py`` on
+``build/llr_top/6_final.def``).
 
 Not run on this layout
 ----------------------
 
-Sign-off, the project's final check, the scan flush, the four-state reset,
-flat timing, the layout picture and the hand-off views: none of them has a
-routed database to read yet.
+The full sign-off, flat timing and the hand-off views.

@@ -82,9 +82,11 @@ Both levels are laid out on this RTL, the top without its ECO:
   rebuilt with every stage at 12 threads (`top-route-9`), where
   `top-route-8` had its stages up to the global route at 8 threads; it is a
   different layout (global route without overflow, setup -19.0 ps on its
-  own parasitics against -10.9 ps), its detailed route had not ended when
-  this was written (`runs/top-route-9.rst`), and nothing of it is signed
-  off. The top's ECO is queued behind it in the same build folder.
+  own parasitics against -10.9 ps), and its detailed route ended at the
+  router's last iteration with 2 M2 spacing markers at the west edge of a
+  bank macro, where `top-eco-6` kept one (`runs/top-route-9.rst`). Nothing
+  of it is signed off. The top's ECO, whose route and rip-up passes take
+  such markers, is queued behind it in the same build folder.
 - The throughput goal, 199 against 200 Gb/s, is unchanged at both levels
   (`replay-start-1`).
 
