@@ -751,6 +751,17 @@ and the worst at any corner for routed runs.
      - 61,723 (synthesis)
      - 
      - ``top-route-9.rst``
+   * - top-eco-10
+     - llr_top
+     - ECO on top-route-9, repair ended, route running at the record (not signed off)
+     - -44.4 (repair's own timing)
+     - -267.1 (repair's own timing)
+     - +5.0 (repair's own timing)
+     - 
+     - 
+     - 
+     - 
+     - ``top-eco-10.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

@@ -84,6 +84,11 @@ The final stage (fill, supplies, extraction) took 456 s, and the GDS holds
 ``runs/llr_top_route.png`` (``scripts/layout_image.py`` on
 ``build/llr_top/6_final.def``).
 
+On its netlist with the partition's ECO netlist (``SIM_TOP_NETLIST``
+set to ``build/llr_top/6_final.v``), beside the ECO: ``make sim-reset``
+reads ``98 of 98 watched signals never unknown, faults 0`` and ``make
+sim-scan-top`` ``SCAN FLUSH PASS: 43 chains, 1530 shift cycles``.
+
 Not run on this layout
 ----------------------
 

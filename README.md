@@ -85,8 +85,10 @@ Both levels are laid out on this RTL, the top without its ECO:
   own parasitics against -10.9 ps), and its detailed route ended at the
   router's last iteration with 2 M2 spacing markers at the west edge of a
   bank macro, where `top-eco-6` kept one (`runs/top-route-9.rst`). Nothing
-  of it is signed off. The top's ECO, whose route and rip-up passes take
-  such markers, is queued behind it in the same build folder.
+  of it is signed off; its final check passes 7 of 7. The top's ECO, whose
+  route and rip-up passes take such markers, runs on it (`top-eco-10`,
+  `runs/top-eco-10.rst`): the repair stage ended at -44.4 ps in its own
+  timing, and its route had not ended when this was written.
 - The throughput goal, 199 against 200 Gb/s, is unchanged at both levels
   (`replay-start-1`).
 
