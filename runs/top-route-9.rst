@@ -89,6 +89,18 @@ set to ``build/llr_top/6_final.v``), beside the ECO: ``make sim-reset``
 reads ``98 of 98 watched signals never unknown, faults 0`` and ``make
 sim-scan-top`` ``SCAN FLUSH PASS: 43 chains, 1530 shift cycles``.
 
+``signoff run signoff/llr_top.toml --only slack -j 3`` beside the ECO, with
+the top's pending rows of ``top-route-8`` (2,322 s)::
+
+    OPEN  slack        60 of 66 items passed, 2322 s
+
+Setup at SS, func_full and func_half: -72.3 ps on 342 endpoints, 6,467 ps in
+all, worst ``sw0_rx_credit_beats[5]`` into ``u_port0/core_rx_credit_beats[5]``
+(top-route-8: -93.9 ps on 197). Hold: -0.1 ps at TT on 1 (``scan_in3`` into a
+staging register's scan input) and -13.2 ps at FF on 32 (worst
+``g_port[1].u_staging.row[3][6]`` into ``send_index[0]``'s scan input). The
+pending rows still carry top-route-8's figures.
+
 Not run on this layout
 ----------------------
 
