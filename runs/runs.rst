@@ -762,6 +762,28 @@ and the worst at any corner for routed runs.
      - 
      - 
      - ``top-eco-10.rst``
+   * - port-route-10
+     - llr_port
+     - port-route-8 rebuilt again from an empty build folder: same ECO line and final check; ECO sign-off to its end, SIGNOFF OPEN as port-route-8
+     - +0.2
+     - 0
+     - -7.8 (FF)
+     - 
+     - 0 (no router marker)
+     - 37,615 (synthesis)
+     - 
+     - ``port-route-10.rst``
+   * - top-route-10
+     - llr_top
+     - rebuilt with stages to global route at 8 threads (a new layout); detailed route to iteration 64; sign-off ended with the session (slack, electrical, LVS and 15 more checks judged)
+     - -106.3
+     - -3,390
+     - -12.4 (FF)
+     - 0
+     - 2 router markers
+     - 61,723 (synthesis)
+     - 
+     - ``top-route-10.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

@@ -77,18 +77,40 @@ Both levels are laid out on this RTL, the top without its ECO:
   again to no marker and ended with its session in the fix stage's route;
   its database and log were lost when the machine was replaced, so nothing
   of it was signed off.
-- On the new machine the partition was rebuilt from an empty build folder
-  (`port-route-9`) and ends on the figures of `port-route-8`. The top was
-  rebuilt with every stage at 12 threads (`top-route-9`), where
-  `top-route-8` had its stages up to the global route at 8 threads; it is a
-  different layout (global route without overflow, setup -19.0 ps on its
-  own parasitics against -10.9 ps), and its detailed route ended at the
-  router's last iteration with 2 M2 spacing markers at the west edge of a
-  bank macro, where `top-eco-6` kept one (`runs/top-route-9.rst`). Nothing
-  of it is signed off; its final check passes 7 of 7. The top's ECO, whose
-  route and rip-up passes take such markers, runs on it (`top-eco-10`,
-  `runs/top-eco-10.rst`): the repair stage ended at -44.4 ps in its own
-  timing, and its route had not ended when this was written.
+- Every build folder so far has been lost when the machine was replaced, so
+  neither `top-route-8`, `top-route-9` nor their ECOs exist any more. At
+  commit `4541fe6` the partition was rebuilt again (`port-route-10`,
+  `runs/port-route-10.rst`): it ends on `port-route-8`'s figures, and
+  `signoff/llr_port_eco.toml`, run to its end on it, reads `SIGNOFF OPEN`
+  with every line as in `port-route-8`. The top was rebuilt with the
+  command that should give `top-route-8` (`make top-global-route THREADS=8`,
+  then `make top-gds THREADS=12`) and gave a new layout, `top-route-10`
+  (`runs/top-route-10.rst`): the same stages diverged on this machine.
+  Global route without overflow at -0.0 ps on its own parasitics; the
+  detailed route ended at the router's last iteration with 2 M2 spacing
+  markers. Final check 7 of 7, four-state reset 98 of 98, scan flush 43 of
+  43 chains. Its sign-off (`signoff/llr_top.toml`) ended with the session:
+  18 checks passed, among them equivalence, registers against the RTL,
+  LVS, crossings, the gate-level bench and mutants; slack and electrical
+  are open (setup -106.3 ps at SS on 185 endpoints, hold -12.4 ps at FF on
+  37, 56 slew pins at SS); DRC, routing, clocks, IR drop, exceptions, SDC
+  and constraints did not end, so they are not judged. The pending rows of
+  the top still carry `top-route-8`'s figures.
+- Hand-off views of the present RTL (`handoff-7`, in `top-route-10`'s
+  record) are written from `port-route-10` after its ECO and from
+  `top-route-10` without an ECO (`HANDOFF_TOP_DB=build/llr_top`): the views
+  agree, and the top's timing at the partition pins misses the partition's
+  budgets (3,379 pins up to 741.1 ps late at SS, 85 at FF). Flat timing on
+  them (`flat-5`): setup -127.3 ps at SS on 4,239 endpoints, `clk_core` skew
+  153.7 ps and insertion 608.0 ps. The last layout whose top ECO, sign-off
+  and hand-off views all ran to their end is of commit `e6edbe5`
+  (`top-eco-8`, `handoff-6`, `flat-4`), on the RTL before the repairs, which
+  still has the functional defects that the repairs mend.
+- The top's ECO has not run to its end on the present RTL, so
+  `signoff/llr_top_eco.toml` has not run on it, and the ECO's rows in
+  `signoff/pending` are still `top-eco-8`'s. A session's eight hours hold
+  the two levels' rebuild (about 5.5 hours here) but not the ECO after it
+  (about 3 hours) and its sign-off.
 - The throughput goal, 199 against 200 Gb/s, is unchanged at both levels
   (`replay-start-1`).
 
