@@ -116,11 +116,11 @@ with their lines::
 
     PASS  lock, size, design, structure, equiv, bench, coverage, rtl, grid,
           gatesim, mutants, power, placement, macros, parasitics, corners,
-          crossings, lvs
+          crossings, lvs, drc
     OPEN  electrical   10 of 19 items passed
     OPEN  slack        60 of 66 items passed
 
-Not ended, so not judged: drc, routing, clocks, ir, exceptions, sdc,
+Not ended, so not judged: routing, clocks, ir, exceptions, sdc,
 constrained, levels, goals. Slack: setup -106.3 ps at SS in func_full and
 func_half on 185 endpoints (TNS -3,390 ps), worst
 ``g_bank[1].u_bank.owner[0]`` into ``stage_row[0]``; hold -0.6 ps at TT on 1

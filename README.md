@@ -90,10 +90,10 @@ Both levels are laid out on this RTL, the top without its ECO:
   detailed route ended at the router's last iteration with 2 M2 spacing
   markers. Final check 7 of 7, four-state reset 98 of 98, scan flush 43 of
   43 chains. Its sign-off (`signoff/llr_top.toml`) ended with the session:
-  18 checks passed, among them equivalence, registers against the RTL,
-  LVS, crossings, the gate-level bench and mutants; slack and electrical
+  19 checks passed, among them equivalence, registers against the RTL,
+  DRC, LVS, crossings, the gate-level bench and mutants; slack and electrical
   are open (setup -106.3 ps at SS on 185 endpoints, hold -12.4 ps at FF on
-  37, 56 slew pins at SS); DRC, routing, clocks, IR drop, exceptions, SDC
+  37, 56 slew pins at SS); routing, clocks, IR drop, exceptions, SDC
   and constraints did not end, so they are not judged. The pending rows of
   the top still carry `top-route-8`'s figures.
 - Hand-off views of the present RTL (`handoff-7`, in `top-route-10`'s
