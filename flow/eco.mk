@@ -23,14 +23,18 @@ $(PORT_ECO)/6_final.gds: $(PORT_ECO)/6_final.odb scripts/write_gds.py
 port-eco: $(PORT_ECO)/6_final.odb $(PORT_ECO)/6_final.gds
 
 # TOP ECO
-# The top's ECO starts from the routed top and writes its own database. It is
-# timed by the same partition views as the top, which come from the
-# partition's ECO database, and its GDS holds that partition.
-# The repair writes the legalized database with the changed nets' wires
-# removed, and the route stage takes every wire off and routes every net again
-# (an ECO route that kept the other wires did not converge, run top-eco-4).
-$(TOP_ECO)/stamps/eco.md5: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_VIEW_LIBS) FORCE
-	$(call stamp,flow/top_eco.tcl flow/top_eco_ports.tcl flow/regions.tcl $(COMMON) $(TOP_SDC) $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_VIEW_LIBS))
+# The top's ECO starts from the top's global route and its parasitic estimate,
+# and writes its own database. It is timed by the same partition views as the
+# top, which come from the partition's ECO database, and its GDS holds that
+# partition. The repair writes the legalized database, and the route stage
+# routes every net (an ECO route that kept the other wires of a routed top did
+# not converge, run top-eco-4), so the top's own detailed route and final
+# stage (make top-gds) are not on the way to the ECO.
+TOP_ECO_START := $(TOP)/6_3_global_route.odb $(TOP)/6_3_global_route_ss.spef $(TOP)/6_3_global_route_ff.spef
+$(TOP)/6_3_global_route_ss.spef $(TOP)/6_3_global_route_ff.spef: $(TOP)/6_3_global_route.odb ;
+
+$(TOP_ECO)/stamps/eco.md5: $(TOP_ECO_START) $(TOP_VIEW_LIBS) FORCE
+	$(call stamp,flow/top_eco.tcl flow/top_eco_ports.tcl flow/regions.tcl $(COMMON) $(TOP_SDC) $(TOP_ECO_START) $(TOP_VIEW_LIBS))
 
 $(TOP_ECO)/6_eco_placed.odb: $(TOP_ECO)/stamps/eco.md5
 	@mkdir -p $(TOP_ECO); ln -sfn $(abspath $(TOP_VIEWS)) $(TOP_ECO)/views

@@ -1,15 +1,27 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 
-# The routed top is read from its own folder and never written back, so make
-# can rebuild it unchanged from its scripts. The partition views in this
-# build's own folder are those of the partition's ECO.
+# The ECO starts from the top's global route, read from the top's own folder
+# and never written back, so make can rebuild it unchanged from its scripts.
+# Its route stage (flow/top_eco_route.tcl) takes every wire off and routes
+# every net again, so a detailed route of the top ahead of it would only give
+# this repair its parasitics, and what it gains on them does not last: in run
+# top-eco-6 the repair on top-route-7's extraction read -26.0 ps of setup at
+# SS, and the extraction after the route of every net -112.6 ps, where the
+# routed top that it started from had read -77.1 ps.
+# The repair therefore reads the global route's own estimate, which
+# flow/top_global_route.tcl writes as one SPEF per corner it loads (SS and
+# FF). The layer resistances and capacitances of the platform have no corner,
+# so the two files hold the same parasitics, and the SS file serves TT too.
+# The partition views in this build's own folder are those of the partition's
+# ECO.
 set start_dir $project_dir/build/llr_top
 set corners {ss tt ff}
+set start_spef [dict create ss 6_3_global_route_ss.spef tt 6_3_global_route_ss.spef ff 6_3_global_route_ff.spef]
 
 read_corners $corners
 read_macro_libraries $corners
-read_db $start_dir/6_final.odb
+read_db $start_dir/6_3_global_route.odb
 set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
@@ -18,7 +30,7 @@ read_sdc_strict $sdc_dir/${level}_func_full.sdc
 set_layer_parasitics
 set_layout_dont_use
 foreach corner $corners {
-  read_spef -corner $corner $start_dir/6_final.spef
+  read_spef -corner $corner $start_dir/[dict get $start_spef $corner]
 }
 
 proc report_eco_timing {name} {
@@ -57,12 +69,12 @@ foreach net [$block getNets] {
 }
 
 # FEEDTHROUGH REPEATERS AND CLOCK LEAVES
-# Every net that the ECO leaves alone keeps its extracted parasitics, so the
-# repairs below see the routed top as sign-off does. The resizer has no
-# estimate of the wires of the nets that it makes here and below (EST-0027:
-# wire load models), since an estimate next to the routed parasitics stops the
-# first change with EST-0104. The repeaters are therefore placed by geometry,
-# and the final timing comes from the extraction after the route.
+# Every net that the ECO leaves alone keeps the global route's parasitics,
+# read as annotations like an extraction. The resizer has no estimate of the
+# wires of the nets that it makes here and below (EST-0027: wire load models),
+# since an estimate next to the annotated parasitics stops the first change
+# with EST-0104. The repeaters are therefore placed by geometry, and the final
+# timing comes from the extraction after the route.
 source [file join [file dirname [info script]] top_eco_ports.tcl]
 
 
@@ -92,17 +104,16 @@ set_dont_touch $pcs_nets
 
 # SETUP
 # Only Vt swaps, which keep each cell's footprint and pins, so that the nets
-# on a swapped cell keep their extracted parasitics through the repair and
-# their place in the route that follows. The resizer's buffers, made with no
-# estimate of their wires, had detoured in the route of run top-eco-4.
+# on a swapped cell keep their annotated parasitics through the repair. The
+# resizer's buffers, made with no estimate of their wires, had detoured in the
+# route of run top-eco-4.
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -max_utilization 80
 
 # HOLD
-# Hold is repaired at all three corners on the extracted parasitics: on
-# top-route-7 TT misses by the most (-16.8 ps) and SS by -16.2 ps, where the
-# route stages repair hold at SS and FF on estimates. A margin of 10 ps takes
-# 697 endpoints at FF there, and top-eco-3 put 805 hold buffers into the
-# staging band with it; 5 ps takes 82.
+# Hold is repaired at all three corners: on top-route-7 TT missed by the most
+# (-16.8 ps) and SS by -16.2 ps, where the route stages repair hold at SS and
+# FF only. A margin of 10 ps takes 697 endpoints at FF there, and top-eco-3
+# put 805 hold buffers into the staging band with it; 5 ps takes 82.
 repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 20
 
 unset_dont_touch $pcs_nets
@@ -111,7 +122,7 @@ report_eco_timing repaired
 # LEGALIZATION
 # Every cell that kept its place and footprint is locked, so that only new and
 # moved cells are placed. A Vt swap keeps the cell's place, footprint and
-# pins, and its nets keep their wires.
+# pins.
 proc vt_twin {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {_ASAP7_75t} twin
   return $twin
@@ -135,9 +146,10 @@ check_placement -verbose
 # CHANGED NETS
 # Counted for the record: nets whose pins changed, or one of whose cells is
 # new, resized or moved; a Vt swap alone keeps a cell's nets as they were.
-# Their wires are removed here, and the route session (flow/top_eco_route.tcl)
-# routes every net again (runs top-eco-2 and top-eco-4 routed only these and
-# did not converge).
+# The global route leaves no wires, so none is removed from a database that
+# this stage starts from; the route session (flow/top_eco_route.tcl) routes
+# every net (runs top-eco-2 and top-eco-4 routed only the changed nets and
+# kept the other wires, and did not converge).
 set changed_cells {}
 set added 0
 set swapped 0

@@ -1,6 +1,6 @@
 # Credit feedthrough repeaters and hclk leaf buffers of the top's ECO, sourced
-# by top_eco.tcl after the routed top and its parasitics are read, before the
-# repairs. Reads $block.
+# by top_eco.tcl after the top's global route and its parasitics are read,
+# before the repairs. Reads $block.
 
 set port_cell BUFx12f_ASAP7_75t_SL
 set port_master [[ord::get_db] findMaster $port_cell]

@@ -99,7 +99,9 @@ global_connect
 check_supplies
 
 # TIMING ON ROUTED ESTIMATES
-estimate_parasitics -global_routing
+# The estimate is also written out, one SPEF per corner loaded, for the ECO's
+# repair (flow/top_eco.tcl), which starts from this database.
+estimate_parasitics -global_routing -spef_file $build_dir/6_3_global_route.spef
 set timing_report $report_dir/6_3_global_route.rpt
 report_worst_slack -max -digits 1 > $timing_report
 report_worst_slack -min -digits 1 >> $timing_report

@@ -27,17 +27,17 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram7_256x32"
 
-# The ECO repairs setup and hold on the routed top: Vt swaps, before and after
-# its route, and hold buffers. The switch-core credit feedthroughs' repeaters
-# are placed again along their runs and new cells are legalized, so placement
-# is not held. The clock tree changes at the two hclk leaves of the register
+# The ECO starts from the top's global route and routes every net. It repairs
+# setup and hold: Vt swaps, before and after its route, and hold buffers. The
+# switch-core credit feedthroughs' repeaters are placed again along their runs
+# and new cells are legalized, so placement is not held. The clock tree changes at the two hclk leaves of the register
 # file, which get a buffer for each group of registers, and after the route at
 # the clk_core leaves whose far sinks see a slow edge, which get a second
 # buffer, so it is not held either. Pins and outline are.
 [frozen]
-start = "build/llr_top/6_final.odb"
+start = "build/llr_top/6_3_global_route.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
-reason = "last timing and electrical repair of closure on the routed top, with extracted parasitics"
+reason = "last timing and electrical repair of closure, from the top's global route to a route of every net and fixes on its extraction"
 
 [[mode]]
 name = "func_full"
