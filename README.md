@@ -489,7 +489,7 @@ and the top's take `SIGNOFF_JOBS` (8).
 | target | what it does |
 |---|---|
 | `make signoff` | rebuilds both levels from a clean checkout to GDS with their ECOs, runs `signoff run` on each level and each ECO, then the project's own checks below, the hand-off views and their check; it fails at the end if any step failed |
-| `make port-gds`, `make top-gds` | one level through every stage to GDS (synthesis, scan, floorplan, power grid, placement, clock tree, hold repair per mode, global and detailed route, fill, final views) |
+| `make port-gds`, `make top-gds` | one level through every stage to GDS (synthesis, scan, floorplan, power grid, placement, clock tree, hold repair per mode, global and detailed route, fill, final views); the top's GDS is signed off with `signoff/llr_top.toml`, and its ECO starts from its global route instead |
 | `make port-final-check`, `make top-final-check` | utilization, keep-out, channels, pin sides, macro orientation, scan chains, SLVT share and routing layers of the routed level |
 | `make flat` | flat timing across both levels and the clock trees' skew, insertion and slew, per mode and corner |
 | `make sim` | the four-state reset simulation, the rate-mux pulse widths with the kit's cell models (with no delay, and with the routed partition's delays from SDF at SS, TT and FF), and a scan flush through every chain of both routed netlists |
@@ -498,7 +498,7 @@ and the top's take `SIGNOFF_JOBS` (8).
 | `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode and pin orders of both levels, from the ECO databases, in `build/handoff` |
 | `make handoff-check` | reads the hand-off views as integration would and checks the top's timing at the partition pins against the partition's own budgets, and the pin orders against the abstracts |
 | `make port-eco` | the ECO stage on the routed partition in `build/llr_port_eco`, signed off with `signoff/llr_port_eco.toml`: Vt swaps for setup at SS, made in a session of their own that keeps the routed wires, or hold repair and a reroute where hold misses at SS (FF hold is not loaded, see `runs/port-route-5.rst`); a partition that meets both at SS is written unchanged; the top is built on its views |
-| `make top-eco` | the ECO stages on the routed top in `build/llr_top_eco`: repeaters along the credit feedthroughs, the hclk leaves split, Vt swaps for setup and hold buffers at three corners on the extracted parasitics; every net routed again; rip-up passes on the nets that router markers name, fill and extraction; then post-route fixes on that extraction (a second buffer on each `clk_core` leaf whose sinks see a slow edge, the port registers furthest from the clock mean on buffers of their own, drivers sized up and buffers for the slew misses that the extraction shows, sizing for setup, hold buffers at three corners, a routing obstruction beside a macro edge where the last rip-up pass left markers) with only the changed nets routed again from the saved guides, fill and extraction again; then Vt swaps on that extraction with every wire kept; signed off with `signoff/llr_top_eco.toml` |
+| `make top-eco` | the ECO stages in `build/llr_top_eco`, from the top's global route and its parasitic estimate (the top's own detailed route is not needed): repeaters along the credit feedthroughs, the hclk leaves split, Vt swaps for setup and hold buffers at three corners on that estimate; every net routed; rip-up passes on the nets that router markers name, fill and extraction; then post-route fixes on that extraction (a second buffer on each `clk_core` leaf whose sinks see a slow edge, the port registers furthest from the clock mean on buffers of their own, drivers sized up and buffers for the slew misses that the extraction shows, sizing for setup, hold buffers at three corners, a routing obstruction beside a macro edge where the last rip-up pass left markers) with only the changed nets routed again from the saved guides, fill and extraction again; then Vt swaps on that extraction with every wire kept; signed off with `signoff/llr_top_eco.toml` |
 | `make power-sources` | regenerates the feed points that sign-off's drop analysis uses |
 | `make model` | both protocol models, outside CI |
 
