@@ -784,6 +784,17 @@ and the worst at any corner for routed runs.
      - 61,723 (synthesis)
      - 
      - ``top-route-10.rst``
+   * - port-route-11
+     - llr_port
+     - port-route-10 rebuilt from an empty build folder on a slower machine: DEF and netlist equal port-route-10's by MD5
+     - +0.2
+     - 0
+     - -7.8 (FF)
+     - 
+     - 0 (no router marker)
+     - 37,615 (synthesis)
+     - 
+     - ``port-route-11.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate
