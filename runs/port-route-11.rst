@@ -33,7 +33,17 @@ equal those of ``port-route-10``::
     fe307e11c766bbaff633247835a329c4  build/llr_port_eco/6_final.def
     2bb5bbdd9053d7f3cd03d85984266b11  build/llr_port_eco/6_final.v
 
-This is therefore ``port-route-10``'s layout, and the sign-off of
-``signoff/llr_port_eco.toml`` run to its end on ``port-route-10``
-(``runs/port-route-10_eco_signoff.txt``) is that of this database too. It was
-not run again.
+This is therefore ``port-route-10``'s layout.
+
+Sign-off
+--------
+
+``signoff run signoff/llr_port_eco.toml -j 3 --record`` at commit
+``4045973``, on this run's ECO database, beside the top's stages, ends::
+
+    SIGNOFF OPEN llr_port_eco (not signed off): 25 passed; open: slack, clocks, goals; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Every check line but the times and the order equals that of
+``port-route-10``, and ``runs/signoff.csv`` is unchanged. The lines are in
+``runs/port-route-11_eco_signoff.txt``. Its report is the one that the top's
+sign-off reads for the partition.

@@ -786,7 +786,7 @@ and the worst at any corner for routed runs.
      - ``top-route-10.rst``
    * - port-route-11
      - llr_port
-     - port-route-10 rebuilt from an empty build folder on a slower machine: DEF and netlist equal port-route-10's by MD5
+     - port-route-10 rebuilt from an empty build folder on a slower machine: DEF and netlist equal port-route-10's by MD5; ECO sign-off to its end, SIGNOFF OPEN, 25 passed, as port-route-10
      - +0.2
      - 0
      - -7.8 (FF)
