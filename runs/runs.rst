@@ -795,6 +795,17 @@ and the worst at any corner for routed runs.
      - 37,615 (synthesis)
      - 
      - ``port-route-11.rst``
+   * - top-eco-11
+     - llr_top
+     - top rebuilt to its global route on port-route-11 (a new layout), ECO repair from the global route; the ECO's route did not end; WNS, TNS and hold on the global route's own estimate
+     - +0.3
+     - 0.0
+     - +5.1
+     - 0
+     - 
+     - 61,723 (synthesis)
+     - 
+     - ``top-eco-11.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

@@ -45,72 +45,69 @@ each that fails on the old RTL and passes on the new. On `14f4b3c` both levels
 pass `lock`, `design` and `bench`, and mutants and coverage pass at both
 levels.
 
-Both levels are laid out on this RTL, the top without its ECO:
+The partition is laid out on this RTL to its ECO and sign-off. The top has
+been routed on it, but no routed top of it exists now, and its ECO has not
+run to its end on it:
 
 - `llr_port` is routed to GDS on this RTL (`port-route-8`, flow of commit
-  `723133f`, sign-off on `14f4b3c`), with an ECO of 4 Vt swaps that meets
-  setup at SS (+0.2 ps). Its sign-off (`signoff/llr_port_eco.toml`), run
-  to its end on `a15283c` with the pending rows of its misses, reads
-  `SIGNOFF OPEN` with 25 checks passing and slack, clocks and the
-  throughput goal open (`runs/port-route-8_eco_signoff.txt`). Equivalence, registers against the
-  RTL, crossings, DRC, LVS, routing, IR drop, the gate-level bench, coverage
-  and mutants pass. Hold misses by 7.8 ps at FF on one credit input and by
-  0.6 ps in shift, 3 `clk_core` port registers sit 51.3 ps from their mean
-  against 44.4, and 7 clock pins reach 61.5 ps of slew at TT. The partition
-  before its ECO (`signoff/llr_port.toml`) passes DRC and LVS on its GDS
-  (`--only drc,lvs`, commit `922d245`, `top-route-8`'s record).
-- `llr_top` is routed to GDS on this RTL without its ECO (`top-route-8`,
-  commit `922d245`): no router marker, and `signoff/llr_top.toml` run to its
-  end with `--record` reads `SIGNOFF FAIL` with 24 checks passing. It failed
-  slack and clocks only on two pending rows of `top-route-7` whose misses
-  now meet (removal in shift, port registers against their mean), which
-  were then removed. Setup misses by 93.9 ps at SS on 197 endpoints, hold by
-  9.3 ps at FF on 8 scan hops, 41 pins miss slew at SS and 46 clock pins
-  reach 82.7 ps at TT. Routing, DRC, LVS, IR drop (1.19%), equivalence,
-  registers against the RTL, crossings, structure, the gate-level bench,
-  mutants and coverage pass.
-- The top's ECO (`make top-eco`) has not run to its end on `top-route-8`,
-  so `signoff/llr_top_eco.toml`, the hand-off views and the ECO's rows in
-  `signoff/pending` are still those of `top-eco-8`, on the RTL before the
-  repairs. The ECO scripts last ran to their end at commit `e6edbe5`. A run
-  on `top-route-8` (`top-eco-9`, `runs/top-eco-9.rst`) routed every net
-  again to no marker and ended with its session in the fix stage's route;
-  its database and log were lost when the machine was replaced, so nothing
-  of it was signed off.
-- Every build folder so far has been lost when the machine was replaced, so
-  neither `top-route-8`, `top-route-9` nor their ECOs exist any more. At
-  commit `4541fe6` the partition was rebuilt again (`port-route-10`,
-  `runs/port-route-10.rst`): it ends on `port-route-8`'s figures, and
-  `signoff/llr_port_eco.toml`, run to its end on it, reads `SIGNOFF OPEN`
-  with every line as in `port-route-8`. The top was rebuilt with the
-  command that should give `top-route-8` (`make top-global-route THREADS=8`,
-  then `make top-gds THREADS=12`) and gave a new layout, `top-route-10`
-  (`runs/top-route-10.rst`): the same stages diverged on this machine.
-  Global route without overflow at -0.0 ps on its own parasitics; the
-  detailed route ended at the router's last iteration with 2 M2 spacing
-  markers. Final check 7 of 7, four-state reset 98 of 98, scan flush 43 of
-  43 chains. Its sign-off (`signoff/llr_top.toml`) ended with the session:
-  19 checks passed, among them equivalence, registers against the RTL,
-  DRC, LVS, crossings, the gate-level bench and mutants; slack and electrical
-  are open (setup -106.3 ps at SS on 185 endpoints, hold -12.4 ps at FF on
-  37, 56 slew pins at SS); routing, clocks, IR drop, exceptions, SDC
-  and constraints did not end, so they are not judged. The pending rows of
-  the top still carry `top-route-8`'s figures.
-- Hand-off views of the present RTL (`handoff-7`, in `top-route-10`'s
-  record) are written from `port-route-10` after its ECO and from
-  `top-route-10` without an ECO (`HANDOFF_TOP_DB=build/llr_top`): the views
-  agree, and the top's timing at the partition pins misses the partition's
-  budgets (3,379 pins up to 741.1 ps late at SS, 85 at FF). Flat timing on
-  them (`flat-5`): setup -127.3 ps at SS on 4,239 endpoints, `clk_core` skew
-  153.7 ps and insertion 608.0 ps. The last layout whose top ECO, sign-off
-  and hand-off views all ran to their end is of commit `e6edbe5`
-  (`top-eco-8`, `handoff-6`, `flat-4`), on the RTL before the repairs, which
-  still has the functional defects that the repairs mend.
+  `723133f`), with an ECO of 4 Vt swaps that meets setup at SS (+0.2 ps).
+  The same layout was rebuilt from an empty build folder twice, file for
+  file by MD5: `port-route-10` at commit `4541fe6` and `port-route-11` at
+  commit `95bae81`, on a machine about twice as slow. Its sign-off
+  (`signoff/llr_port_eco.toml`), run to its end on `port-route-11`'s own
+  database at `4045973` (`runs/port-route-11_eco_signoff.txt`), reads
+  `SIGNOFF OPEN` with 25 checks passing and slack, clocks and the throughput
+  goal open, every line as in `port-route-8` and `port-route-10`.
+  Equivalence, registers against the RTL, crossings, DRC, LVS, routing, IR
+  drop, the gate-level bench, coverage and mutants pass. Hold misses by
+  7.8 ps at FF on one credit input and by 0.6 ps in shift, 3 `clk_core` port
+  registers sit 51.3 ps from their mean against 44.4, and 7 clock pins reach
+  61.5 ps of slew at TT. The partition before its ECO
+  (`signoff/llr_port.toml`) passes DRC and LVS on its GDS (`--only drc,lvs`,
+  commit `922d245`, `top-route-8`'s record).
+- `llr_top` was routed to GDS on this RTL twice, without its ECO:
+  `top-route-8` (commit `922d245`; `signoff/llr_top.toml` to its end,
+  `SIGNOFF FAIL` with 24 checks passing on two stale pending rows, setup
+  -93.9 ps at SS on 197 endpoints, hold -9.3 ps at FF on 8 scan hops) and
+  `top-route-10` (commit `4541fe6`, a new layout from the same command; its
+  sign-off ended with its session at 19 checks passed, setup -106.3 ps at SS
+  on 185 endpoints, hold -12.4 ps at FF on 37, 56 slew pins at SS). Both
+  databases were lost when the machine was replaced. Hand-off views
+  (`handoff-7`) and flat timing (`flat-5`) were written on `top-route-10`
+  without an ECO: the views agree, the top's timing at the partition pins
+  misses the partition's budgets on 3,379 pins at SS (up to 741.1 ps), and
+  flat setup misses by 127.3 ps at SS on 4,239 endpoints, with `clk_core`
+  skew 153.7 ps and insertion 608.0 ps.
+- From commit `53cc5be` the top's ECO starts from the top's global route and
+  its parasitic estimate: the ECO's route of every net had replaced every
+  wire of the top's own detailed route (8,433 s in `top-route-10`), and the
+  repair's gains on that route's extraction did not last through it
+  (`top-eco-6`: -26.0 ps in the repair's view, -112.6 ps after the route;
+  `top-eco-9`: -43.2 and -96.8 ps). `make top-gds` still builds the routed top for
+  `signoff/llr_top.toml`. `top-eco-11` (`runs/top-eco-11.rst`,
+  commit `4045973`, after `port-route-11`) rebuilt the top to its global
+  route, a new layout again: no overflow, 2,153,828 um, +0.3 ps of setup and
+  +5.1 ps of hold on the route's own estimate. The ECO's repair on it added
+  the 100 feedthrough repeaters, 2 hclk leaf buffers and 5 hold buffers
+  (+4.3 ps and +5.0 ps in its own timing). Its route of every net was running
+  when this work landed and ends with the session, so nothing after it ran.
 - The top's ECO has not run to its end on the present RTL, so
-  `signoff/llr_top_eco.toml` has not run on it, and the ECO's rows in
-  `signoff/pending` are still `top-eco-8`'s. A session's eight hours hold
-  the two levels' rebuild (about 5.5 hours here) but not the ECO after it
-  (about 3 hours) and its sign-off.
+  `signoff/llr_top_eco.toml`, flat timing and the hand-off views of an ECO'd
+  top have not run on it. The ECO's rows in `signoff/pending` are still
+  `top-eco-8`'s, and the top's own rows `top-route-8`'s, apart from the
+  clock-tree, flat-timing and hand-off rows, which give `flat-5` and
+  `handoff-7`. The last layout whose top ECO, sign-off and hand-off views all
+  ran to their end is of commit `e6edbe5` (`top-eco-8`, `handoff-6`,
+  `flat-4`), on the RTL before the repairs, which still has the functional
+  defects that the repairs mend.
+- Every build folder so far has been lost when the machine was replaced.
+  From an empty folder the chain to a signed-off ECO is the partition (53
+  minutes on `port-route-10`'s machine, 2 hours on `port-route-11`'s), the
+  top to its global route (about 1.6 and 3.3 hours), the ECO (about 2.9
+  hours on the earlier machine: route of every net 95 minutes and rip-up 9 in
+  `top-eco-9`, fix stage 3,536 s and swaps 360 s in `top-eco-8`) and the
+  ECO's sign-off (8,185 s in `top-eco-8`): more than a session's six working hours on either machine,
+  so it closes only where a build folder outlives a session.
 - The throughput goal, 199 against 200 Gb/s, is unchanged at both levels
   (`replay-start-1`).
 
