@@ -7,9 +7,9 @@ ended. The top's RTL and SDC are those of ``top-route-10``; the global-route
 stage also writes its parasitic estimate as SPEF, and the ECO starts from
 that stage's database and estimate, so the top's own detailed route did not
 run. The top's stages are new on this machine, which is about twice as slow
-as ``top-route-10``'s. The session's work landed while the ECO's route of
-every net was running, and the route ends with the session: the ECO has not
-run to its end, and nothing of it was signed off.
+as ``top-route-10``'s. The ECO's route of every net was stopped soon
+after it started (see below): the ECO has not run to its end, and nothing of
+it was signed off.
 
 Top stages
 ----------
@@ -88,8 +88,12 @@ FF loaded, 341 s:
 Not run on this layout
 ----------------------
 
-The ECO's route of every net (``flow/top_eco_route.tcl``) started at 20:10
-and had not ended when the work landed. Its rip-up, fill and extraction, the
+The ECO's route of every net (``flow/top_eco_route.tcl``) started at 20:08
+and was stopped at 20:12, in its global route: it takes about 95 minutes on
+``top-eco-9``'s machine and would have taken about twice that here, past the
+end of the session, which ends every run; the cores went to a CI trial. The
+build folder holds the repaired database (``6_eco_placed.odb``), from which
+``make top-eco`` goes on at the route if the folder is kept. Its rip-up, fill and extraction, the
 post-route fixes, the Vt swaps and the GDS did not run, nor did
 ``make top-eco-final-check``, the four-state reset and scan flush on the
 ECO's netlist, flat timing, the hand-off views and their check, or

@@ -89,8 +89,9 @@ run to its end on it:
   route, a new layout again: no overflow, 2,153,828 um, +0.3 ps of setup and
   +5.1 ps of hold on the route's own estimate. The ECO's repair on it added
   the 100 feedthrough repeaters, 2 hclk leaf buffers and 5 hold buffers
-  (+4.3 ps and +5.0 ps in its own timing). Its route of every net was running
-  when this work landed and ends with the session, so nothing after it ran.
+  (+4.3 ps and +5.0 ps in its own timing). Its route of every net, which would
+  have taken about three hours on this machine, was stopped before the work
+  landed, so nothing after it ran.
 - The top's ECO has not run to its end on the present RTL, so
   `signoff/llr_top_eco.toml`, flat timing and the hand-off views of an ECO'd
   top have not run on it. The ECO's rows in `signoff/pending` are still
