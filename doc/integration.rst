@@ -19,7 +19,9 @@ routing check's pending row had nothing left under it, with no router
 marker; every miss stands in the pending file: setup -26.3 ps at SS on the
 credit inputs and hold -5.2 ps at FF, 16 pins over the slew limit at SS,
 and port registers and clock-pin slew over their limits. The hand-off views
-come from run top-eco-8 (run handoff-6). Every
+come from run top-eco-8 (run handoff-6). These runs are of the RTL before
+its repairs for functional defects (the README's status), and still have
+those defects; the present RTL's top has no ECO that ran to its end. Every
 figure names the run that made it, and figures that no later run has
 measured keep the name of their older run.
 
