@@ -1672,6 +1672,24 @@ module llr_tb;
       if (value < 1)
         fail($sformatf("port %0d: REPLAYS is 0 after lost frames", p));
     end
+
+    // LINK RESETS ON IDLE LINKS
+    // Every port has an odd count here, so its event toggle falls in the link
+    // reset. Counters are cleared by rst_core_n alone, and CRC_ERRORS must
+    // keep its count through rst_portN_n.
+    for (int p = 0; p < 4; p++) begin
+      int restarts;
+      restarts = probe_partner_restarts[p];
+      pulse_reset(2 + p, 8.0 * pf_period + 0.02);
+      wait_port_up(p, restarts, 4000.0);
+      counter(p, REG_CRC_ERRORS, value);
+      if (value != expected_bad[p])
+        fail($sformatf("port %0d: CRC_ERRORS is %0d after rst_port%0d_n on an idle link, expected %0d", p,
+                       value, p, expected_bad[p]));
+    end
+
+    // Credit of the last port to restart returns before the end checks
+    #(1000.0);
   endtask
 
   task automatic test_reset_core();
