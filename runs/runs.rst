@@ -807,7 +807,7 @@ and the worst at any corner for routed runs.
      - 
      - ``top-eco-11.rst``
 
-The bench runs are in ``bench-1.rst``, ``bench-2.rst`` and
+The bench runs are in ``bench-1.rst``, ``bench-2.rst``, ``bench-3.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate
 region change is in ``half-1.rst``.
 

@@ -41,9 +41,8 @@ stale ANSWER after `rst_core_n` and `rst_portN_n` asserted together is no
 longer taken (Protocol models, finding 5), a replay drops a frame-table read
 whose frame the ACK of the same cycle retires, and the replay-latency
 assertion allows a replay that a covering ACK cuts. The bench has a case for
-each that fails on the old RTL and passes on the new. On `14f4b3c` both levels
-pass `lock`, `design` and `bench`, and mutants and coverage pass at both
-levels.
+each that fails on the old RTL and passes on the new. On `1bc91be` both levels
+pass `lock`, `design`, `bench`, mutants and coverage (`runs/bench-3.rst`).
 
 The partition is laid out on this RTL to its ECO and sign-off. The top has
 been routed on it, but no routed top of it exists now, and its ECO has not
@@ -164,8 +163,8 @@ RTL change gives its reason in its commit.
 | clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 146.8 and 604.3 ps on the routed top of the present RTL, port-path registers 77.2 ps from the mean, the partitions' registers about 45 ps before the top's (missed); 127.6 and 637.2 ps on the ECO of the RTL before the repairs (`flat-4`) | `top-route-8` |
 | flat timing across both levels | no violation | on the routed top of the present RTL, before its ECO: setup -193.9 ps at SS on 4,927 endpoints, most of them paths into the partitions, hold -23.4 ps at SS on 1 and -21.6 ps at FF on 165, shift hold -37.0 ps at FF on 9 (missed); on the ECO of the RTL before the repairs: setup -65.0 ps on 399 (`flat-4`) | `top-route-8` |
 | four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top of the present RTL with the partition after its ECO. The check leaves out the tag field and FCS of an INIT, which the restart tag without reset leaves unknown | `top-route-8` (`make sim-reset`) |
-| coverage, lines / branches | 90% | `llr_port` 100% / 99.7% (`port-route-8`), `llr_top` 99.85% / 99.68% (`top-route-8`) | |
-| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16 (`port-route-8`), `llr_top` 28 / 15 (`top-route-8`) | |
+| coverage, lines / branches | 90% | `llr_port` 100% / 99.68%, `llr_top` 99.85% / 99.68% | `bench-3` |
+| mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16, `llr_top` 28 / 15 | `bench-3` |
 | live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (24 of 24 items, `port-route-8`) and of the top (24 of 24 items, `top-route-8`) | `port-route-8`, `top-route-8` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
@@ -182,6 +181,11 @@ something has a record beside it.
   `make sim-fail-checks` shows it failing on a transmit data register with an
   unknown input.
 - The partition before its ECO passes DRC and LVS on its GDS.
+- A lost reset of `crc_seen` in `link_sync` passed every bench run. It counts
+  one bad frame more in `CRC_ERRORS` after a link reset that follows an odd
+  count. test=errors now resets each port's link after its three bad frames
+  and requires the count to stay, and fails with the fault planted
+  (`runs/bench-3.rst`).
 
 - Three more defects are mended, each with a bench case that fails on the
   old RTL (`runs/repairs-2.rst`): the stale ANSWER after `rst_core_n` and
@@ -416,6 +420,14 @@ Before that:
   long replayed frame it might start later than 32 + J port cycles after the
   ACK; no run has shown it (`runs/repairs-2.rst`).
 - The top's bench takes 35.8 s of its 40 s under load.
+- A lost reset of `drop_seen` in `link_sync`, the RX drop toggle's copy in
+  the core domain, passes every bench run of both levels. It would add one
+  count to `RX_DROPS` after a link reset that follows an odd number of drops,
+  and no run reads `RX_DROPS` after such a reset (`runs/bench-3.rst`). The
+  same fault on `crc_seen` is caught by test=errors.
+- Sign-off's gate-level bench has not run test=errors with its link resets,
+  since no synthesized or final netlist of either level exists in the present
+  build folder.
 - The layout pass on the present RTL: the partition (`port-route-8`) misses
   hold at FF by 7.8 ps on one credit input (a 20 ps hold margin at global
   route left -5.7 ps, so the flow keeps 10 ps) and by 0.6 ps in shift, port
