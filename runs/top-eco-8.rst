@@ -111,7 +111,7 @@ macros where no buffer stands. The hold miss is one of port 3's skid
 registers, clocked 71 ps after the input's reference at FF, after four hold
 buffers.
 
-The ECO's final placement, coloured by unit, is ``runs/llr_top_eco.png``
+The ECO's final placement, coloured by unit, is ``runs/llr_top_eco_top-eco-8.png``
 (``scripts/layout_image.py`` on ``build/llr_top_eco/6_final.def``); the
 picture of top-eco-7 is ``runs/llr_top_eco_top-eco-7.png``.
 

@@ -146,8 +146,8 @@ RTL change gives its reason in its commit.
 | SLVT share, `llr_port` | at most 25% | 8.3% | `port-route-8` |
 | rate-mux pulses during a switch, routed delays at SS, TT, FF, offsets of -50 to +50 ps | none under 640 ps less the steady distortion | none; shortest 636 ps at SS against 6 ps of distortion, 637 ps at TT against 3, 639 ps at FF against 2 | `port-route-7` (`make sim-mux-sdf`) |
 | rate-mux pulses with a select that returns early, no delay | none under 640 ps | 640 ps | `port-route-2` (`make sim-mux-pulse-stress`) |
-| scan flush through every chain | every chain | `llr_port` 8 of 8 (`port-route-7`); `llr_top` 43 of 43 in 1,530 shift cycles on the routed top of the present RTL with the partition's ECO netlist | `port-route-7`, `top-route-8` |
-| scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 1,474 (2,104 in `top-route-6`) | `port-route-8`, `top-route-8` (`make top-final-check`) |
+| scan flush through every chain | every chain | `llr_port` 8 of 8 (`port-route-7`); `llr_top` 43 of 43 in 1,530 shift cycles on the top's ECO of the present RTL with the partition's ECO netlist (`make sim-scan-top`) | `port-route-7`, `top-eco-12` |
+| scan chain length | at most 1,600 flops | `llr_port` 1,336, `llr_top` 1,474 (2,104 in `top-route-6`) | `port-route-12`, `top-eco-12` (`make top-eco-final-check`) |
 | `llr_top` synthesized size | 61,000 cells planned | 61,723 | `top-route-8` |
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
 | `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -93.9 ps on 197 endpoints, TNS -4,406 ps (missed: a bank's owner register into its access stage, the switch-core credit inputs, the staging send index into the partitions' `core_tx` pins) / met / met; scan_shift met (`top-route-7`: -77.1 ps on 197) | `top-route-8` |
@@ -160,12 +160,12 @@ RTL change gives its reason in its commit.
 | `llr_top` static IR drop | at most 2% | 1.19% (8.3 mV) | `top-route-8` |
 | `llr_top` clock-pin slew at TT | 60 ps | 82.7 ps on 46 of 14,802 `clk_core` pins, worst `g_port[1].u_admission.returned[52]` (missed; `hclk` met; 116.1 ps on 45 `hclk` pins in `top-route-7`) | `top-route-8` |
 | `llr_top` port registers against the clock mean | 44.4 ps | met (61.2 ps on 36 in `top-route-7`) | `top-route-8` |
-| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 146.8 and 604.3 ps on the routed top of the present RTL, port-path registers 77.2 ps from the mean, the partitions' registers about 45 ps before the top's (missed); 127.6 and 637.2 ps on the ECO of the RTL before the repairs (`flat-4`) | `top-route-8` |
-| flat timing across both levels | no violation | on the routed top of the present RTL, before its ECO: setup -193.9 ps at SS on 4,927 endpoints, most of them paths into the partitions, hold -23.4 ps at SS on 1 and -21.6 ps at FF on 165, shift hold -37.0 ps at FF on 9 (missed); on the ECO of the RTL before the repairs: setup -65.0 ps on 399 (`flat-4`) | `top-route-8` |
-| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the routed top of the present RTL with the partition after its ECO. The check leaves out the tag field and FCS of an INIT, which the restart tag without reset leaves unknown | `top-route-8` (`make sim-reset`) |
+| clk_core skew and insertion, flat across both levels (SS) | 100 ps, 595 ps | 151.5 and 628.7 ps on the top's ECO of the present RTL, port-path registers 71.9 ps from the mean (missed); 146.8 and 604.3 ps on the routed top without the ECO (`top-route-8`); 127.6 and 637.2 ps on the ECO of the RTL before the repairs (`flat-4`) | `flat-6` on `top-eco-12` |
+| flat timing across both levels | no violation | on the top's ECO of the present RTL: setup -72.2 ps at SS on 723 endpoints, the switch-core credit inputs into the partitions' credit registers worst, hold -13.7 ps at FF on 85, shift hold -40.6 ps at FF on 9 (missed); on the routed top without the ECO: setup -193.9 ps on 4,927 (`top-route-8`); on the ECO of the RTL before the repairs: setup -65.0 ps on 399 (`flat-4`) | `flat-6` on `top-eco-12` |
+| four-state reset, control outputs known after reset | every one | 98 of 98 watched signals known on the top's ECO netlist of the present RTL with the partition after its ECO. The check leaves out the tag field and FCS of an INIT, which the restart tag without reset leaves unknown | `top-eco-12` (`make sim-reset`) |
 | coverage, lines / branches | 90% | `llr_port` 100% / 99.68%, `llr_top` 99.85% / 99.68% | `bench-3` |
 | mutants, all / control | 26 of 30, 14 of 20 | `llr_port` 26 / 16, `llr_top` 28 / 15 | `bench-3` |
-| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (24 of 24 items, `port-route-8`) and of the top (24 of 24 items, `top-route-8`) | `port-route-8`, `top-route-8` |
+| live rate change under load on gate-level netlists | no frame lost, duplicated or reordered | `test=rate_change` and `test=rate_cross` pass in sign-off's gate-level bench of the partition (24 of 24 items, `port-route-12`) and of the top's ECO (24 of 24 items, `top-eco-12`, partial sign-off), with test=errors's link resets | `port-route-12`, `top-eco-12` |
 
 The figures of each run are in `runs/runs.rst`, and each run that decided
 something has a record beside it.
