@@ -806,6 +806,50 @@ and the worst at any corner for routed runs.
      - 61,723 (synthesis)
      - 
      - ``top-eco-11.rst``
+   * - port-route-12
+     - llr_port
+     - port-route-10 rebuilt from an empty build folder on a faster machine: DEF and netlist equal port-route-10's by MD5; ECO sign-off to its end, SIGNOFF OPEN, 25 passed, as port-route-11
+     - +0.2
+     - 0
+     - -7.8 (FF)
+     - 
+     - 0 (no router marker)
+     - 37,615 (synthesis)
+     - 
+     - ``port-route-12.rst``
+   * - top-eco-12
+     - llr_top
+     - top rebuilt to its global route on port-route-12 (a new layout) and its ECO run to its end on the present RTL; sign-off in part (14 checks); WNS, TNS and hold from that sign-off
+     - -54.6
+     - -559.8
+     - -6.6 (FF)
+     - 0
+     - 0 (routing check passes)
+     - 61,723 (synthesis)
+     - 149,899
+     - ``top-eco-12.rst``
+   * - flat-6
+     - both
+     - flat timing and clock trees on the ECO netlists of port-route-12 and top-eco-12
+     - -72.2 (flat, SS)
+     - -7,587
+     - -13.7 (flat, FF)
+     - 
+     - 
+     - 
+     - 
+     - ``flat-6.rst``
+   * - handoff-8
+     - both
+     - hand-off views of port-route-12 and top-eco-12, and their check
+     - -54.6 (from the views)
+     - 
+     - -6.6 (from the views, FF)
+     - 
+     - 
+     - 
+     - 
+     - ``handoff-8.rst``
 
 The bench runs are in ``bench-1.rst``, ``bench-2.rst``, ``bench-3.rst`` and
 ``replay-start-1.rst`` (the TX FIFO gap at a replay start), and the half-rate

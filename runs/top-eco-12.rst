@@ -165,3 +165,73 @@ partition's pin, where the stage from ``place42981`` to
 ``feed_sw0_rx_credit_valid_250952`` takes 76.2 ps. This is the stage along
 the bank macros that ``top-eco-8`` missed on (75.7 ps there); the fix
 stage sizes cells and adds no buffer for setup, so it does not shorten that wire.
+
+The ECO's final placement, coloured by unit, is ``runs/llr_top_eco.png``
+(``scripts/layout_image.py`` on ``build/llr_top_eco/6_final.def``).
+
+MD5 sums of the files that carry no date::
+
+    5819de4c08ade37bc0721e679a5a4d27  build/llr_top/6_3_global_route.odb
+    a4a5c8e240f53719e726b3b2d9f5f2aa  build/llr_top_eco/6_final.def
+    6097a58d89327f7fd7194f281c8c301d  build/llr_top_eco/6_final.v
+
+The whole ``make top-eco`` took 17,144 s (4.8 hours).
+
+Project checks on the ECO
+-------------------------
+
+Beside the sign-off run below, at commit ``80e72f6``:
+
+- ``make top-eco-final-check``: 7 of 7 pass (keep-out, channels of 8.21 um,
+  pin sides, 16 macros' orientation, chains of 54 to 1,474 flops, 2.4% SLVT,
+  routing layers);
+- ``make sim-reset``: ``RESET XCHECK PASS``, 98 of 98 watched signals never
+  unknown, on the ECO netlists of both levels;
+- ``make sim-scan-top``: ``SCAN FLUSH PASS: 43 chains, 1530 shift cycles``;
+- flat timing ``flat-6`` and hand-off views ``handoff-8``, in their own
+  records.
+
+Sign-off, in part
+-----------------
+
+``signoff run signoff/llr_top_eco.toml -j 10 --only
+lock,size,structure,equiv,frozen,placement,gatesim,lvs,drc,routing,parasitics,electrical,slack,corners
+--out build/signoff/llr_top_eco_part`` at commit ``80e72f6``, without
+``--record``. The whole run (8,185 s in ``top-eco-8``) did not fit in the
+session after the ECO, so 14 checks that would end within it were
+chosen; design, bench, coverage, mutants, rtl, crossings, macros,
+grid, power, ir, clocks, sdc, constrained, exceptions, levels and goals did
+not run on this layout, and the run is no sign-off. Its lines are in
+``runs/top-eco-12_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-eco-8 (RTL before the repairs, whole run)
+     - top-eco-12 (present RTL, in part)
+   * - setup, SS, func_full and func_half
+     - -26.3 ps on 4, TNS -40.2 ps, credit inputs
+     - -54.6 ps on 31, TNS -559.8 ps, credit inputs
+       (``sw0_rx_credit_valid`` into ``u_port0/core_rx_credit_valid``)
+   * - hold, FF, func_full and func_half
+     - -5.2 ps on 2
+     - -6.6 ps on 32, TNS -120.1 ps: 30 ``wd_in`` pins of port 1's frame
+       table and two of port 1's TX skid registers
+   * - slew over 320 ps
+     - 16 pins at SS, none at TT or FF
+     - 24 pins at SS (worst ``place37127/A``, 337.1 ps), 8 at TT (worst
+       ``g_bank[0].u_bank.cell_2318/A2``, 325.7 ps) and FF, 8 in scan_shift
+       at SS
+   * - gate-level bench
+     - 24 of 24
+     - 24 of 24, with test=errors's link resets
+   * - equivalence, frozen, structure, LVS, DRC
+     - pass
+     - pass
+   * - routing
+     - pass (with its stale pending row removed)
+     - pass, 6 of 6
+   * - verdict
+     - ``SIGNOFF FAIL`` on a stale routing row, 24 checks pass
+     - ``SIGNOFF PARTIAL``, 12 passed, open: slack, electrical; 3,033 s

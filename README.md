@@ -44,77 +44,84 @@ assertion allows a replay that a covering ACK cuts. The bench has a case for
 each that fails on the old RTL and passes on the new. On `1bc91be` both levels
 pass `lock`, `design`, `bench`, mutants and coverage (`runs/bench-3.rst`).
 
-The partition is laid out on this RTL to its ECO and sign-off. The top has
-been routed on it, but no routed top of it exists now, and its ECO has not
-run to its end on it:
+Both levels are now laid out on this RTL to the end of their ECOs, from an
+empty build folder at commit `80e72f6` (`runs/port-route-12.rst`,
+`runs/top-eco-12.rst`). The top's ECO sign-off has run only in part on it:
 
-- `llr_port` is routed to GDS on this RTL (`port-route-8`, flow of commit
-  `723133f`), with an ECO of 4 Vt swaps that meets setup at SS (+0.2 ps).
-  The same layout was rebuilt from an empty build folder twice, file for
-  file by MD5: `port-route-10` at commit `4541fe6` and `port-route-11` at
-  commit `95bae81`, on a machine about twice as slow. Its sign-off
-  (`signoff/llr_port_eco.toml`), run to its end on `port-route-11`'s own
-  database at `4045973` (`runs/port-route-11_eco_signoff.txt`), reads
-  `SIGNOFF OPEN` with 25 checks passing and slack, clocks and the throughput
-  goal open, every line as in `port-route-8` and `port-route-10`.
-  Equivalence, registers against the RTL, crossings, DRC, LVS, routing, IR
-  drop, the gate-level bench, coverage and mutants pass. Hold misses by
-  7.8 ps at FF on one credit input and by 0.6 ps in shift, 3 `clk_core` port
-  registers sit 51.3 ps from their mean against 44.4, and 7 clock pins reach
-  61.5 ps of slew at TT. The partition before its ECO
-  (`signoff/llr_port.toml`) passes DRC and LVS on its GDS (`--only drc,lvs`,
-  commit `922d245`, `top-route-8`'s record).
-- `llr_top` was routed to GDS on this RTL twice, without its ECO:
-  `top-route-8` (commit `922d245`; `signoff/llr_top.toml` to its end,
-  `SIGNOFF FAIL` with 24 checks passing on two stale pending rows, setup
-  -93.9 ps at SS on 197 endpoints, hold -9.3 ps at FF on 8 scan hops) and
-  `top-route-10` (commit `4541fe6`, a new layout from the same command; its
-  sign-off ended with its session at 19 checks passed, setup -106.3 ps at SS
-  on 185 endpoints, hold -12.4 ps at FF on 37, 56 slew pins at SS). Both
-  databases were lost when the machine was replaced. Hand-off views
-  (`handoff-7`) and flat timing (`flat-5`) were written on `top-route-10`
-  without an ECO: the views agree, the top's timing at the partition pins
-  misses the partition's budgets on 3,379 pins at SS (up to 741.1 ps), and
-  flat setup misses by 127.3 ps at SS on 4,239 endpoints, with `clk_core`
-  skew 153.7 ps and insertion 608.0 ps.
-- From commit `53cc5be` the top's ECO starts from the top's global route and
-  its parasitic estimate: the ECO's route of every net had replaced every
-  wire of the top's own detailed route (8,433 s in `top-route-10`), and the
-  repair's gains on that route's extraction did not last through it
-  (`top-eco-6`: -26.0 ps in the repair's view, -112.6 ps after the route;
-  `top-eco-9`: -43.2 and -96.8 ps). `make top-gds` still builds the routed top for
-  `signoff/llr_top.toml`. `top-eco-11` (`runs/top-eco-11.rst`,
-  commit `4045973`, after `port-route-11`) rebuilt the top to its global
-  route, a new layout again: no overflow, 2,153,828 um, +0.3 ps of setup and
-  +5.1 ps of hold on the route's own estimate. The ECO's repair on it added
-  the 100 feedthrough repeaters, 2 hclk leaf buffers and 5 hold buffers
-  (+4.3 ps and +5.0 ps in its own timing). Its route of every net, which would
-  have taken about three hours on this machine, was stopped before the work
-  landed, so nothing after it ran.
-- The top's ECO has not run to its end on the present RTL, so
-  `signoff/llr_top_eco.toml`, flat timing and the hand-off views of an ECO'd
-  top have not run on it. The ECO's rows in `signoff/pending` are still
-  `top-eco-8`'s, and the top's own rows `top-route-8`'s, apart from the
-  clock-tree, flat-timing and hand-off rows, which give `flat-5` and
-  `handoff-7`. The last layout whose top ECO, sign-off and hand-off views all
-  ran to their end is of commit `e6edbe5` (`top-eco-8`, `handoff-6`,
-  `flat-4`), on the RTL before the repairs, which still has the functional
-  defects that the repairs mend.
-- Every build folder so far has been lost when the machine was replaced.
-  From an empty folder the chain to a signed-off ECO is the partition (53
-  minutes on `port-route-10`'s machine, 2 hours on `port-route-11`'s), the
-  top to its global route (about 1.6 and 3.3 hours), the ECO (about 2.9
-  hours on the earlier machine: route of every net 95 minutes and rip-up 9 in
-  `top-eco-9`, fix stage 3,536 s and swaps 360 s in `top-eco-8`) and the
-  ECO's sign-off (8,185 s in `top-eco-8`): more than a session's six working hours on either machine,
-  so it closes only where a build folder outlives a session.
+- `llr_port` (`port-route-12`) equals `port-route-8`, `port-route-10` and
+  `port-route-11` file for file by MD5. Its sign-off
+  (`signoff/llr_port_eco.toml`), run to its end on `port-route-12`
+  (`runs/port-route-12_eco_signoff.txt`), reads `SIGNOFF OPEN` with 25
+  checks passing and slack, clocks and the throughput goal open, every line
+  as in `port-route-11`. Equivalence, registers against the RTL, crossings,
+  DRC, LVS, routing, IR drop, the gate-level bench (with test=errors's link
+  resets), coverage and mutants pass. Hold misses by 7.8 ps at FF on one
+  credit input and by 0.6 ps in shift, 3 `clk_core` port registers sit
+  51.3 ps from their mean against 44.4, and 7 clock pins reach 61.5 ps of
+  slew at TT. The partition before its ECO (`signoff/llr_port.toml`) passes
+  DRC and LVS on its GDS (`--only drc,lvs`, commit `922d245`,
+  `top-route-8`'s record).
+- `llr_top` (`top-eco-12`): the top rebuilt to its global route (a new
+  layout again; no overflow, -6.5 ps of setup on the route's own estimate)
+  and its ECO run to its end (repair, route of every net, rip-up, post-route
+  fixes, 13 Vt swaps, GDS), 4.8 hours in all. In the ECO's own timing it
+  ends at -57.0 ps of setup at SS on 32 endpoints, all switch-core credit
+  inputs into the partitions' `core_rx_credit` pins, and -6.6 ps of hold at
+  FF on port 1's frame-table write data. `make top-eco-final-check` passes 7
+  of 7 (2.4% SLVT, chains up to 1,474 flops), the scan flush passes 43 of 43
+  chains and the four-state reset check 98 of 98 signals on the ECO
+  netlists.
+- The top's ECO sign-off (`signoff/llr_top_eco.toml`) ran only in part on
+  `top-eco-12`, at commit `80e72f6`, with `--only` and 14 of its checks
+  (`runs/top-eco-12_signoff.txt`). Lock, size, structure, equivalence,
+  frozen, placement, the gate-level bench (24 of 24, with test=errors's link
+  resets), LVS, DRC, parasitics and corners pass. Routing passes 6 of 6 with no marker. Slack is
+  open: setup -54.6 ps at SS on 31 endpoints (TNS -559.8 ps), the
+  switch-core credit inputs into the partitions' `core_rx_credit` pins, and
+  hold -6.6 ps at FF on 32, port 1's frame-table write data. Electrical is
+  open: 24 pins over the 320 ps slew limit at SS, 8 at TT and FF. The checks
+  that the run left out (design, bench, coverage, mutants, rtl, crossings,
+  macros, grid, power, ir, clocks, sdc, constrained, exceptions, levels and
+  goals) have not run on this layout: the whole run takes about 2.3 hours
+  (8,185 s in `top-eco-8`), which did not fit in the session after the
+  partition, the top and its ECO (5.5 hours). The setup misses are larger
+  than `top-eco-8`'s (-26.3 ps on 4) on the same cause, the credit inputs'
+  stage along the bank macros.
+- Flat timing across both levels on these databases (`flat-6`,
+  `runs/flat-6.rst`) misses setup by 72.2 ps at SS on 723 endpoints, the
+  switch-core credit inputs into the partitions' credit registers worst, and
+  hold by 13.7 ps at FF on 85; `clk_core` has 151.5 ps of skew against 100
+  and 628.7 ps of insertion against 595.
+- The hand-off views of both levels were written from these databases and
+  checked (`handoff-8`, `runs/handoff-8.rst`): the views agree with each
+  other, and `make handoff-check` fails only on the top's timing at the
+  partition pins against the partition's budgets, 3,371 beat pins up to
+  703.6 ps after the partition's mean against 500 at SS and 17 pins at FF.
+- The last layout whose top ECO, ECO sign-off, flat timing and hand-off
+  views all ran to their end is still that of commit `e6edbe5`
+  (`top-eco-8`, `handoff-6`, `flat-4`), on the RTL before the repairs, which
+  still has the functional defects that the repairs mend. The top's own
+  rows in `signoff/pending` are of `top-route-8` (routed without the ECO,
+  now lost), apart from the clock-tree, flat-timing and hand-off rows.
+  `make top-gds` still builds that routed top for `signoff/llr_top.toml`;
+  the ECO starts from the top's global route.
+- From the empty build folder the chain took, on this machine: the
+  partition 44 minutes, its sign-off 41 minutes beside the top, the top to
+  its global route 78 minutes and the ECO 206 minutes (route of every net
+  3,854 s, rip-up 4,866 s, fixes 3,101 s, swaps 352 s). The whole ECO
+  sign-off adds about 2.3 hours, so the chain is longer than a session's six
+  working hours, and every build folder so far has been lost when the
+  machine was replaced.
 - The throughput goal, 199 against 200 Gb/s, is unchanged at both levels
   (`replay-start-1`).
 
 Every miss stands in `signoff/pending` with its figure and cause: the top's
-rows are of `top-route-8`, and the rows of the top's ECO (`llr_top_eco`) of
-`top-eco-8`. Release 1.0 has not been made, because neither level signs off
-and `make signoff` has not run from a clean checkout.
+rows are of `top-route-8`, apart from the clock-tree, flat-timing and
+hand-off rows (`flat-6`, `handoff-8`); the ECO's (`llr_top_eco`) slack and
+slew rows are of `top-eco-12`'s partial sign-off, and its clock, levels and
+goal rows of `top-eco-8`, since that run left those checks out. Release 1.0
+has not been made, because neither level signs off and `make signoff` has
+not run from a clean checkout.
 
 Each figure below names the run that made it, and each run's record names its
 commit. `port-route-8` and `top-route-8` are the two levels on the present
@@ -126,7 +133,9 @@ RTL. The older rows come from `port-route-7` (flow of `25aab86`) and
 come from `top-eco-8` (ECO scripts and sign-off to its end on commit
 `e6edbe5`), the hand-off views of `top-eco-8` are `handoff-6`, and flat timing
 on that ECO is `flat-4` (both commit `e6edbe5`). Those older top runs are of
-the RTL before the repairs. The RTL was frozen at `ed8d8b2`, and every later
+the RTL before the repairs. On the present RTL, the top's ECO is
+`top-eco-12` (commit `80e72f6`, its sign-off run in part), with flat timing
+`flat-6` and hand-off views `handoff-8` on it. The RTL was frozen at `ed8d8b2`, and every later
 RTL change gives its reason in its commit.
 
 | target | specification | measured | run |
@@ -152,7 +161,8 @@ RTL change gives its reason in its commit.
 | `llr_top` die area | at most 150,000 um2 (goal) | 149,899 um2, 352.944 x 424.710 um | `top-gr-1` |
 | `llr_top` setup, SS / TT / FF, func_full and func_half | no violation | -93.9 ps on 197 endpoints, TNS -4,406 ps (missed: a bank's owner register into its access stage, the switch-core credit inputs, the staging send index into the partitions' `core_tx` pins) / met / met; scan_shift met (`top-route-7`: -77.1 ps on 197) | `top-route-8` |
 | `llr_top` hold | no violation | -2.3 ps at SS and -2.6 ps at TT on 1 endpoint, -9.3 ps at FF on 8, all scan hops timed with `scan_en` low (missed); removal met (`top-route-7`: -16.8 ps at TT, removal in shift -6.2 ps) | `top-route-8` |
-| `llr_top` after its ECO, sign-off run to its end | no violation | setup -26.3 ps at SS on 4 endpoints, all credit inputs, TNS -40.2 ps; hold -5.2 ps at FF on 2; 16 pins over the slew limit at SS, none at TT or FF; port registers 47.0 ps from their mean on 13; clock-pin slew 67.7 ps at TT on 3 `clk_core` pins (all missed); no router marker; equivalence, registers against the RTL, frozen, DRC, LVS, IR drop, SDC, constraints and exceptions pass (`top-eco-7`: -24.4 ps, -7.4 ps, 94 pins, 46.3 ps, 70.2 ps, one router marker) | `top-eco-8` |
+| `llr_top` after its ECO, RTL before the repairs, sign-off run to its end | no violation | setup -26.3 ps at SS on 4 endpoints, all credit inputs, TNS -40.2 ps; hold -5.2 ps at FF on 2; 16 pins over the slew limit at SS, none at TT or FF; port registers 47.0 ps from their mean on 13; clock-pin slew 67.7 ps at TT on 3 `clk_core` pins (all missed); no router marker; equivalence, registers against the RTL, frozen, DRC, LVS, IR drop, SDC, constraints and exceptions pass (`top-eco-7`: -24.4 ps, -7.4 ps, 94 pins, 46.3 ps, 70.2 ps, one router marker) | `top-eco-8` |
+| `llr_top` after its ECO, present RTL, sign-off in part (14 checks) | no violation | setup -54.6 ps at SS on 31 endpoints, the credit inputs, TNS -559.8 ps; hold -6.6 ps at FF on 32, port 1's frame-table write data; 24 pins over the slew limit at SS, 8 at TT and FF (all missed); equivalence, frozen, gate-level bench, DRC, LVS, routing, parasitics and corners pass, `SIGNOFF PARTIAL` with 12 passed; clocks, IR drop, crossings, SDC, constraints and exceptions not run | `top-eco-12` |
 | `llr_top` output budgets, port buffers | no violation | met | `top-route-6` |
 | `llr_top` slew | 320 ps | 41 pins over at SS (9 at TT, 5 at FF), worst 424.1 ps at `u_port2/core_rx_credit_beats[2]` (missed; 82 in `top-route-7`) | `top-route-8` |
 | `llr_top` global route | no overflow | none | `top-route-8` (`top-gr-10`) |
@@ -186,6 +196,13 @@ something has a record beside it.
   count. test=errors now resets each port's link after its three bad frames
   and requires the count to stay, and fails with the fault planted
   (`runs/bench-3.rst`).
+- Sign-off's gate-level bench, with test=errors's link resets, passes 24 of
+  24 items on the partition's ECO netlist (`port-route-12`) and on the top's
+  ECO netlist (`top-eco-12`, in its partial sign-off).
+- The top's ECO runs to its end on the present RTL (`top-eco-12`), with
+  `make top-eco-final-check`, the scan flush (43 of 43 chains), the
+  four-state reset check (98 of 98), flat timing (`flat-6`) and the hand-off
+  views with their check (`handoff-8`) on its databases.
 
 - Three more defects are mended, each with a bench case that fails on the
   old RTL (`runs/repairs-2.rst`): the stale ANSWER after `rst_core_n` and
@@ -404,9 +421,12 @@ Before that:
   sign-off's, and these stayed within its threshold. 3 `clk_core` pins reach
   67.7 ps of slew at TT against 60 ps, port 1's skid registers, which the
   split of their leaf left on it (`top-eco-8`).
-- Flat timing on the ECO (`flat-4`) misses setup by 65.0 ps on the credit
-  inputs into the partition and hold by 7.8 ps at FF on 2. Flat,
-  `clk_core` spans 127.6 ps with 637.2 ps of insertion.
+- Flat timing on the top's ECO of the present RTL (`flat-6`) misses setup
+  by 72.2 ps at SS on 723 endpoints, the credit inputs into the partitions
+  worst, hold by 13.7 ps at FF on 85 (port 1's TX skid inputs and frame-table
+  write data) and shift hold by 40.6 ps at FF on the `pcsN_rate_half`
+  inputs. Flat, `clk_core` spans 151.5 ps with 628.7 ps of insertion, and
+  its worst clock-pin slew at TT is 86.1 ps on the top's own tree.
 - Review row 42: on the placed top of `top-route-4`, 624 of 1,148 beat pins
   reach the partition more than 500 ps after its mean. The route-estimate
   repair of `top-gr-5` started at `u_port2/core_tx_data[253]`.
@@ -425,17 +445,24 @@ Before that:
   count to `RX_DROPS` after a link reset that follows an odd number of drops,
   and no run reads `RX_DROPS` after such a reset (`runs/bench-3.rst`). The
   same fault on `crc_seen` is caught by test=errors.
-- Sign-off's gate-level bench has not run test=errors with its link resets,
-  since no synthesized or final netlist of either level exists in the present
-  build folder.
+- The top's ECO of the present RTL (`top-eco-12`) has run to its end, but
+  its sign-off only in part (14 checks, `runs/top-eco-12_signoff.txt`): the
+  full `signoff/llr_top_eco.toml` run, about 2.3 hours, has not run on it.
+  It misses setup by 54.6 ps at SS on 31 endpoints, the switch-core credit
+  inputs into the `core_rx_credit` pins, on the stage along the bank macros
+  (76.2 ps on one wire), which the fix stage, sizing cells only, leaves;
+  hold by 6.6 ps at FF on 32, port 1's frame-table write data, after the
+  route of the fix stage's changed nets; and slew on 24 pins at SS and 8 at
+  TT and FF. The ECO's rip-up passes spent 4,866 s on one marker against
+  bank 0's macro edge that each pass put back, which the fix stage then
+  cleared with its routing obstruction.
 - The layout pass on the present RTL: the partition (`port-route-8`) misses
   hold at FF by 7.8 ps on one credit input (a 20 ps hold margin at global
   route left -5.7 ps, so the flow keeps 10 ps) and by 0.6 ps in shift, port
   register skew (51.3 ps against 44.4, a TX FIFO entry early, which an RVT
   swap of the SLVT entry gates did not close) and clock-pin slew at TT
-  (61.5 ps on 7 pins). The top (`top-route-8`) is routed and signed off
-  without its ECO, and misses setup by 93.9 ps on 197 endpoints; its ECO,
-  the ECO's sign-off and the hand-off views have not run on it. Flat, the
+  (61.5 ps on 7 pins). The top (`top-route-8`) was routed and signed off
+  without its ECO, and missed setup by 93.9 ps on 197 endpoints. Flat, the
   partitions' registers are clocked about 45 ps before the top's: the top's
   clock tree aims the partitions' mean insertion at the top's mean after the
   tree, and the hold repair and routed wires then add delay to the top's own
@@ -451,12 +478,13 @@ Before that:
   concatenated form, but runs only in Verilator (sign-off's bench and
   gate-level bench), which the probe does not cover.
 - `make handoff-check` fails on the top's timing at the partition pins
-  against the partition's own budgets (`runs/handoff-6.rst`, views of
-  `top-eco-8`): 3,344 beat pins arrive up to 712.3 ps after the partition's
-  mean against 500 ps, and 104 pins change less than the 25 ps after it that
-  their hold budget asks at FF (worst 8.0 ps). Timed from the views, FF hold
-  reads -18.1 ps against sign-off's -5.2 ps on the same endpoint, since the
-  views' SDC puts the input's reference 12.6 ps earlier; that was not traced.
+  against the partition's own budgets (`runs/handoff-8.rst`, views of
+  `top-eco-12`): 3,371 beat pins arrive up to 703.6 ps after the partition's
+  mean against 500 ps, and 17 pins at FF must hold past the mean against a
+  budget of 0 (worst `u_port2/core_link_init`, 21.7 ps). On `top-eco-8`
+  (`handoff-6`), FF hold timed from the views read -18.1 ps against
+  sign-off's -5.2 ps on the same endpoint, since the views' SDC put the
+  input's reference 12.6 ps earlier; that was not traced.
 - `make signoff` has not been run from a clean checkout, so there is no
   release 1.0. From the stage times of the runs so far it needs about 14
   hours on this machine (both levels to GDS with their ECOs, about 9 hours,
