@@ -82,11 +82,11 @@ and ``top-eco-7``'s marker. 1,976,330 um of wire and 1,068,697 vias.
 
 ``flow/top_eco_reroute.tcl`` took 4,866 s: its three rip-up passes each
 unrouted that net and routed it again, and each ended with markers of that
-net against the same macro edge (1, 2, then 3), after about 40 iterations a
-pass with no change. The fix stage, which turns such markers into M2
-obstructions for its own route, starts from the third pass's report. The two
-rip-up sessions together took 8,720 s, of which about 120 iterations in all
-made no change.
+net against the same macro edge (1, 2, then 3), each pass running about 40
+iterations with no change in its count. The fix stage, which turns such
+markers into M2 obstructions for its own route, starts from the third
+pass's report. The route and the rip-up stage together took 8,720 s, and in
+about 160 of their iterations the marker count did not change.
 
 Post-route fixes and Vt swaps
 -----------------------------
